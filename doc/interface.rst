@@ -1,0 +1,815 @@
+===================
+ctx_cache interface
+===================
+
+ctx_cache is seen from outside through two request ports and two response
+ports toward the packet pipelines, an AXI4 master toward the host-memory NoC,
+an APB4 slave for software, and the scan ports. Port *n* of the request side
+is answered on response port *n*. The function and the pipeline behind these
+ports are given in the ctx_cache specification.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 68
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 893 MHz in func, 100 MHz in shift
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously, released through a
+       two-stage synchronizer in clk
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to clk
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asserted asynchronously, released through a
+       two-stage synchronizer in pclk
+
+Request and response ports
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 8 46
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``req0_valid``, ``req1_valid``
+     - in
+     - 1
+     - clk
+     - request present
+   * - ``req0_ready``, ``req1_ready``
+     - out
+     - 1
+     - clk
+     - request can be accepted, a flip-flop output
+   * - ``req0_op``, ``req1_op``
+     - in
+     - 2
+     - clk
+     - opcode
+   * - ``req0_id``, ``req1_id``
+     - in
+     - 24
+     - clk
+     - context ID
+   * - ``req0_data``, ``req1_data``
+     - in
+     - 224
+     - clk
+     - update data, word *k* in bits 32k+31:32k
+   * - ``req0_wmask``, ``req1_wmask``
+     - in
+     - 7
+     - clk
+     - update mask, bit *k* selects word *k*
+   * - ``rsp0_valid``, ``rsp1_valid``
+     - out
+     - 1
+     - clk
+     - response present, with no ready (the receiver always takes it)
+   * - ``rsp0_op``, ``rsp1_op``
+     - out
+     - 2
+     - clk
+     - opcode of the request
+   * - ``rsp0_id``, ``rsp1_id``
+     - out
+     - 24
+     - clk
+     - ID of the request
+   * - ``rsp0_status``, ``rsp1_status``
+     - out
+     - 2
+     - clk
+     - status code
+   * - ``rsp0_data``, ``rsp1_data``
+     - out
+     - 224
+     - clk
+     - context
+
+A request is accepted at the clock edge at which ``valid`` and ``ready`` are
+both high (edge 0). While ``valid`` is high and ``ready`` low, the request must
+be held. ``ready`` is a flip-flop output, backed by a two-entry skid buffer.
+``ready`` is low while ``rst_n``'s logic is in reset, during the 256-cycle
+initialization pass that follows it, while CTRL.ENABLE is 0 and while a flush
+runs.
+
+Every accepted request gets one response, on the response port with the number
+of its request port. The response carries the request's opcode and ID, so a
+response that comes late after a fill can be matched. ``rsp_valid`` is high for
+one cycle and the response is sampled at the edge that ends it. Without
+contention the response of a hit is sampled at edge 5 (hit latency 5). Each
+cycle that the request waits to be picked adds one cycle. At most one response
+is produced per cycle over both response ports.
+
+Responses on one port can come out of request order, since a request that waits
+for a fill is answered after it, while later hits are answered at fixed
+latency. Requests to one ID are answered in the order in which they take
+effect.
+
+Opcodes and status
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - op
+     - name
+     - effect
+   * - 0
+     - LOOKUP
+     - returns the context
+   * - 1
+     - UPDATE
+     - merges the 32-bit words of ``req_data`` selected by ``req_wmask`` into
+       the context, marks it dirty and returns the merged context
+   * - 2
+     - WBINV
+     - a dirty context is moved to the victim buffer and written back, a clean
+       one is dropped, and the context is returned as it was held
+   * - 3
+     - reserved
+     - answered with BADOP at fixed latency, with no other effect
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - status
+     - name
+     - meaning
+   * - 0
+     - HIT
+     - The context was in the array, the line store or the victim buffer when
+       the request took effect. Fixed latency unless delayed by contention.
+   * - 1
+     - MISS
+     - The context was fetched from host memory first and the response follows
+       the fill. For WBINV it can also mean that the context was not held and
+       nothing was done, with data 0 at fixed latency.
+   * - 2
+     - ERROR
+     - An uncorrectable error in the context's data or in a tag of its set, a
+       poisoned victim-buffer entry, or an error response to its fill. The data
+       is undefined, and an ERROR request has no other effect (an UPDATE is not
+       merged).
+   * - 3
+     - BADOP
+     - reserved opcode, data undefined
+
+A request to an ID whose fill is pending waits and is answered after the fill
+with MISS. Its data includes the updates that took effect before it.
+
+AXI4 master
+===========
+
+All AXI ports are in clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``axi_awid``
+     - out
+     - 5
+     - victim-buffer entry index
+   * - ``axi_awaddr``
+     - out
+     - 40
+     - ``ctx_base + id * 32``
+   * - ``axi_awlen``
+     - out
+     - 8
+     - 0 (one beat)
+   * - ``axi_awsize``
+     - out
+     - 3
+     - 3'b101 (32 bytes)
+   * - ``axi_awburst``
+     - out
+     - 2
+     - 2'b01 (INCR)
+   * - ``axi_awlock``
+     - out
+     - 1
+     - 0
+   * - ``axi_awcache``
+     - out
+     - 4
+     - 4'b0010 (normal, non-cacheable, non-bufferable)
+   * - ``axi_awprot``
+     - out
+     - 3
+     - 3'b010 (unprivileged, non-secure, data)
+   * - ``axi_awqos``
+     - out
+     - 4
+     - 0
+   * - ``axi_awvalid``
+     - out
+     - 1
+     - write address valid
+   * - ``axi_awready``
+     - in
+     - 1
+     - write address ready
+   * - ``axi_wdata``
+     - out
+     - 256
+     - context in bits 223:0, zero in bits 255:224
+   * - ``axi_wstrb``
+     - out
+     - 32
+     - 32'h0FFF_FFFF
+   * - ``axi_wlast``
+     - out
+     - 1
+     - 1
+   * - ``axi_wvalid``
+     - out
+     - 1
+     - write data valid
+   * - ``axi_wready``
+     - in
+     - 1
+     - write data ready
+   * - ``axi_bid``
+     - in
+     - 5
+     - write response ID
+   * - ``axi_bresp``
+     - in
+     - 2
+     - write response
+   * - ``axi_bvalid``
+     - in
+     - 1
+     - write response valid
+   * - ``axi_bready``
+     - out
+     - 1
+     - write response ready
+   * - ``axi_arid``
+     - out
+     - 5
+     - miss-table entry index in bits 3:0, bit 4 is 0
+   * - ``axi_araddr``
+     - out
+     - 40
+     - ``ctx_base + id * 32``
+   * - ``axi_arlen``
+     - out
+     - 8
+     - 0 (one beat)
+   * - ``axi_arsize``
+     - out
+     - 3
+     - 3'b101 (32 bytes)
+   * - ``axi_arburst``
+     - out
+     - 2
+     - 2'b01 (INCR)
+   * - ``axi_arlock``
+     - out
+     - 1
+     - 0
+   * - ``axi_arcache``
+     - out
+     - 4
+     - 4'b0010
+   * - ``axi_arprot``
+     - out
+     - 3
+     - 3'b010
+   * - ``axi_arqos``
+     - out
+     - 4
+     - 0
+   * - ``axi_arvalid``
+     - out
+     - 1
+     - read address valid
+   * - ``axi_arready``
+     - in
+     - 1
+     - read address ready
+   * - ``axi_rid``
+     - in
+     - 5
+     - read data ID
+   * - ``axi_rdata``
+     - in
+     - 256
+     - context in bits 223:0, bits 255:224 ignored
+   * - ``axi_rresp``
+     - in
+     - 2
+     - read response
+   * - ``axi_rlast``
+     - in
+     - 1
+     - expected 1, not checked
+   * - ``axi_rvalid``
+     - in
+     - 1
+     - read data valid
+   * - ``axi_rready``
+     - out
+     - 1
+     - read data ready
+
+Each transaction is a single beat of 32 bytes at ``ctx_base + id * 32``, taken
+modulo 2\ :sup:`40`. ``ctx_base`` is 32-byte aligned, so a burst stays within
+one 32-byte block. The address is captured when the valid is raised and is held
+with the other payload until the handshake, as AXI4 requires, so a write of
+BASE_LO or BASE_HI never changes an address being presented.
+
+Reads carry the miss-table index as ARID, so up to 16 reads are outstanding and
+the slave may return them in any order. Writes carry the victim-buffer index as
+AWID, so up to ``DEPTH`` writes are outstanding and their responses may come in
+any order. Write data follows the write addresses in the same order, in the
+same cycle or later. A context has at most one write outstanding. A context
+that is in the victim buffer is not read until its write response is in, so a
+read of a context returns its last write. ``axi_rready`` and
+``axi_bready`` can be low for any number of cycles.
+
+A read response other than OKAY leaves the context uninstalled and answers its
+waiting requests with ERROR. A write response other than OKAY frees the entry
+and may leave host memory with the older copy. Both are counted in
+AXI_ERROR_COUNT and logged in ERRLOG. All AXI outputs, the valids included, are
+0 while ``rst_n``'s logic is in reset. The NoC bridge's port must be reset with
+``rst_n``.
+
+APB4 slave
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``apb_psel``
+     - in
+     - 1
+     - select
+   * - ``apb_penable``
+     - in
+     - 1
+     - access phase
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - write
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - write strobes, 4'hF required
+   * - ``apb_pprot``
+     - in
+     - 3
+     - ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - transfer complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - transfer error
+
+All APB ports are in pclk. The registers are in clk, and a transfer crosses by
+a toggle handshake, so ``apb_pready`` stays low for about 3 pclk and 5 clk
+cycles in the access phase. A read returns the register's value at the clk
+edge at which the transfer was executed. A write with ``apb_pstrb`` other than
+4'hF, or any access to an unmapped offset, completes with ``apb_pslverr`` and
+has no effect. A write to a read-only register and a read of a write-only
+register complete without error, and the read returns 0.
+
+Register map
+============
+
+All registers are 32 bits, reset by ``rst_n`` and read 0 in unused bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 8 60
+
+   * - offset
+     - name
+     - access
+     - purpose
+   * - 0x000
+     - CTRL
+     - RW
+     - enable and flush
+   * - 0x004
+     - STATUS
+     - RO
+     - busy flags and table occupancy
+   * - 0x008
+     - BASE_LO
+     - RW
+     - ``ctx_base[31:5]``
+   * - 0x00C
+     - BASE_HI
+     - RW
+     - ``ctx_base[39:32]``
+   * - 0x010
+     - HIT_COUNT
+     - RW
+     - accesses answered HIT
+   * - 0x014
+     - MISS_COUNT
+     - RW
+     - new miss-table entries
+   * - 0x018
+     - WRITEBACK_COUNT
+     - RW
+     - write-backs started (write address handshakes)
+   * - 0x01C
+     - CORRECTED_COUNT
+     - RW
+     - accesses that corrected a single-bit error (data or tag)
+   * - 0x020
+     - UNCORRECTED_COUNT
+     - RW
+     - accesses that met an uncorrectable error (data or tag)
+   * - 0x024
+     - POISON_COUNT
+     - RW
+     - poisoned write-backs withheld
+   * - 0x028
+     - AXI_ERROR_COUNT
+     - RW
+     - read or write responses other than OKAY
+   * - 0x030
+     - ERRINJ
+     - RW
+     - error injection
+   * - 0x034
+     - ERRLOG
+     - RW
+     - first data or AXI error
+   * - 0x038
+     - POISON_RELEASE
+     - WO
+     - frees poisoned victim-buffer entries
+   * - 0x03C
+     - TAG_CLEAR
+     - WO
+     - writes an invalid tag to one set and way
+   * - 0x040
+     - TAGERR_LOG
+     - RW
+     - first uncorrectable tag
+
+Offset 0x02C and offsets above 0x040 are unmapped.
+
+.. list-table:: Fields
+   :header-rows: 1
+   :widths: 18 10 10 62
+
+   * - register, field
+     - bits
+     - reset
+     - behaviour
+   * - CTRL.ENABLE
+     - 0
+     - 0
+     - Requests are accepted only while 1.
+   * - CTRL.FLUSH
+     - 1
+     - 0
+     - Writing 1 starts a flush. Reads 1 while the flush runs. Writing 1 during
+       a flush has no further effect.
+   * - STATUS.INIT_BUSY
+     - 0
+     - 1
+     - initialization pass running
+   * - STATUS.FLUSH_BUSY
+     - 1
+     - 0
+     - flush running
+   * - STATUS.BUFFER_USED
+     - 12:8
+     - 0
+     - victim-buffer entries in use, poisoned ones included
+   * - STATUS.MISS_USED
+     - 20:16
+     - 0
+     - miss-table entries in use
+   * - BASE_LO
+     - 31:5
+     - 0
+     - ``ctx_base[31:5]``, bits 4:0 read 0
+   * - BASE_HI
+     - 7:0
+     - 0
+     - ``ctx_base[39:32]``
+   * - counters, 0x010 to 0x028
+     - 31:0
+     - 0
+     - Count up by one per event and wrap. Any write clears. A clear wins over
+       an event in the same clk cycle.
+   * - ERRINJ.ARM
+     - 0
+     - 0
+     - Arms the injection. Clears itself when the injection is made.
+   * - ERRINJ.TARGET
+     - 1
+     - 0
+     - 0 data, 1 tag
+   * - ERRINJ.DOUBLE
+     - 2
+     - 0
+     - also flip bit BIT + 1 (modulo 64 for data, 24 for tag)
+   * - ERRINJ.CODEWORD
+     - 9:8
+     - 0
+     - data codeword 0 to 3
+   * - ERRINJ.BIT
+     - 21:16
+     - 0
+     - bit in the codeword (0 to 63) or in the tag word (0 to 23)
+   * - ERRLOG.ID
+     - 23:0
+     - 0
+     - context ID of the first event
+   * - ERRLOG.KIND
+     - 26:24
+     - 0
+     - 1 uncorrectable data, 2 poisoned write-back, 3 read error response,
+       4 write error response
+   * - ERRLOG.VALID
+     - 31
+     - 0
+     - Set by the first event while 0. Any write clears it, and a clear wins
+       over an event in the same cycle.
+   * - POISON_RELEASE
+     - 0
+     - 
+     - Writing 1 frees every poisoned victim-buffer entry once no access pins
+       it. Later accesses to those IDs miss and fetch the host copy.
+   * - TAG_CLEAR.SET
+     - 7:0
+     - 
+     - set of the tag clear
+   * - TAG_CLEAR.WAY
+     - 9:8
+     - 
+     - way of the tag clear. A write queues one tag-clear access, which writes
+       the invalid tag to that set and way. A line held there is dropped
+       without write-back.
+   * - TAGERR_LOG.SET
+     - 7:0
+     - 0
+     - set of the first uncorrectable tag
+   * - TAGERR_LOG.WAY
+     - 9:8
+     - 0
+     - lowest-numbered way of that set with an uncorrectable tag
+   * - TAGERR_LOG.VALID
+     - 31
+     - 0
+     - Set by the first uncorrectable tag while 0. Any write clears it.
+
+ERRINJ flips the chosen bits in the next array write that writes a macro of
+the chosen kind, whichever access makes it (fill, update, WBINV or flush
+invalidation, tag correction, tag clear or the initialization pass). A data
+injection lands in the chosen codeword of the way written. A tag injection
+lands in the tag word of the way written. A correctable or uncorrectable error
+is then seen by the next access that reads that way.
+
+Where requests meet
+===================
+
+The rules below give the outcome, or state that the order is free, wherever
+requests can meet on one address or resource. "Takes effect" means the point
+in the pick order at which a request reads or changes the context. A result
+for which the order is free must match one of the allowed serial orders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - Same ID on both ports, accepted on the same edge
+     - The two take effect one after the other, in either order (free). Each
+       is answered on its own port, in different cycles. If both miss, one
+       read is sent and both are answered after the fill with MISS.
+   * - Request to an ID whose fill is pending (lookup, update or WBINV)
+     - It waits and is replayed after the fill, in the order of arrival, and
+       is answered with MISS. A waiting WBINV then writes back or drops the
+       context as it stands after the earlier waiting updates.
+   * - Update to the context that a fill evicts
+     - The update is held while the eviction read is in flight, then hits in
+       the victim buffer and merges there. The merged data is written back.
+       No read of that context is sent.
+   * - Update right after a fill that replaced a clean line of the same set
+     - The update takes effect after the fill and sees the new contents of
+       the way. It never merges into the replaced line.
+   * - Two updates of one context close together
+     - They take effect in pick order and both merges are kept, whether the
+       second takes its line from the line store or not.
+   * - WBINV of the context that a fill evicts
+     - The WBINV is held while the eviction read is in flight. A dirty victim
+       is then in the victim buffer and the WBINV is a HIT with no effect. A
+       clean victim has been dropped and the WBINV answers MISS with data 0.
+   * - Access to a context just after a WBINV of it
+     - The access is held for at most three cycles. It then hits in the
+       victim buffer if the context was dirty, or misses and fetches it again
+       if it was clean.
+   * - Update of a context whose write-back is in progress
+     - The update merges into the buffer entry and is answered HIT. If the
+       write data has already left, the entry is written back again after the
+       first write response, so host memory sees both writes in order.
+   * - Lookup or update of a context whose write-back is in progress
+       (refetch)
+     - Answered from the victim buffer with HIT. No read is sent until the
+       write response is in and the entry is freed.
+   * - WBINV of a context in the victim buffer
+     - HIT with no effect. The write-back already under way completes.
+   * - WBINV of a context not held and not pending
+     - MISS with data 0 at fixed latency, nothing else.
+   * - Any access to a poisoned context in the victim buffer
+     - ERROR, until POISON_RELEASE.
+   * - Requests accepted before a flush starts
+     - Executed before the walk, including their misses and replays, so the
+       flush writes back their updates. Requests are not accepted during the
+       flush.
+   * - CTRL.ENABLE cleared during traffic
+     - ``ready`` falls after the write has taken effect in clk. Requests
+       accepted until then are executed and answered. Fills,
+       write-backs and a running flush go on.
+   * - BASE_LO or BASE_HI written during traffic
+     - Each read or write address is formed from the base in the cycle in
+       which its valid is raised. Contexts held in the block are not moved,
+       so a context read under the old base is written back under the new
+       one. Software changes the base only while the block is idle and empty.
+   * - CTRL.FLUSH written during traffic
+     - As the case of requests accepted before a flush. When the flush ends
+       the array holds no valid line (except ways with an uncorrectable tag)
+       and the victim buffer holds only poisoned entries.
+   * - ERRINJ armed during traffic
+     - The injection lands in the first array write of the chosen kind at or
+       after the edge at which the write takes effect, whichever access makes
+       it (free).
+   * - TAG_CLEAR during traffic to that set
+     - The tag clear takes its place in the pick order. Accesses after it
+       miss on that way.
+   * - Counter or log cleared as an event occurs
+     - The clear wins in that clk cycle, and the next event counts.
+
+Resets at the ports
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - ports
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - request, response
+     - ``ready`` and ``rsp_valid`` are low. Accepted requests are discarded
+       without response. After release ``ready`` stays low for at least 258
+       cycles (2 synchronizer cycles and the 256-cycle initialization pass)
+       and until CTRL.ENABLE is written 1.
+     - No effect. Traffic continues.
+   * - AXI
+     - All outputs are 0. Outstanding transactions are lost on
+       both sides, since the NoC bridge's port is reset with ``rst_n``. IDs
+       are reused from the start after release.
+     - No effect.
+   * - APB
+     - A transfer in progress, and any transfer while the pclk side sees
+       the clk side in reset, completes with ``apb_pslverr`` and no effect.
+       That lasts until at most 3 pclk cycles after the clk side leaves reset.
+       All registers return to their reset values.
+     - ``apb_pready`` is low. A transfer in progress takes effect once or not
+       at all, never twice, and is not completed. The registers keep their
+       values. A transfer that starts in the first cycle after release waits
+       for the pclk side to leave reset and completes normally.
+   * - contexts
+     - All are discarded, dirty ones included, with every pending miss and
+       victim-buffer entry. Software flushes before a core reset.
+     - Not affected.
+
+Both resets may be asserted together. Each reset must be low for at least 4
+pclk cycles and 8 clk cycles, 40 ns with the functional clocks, with both
+clocks running. The derivation is given in the ctx_cache specification,
+section Resets.
+
+Sizing figures
+==============
+
+``DEPTH``, the number of victim-buffer entries, is set after the first
+synthesis within 12 to 24, and is 16 as planned. With a
+host round trip :math:`T_{rt}` (from a write address handshake to its
+response, 200 cycles in the testbench), the victim buffer absorbs ``DEPTH``
+back-to-back dirty evictions from empty and sustains :math:`DEPTH / T_{rt}`
+dirty evictions per cycle (one every 12.5 cycles). Eviction ``DEPTH`` + 1 of a
+back-to-back burst waits for the first write response of the burst, about
+:math:`T_{rt} - DEPTH` = 184 cycles. Only accesses that need a victim-buffer
+entry wait in that time (fills, WBINV, flush steps), and hits go on. A WBINV
+that waits holds the later requests of its port behind it.
+
+The line store covers 24 cycles from a lookup's pick to its update's pick at
+the full packet rate (eight other lines loaded). An update farther from its
+lookup gets the same result and costs one more array cycle.
+
+Scan ports
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and test enable of every clock gate, 0 in func
+   * - ``scan_mode``
+     - in
+     - 1
+     - bypasses the reset synchronizers, 0 in func
+   * - ``scan_in``
+     - in
+     - 16
+     - chain inputs, 0 to 14 in clk, 15 in pclk
+   * - ``scan_out``
+     - out
+     - 16
+     - chain outputs, 0 to 14 in clk, 15 in pclk
+
+In ``shift`` both clocks run at 10 ns and ``scan_en`` and ``scan_mode`` are 1.
+``scan_in`` and ``scan_out`` have 3.0 ns maximum and 0 ns minimum outside
+delay, against clk for indices 0 to 14 and against pclk for index 15. The same
+budget applies in ``func``, where ``scan_en`` and ``scan_mode`` are 0. The
+functional ports keep their functional delays in ``shift``, against the 10 ns
+clocks.
+
+.. list-table:: Functional port budgets
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - ports
+     - outside delay
+     - clock
+     - driver and load
+   * - ``req*``, ``rsp*``
+     - 450 ps
+     - clk
+     - BUFx4_ASAP7_75t_L, 5 fF
+   * - ``axi_*``
+     - 560 ps
+     - clk
+     - BUFx4_ASAP7_75t_L, 10 fF
+   * - ``apb_*``
+     - 4.0 ns
+     - pclk
+     - BUFx4_ASAP7_75t_L, 5 fF
