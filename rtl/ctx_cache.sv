@@ -315,6 +315,9 @@ module ctx_cache #(
   logic [1:0]   pick_op;
   logic         pick_port;
   logic [23:0]  pick_id;
+  logic [3:0]   pick_source;
+  logic [23:0]  pick_other_id;
+  logic [3:0][23:0] candidate_ids;
   logic [1:0]   pick_way;
   logic [223:0] pick_data;
   logic [6:0]   pick_wmask;
@@ -337,7 +340,8 @@ module ctx_cache #(
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .lookup_id          (pick_id),
+    .lookup_ids         (candidate_ids),
+    .lookup_select      (pick_source),
     .lookup_match       (miss_match),
     .pinned             (miss_pinned),
     .replay_valid       (replay_valid),
@@ -430,7 +434,8 @@ module ctx_cache #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .lookup_id       (pick_id),
+    .lookup_ids      (candidate_ids),
+    .lookup_select   (pick_source),
     .lookup_match    (buffer_match),
     .select          (buffer_select),
     .select_data     (buffer_select_data),
@@ -538,6 +543,8 @@ module ctx_cache #(
   logic [1:0]  reserved_data;
   logic [1:0]  reserved_buffer;
 
+  assign candidate_ids = {pick_other_id, replay_id, head1_id, head0_id};
+
   access_arbiter arbiter (
     .clk                 (clk),
     .rst_n               (core_rst_n),
@@ -610,6 +617,8 @@ module ctx_cache #(
     .pick_op             (pick_op),
     .pick_port           (pick_port),
     .pick_id             (pick_id),
+    .pick_source         (pick_source),
+    .pick_other_id       (pick_other_id),
     .pick_way            (pick_way),
     .pick_data           (pick_data),
     .pick_wmask          (pick_wmask),

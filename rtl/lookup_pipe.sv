@@ -300,6 +300,22 @@ module lookup_pipe #(
     p2_data <= p1_data;
   end
 
+  // P2 compares against the stages ahead of it, made one cycle early from the registers that will hold them
+  logic        p2_set_ahead;
+  logic        p2_set_behind;
+  logic [2:0]  p2_id_history;
+  logic [2:0]  p2_set_history;
+  logic [23:0] p3_line_id;
+  logic [23:0] history0_id;
+  logic [23:0] history1_id;
+
+  always_ff @(posedge p2_clk) begin
+    p2_set_ahead <= p1_id[7:0] == p2_id[7:0];
+    p2_set_behind <= p1_id[7:0] == p3_id[7:0];
+    p2_id_history <= {p1_id == history0_id, p1_id == p3_line_id, p1_id == p2_id};
+    p2_set_history <= {p1_id[7:0] == history0_id[7:0], p1_id[7:0] == p3_line_id[7:0], p1_id[7:0] == p2_id[7:0]};
+  end
+
   always_ff @(posedge p3_clk) begin
     p3_control <= p2_control;
     p3_data <= p2_data;
@@ -355,7 +371,6 @@ module lookup_pipe #(
   logic [95:0]      p3_tag_word;
   logic             p3_cancel;
   logic             p3_line_we;
-  logic [23:0]      p3_line_id;
   logic             p3_write_uncorrectable;
   logic             p3_write_corrected;
   logic             p3_inject_tag;
@@ -364,13 +379,11 @@ module lookup_pipe #(
   // the lines written or returned by the last three accesses, and last cycle's tag write
   logic [1:0]   p3_line_way;
   logic         history0_valid;
-  logic [23:0]  history0_id;
   logic [1:0]   history0_way;
   logic [223:0] history0_line;
   logic         history0_uncorrectable;
   logic         history0_corrected;
   logic         history1_valid;
-  logic [23:0]  history1_id;
   logic [1:0]   history1_way;
   logic [223:0] history1_line;
   logic         history1_uncorrectable;
@@ -386,7 +399,6 @@ module lookup_pipe #(
   logic [7:0]  p2_set;
   logic [3:0]  raw_single;
   logic [3:0]  raw_double;
-  logic [95:0] effective_word;
   logic [71:0] effective_data;
   logic [3:0]  effective_single;
   logic [3:0]  effective_double;
@@ -396,9 +408,20 @@ module lookup_pipe #(
 
   assign p2_set = p2_id[7:0];
 
+  // each source of a way's tag word is decoded on its own, and the results are selected after
   for (genvar way = 0; way < 4; way++) begin : tag_check
     logic [17:0] raw_data;
-    logic [5:0]  fix_check;
+    logic [17:0] ahead_data;
+    logic        ahead_single;
+    logic        ahead_double;
+    logic [17:0] behind_data;
+    logic        behind_single;
+    logic        behind_double;
+    logic [5:0]  raw_check;
+    logic [5:0]  ahead_check;
+    logic [5:0]  behind_check;
+    logic        from_ahead;
+    logic        from_behind;
 
     secded_tag_dec raw_decoder (
       .word         (p2_tag_raw[24*way +: 24]),
@@ -407,29 +430,57 @@ module lookup_pipe #(
       .double_error (raw_double[way])
     );
 
+    secded_tag_dec ahead_decoder (
+      .word         (p3_tag_word[24*way +: 24]),
+      .data         (ahead_data),
+      .single_error (ahead_single),
+      .double_error (ahead_double)
+    );
+
+    secded_tag_dec behind_decoder (
+      .word         (tag_history_word[24*way +: 24]),
+      .data         (behind_data),
+      .single_error (behind_single),
+      .double_error (behind_double)
+    );
+
+    secded_tag_enc raw_encoder (
+      .data  (raw_data),
+      .check (raw_check)
+    );
+
+    secded_tag_enc ahead_encoder (
+      .data  (ahead_data),
+      .check (ahead_check)
+    );
+
+    secded_tag_enc behind_encoder (
+      .data  (behind_data),
+      .check (behind_check)
+    );
+
+    assign from_ahead = p3_effective & p3_tag_we[way] & p2_set_ahead;
+    assign from_behind = tag_history_we[way] & p2_set_behind;
+
     always_comb begin
-      if (p3_effective & p3_tag_we[way] & (p3_id[7:0] == p2_set)) begin
-        effective_word[24*way +: 24] = p3_tag_word[24*way +: 24];
-      end else if (tag_history_we[way] & (tag_history_set == p2_set)) begin
-        effective_word[24*way +: 24] = tag_history_word[24*way +: 24];
+      if (from_ahead) begin
+        effective_data[18*way +: 18] = ahead_data;
+        effective_single[way] = ahead_single;
+        effective_double[way] = ahead_double;
+        fix_word[way] = {ahead_check, ahead_data};
+      end else if (from_behind) begin
+        effective_data[18*way +: 18] = behind_data;
+        effective_single[way] = behind_single;
+        effective_double[way] = behind_double;
+        fix_word[way] = {behind_check, behind_data};
       end else begin
-        effective_word[24*way +: 24] = p2_tag_raw[24*way +: 24];
+        effective_data[18*way +: 18] = raw_data;
+        effective_single[way] = raw_single[way];
+        effective_double[way] = raw_double[way];
+        fix_word[way] = {raw_check, raw_data};
       end
     end
 
-    secded_tag_dec effective_decoder (
-      .word         (effective_word[24*way +: 24]),
-      .data         (effective_data[18*way +: 18]),
-      .single_error (effective_single[way]),
-      .double_error (effective_double[way])
-    );
-
-    secded_tag_enc fix_encoder (
-      .data  (effective_data[18*way +: 18]),
-      .check (fix_check)
-    );
-
-    assign fix_word[way] = {fix_check, effective_data[18*way +: 18]};
     assign effective_valid[way] = effective_data[18*way + 16];
     assign effective_dirty[way] = effective_data[18*way + 17];
   end
@@ -479,8 +530,8 @@ module lookup_pipe #(
   logic [1:0]  evict_way;
   logic        evict_live;
   logic        evict_dirty;
+  logic [15:0] victim_tag;
   logic [23:0] victim_id;
-  logic [23:0] key_id;
   logic        select_history0;
   logic        select_history1;
   logic        select_history2;
@@ -502,8 +553,8 @@ module lookup_pipe #(
   assign tag_checked = uses_array & p2_reads;
 
   // an access younger than a cancelled one to its set is cancelled too, to keep the order of one id
-  assign kill = uses_array & ((p3_valid & p3_cancel & (p3_id[7:0] == p2_set))
-                            | (cancel_history_valid[0] & (cancel_history_set[7:0] == p2_set)));
+  assign kill = uses_array & ((p3_valid & p3_cancel & p2_set_ahead)
+                            | (cancel_history_valid[0] & p2_set_behind));
   assign raw_error = tag_checked & (|(raw_single | raw_double));
   assign tag_uncorrectable = tag_checked & (|effective_double);
   assign cancel = kill | forward_fail | (raw_error & ~tag_uncorrectable);
@@ -537,13 +588,18 @@ module lookup_pipe #(
   assign evict_way = (p2_fill | p2_flush | p2_clear) ? p2_way : hit_way;
   assign evict_live = p2_fill ? all_valid : (p2_flush ? effective_valid[p2_way] : hit_any);
   assign evict_dirty = effective_dirty[evict_way];
-  assign victim_id = (p2_fill | p2_flush) ? {effective_data[18*p2_way +: 16], p2_set} : p2_id;
-  assign key_id = (p2_fill | p2_flush) ? victim_id : p2_id;
+  assign victim_tag = effective_data[18*p2_way +: 16];
+  assign victim_id = (p2_fill | p2_flush) ? {victim_tag, p2_set} : p2_id;
 
   // newest write of the line wins over the buffer and the array
-  assign select_history0 = p3_effective & p3_line_we & (p3_line_id == key_id);
-  assign select_history1 = ~select_history0 & history0_valid & (history0_id == key_id);
-  assign select_history2 = ~select_history0 & ~select_history1 & history1_valid & (history1_id == key_id);
+  logic [2:0]  key_history;
+
+  assign key_history = (p2_fill | p2_flush)
+                     ? (p2_set_history & {victim_tag == history1_id[23:8], victim_tag == history0_id[23:8], victim_tag == p3_line_id[23:8]})
+                     : p2_id_history;
+  assign select_history0 = p3_effective & p3_line_we & key_history[0];
+  assign select_history1 = ~select_history0 & history0_valid & key_history[1];
+  assign select_history2 = ~select_history0 & ~select_history1 & history1_valid & key_history[2];
   assign line_uncorrectable = select_history0 ? p3_write_uncorrectable
                             : (select_history1 ? history0_uncorrectable
                             : (select_history2 ? history1_uncorrectable : read_uncorrectable));

@@ -2,7 +2,8 @@ module miss_table (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [23:0]  lookup_id,
+  input  logic [3:0][23:0] lookup_ids,
+  input  logic [3:0]   lookup_select,
   output logic [15:0]  lookup_match,
   input  logic [15:0]  pinned,
   output logic         replay_valid,
@@ -97,7 +98,8 @@ module miss_table (
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      lookup_match[i] = (state[i] != FREE) & (entry_id[i] == lookup_id);
+      lookup_match[i] = (state[i] != FREE) & (|(lookup_select & {entry_id[i] == lookup_ids[3], entry_id[i] == lookup_ids[2],
+                                                                 entry_id[i] == lookup_ids[1], entry_id[i] == lookup_ids[0]}));
       enqueue_match[i] = (state[i] != FREE) & (entry_id[i] == enqueue_id);
       replayable[i] = (state[i] == FILLED) | (state[i] == FAILED) | (state[i] == READY);
       select_candidates[i] = replayable[i] & ~list_empty[i];
@@ -162,16 +164,23 @@ module miss_table (
   assign replay_port = pool_port[pointer];
   assign replay_wmask = pool_wmask[pointer];
   assign replay_data = (pointer >= SLOT_BITS'(POOL_DATA)) ? '0 : pool_data[pointer[$clog2(POOL_DATA)-1:0]];
-  assign replay_id = entry_id[current];
   assign replay_entry = current;
-  assign replay_fetched = state[current] == FILLED;
-  assign replay_force_error = state[current] == FAILED;
 
   assign retire_live = retire_valid & current_valid;
   assign enqueue_current = enqueue_valid & current_valid & (enqueue_entry == current) & ~enqueue_new;
   assign pick_last = pointer == tail[current];
 
   // replay engine
+  // The current entry's ID and state are copied when it is chosen, so that the arbiter's compares
+  // start from flip-flops. Neither changes while the entry is current.
+  always_ff @(posedge clk) begin
+    if (!current_valid) begin
+      replay_id <= entry_id[select_entry];
+      replay_fetched <= state[select_entry] == FILLED;
+      replay_force_error <= state[select_entry] == FAILED;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
@@ -287,21 +296,32 @@ module miss_table (
   // occupancy
   always_comb begin
     miss_free = '0;
-    pool_free = '0;
-    pool_data_free = '0;
     for (int i = 0; i < 16; i++) begin
       miss_free = miss_free + 5'(state[i] == FREE);
-    end
-    for (int i = 0; i < POOL_DATA; i++) begin
-      pool_data_free = pool_data_free + {5'd0, ~pool_valid[i]};
-    end
-    pool_free = pool_data_free;
-    for (int i = POOL_DATA; i < POOL; i++) begin
-      pool_free = pool_free + {5'd0, ~pool_valid[i]};
     end
     miss_used = 5'd16 - miss_free;
     table_empty = miss_free == 5'd16;
     pool_empty = pool_free == 6'(POOL);
+  end
+
+  // The free pool slots are counted as they are taken and released, because a count over the
+  // valid bits was on the arbiter's path. A slot counts only when its valid bit really changes.
+  logic [SLOT_BITS-1:0] release_slot;
+  logic                 taken;
+  logic                 released;
+
+  assign release_slot = head[current];
+  assign released = retire_live & (retire_outcome == RETIRE_POP) & pool_valid[release_slot];
+  assign taken = enqueue_valid & ~pool_valid[slot] & ~(retire_live & (retire_outcome == RETIRE_POP) & (release_slot == slot));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_free <= 6'(POOL);
+      pool_data_free <= 6'(POOL_DATA);
+    end else begin
+      pool_free <= pool_free - 6'(taken) + 6'(released);
+      pool_data_free <= pool_data_free - 6'(taken & (slot < SLOT_BITS'(POOL_DATA))) + 6'(released & (release_slot < SLOT_BITS'(POOL_DATA)));
+    end
   end
 
 endmodule

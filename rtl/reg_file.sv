@@ -61,7 +61,9 @@ module reg_file (
   logic        write;
   logic [6:0]  count_event;
   logic [6:0]  count_clear;
+  logic [6:0]  count_pending;
   logic [31:0] counter [7];
+  logic [31:0] count_value [7];
   logic [23:0] errlog_id_value;
   logic [2:0]  errlog_kind_value;
   logic        errlog_valid;
@@ -91,13 +93,13 @@ module reg_file (
       STATUS: reg_rdata = {11'b0, miss_used, 3'b0, buffer_used, 6'b0, flush_busy, init_busy};
       BASE_LO: reg_rdata = {ctx_base[31:5], 5'b0};
       BASE_HI: reg_rdata = {24'b0, ctx_base[39:32]};
-      HIT_COUNT: reg_rdata = counter[0];
-      MISS_COUNT: reg_rdata = counter[1];
-      WRITEBACK_COUNT: reg_rdata = counter[2];
-      CORRECTED_COUNT: reg_rdata = counter[3];
-      UNCORRECTED_COUNT: reg_rdata = counter[4];
-      POISON_COUNT: reg_rdata = counter[5];
-      AXI_ERROR_COUNT: reg_rdata = counter[6];
+      HIT_COUNT: reg_rdata = count_value[0];
+      MISS_COUNT: reg_rdata = count_value[1];
+      WRITEBACK_COUNT: reg_rdata = count_value[2];
+      CORRECTED_COUNT: reg_rdata = count_value[3];
+      UNCORRECTED_COUNT: reg_rdata = count_value[4];
+      POISON_COUNT: reg_rdata = count_value[5];
+      AXI_ERROR_COUNT: reg_rdata = count_value[6];
       ERRINJ: reg_rdata = {10'b0, errinj_bit, 6'b0, errinj_codeword, 5'b0, errinj_double, errinj_target, errinj_arm};
       ERRLOG: reg_rdata = {errlog_valid, 4'b0, errlog_kind_value, errlog_id_value};
       TAGERR_LOG: reg_rdata = {tagerr_valid, 21'b0, tagerr_way_value, tagerr_set_value};
@@ -169,14 +171,38 @@ module reg_file (
     end
   end
 
+  // Events are registered before the increment, because some come straight from the AXI inputs.
+  // A read adds the event still pending, so a counter reads as if it had counted at once.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 7; i++) begin
+    if (!rst_n) begin
+      count_pending <= '0;
+    end else begin
+      count_pending <= count_event & ~count_clear;
+    end
+  end
+
+  for (genvar i = 0; i < 7; i++) begin : counters
+    logic        low_full;
+    logic [15:0] low_next;
+    logic [15:0] high_next;
+
+    // split increment, the high half taking the carry of a full low half
+    assign low_full = &counter[i][15:0];
+    assign low_next = counter[i][15:0] + 16'd1;
+    assign high_next = counter[i][31:16] + 16'd1;
+
+    always_ff @(posedge clk) begin
       if (!rst_n || count_clear[i]) begin
         counter[i] <= '0;
-      end else if (count_event[i]) begin
-        counter[i] <= counter[i] + 32'd1;
+      end else if (count_pending[i]) begin
+        counter[i][15:0] <= low_next;
+        if (low_full) begin
+          counter[i][31:16] <= high_next;
+        end
       end
     end
+
+    assign count_value[i] = counter[i] + 32'(count_pending[i]);
   end
 
   // logs keep the first event, and an event in the cycle of the clearing write is kept

@@ -4,7 +4,8 @@ module victim_buffer #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic [23:0]      lookup_id,
+  input  logic [3:0][23:0] lookup_ids,
+  input  logic [3:0]       lookup_select,
   output logic [DEPTH-1:0] lookup_match,
   input  logic [DEPTH-1:0] select,
   output logic [223:0]     select_data,
@@ -60,10 +61,11 @@ module victim_buffer #(
   logic [DEPTH-1:0]       response_target;
   logic [DEPTH-1:0]       write_target;
 
-  // id compare for the access in P0
+  // id compare for the access in P0, made for every candidate and selected by the pick
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      lookup_match[i] = valid[i] & (entry_id[i] == lookup_id);
+      lookup_match[i] = valid[i] & (|(lookup_select & {entry_id[i] == lookup_ids[3], entry_id[i] == lookup_ids[2],
+                                                       entry_id[i] == lookup_ids[1], entry_id[i] == lookup_ids[0]}));
     end
   end
 
