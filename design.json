@@ -27,24 +27,80 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.12, "target_ns": 1.12},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.12,
+      "target_ns": 1.12
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ctx_cache_tb",
-    "files": ["tb/models/fakeram_256x128.v", "tb/models/fakeram7_256x34.v", "tb/models/ICGx1_ASAP7_75t_L.v", "tb/ctx_cache_tb.sv"],
+    "files": [
+      "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram7_256x34.v",
+      "tb/models/ICGx1_ASAP7_75t_L.v",
+      "tb/bench_pkg.sv",
+      "tb/context_model.sv",
+      "tb/port_agent.sv",
+      "tb/axi_host.sv",
+      "tb/apb_driver.sv",
+      "tb/ctx_cache_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=review",
+      "+test=tables",
+      "+test=flush",
+      "+test=ecc",
+      "+test=axi_errors",
+      "+test=resets_core",
+      "+test=resets_apb",
+      "+test=resets_both",
+      "+test=reset_sweep"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/context_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x34"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ctx_cache/setup.tcl", "sdc": ["sdc/ctx_cache_func.sdc", "sdc/ctx_cache_shift.sdc"]},
-  "goal": {"figure": "bench_packet_rate_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ctx_cache/setup.tcl",
+    "sdc": [
+      "sdc/ctx_cache_func.sdc",
+      "sdc/ctx_cache_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_packet_rate_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,82 @@
+FLOW_THREADS ?= 8
+DEPTH ?= 16
+export FLOW_THREADS DEPTH
+
+FLOW_BUILD := build/ctx_cache
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC := sdc/ctx_cache_func.sdc sdc/ctx_cache_shift.sdc
+FLOW_SETUP := design.json flow/ctx_cache/setup.tcl flow/lib/kit.tcl
+FLOW_LIB := flow/lib/database.tcl flow/lib/checks.tcl flow/lib/scan.tcl
+OPENROAD := openroad -no_init -no_splash -exit
+
+.PHONY: synth floorplan place flow-clean FORCE
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+place: $(FLOW_BUILD)/3_place.odb
+
+# a stage's stamp holds the hash of its inputs' content and of the settings that change its result,
+# and is rewritten only when that hash changes, so that make's date comparison follows content
+define flow_stamp
+	@mkdir -p $(FLOW_BUILD)/logs
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+$(FLOW_BUILD)/synth.stamp: FORCE
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_RTL) flow/stages/synth.tcl,DEPTH=$(DEPTH))
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.stamp
+	TMPDIR=/tmp yosys -c flow/stages/synth.tcl > $(FLOW_BUILD)/logs/1_synth.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/1_synth.log; exit 1; }
+	@grep -A3 "Chip area" $(FLOW_BUILD)/reports/synth_stat.txt | head -1
+	@grep -E "^ +[0-9]+ +[-0-9.E+]+ +cells$$" $(FLOW_BUILD)/reports/synth_stat.txt
+
+$(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/1_synth.v FORCE
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) $(FLOW_SDC) $< $(FLOW_BUILD)/1_synth.synchronizers.tcl \
+		flow/ctx_cache/floorplan.tcl flow/stages/floorplan.tcl,)
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
+	$(OPENROAD) flow/stages/floorplan.tcl > $(FLOW_BUILD)/logs/2_floorplan.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/2_floorplan.log; exit 1; }
+	@grep "^floorplan:" $(FLOW_BUILD)/logs/2_floorplan.log
+
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/2_floorplan.odb FORCE
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) $(FLOW_SDC) $< flow/lib/picture.py flow/stages/place.tcl,)
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.stamp
+	$(OPENROAD) flow/stages/place.tcl > $(FLOW_BUILD)/logs/3_place.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/3_place.log; exit 1; }
+	@head -3 $(FLOW_BUILD)/reports/place_timing.txt
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+FORCE:
+
+.PHONY: check-floorplan check-floorplan-fault
+
+check-floorplan: $(FLOW_BUILD)/3_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# the check must fail on a copy with a macro turned away from its channel
+check-floorplan-fault: $(FLOW_BUILD)/3_place.odb
+	$(OPENROAD) tests/cases/floorplan_fault.tcl
+	! CHECK_FLOORPLAN_DB=$(FLOW_BUILD)/fault/2_floorplan.odb CHECK_PLACED_DB=$(FLOW_BUILD)/fault/3_place.odb \
+		$(OPENROAD) scripts/check_floorplan.tcl
+
+# the flow must stop on each of these, with the message named
+FLOW_FAULTS := unmatched:rsp2_valid unconstrained:unconstrained overlap:overlaps outside:outside supply:unconnected
+
+.PHONY: check-flow-faults
+check-flow-faults: $(FLOW_BUILD)/2_floorplan.odb
+	@for entry in $(FLOW_FAULTS); do \
+		fault=$${entry%%:*}; says=$${entry#*:}; \
+		if FLOW_FAULT=$$fault $(OPENROAD) tests/cases/flow_faults.tcl > $(FLOW_BUILD)/logs/fault_$$fault.log 2>&1; then \
+			echo "FAIL $$fault: the flow went on"; exit 1; \
+		elif grep -q "$$says" $(FLOW_BUILD)/logs/fault_$$fault.log; then \
+			echo "PASS $$fault: $$(grep -m1 "$$says" $(FLOW_BUILD)/logs/fault_$$fault.log)"; \
+		else \
+			echo "FAIL $$fault: stopped without '$$says'"; tail -3 $(FLOW_BUILD)/logs/fault_$$fault.log; exit 1; \
+		fi; \
+	done

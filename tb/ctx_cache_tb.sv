@@ -1,0 +1,2063 @@
+`timescale 1ns/1ps
+module ctx_cache_tb;
+  import bench_pkg::*;
+  import context_model::*;
+
+  localparam bit [11:0] CTRL = 12'h000;
+  localparam bit [11:0] STATUS = 12'h004;
+  localparam bit [11:0] BASE_LO = 12'h008;
+  localparam bit [11:0] BASE_HI = 12'h00C;
+  localparam bit [11:0] HIT_COUNT = 12'h010;
+  localparam bit [11:0] MISS_COUNT = 12'h014;
+  localparam bit [11:0] WRITEBACK_COUNT = 12'h018;
+  localparam bit [11:0] CORRECTED_COUNT = 12'h01C;
+  localparam bit [11:0] UNCORRECTED_COUNT = 12'h020;
+  localparam bit [11:0] POISON_COUNT = 12'h024;
+  localparam bit [11:0] AXI_ERROR_COUNT = 12'h028;
+  localparam bit [11:0] ERRINJ = 12'h030;
+  localparam bit [11:0] ERRLOG = 12'h034;
+  localparam bit [11:0] POISON_RELEASE = 12'h038;
+  localparam bit [11:0] TAG_CLEAR = 12'h03C;
+  localparam bit [11:0] TAGERR_LOG = 12'h040;
+
+  localparam realtime PCLK_HALF = 5.0;
+  localparam realtime PCLK_PHASE = 3.7;
+  localparam int INIT_CYCLES = 256;
+  localparam bit [39:0] BASE = 40'h3A_5C40_0000;
+
+  real period_ns = 1.12;
+  string test_name = "random";
+  int seed = 1;
+  int unsigned cycle_limit = 60000;
+  int unsigned stall_limit = 20000;
+
+  // clocks, resets, scan
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [15:0] scan_in = 16'd0;
+  logic [15:0] scan_out;
+
+  // request and response ports
+  logic req0_valid, req1_valid;
+  logic req0_ready, req1_ready;
+  logic [1:0] req0_op, req1_op;
+  logic [23:0] req0_id, req1_id;
+  logic [223:0] req0_data, req1_data;
+  logic [6:0] req0_wmask, req1_wmask;
+  logic rsp0_valid, rsp1_valid;
+  logic [1:0] rsp0_op, rsp1_op;
+  logic [23:0] rsp0_id, rsp1_id;
+  logic [1:0] rsp0_status, rsp1_status;
+  logic [223:0] rsp0_data, rsp1_data;
+
+  // AXI
+  logic [4:0] axi_awid;
+  logic [39:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_awlock;
+  logic [3:0] axi_awcache;
+  logic [2:0] axi_awprot;
+  logic [3:0] axi_awqos;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [255:0] axi_wdata;
+  logic [31:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [4:0] axi_bid;
+  logic [1:0] axi_bresp;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [4:0] axi_arid;
+  logic [39:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_arlock;
+  logic [3:0] axi_arcache;
+  logic [2:0] axi_arprot;
+  logic [3:0] axi_arqos;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [4:0] axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic axi_rvalid;
+  logic axi_rready;
+
+  // APB
+  logic apb_psel, apb_penable, apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [3:0] apb_pstrb;
+  logic [2:0] apb_pprot;
+  logic [31:0] apb_prdata;
+  logic apb_pready, apb_pslverr;
+
+  ctx_cache dut (.*);
+
+  port_agent port0 (
+    .clk, .rst_n, .port_index(1'b0), .ready(req0_ready), .valid(req0_valid), .op(req0_op), .id(req0_id),
+    .data(req0_data), .wmask(req0_wmask), .response_valid(rsp0_valid), .response_op(rsp0_op),
+    .response_id(rsp0_id), .response_status(rsp0_status), .response_data(rsp0_data)
+  );
+
+  port_agent port1 (
+    .clk, .rst_n, .port_index(1'b1), .ready(req1_ready), .valid(req1_valid), .op(req1_op), .id(req1_id),
+    .data(req1_data), .wmask(req1_wmask), .response_valid(rsp1_valid), .response_op(rsp1_op),
+    .response_id(rsp1_id), .response_status(rsp1_status), .response_data(rsp1_data)
+  );
+
+  axi_host host (
+    .clk, .rst_n,
+    .awid(axi_awid), .awaddr(axi_awaddr), .awlen(axi_awlen), .awsize(axi_awsize), .awburst(axi_awburst),
+    .awlock(axi_awlock), .awcache(axi_awcache), .awprot(axi_awprot), .awqos(axi_awqos),
+    .awvalid(axi_awvalid), .awready(axi_awready),
+    .wdata(axi_wdata), .wstrb(axi_wstrb), .wlast(axi_wlast), .wvalid(axi_wvalid), .wready(axi_wready),
+    .bid(axi_bid), .bresp(axi_bresp), .bvalid(axi_bvalid), .bready(axi_bready),
+    .arid(axi_arid), .araddr(axi_araddr), .arlen(axi_arlen), .arsize(axi_arsize), .arburst(axi_arburst),
+    .arlock(axi_arlock), .arcache(axi_arcache), .arprot(axi_arprot), .arqos(axi_arqos),
+    .arvalid(axi_arvalid), .arready(axi_arready),
+    .rid(axi_rid), .rdata(axi_rdata), .rresp(axi_rresp), .rlast(axi_rlast), .rvalid(axi_rvalid), .rready(axi_rready)
+  );
+
+  apb_driver apb (
+    .pclk, .presetn, .psel(apb_psel), .penable(apb_penable), .pwrite(apb_pwrite), .paddr(apb_paddr),
+    .pwdata(apb_pwdata), .pstrb(apb_pstrb), .pprot(apb_pprot), .prdata(apb_prdata), .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.12;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(PCLK_PHASE);
+    forever #(PCLK_HALF) pclk = ~pclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // core reset empties the cache
+  always @(posedge clk)
+    if (!rst_n)
+      reset_core();
+
+  // ready stays low in reset and through initialization
+  int unsigned low_edges = 0;
+  int unsigned since_release = 0;
+  bit ready_seen = 0;
+  realtime core_release_time = 0;
+  realtime apb_release_time = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (low_edges > 0 && (req0_ready || req1_ready))
+        fail("request port ready during reset");
+      low_edges++;
+      since_release = 0;
+      ready_seen = 0;
+    end else begin
+      low_edges = 0;
+      since_release++;
+      if (since_release <= INIT_CYCLES && (req0_ready || req1_ready))
+        fail("request port ready during initialization");
+      if (req0_ready || req1_ready)
+        ready_seen = 1;
+    end
+  end
+
+  // watchdog
+  int unsigned progress_cycle = 0;
+  int unsigned progress_mark = 0;
+
+  always @(posedge clk) begin
+    if (cycle > cycle_limit)
+      fail("watchdog: run too long");
+    if (responses_total + accepted[0] + accepted[1] != progress_mark || pending_requests() == 0) begin
+      progress_mark = responses_total + accepted[0] + accepted[1];
+      progress_cycle = cycle;
+    end else if (cycle - progress_cycle > stall_limit) begin
+      fail($sformatf("watchdog: no progress, %0d requests pending", pending_requests()));
+    end
+  end
+
+  // time and resets
+
+  realtime reset_assert_time = 0;
+
+  task automatic wait_cycles(int unsigned count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until(int unsigned target);
+    while (cycle < target)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_pclk(int unsigned count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  function automatic realtime min_reset();
+    realtime length;
+    length = 4 * 2 * PCLK_HALF;
+    if (8 * period_ns > length)
+      length = 8 * period_ns;
+    return length;
+  endfunction
+
+  // reset edges fall 0.3 ns after a clk edge, away from every clock edge
+  task automatic pulse_reset(bit core, bit peripheral, realtime length);
+    @(posedge clk);
+    #0.3;
+    reset_assert_time = $realtime;
+    if (core)
+      rst_n = 1'b0;
+    if (peripheral)
+      presetn = 1'b0;
+    #(length);
+    if (core) begin
+      rst_n = 1'b1;
+      core_release_time = $realtime;
+    end
+    if (peripheral) begin
+      presetn = 1'b1;
+      apb_release_time = $realtime;
+    end
+  endtask
+
+  task automatic settle_after_reset();
+    realtime latest;
+    latest = core_release_time > apb_release_time ? core_release_time : apb_release_time;
+    while ($realtime < latest + 100.0)
+      @(posedge pclk);
+  endtask
+
+  task automatic wait_ready();
+    int unsigned start;
+    start = cycle;
+    while (!ready_seen) begin
+      @(negedge clk);
+      if (cycle - start > 3000)
+        fail("request ports never ready");
+    end
+  endtask
+
+  task automatic configure();
+    settle_after_reset();
+    apb.write(BASE_LO, {context_base[31:5], 5'd0});
+    apb.write(BASE_HI, {24'd0, context_base[39:32]});
+    apb.write(CTRL, 32'd1);
+    wait_ready();
+  endtask
+
+  task automatic bring_up();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #100.0;
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    core_release_time = $realtime;
+    apb_release_time = $realtime;
+    configure();
+  endtask
+
+  task automatic core_reset();
+    pulse_reset(1'b1, 1'b0, min_reset());
+    configure();
+  endtask
+
+  // requests
+
+  function automatic id_t make_id(int unsigned tag, int unsigned set);
+    return {tag[15:0], set[7:0]};
+  endfunction
+
+  function automatic bit [6:0] random_mask();
+    bit [6:0] mask;
+    mask = 7'(random64());
+    if (mask == 7'd0)
+      mask = 7'd1;
+    return mask;
+  endfunction
+
+  function automatic void lookup(int port, id_t id, int expect_status = ANY_STATUS, int unsigned not_before = 0,
+                                 int expect_latency = -1);
+    request_t request;
+    request = make_request(LOOKUP, id, random_context(), 7'(random64()));
+    request.expect_status = expect_status;
+    request.not_before = not_before;
+    request.expect_latency = expect_latency;
+    send(port, request);
+  endfunction
+
+  function automatic void update(int port, id_t id, context_t data, bit [6:0] mask, int expect_status = ANY_STATUS,
+                                 int unsigned not_before = 0);
+    request_t request;
+    request = make_request(UPDATE, id, data, mask);
+    request.expect_status = expect_status;
+    request.not_before = not_before;
+    send(port, request);
+  endfunction
+
+  function automatic void update_random(int port, id_t id, int expect_status = ANY_STATUS, int unsigned not_before = 0);
+    update(port, id, random_context(), random_mask(), expect_status, not_before);
+  endfunction
+
+  function automatic void wbinv(int port, id_t id, int expect_status = ANY_STATUS, int unsigned not_before = 0);
+    request_t request;
+    request = make_request(WBINV, id, random_context(), 7'(random64()));
+    request.expect_status = expect_status;
+    request.not_before = not_before;
+    send(port, request);
+  endfunction
+
+  function automatic void reserved(int port, id_t id, int unsigned not_before = 0);
+    request_t request;
+    request = make_request(RESERVED, id, random_context(), 7'(random64()));
+    request.expect_status = BADOP;
+    request.not_before = not_before;
+    send(port, request);
+  endfunction
+
+  task automatic wait_idle(int unsigned limit = 20000);
+    int unsigned start;
+    start = cycle;
+    while (!ports_idle()) begin
+      @(negedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("requests not answered, %0d pending", pending_requests()));
+    end
+  endtask
+
+  task automatic wait_port_idle(int port);
+    int unsigned start;
+    start = cycle;
+    while (send_queue[port].size() != 0 || presenting[port] || outstanding[port].size() != 0) begin
+      @(negedge clk);
+      if (cycle - start > 5000)
+        fail($sformatf("port %0d requests not answered", port));
+    end
+  endtask
+
+  // host memory
+
+  task automatic set_latency(int unsigned read_low, int unsigned read_high, int unsigned write_low, int unsigned write_high);
+    read_latency_min = read_low;
+    read_latency_max = read_high;
+    write_latency_min = write_low;
+    write_latency_max = write_high;
+  endtask
+
+  task automatic set_stalls(int unsigned percent);
+    ar_stall = percent;
+    aw_stall = percent;
+    w_stall = percent;
+    r_stall = percent;
+    b_stall = percent;
+  endtask
+
+  function automatic int unsigned reads_of(id_t id);
+    return reads_issued.exists(id) ? reads_issued[id] : 0;
+  endfunction
+
+  function automatic int unsigned writes_of(id_t id);
+    return writes_issued.exists(id) ? writes_issued[id] : 0;
+  endfunction
+
+  // registers
+
+  task automatic read_register(bit [11:0] address, output bit [31:0] value);
+    apb.read(address, value);
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF);
+    apb.check(address, expected, mask);
+  endtask
+
+  // wait until no miss or buffer entry is in use and the host has nothing pending
+  task automatic wait_quiet(int unsigned limit = 20000);
+    bit [31:0] status;
+    int unsigned start;
+    start = cycle;
+    wait_idle(limit);
+    forever begin
+      read_register(STATUS, status);
+      if (status[12:8] == 5'd0 && status[20:16] == 5'd0 && reads_pending == 0 && writes_pending == 0)
+        break;
+      if (cycle - start > limit)
+        fail($sformatf("cache not quiet, status %08h", status));
+      wait_cycles(20);
+    end
+  endtask
+
+  task automatic flush(output int unsigned done_cycle, input int unsigned limit = 20000);
+    bit [31:0] value;
+    int unsigned start;
+    int unsigned first_accepted[2];
+    int unsigned poll_accepted[2];
+    bit running;
+    apb.write(CTRL, 32'd3);
+    start = cycle;
+    running = 0;
+    forever begin
+      // the flush ran from the end of the first poll that saw it to the start of each later one
+      poll_accepted = accepted;
+      read_register(CTRL, value);
+      if (!value[1])
+        break;
+      if (!running) begin
+        first_accepted = accepted;
+        running = 1;
+      end else if (poll_accepted[0] - first_accepted[0] > 2 || poll_accepted[1] - first_accepted[1] > 2) begin
+        fail("requests accepted beyond the skid buffer during a flush");
+      end
+      if (cycle - start > limit)
+        fail("flush never ends");
+    end
+    done_cycle = cycle;
+    read_register(STATUS, value);
+    if (value[1])
+      fail("STATUS.FLUSH_BUSY after the flush ended");
+  endtask
+
+  // after a flush every update answered before it ended is in host memory
+  task automatic flush_and_check(input int unsigned limit = 20000);
+    int unsigned done_cycle;
+    int unsigned stale;
+    flush(done_cycle, limit);
+    stale = stale_in_host(done_cycle);
+    if (stale != 0)
+      fail($sformatf("%0d contexts not written back by the flush", stale));
+  endtask
+
+  // bench tallies at the last counter clear
+  int unsigned hits_at_clear = 0;
+  int unsigned reads_at_clear = 0;
+  int unsigned writes_at_clear = 0;
+
+  task automatic clear_counters();
+    apb.write(HIT_COUNT, 32'd0);
+    apb.write(MISS_COUNT, 32'd0);
+    apb.write(WRITEBACK_COUNT, 32'd0);
+    apb.write(CORRECTED_COUNT, 32'd0);
+    apb.write(UNCORRECTED_COUNT, 32'd0);
+    apb.write(POISON_COUNT, 32'd0);
+    apb.write(AXI_ERROR_COUNT, 32'd0);
+    hits_at_clear = response_count[HIT];
+    reads_at_clear = read_total;
+    writes_at_clear = write_total;
+  endtask
+
+  function automatic void mark_reset_tallies();
+    hits_at_clear = response_count[HIT];
+    reads_at_clear = read_total;
+    writes_at_clear = write_total;
+  endfunction
+
+  task automatic check_traffic_counters();
+    expect_register(HIT_COUNT, response_count[HIT] - hits_at_clear);
+    expect_register(MISS_COUNT, read_total - reads_at_clear);
+    expect_register(WRITEBACK_COUNT, write_total - writes_at_clear);
+  endtask
+
+  // every listed context misses after a core reset and returns host memory
+  task automatic check_all_miss(ref id_t ids[$]);
+    foreach (ids[i])
+      lookup(i % 2, ids[i], MISS);
+    wait_idle();
+  endtask
+
+  // shared preparation
+
+  id_t filler_ids[$];
+
+  task automatic prepare(ref id_t ids[$], input bit dirty);
+    foreach (ids[i]) begin
+      lookup(i % 2, ids[i]);
+      if (dirty)
+        update_random(i % 2, ids[i]);
+    end
+    wait_idle();
+  endtask
+
+  task automatic prepare_one(id_t id, bit dirty);
+    id_t ids[$];
+    ids.push_back(id);
+    prepare(ids, dirty);
+  endtask
+
+  // eight other hits push a line out of the line store
+  task automatic prepare_filler();
+    filler_ids.delete();
+    for (int tag = 1; tag <= 4; tag++) begin
+      filler_ids.push_back(make_id(tag, 253));
+      filler_ids.push_back(make_id(tag, 254));
+    end
+    prepare(filler_ids, 1'b0);
+  endtask
+
+  task automatic push_out_of_line_store();
+    foreach (filler_ids[i])
+      lookup(0, filler_ids[i], HIT_OR_MISS);
+    wait_idle();
+    foreach (filler_ids[i])
+      lookup(0, filler_ids[i], HIT);
+    wait_idle();
+  endtask
+
+  task automatic expect_buffer_used(int unsigned expected);
+    bit [31:0] status;
+    read_register(STATUS, status);
+    if (status[12:8] != 5'(expected))
+      fail($sformatf("STATUS shows %0d buffer entries in use, %0d expected", status[12:8], expected));
+  endtask
+
+  task automatic wait_writes_settled(int unsigned quiet_cycles, int unsigned limit);
+    int unsigned mark;
+    int unsigned since;
+    int unsigned start;
+    start = cycle;
+    mark = write_total;
+    since = cycle;
+    while (cycle - since < quiet_cycles) begin
+      @(negedge clk);
+      if (write_total != mark) begin
+        mark = write_total;
+        since = cycle;
+      end
+      if (cycle - start > limit)
+        fail("write-backs never settle");
+    end
+  endtask
+
+  function automatic int unsigned read_handshake_due();
+    return last_ar_cycle + read_latency_max;
+  endfunction
+
+  task automatic wait_read_issued(id_t id, int unsigned count);
+    int unsigned start;
+    start = cycle;
+    while (reads_of(id) < count) begin
+      @(negedge clk);
+      if (cycle - start > 2000)
+        fail($sformatf("no AXI read of id %06h", id));
+    end
+  endtask
+
+  // workload
+
+  id_t hot_ids[$];
+  int unsigned packet_index[2];
+  int unsigned miss_packets = 0;
+  bit feeding = 0;
+
+  function automatic void push_packet(int port);
+    id_t id;
+    bit miss;
+    miss = (packet_index[port] % 8) == (port == 0 ? 7 : 3);
+    if (miss) begin
+      // even misses land in sets of dirty lines, odd ones in sets of clean lines
+      if (miss_packets % 2 == 0)
+        id = make_id(64 + miss_packets, 16 + (miss_packets / 2) % 32);
+      else
+        id = make_id(64 + miss_packets, 48 + (miss_packets / 2) % 128);
+      miss_packets++;
+    end else begin
+      id = hot_ids[random_below(hot_ids.size())];
+    end
+    lookup(port, id, miss ? MISS : HIT);
+    update(port, id, random_context(), random_below(4) == 0 ? 7'h7F : 7'h03 | random_mask(), miss ? HIT_OR_MISS : HIT);
+    packet_index[port]++;
+  endfunction
+
+  task automatic feed_lookups();
+    while (feeding) begin
+      for (int port = 0; port < 2; port++)
+        while (send_queue[port].size() < 4)
+          lookup(port, hot_ids[random_below(hot_ids.size())], HIT);
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic feed_packets();
+    while (feeding) begin
+      for (int port = 0; port < 2; port++)
+        while (send_queue[port].size() < 6)
+          push_packet(port);
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic run_workload();
+    int unsigned worst;
+    int unsigned start;
+    int unsigned count;
+    int unsigned access_rate;
+    int unsigned packet_rate;
+    int unsigned ramp;
+    int unsigned window;
+    int unsigned writes_before;
+
+    cycle_limit = 40000;
+    bring_up();
+
+    // warm-up with a fast host
+    set_latency(20, 40, 20, 40);
+    for (int set = 0; set < 16; set++)
+      for (int tag = 1; tag <= 4; tag++)
+        hot_ids.push_back(make_id(tag, set));
+    foreach (hot_ids[i]) begin
+      lookup(i % 2, hot_ids[i], MISS);
+      update_random(i % 2, hot_ids[i], HIT_OR_MISS);
+    end
+    for (int set = 16; set < 48; set++)
+      for (int tag = 1; tag <= 4; tag++) begin
+        lookup(set % 2, make_id(tag, set), MISS);
+        update_random(set % 2, make_id(tag, set), HIT_OR_MISS);
+      end
+    for (int set = 48; set < 176; set++)
+      for (int tag = 1; tag <= 4; tag++)
+        lookup(tag % 2, make_id(tag, set), MISS);
+    wait_idle();
+    wait_cycles(50);
+
+    // uncontended hit latency
+    worst = 0;
+    for (int probe = 0; probe < 8; probe++) begin
+      lookup(probe % 2, hot_ids[probe * 7], HIT, 0, 5);
+      wait_idle();
+      if (last_latency > worst)
+        worst = last_latency;
+      wait_cycles(8);
+    end
+
+    // all-hit lookups on both ports
+    feeding = 1;
+    fork
+      feed_lookups();
+    join_none
+    wait_cycles(300);
+    start = accepted[0] + accepted[1];
+    window = 2000;
+    wait_cycles(window);
+    count = accepted[0] + accepted[1] - start;
+    access_rate = count * 1000 / window;
+    feeding = 0;
+    wait_idle();
+    wait_cycles(20);
+
+    // packets at the host round trip of 200 cycles
+    set_latency(200, 200, 200, 200);
+    packet_index[0] = 0;
+    packet_index[1] = 0;
+    writes_before = write_total;
+    feeding = 1;
+    fork
+      feed_packets();
+    join_none
+    ramp = 1500;
+    window = 4000;
+    wait_cycles(ramp);
+    start = accepted_updates;
+    wait_cycles(window);
+    count = accepted_updates - start;
+    packet_rate = count * 1000 / window;
+    feeding = 0;
+    wait_idle();
+    $display("packet phase: %0d misses, %0d write-backs, most reads pending %0d, most writes pending %0d",
+             miss_packets, write_total - writes_before, max_reads_pending, max_writes_pending);
+
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    $display("FIGURE access_rate_per_kcycle %0d", access_rate);
+    $display("FIGURE packet_rate_per_kcycle %0d", packet_rate);
+  endtask
+
+  // random mixed traffic
+
+  id_t pool[$];
+  int unsigned hot_share = 50;
+  int unsigned op_weight[4];
+  bit traffic_on = 0;
+  bit background_on = 0;
+  bit background_done = 1;
+  int unsigned flushes_in_background = 0;
+
+  function automatic void make_pool(int unsigned sets, int unsigned tags, int unsigned first_set = 0,
+                                    int unsigned first_tag = 1);
+    pool.delete();
+    for (int unsigned tag = 0; tag < tags; tag++)
+      for (int unsigned set = 0; set < sets; set++)
+        pool.push_back(make_id(first_tag + tag, first_set + set));
+  endfunction
+
+  function automatic id_t pick_id();
+    int unsigned hot;
+    hot = pool.size() / 5 + 1;
+    if (chance(hot_share))
+      return pool[random_below(hot)];
+    return pool[random_below(pool.size())];
+  endfunction
+
+  function automatic bit [1:0] pick_op();
+    int unsigned total;
+    int unsigned draw;
+    total = op_weight[0] + op_weight[1] + op_weight[2] + op_weight[3];
+    draw = random_below(total);
+    for (int op = 0; op < 4; op++) begin
+      if (draw < op_weight[op])
+        return 2'(op);
+      draw -= op_weight[op];
+    end
+    return LOOKUP;
+  endfunction
+
+  function automatic request_t random_request();
+    request_t request;
+    int unsigned gap_draw;
+    request = make_request(pick_op(), pick_id(), random_context(), 7'(random64()));
+    gap_draw = random_below(100);
+    request.gap = gap_draw < 65 ? 0 : (gap_draw < 90 ? random_range(1, 3) : random_range(4, 24));
+    if (request.op == RESERVED)
+      request.expect_status = BADOP;
+    return request;
+  endfunction
+
+  // requests on both ports; some pairs hit one id on the same edge
+  task automatic random_traffic(int unsigned count);
+    request_t first;
+    request_t second;
+    int unsigned sent;
+    sent = 0;
+    while (sent < count && traffic_on) begin
+      for (int port = 0; port < 2; port++)
+        while (send_queue[port].size() < 3 && sent < count) begin
+          if (chance(8) && send_queue[0].size() == send_queue[1].size()) begin
+            first = random_request();
+            second = random_request();
+            second.id = first.id;
+            first.gap = 0;
+            second.gap = 0;
+            first.not_before = cycle + 6;
+            second.not_before = cycle + 6;
+            send(0, first);
+            send(1, second);
+            sent += 2;
+          end else begin
+            send(port, random_request());
+            sent++;
+          end
+        end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic check_status_fields();
+    bit [31:0] status;
+    read_register(STATUS, status);
+    if (status[20:16] > 5'd16 || status[12:8] > 5'd24 || status[0])
+      fail($sformatf("STATUS %08h out of range", status));
+  endtask
+
+  task automatic background_registers(int unsigned flush_at);
+    bit [31:0] value;
+    int unsigned done_cycle;
+    background_done = 0;
+    while (background_on) begin
+      case (random_below(6))
+        0: check_status_fields();
+        1: read_register(HIT_COUNT, value);
+        2: read_register(MISS_COUNT, value);
+        3: read_register(ERRLOG, value);
+        4: expect_register(BASE_LO, {context_base[31:5], 5'd0});
+        default: expect_register(CTRL, 32'd1, 32'd1);
+      endcase
+      if (flush_at != 0 && cycle >= flush_at && flushes_in_background == 0) begin
+        flush(done_cycle);
+        flushes_in_background++;
+      end
+      wait_pclk(random_range(1, 8));
+    end
+    background_done = 1;
+  endtask
+
+  task automatic run_random();
+    int unsigned count;
+    cycle_limit = 50000;
+    if (seed % 2 == 1) begin
+      make_pool(12, 10);
+      op_weight = '{40, 38, 14, 8};
+      set_latency(8, 260, 8, 260);
+      set_stalls(25);
+      count = 2600;
+    end else begin
+      make_pool(48, 7, 100, 3);
+      op_weight = '{45, 40, 10, 5};
+      set_latency(30, 200, 30, 200);
+      set_stalls(15);
+      count = 3000;
+    end
+    bring_up();
+    mark_reset_tallies();
+
+    traffic_on = 1;
+    background_on = 1;
+    fork
+      random_traffic(count);
+      background_registers(cycle + 4000);
+    join_none
+    wait_cycles(200);
+    while (send_queue[0].size() + send_queue[1].size() > 0)
+      wait_cycles(50);
+    background_on = 0;
+    wait (background_done);
+    wait_idle();
+
+    set_stalls(0);
+    flush_and_check();
+    check_traffic_counters();
+    wait_quiet();
+
+    core_reset();
+    mark_reset_tallies();
+    expect_register(HIT_COUNT, 32'd0);
+    expect_register(MISS_COUNT, 32'd0);
+    check_all_miss(pool);
+    check_traffic_counters();
+  endtask
+
+  // design review cases
+
+  // an update after its line has left the line store reads the array
+  task automatic review_line_store_fallback();
+    id_t target;
+    target = make_id(1, 200);
+    prepare_one(target, 1'b0);
+    lookup(0, target, HIT);
+    wait_idle();
+    push_out_of_line_store();
+    update_random(0, target, HIT);
+    lookup(1, target, HIT);
+    wait_idle();
+
+    // updates at every distance from their lookup
+    for (int distance = 1; distance <= 8; distance++) begin
+      int unsigned start;
+      push_out_of_line_store();
+      start = cycle + 4;
+      lookup(0, target, HIT, start);
+      update_random(0, target, HIT, start + distance);
+      wait_idle();
+    end
+    lookup(1, target, HIT);
+    wait_idle();
+  endtask
+
+  // accesses to a victim during its eviction read find it, never host memory
+  task automatic review_eviction_window();
+    id_t victims[$];
+    id_t lines[$];
+    id_t fresh;
+    int unsigned start;
+    int unsigned reads;
+    int unsigned due;
+
+    // write-back-and-invalidate followed by accesses 0 to 5 cycles later
+    for (int offset = 0; offset <= 5; offset++)
+      victims.push_back(make_id(2, 210 + offset));
+    prepare(victims, 1'b1);
+    foreach (victims[offset]) begin
+      reads = reads_of(victims[offset]);
+      start = cycle + 4;
+      wbinv(0, victims[offset], HIT, start);
+      lookup(1, victims[offset], HIT, start + offset);
+      update_random(1, victims[offset], HIT, start + offset + 1);
+      wait_idle();
+      if (reads_of(victims[offset]) != reads)
+        fail($sformatf("victim %06h read from host memory", victims[offset]));
+    end
+
+    // same port, back to back
+    victims.delete();
+    victims.push_back(make_id(3, 216));
+    prepare(victims, 1'b1);
+    reads = reads_of(victims[0]);
+    wbinv(0, victims[0], HIT);
+    lookup(0, victims[0], HIT);
+    update_random(0, victims[0], HIT);
+    wait_idle();
+    if (reads_of(victims[0]) != reads)
+      fail("victim read from host memory");
+
+    // a fill evicting one of four dirty lines, accesses to all four around it
+    for (int offset = 0; offset <= 8; offset++) begin
+      lines.delete();
+      for (int tag = 1; tag <= 4; tag++)
+        lines.push_back(make_id(tag, 220 + offset));
+      prepare(lines, 1'b1);
+      reads = 0;
+      foreach (lines[i])
+        reads += reads_of(lines[i]);
+      fresh = make_id(9, 220 + offset);
+      lookup(0, fresh, MISS);
+      wait_read_issued(fresh, 1);
+      due = read_handshake_due();
+      foreach (lines[i]) begin
+        lookup(0, lines[i], HIT, due + offset - 2 + i);
+        update_random(1, lines[3 - i], HIT, due + offset - 2 + i);
+      end
+      wait_idle();
+      foreach (lines[i])
+        reads -= reads_of(lines[i]);
+      if (reads != 0)
+        fail($sformatf("dirty line of set %0d read from host memory", 220 + offset));
+      lookup(1, fresh, HIT);
+      wait_idle();
+    end
+
+    // misses to one id on both ports on one edge, and on consecutive cycles
+    for (int gap = 0; gap <= 2; gap++) begin
+      fresh = make_id(10 + gap, 230);
+      start = cycle + 4;
+      lookup(0, fresh, MISS, start);
+      update_random(1, fresh, MISS, start + gap);
+      wait_idle();
+      if (reads_of(fresh) != 1)
+        fail($sformatf("%0d reads for one missing id", reads_of(fresh)));
+    end
+    // a write-back-and-invalidate between them drops the clean line, so the update may miss again
+    fresh = make_id(13, 230);
+    start = cycle + 4;
+    lookup(0, fresh, MISS, start);
+    update_random(0, fresh, MISS, start + 1);
+    wbinv(1, fresh, HIT_OR_MISS, start + 1);
+    wait_idle();
+    if (reads_of(fresh) > 2)
+      fail("third read for one missing id");
+  endtask
+
+  // updates to a buffered context around its write-data handshake and its write response
+  task automatic buffer_update_trial(id_t target, bit around_response, int offset);
+    int unsigned start;
+    int unsigned handshake;
+    int unsigned writes;
+    writes = writes_of(target);
+    if (around_response)
+      hold_write_response = 1;
+    else
+      hold_write_data = 1;
+    wbinv(0, target, HIT);
+    start = cycle;
+    while (writes_of(target) == writes || (!around_response && !axi_wvalid)
+           || (around_response && last_w_cycle < last_aw_cycle)) begin
+      @(negedge clk);
+      if (cycle - start > 500)
+        fail($sformatf("no write-back of %06h", target));
+    end
+    wait_cycles(2);
+    handshake = cycle + 10;
+    update_random(1, target, HIT_OR_MISS, handshake + offset);
+    wait_until(handshake - 1);
+    hold_write_data = 0;
+    hold_write_response = 0;
+    wait_until(handshake + 1);
+    if (!around_response && last_w_cycle != handshake)
+      fail($sformatf("W handshake at %0d, planned %0d", last_w_cycle, handshake));
+    if (around_response && last_b_cycle != handshake)
+      $display("note: B handshake at %0d, planned %0d", last_b_cycle, handshake);
+    wait_idle();
+    wait_cycles(4);
+  endtask
+
+  task automatic review_buffer_updates();
+    id_t targets[$];
+    for (int offset = -6; offset <= 6; offset++) begin
+      targets.push_back(make_id(4, 128 + offset + 6));
+      targets.push_back(make_id(4, 160 + offset + 6));
+    end
+    prepare(targets, 1'b1);
+    set_latency(40, 40, 2, 2);
+    for (int offset = -6; offset <= 6; offset++) begin
+      buffer_update_trial(make_id(4, 128 + offset + 6), 1'b0, offset);
+      buffer_update_trial(make_id(4, 160 + offset + 6), 1'b1, offset);
+    end
+    set_latency(40, 40, 60, 60);
+    flush_and_check();
+    foreach (targets[i])
+      lookup(i % 2, targets[i], MISS);
+    wait_idle();
+  endtask
+
+  // a fill into a way that held another id; both read back
+  task automatic review_way_reuse();
+    id_t lines[$];
+    for (int tag = 1; tag <= 6; tag++)
+      lines.push_back(make_id(tag, 199));
+    for (int round = 0; round < 3; round++) begin
+      prepare(lines, round != 1);
+      foreach (lines[i])
+        lookup(i % 2, lines[i], HIT_OR_MISS);
+      wait_idle();
+    end
+  endtask
+
+  // an update merged from the line store beside an older update to the same line
+  task automatic review_line_store_race();
+    id_t target;
+    id_t lines[$];
+    id_t fresh;
+    int unsigned start;
+    int unsigned due;
+    int trial;
+    trial = 0;
+    for (int first = 1; first <= 3; first++)
+      for (int second = 1; second <= 4; second++)
+        for (int other_port = 0; other_port < 2; other_port++) begin
+          target = make_id(5, 100 + trial);
+          trial++;
+          prepare_one(target, 1'b0);
+          push_out_of_line_store();
+          start = cycle + 4;
+          lookup(0, target, HIT, start);
+          update(0, target, random_context(), 7'h01, HIT, start + first);
+          update(other_port, target, random_context(), 7'h02, HIT, start + first + second);
+          lookup(1, target, HIT, start + first + second + 8);
+          wait_idle();
+        end
+
+    // an update in the store's shadow of a fill that replaced its clean line
+    for (int offset = 0; offset <= 8; offset++) begin
+      lines.delete();
+      for (int tag = 1; tag <= 4; tag++)
+        lines.push_back(make_id(tag, 30 + offset));
+      prepare(lines, 1'b0);
+      foreach (lines[i])
+        lookup(i % 2, lines[i], HIT);
+      wait_idle();
+      fresh = make_id(9, 30 + offset);
+      lookup(0, fresh, MISS);
+      wait_read_issued(fresh, 1);
+      due = read_handshake_due();
+      foreach (lines[i])
+        update_random(i % 2, lines[i], HIT_OR_MISS, due + offset - 2 + i);
+      wait_idle();
+      lookup(0, fresh, HIT);
+      foreach (lines[i])
+        lookup(1, lines[i], HIT_OR_MISS);
+      wait_idle();
+    end
+  endtask
+
+  // answers at fixed latency that touch nothing, and a buffered id invalidated again
+  task automatic review_fixed_answers();
+    id_t target;
+    request_t request;
+    target = make_id(6, 201);
+    request = make_request(WBINV, target);
+    request.expect_status = MISS;
+    request.expect_latency = 5;
+    send(0, request);
+    wait_idle();
+    request = make_request(RESERVED, target, random_context(), 7'h7F);
+    request.expect_status = BADOP;
+    request.expect_latency = 5;
+    send(1, request);
+    wait_idle();
+    if (reads_of(target) != 0)
+      fail("host read for an absent id");
+    prepare_one(target, 1'b1);
+    reserved(0, target);
+    lookup(0, target, HIT);
+    wbinv(1, target, HIT);
+    wbinv(1, target, HIT);
+    lookup(0, target, HIT);
+    reserved(1, target);
+    wait_idle();
+    if (reads_of(target) != 1)
+      fail("buffered id read from host memory");
+  endtask
+
+  task automatic run_review();
+    cycle_limit = 60000;
+    bring_up();
+    set_latency(40, 40, 60, 60);
+    prepare_filler();
+    review_line_store_fallback();
+    review_eviction_window();
+    review_buffer_updates();
+    review_way_reuse();
+    review_fixed_answers();
+    review_line_store_race();
+    flush_and_check();
+  endtask
+
+  // full tables
+
+  int unsigned measured_depth = 0;
+
+  // the miss table at one free entry, then misses on both ports every cycle
+  task automatic tables_miss_full();
+    bit [31:0] status;
+    hold_read_data = 1;
+    for (int i = 0; i < 15; i++)
+      lookup(i % 2, make_id(1, 10 + i), MISS);
+    wait_cycles(150);
+    read_register(STATUS, status);
+    if (status[20:16] != 5'd15 || reads_pending != 15)
+      fail($sformatf("15 misses outstanding, STATUS %08h, host %0d", status, reads_pending));
+    for (int i = 0; i < 20; i++) begin
+      lookup(0, make_id(2, 30 + i), MISS);
+      lookup(1, make_id(3, 30 + i), MISS);
+      if (i % 4 == 0)
+        update_random(i % 8 == 0, make_id(1, 10), HIT_OR_MISS);
+    end
+    wait_cycles(300);
+    read_register(STATUS, status);
+    if (status[20:16] != 5'd16 || reads_pending != 16)
+      fail($sformatf("miss table not full, STATUS %08h, host %0d", status, reads_pending));
+    hold_read_data = 0;
+    wait_idle();
+    if (max_reads_pending > 16)
+      fail("more than 16 reads outstanding");
+  endtask
+
+  // waiting pool and its update data entries
+  task automatic tables_pool_full();
+    hold_read_data = 1;
+    for (int i = 0; i < 3; i++)
+      lookup(i % 2, make_id(4, 60 + i), MISS);
+    for (int round = 0; round < 10; round++)
+      for (int i = 0; i < 3; i++)
+        update_random((round + i) % 2, make_id(4, 60 + i), HIT_OR_MISS);
+    wait_cycles(400);
+    hold_read_data = 0;
+    wait_idle();
+
+    // sixteen waiting updates, then an update and lookups that miss elsewhere
+    hold_read_data = 1;
+    lookup(0, make_id(5, 64), MISS);
+    for (int i = 0; i < 16; i++)
+      update_random(i % 2, make_id(5, 64), HIT_OR_MISS);
+    update_random(0, make_id(5, 65), HIT_OR_MISS);
+    update_random(1, make_id(5, 66), HIT_OR_MISS);
+    lookup(0, make_id(5, 67), HIT_OR_MISS);
+    lookup(1, make_id(5, 67), HIT_OR_MISS);
+    wait_cycles(400);
+    hold_read_data = 0;
+    wait_idle();
+    lookup(0, make_id(5, 64), HIT);
+    lookup(1, make_id(5, 65), HIT);
+    lookup(0, make_id(5, 66), HIT);
+    wait_idle();
+  endtask
+
+  task automatic dirty_sets(int unsigned first_set, int unsigned sets);
+    id_t lines[$];
+    for (int unsigned set = first_set; set < first_set + sets; set++)
+      for (int tag = 1; tag <= 4; tag++)
+        lines.push_back(make_id(tag, set));
+    prepare(lines, 1'b1);
+  endtask
+
+  // write responses withheld: the buffer fills and shows its depth
+  task automatic tables_buffer_full();
+    bit [31:0] status;
+    id_t extra;
+    set_latency(30, 30, 30, 30);
+    dirty_sets(100, 32);
+    extra = make_id(1, 140);
+    prepare_one(extra, 1'b1);
+    wait_quiet();
+
+    hold_write_response = 1;
+    for (int i = 0; i < 30; i++)
+      lookup(i % 2, make_id(20, 100 + i), MISS);
+    wait_writes_settled(300, 4000);
+    measured_depth = writes_pending;
+    $display("victim buffer depth %0d (write-backs outstanding with responses withheld)", measured_depth);
+    if (measured_depth < 12 || measured_depth > 24)
+      fail($sformatf("victim buffer depth %0d outside 12 to 24", measured_depth));
+    expect_buffer_used(measured_depth);
+
+    // a write-back-and-invalidate with the buffer full waits for an entry
+    wbinv(0, extra, HIT);
+    wait_cycles(200);
+    if (outstanding[0].size() == 0)
+      fail("write-back-and-invalidate answered with the buffer full");
+    if (writes_pending != measured_depth)
+      fail("write-back issued beyond the buffer depth");
+    hold_write_response = 0;
+    wait_idle();
+    wait_quiet();
+    lookup(1, extra, MISS);
+    for (int i = 0; i < 30; i++)
+      lookup(i % 2, make_id(20, 100 + i), HIT_OR_MISS);
+    wait_idle();
+  endtask
+
+  // back-to-back dirty evictions at the host round trip
+  task automatic tables_eviction_burst(int unsigned count, int unsigned first_set, bit withhold);
+    int unsigned start;
+    int unsigned held;
+    int unsigned longest;
+    set_latency(30, 30, 30, 30);
+    dirty_sets(first_set, count);
+    wait_quiet();
+    set_latency(200, 200, 200, 200);
+    if (withhold)
+      hold_write_response = 1;
+    for (int i = 0; i < count; i++)
+      lookup(i % 2, make_id(30, first_set + i), MISS);
+    start = cycle;
+    held = 0;
+    longest = 0;
+    while (!ports_idle()) begin
+      @(negedge clk);
+      if ((req0_valid && !req0_ready) || (req1_valid && !req1_ready))
+        held++;
+      else
+        held = 0;
+      if (held > longest)
+        longest = held;
+      if (withhold && cycle - start == 800)
+        hold_write_response = 0;
+      if (cycle - start > 6000)
+        fail("eviction burst not answered");
+    end
+    hold_write_response = 0;
+    $display("%0d dirty evictions%s: answered in %0d cycles, ports held off at most %0d cycles", count,
+             withhold ? " with responses withheld" : "", cycle - start, longest);
+    wait_quiet();
+    for (int i = 0; i < count; i++)
+      lookup(i % 2, make_id(30, first_set + i), HIT);
+    wait_idle();
+  endtask
+
+  // a flush whose steps find the buffer full
+  task automatic tables_flush_buffer_full();
+    set_latency(30, 30, 30, 30);
+    dirty_sets(200, 8);
+    wait_quiet();
+    hold_write_response = 1;
+    for (int i = 0; i < 8; i++)
+      wbinv(i % 2, make_id(1, 200 + i), HIT);
+    for (int i = 0; i < 8; i++)
+      wbinv(i % 2, make_id(2, 200 + i), HIT_OR_MISS);
+    for (int i = 0; i < 8; i++)
+      wbinv(i % 2, make_id(3, 200 + i), HIT_OR_MISS);
+    wait_cycles(200);
+    fork
+      flush_and_check(8000);
+      begin
+        wait_cycles(1500);
+        hold_write_response = 0;
+      end
+    join
+    wait_idle();
+  endtask
+
+  task automatic run_tables();
+    cycle_limit = 60000;
+    bring_up();
+    set_latency(30, 30, 30, 30);
+    tables_miss_full();
+    tables_pool_full();
+    tables_buffer_full();
+    tables_eviction_burst(measured_depth + 1, 150, 1'b0);
+    tables_eviction_burst(measured_depth + 2, 176, 1'b1);
+    tables_flush_buffer_full();
+  endtask
+
+  // flush
+
+  task automatic start_flush();
+    apb.write(CTRL, 32'd3);
+  endtask
+
+  task automatic wait_flush_done(output int unsigned done_cycle, input int unsigned limit = 20000);
+    bit [31:0] value;
+    int unsigned start;
+    start = cycle;
+    forever begin
+      read_register(CTRL, value);
+      if (!value[1])
+        break;
+      if (cycle - start > limit)
+        fail("flush never ends");
+    end
+    done_cycle = cycle;
+  endtask
+
+  // a flush with sixteen misses outstanding and updates waiting, reads slower than the walk
+  task automatic flush_with_misses();
+    id_t touched[$];
+    int unsigned done_cycle;
+    int unsigned stale;
+    set_latency(30, 30, 30, 30);
+    dirty_sets(0, 32);
+    for (int set = 0; set < 32; set++)
+      for (int tag = 1; tag <= 4; tag++)
+        touched.push_back(make_id(tag, set));
+    wait_quiet();
+
+    set_latency(1600, 1700, 40, 40);
+    for (int i = 0; i < 16; i++) begin
+      touched.push_back(make_id(7, 40 + i));
+      lookup(i % 2, make_id(7, 40 + i), MISS);
+      if (i < 8)
+        update_random(i % 2, make_id(7, 40 + i), MISS);
+    end
+    while (send_queue[0].size() + send_queue[1].size() + presenting[0] + presenting[1] > 0)
+      @(negedge clk);
+    wait_cycles(20);
+    start_flush();
+    wait_flush_done(done_cycle, 10000);
+    if (outstanding[0].size() + outstanding[1].size() != 0)
+      fail("flush ended with requests unanswered");
+    stale = stale_in_host(done_cycle);
+    if (stale != 0)
+      fail($sformatf("%0d contexts not written back by the flush", stale));
+
+    core_reset();
+    set_latency(30, 30, 30, 30);
+    check_all_miss(touched);
+  endtask
+
+  // an update that will miss, picked just before the flush starts
+  task automatic flush_race();
+    int unsigned delay;
+    int unsigned done_cycle;
+    int unsigned stale;
+    id_t target;
+    bit seen;
+    set_latency(60, 60, 40, 40);
+
+    // time from the APB setup phase to the ports going not ready
+    fork
+      start_flush();
+      begin
+        seen = 0;
+        delay = 25;
+        while (!apb.busy || cycle <= apb.setup_cycle)
+          @(negedge clk);
+        while (!seen && cycle - apb.setup_cycle < 300) begin
+          @(negedge clk);
+          if (!req0_ready) begin
+            seen = 1;
+            delay = cycle - apb.setup_cycle;
+          end
+        end
+      end
+    join
+    wait_flush_done(done_cycle);
+    $display("flush holds the ports %0d cycles after the APB setup phase", delay);
+
+    for (int offset = -8; offset <= 3; offset++) begin
+      target = make_id(8, 60 + offset + 8);
+      fork
+        start_flush();
+        begin
+          while (!apb.busy || cycle <= apb.setup_cycle)
+            @(negedge clk);
+          update_random(offset % 2 == 0, target, MISS, apb.setup_cycle + delay + offset);
+        end
+      join
+      wait_flush_done(done_cycle);
+      wait_idle();
+      stale = stale_in_host(done_cycle);
+      if (stale != 0)
+        fail($sformatf("update to %06h lost by the flush", target));
+    end
+  endtask
+
+  task automatic run_flush();
+    cycle_limit = 60000;
+    bring_up();
+    flush_with_misses();
+    flush_race();
+    flush_and_check();
+  endtask
+
+  // error injection
+
+  task automatic inject(bit tag, bit double, int unsigned codeword, int unsigned bit_index);
+    apb.write(ERRINJ, {10'd0, 6'(bit_index), 6'd0, 2'(codeword), 5'd0, double, tag, 1'b1});
+  endtask
+
+  // the armed flip lands in this update's array write
+  task automatic write_with_error(id_t target, bit tag, bit double, int unsigned codeword, int unsigned bit_index);
+    inject(tag, double, codeword, bit_index);
+    update_random(0, target, HIT);
+    wait_port_idle(0);
+    wait_cycles(10);
+    expect_register(ERRINJ, 32'd0, 32'd1);
+  endtask
+
+  task automatic expect_log(bit [2:0] kind, id_t id, bit [2:0] other_kind = 3'd0);
+    bit [31:0] value;
+    read_register(ERRLOG, value);
+    if (value != {1'b1, 4'd0, kind, id} && (other_kind == 3'd0 || value != {1'b1, 4'd0, other_kind, id}))
+      fail($sformatf("ERRLOG reads %08h, kind %0d id %06h expected", value, kind, id));
+    apb.write(ERRLOG, 32'd0);
+    expect_register(ERRLOG, 32'd0, 32'h8000_0000);
+  endtask
+
+  task automatic expect_at_least(bit [11:0] address, int unsigned low);
+    bit [31:0] value;
+    read_register(address, value);
+    if (value < low)
+      fail($sformatf("register %03h reads %0d, at least %0d expected", address, value, low));
+  endtask
+
+  task automatic ecc_data_single();
+    id_t target;
+    int codewords[4] = '{0, 1, 2, 3};
+    int bits[4] = '{0, 37, 55, 60};
+    for (int i = 0; i < 4; i++) begin
+      target = make_id(1, 10 + i);
+      prepare_one(target, 1'b0);
+      clear_counters();
+      write_with_error(target, 1'b0, 1'b0, codewords[i], bits[i]);
+      lookup(1, target, HIT);
+      wait_idle();
+      expect_register(CORRECTED_COUNT, 32'd1);
+      lookup(0, target, HIT);
+      wait_idle();
+      expect_register(CORRECTED_COUNT, 32'd2);
+      expect_register(UNCORRECTED_COUNT, 32'd0);
+    end
+  endtask
+
+  // design review DR-9: an uncorrectable codeword, then its poisoned write-back
+  task automatic ecc_data_double();
+    id_t target;
+    id_t other;
+    target = make_id(1, 20);
+    prepare_one(target, 1'b1);
+    clear_counters();
+    apb.write(ERRLOG, 32'd0);
+    write_with_error(target, 1'b0, 1'b1, 1, 12);
+    push_out_of_line_store();
+    error_ids[target] = 2;
+    update(0, target, random_context(), 7'h01);
+    wait_idle();
+    lookup(1, target);
+    wait_idle();
+    expect_at_least(UNCORRECTED_COUNT, 1);
+    expect_register(CORRECTED_COUNT, 32'd0);
+    expect_log(3'd1, target);
+
+    // its write-back is withheld, counted and logged
+    wbinv(0, target);
+    wait_idle();
+    wait_cycles(300);
+    if (writes_of(target) != 0)
+      fail("poisoned context written to host memory");
+    expect_register(POISON_COUNT, 32'd1);
+    expect_log(3'd2, target, 3'd1);
+    expect_buffer_used(1);
+    lookup(1, target);
+    update_random(0, target);
+    wait_idle();
+
+    // a flush leaves the poisoned entry and ends
+    other = make_id(2, 20);
+    prepare_one(other, 1'b1);
+    flush_and_check();
+    expect_buffer_used(1);
+
+    // released, the context comes back from host memory
+    apb.write(POISON_RELEASE, 32'd1);
+    wait_cycles(20);
+    expect_buffer_used(0);
+    error_ids.delete(target);
+    context_value.delete(target);
+    lookup(0, target, MISS);
+    wait_idle();
+
+    // a poisoned victim of a flush step
+    target = make_id(3, 21);
+    prepare_one(target, 1'b1);
+    clear_counters();
+    write_with_error(target, 1'b0, 1'b1, 3, 63);
+    error_ids[target] = 2;
+    apb.write(ERRLOG, 32'd0);
+    flush_and_check();
+    expect_register(POISON_COUNT, 32'd1);
+    expect_log(3'd2, target, 3'd1);
+    expect_buffer_used(1);
+    if (writes_of(target) != 0)
+      fail("poisoned context written to host memory");
+    lookup(0, target);
+    wait_idle();
+    apb.write(POISON_RELEASE, 32'd1);
+    wait_cycles(20);
+    expect_buffer_used(0);
+    error_ids.delete(target);
+    context_value.delete(target);
+    lookup(1, target, MISS);
+    wait_idle();
+    apb.write(ERRLOG, 32'd0);
+  endtask
+
+  // design review DR-10: a one-bit tag error is corrected and the access replayed
+  task automatic ecc_tag_single();
+    id_t target;
+    int bits[4] = '{3, 16, 17, 20};
+    int unsigned reads;
+    for (int i = 0; i < 4; i++) begin
+      target = make_id(1, 40 + i);
+      prepare_one(target, 1'b1);
+      clear_counters();
+      write_with_error(target, 1'b1, 1'b0, 0, bits[i]);
+      push_out_of_line_store();
+      reads = reads_of(target);
+      lookup(1, target, HIT);
+      wait_idle();
+      update_random(0, target, HIT);
+      lookup(1, target, HIT);
+      wait_idle();
+      if (reads_of(target) != reads)
+        fail($sformatf("tag error on %06h read host memory", target));
+      expect_at_least(CORRECTED_COUNT, 1);
+      expect_register(UNCORRECTED_COUNT, 32'd0);
+    end
+  endtask
+
+  // an uncorrectable tag answers ERROR for its set until TAG_CLEAR
+  task automatic ecc_tag_double();
+    id_t target;
+    id_t waiting;
+    id_t neighbour;
+    target = make_id(1, 50);
+    waiting = make_id(2, 50);
+    neighbour = make_id(3, 50);
+    prepare_one(target, 1'b1);
+    clear_counters();
+    apb.write(TAGERR_LOG, 32'd0);
+    hold_read_data = 1;
+    lookup(1, waiting);
+    wait_read_issued(waiting, 1);
+    write_with_error(target, 1'b1, 1'b1, 0, 5);
+    error_sets[8'd50] = 2;
+    hold_read_data = 0;
+    wait_idle();
+    lookup(0, target);
+    update_random(1, target);
+    lookup(0, neighbour);
+    foreach (filler_ids[i])
+      lookup(i % 2, filler_ids[i], HIT_OR_MISS);
+    wait_idle();
+    expect_register(TAGERR_LOG, {1'b1, 21'd0, 2'd0, 8'd50});
+    expect_at_least(UNCORRECTED_COUNT, 1);
+    wait_cycles(100);
+    lookup(1, target);
+    wait_idle();
+
+    // cleared, the set works again and the dirty context is gone
+    apb.write(TAG_CLEAR, {22'd0, 2'd0, 8'd50});
+    wait_cycles(20);
+    error_sets.delete(8'd50);
+    context_value.delete(target);
+    apb.write(TAGERR_LOG, 32'd0);
+    expect_register(TAGERR_LOG, 32'd0, 32'h8000_0000);
+    lookup(0, target, MISS);
+    lookup(1, waiting, MISS);
+    lookup(0, neighbour, MISS);
+    wait_idle();
+    update_random(1, target, HIT);
+    wait_idle();
+  endtask
+
+  task automatic run_ecc();
+    cycle_limit = 40000;
+    bring_up();
+    set_latency(30, 30, 30, 30);
+    prepare_filler();
+    ecc_data_single();
+    ecc_data_double();
+    ecc_tag_single();
+    ecc_tag_double();
+    flush_and_check();
+  endtask
+
+  // AXI error responses
+
+  task automatic run_axi_errors();
+    id_t target;
+    int unsigned errors_at_clear;
+    cycle_limit = 40000;
+    bring_up();
+    set_latency(30, 30, 30, 30);
+    clear_counters();
+    apb.write(ERRLOG, 32'd0);
+
+    // a fill with RRESP SLVERR answers its waiting requests with ERROR
+    target = make_id(1, 5);
+    read_error_count[target] = 1;
+    error_ids[target] = 2;
+    read_error_count[make_id(3, 5)] = 1;
+    error_ids[make_id(3, 5)] = 2;
+    lookup(0, target);
+    update_random(1, target);
+    lookup(0, make_id(2, 5), MISS);
+    wait_idle();
+    lookup(1, make_id(3, 5));
+    wait_idle();
+    error_ids.delete(target);
+    error_ids.delete(make_id(3, 5));
+    expect_register(AXI_ERROR_COUNT, 32'd2);
+    expect_log(3'd3, target);
+    lookup(1, target, MISS);
+    update_random(1, target, MISS);
+    wait_idle();
+
+    // a write-back with BRESP SLVERR is counted, logged and freed
+    write_error_count[target] = 1;
+    wbinv(0, target, HIT);
+    wait_idle();
+    wait_quiet();
+    expect_register(AXI_ERROR_COUNT, 32'd3);
+    expect_log(3'd4, target);
+    expect_buffer_used(0);
+    lookup(1, target, MISS);
+    wait_idle();
+
+    // random traffic with error responses on a few contexts
+    make_pool(16, 8);
+    op_weight = '{40, 40, 15, 5};
+    for (int i = 0; i < 6; i++) begin
+      read_error_count[pool[i * 7]] = 2;
+      write_error_count[pool[i * 7 + 3]] = 2;
+      error_ids[pool[i * 7]] = 1;
+    end
+    set_latency(10, 150, 10, 150);
+    set_stalls(20);
+    clear_counters();
+    errors_at_clear = read_errors_delivered + write_errors_delivered;
+    traffic_on = 1;
+    random_traffic(1600);
+    wait_idle();
+    set_stalls(0);
+    flush_and_check();
+    expect_register(AXI_ERROR_COUNT, read_errors_delivered + write_errors_delivered - errors_at_clear);
+    check_traffic_counters();
+  endtask
+
+  // resets
+
+
+  // a request and an APB read in the first cycle after a reset ends
+  task automatic reset_and_access(bit core, bit peripheral, id_t probe);
+    bit [31:0] value;
+    int result;
+    bit [31:0] expected;
+    expected = core ? 32'd0 : {context_base[31:5], 5'd0};
+    pulse_reset(core, peripheral, min_reset());
+    if (core)
+      mark_reset_tallies();
+    lookup(0, probe, core ? MISS : HIT_OR_MISS);
+    apb.transfer(1'b0, BASE_LO, 32'd0, 4'h0, value, result);
+    if (result == apb.OKAY && value != expected)
+      fail($sformatf("first read after reset returns %08h, %08h expected", value, expected));
+    if (result == apb.ABORTED || (result == apb.SLVERR && !core))
+      fail($sformatf("first APB read after reset ended with %0d", result));
+    if (core) begin
+      configure();
+      expect_register(HIT_COUNT, response_count[HIT] - hits_at_clear);
+    end
+    wait_idle();
+  endtask
+
+  // ENABLE low keeps the ports not ready after initialization
+  task automatic check_enable_gate();
+    int unsigned start;
+    pulse_reset(1'b1, 1'b0, min_reset());
+    mark_reset_tallies();
+    settle_after_reset();
+    expect_register(STATUS, 32'd1, 32'd3);
+    start = cycle;
+    while (cycle - start < 400) begin
+      @(negedge clk);
+      if (req0_ready || req1_ready)
+        fail("request port ready while ENABLE is 0");
+    end
+    expect_register(STATUS, 32'd0, 32'h001F_1F03);
+    expect_register(CTRL, 32'd0);
+    expect_register(BASE_LO, 32'd0);
+    expect_register(BASE_HI, 32'd0);
+    expect_register(HIT_COUNT, 32'd0);
+    expect_register(MISS_COUNT, 32'd0);
+    expect_register(WRITEBACK_COUNT, 32'd0);
+    expect_register(ERRINJ, 32'd0);
+    expect_register(ERRLOG, 32'd0);
+    expect_register(TAGERR_LOG, 32'd0);
+    configure();
+  endtask
+
+  // design review DR-6: a core reset in each phase of a fill and of a write-back
+  task automatic fill_phase_trial(int unsigned offset);
+    int unsigned start;
+    id_t target;
+    target = make_id(1, 80);
+    start = cycle + 3;
+    lookup(0, target, MISS, start);
+    update_random(1, target, MISS, start + 1);
+    wait_until(start + offset);
+    pulse_reset(1'b1, 1'b0, min_reset());
+    mark_reset_tallies();
+    configure();
+    lookup(0, make_id(2, 81), MISS);
+    lookup(1, target, MISS);
+    update_random(0, target, MISS);
+    wait_idle();
+    wbinv(1, target, HIT);
+    wait_quiet();
+  endtask
+
+  task automatic writeback_phase_trial(int unsigned offset);
+    int unsigned start;
+    id_t target;
+    target = make_id(3, 82);
+    prepare_one(target, 1'b1);
+    start = cycle + 3;
+    wbinv(0, target, HIT, start);
+    lookup(1, make_id(4, 82), HIT_OR_MISS, start + 1);
+    wait_until(start + offset);
+    pulse_reset(1'b1, 1'b0, min_reset());
+    mark_reset_tallies();
+    configure();
+    lookup(0, target, MISS);
+    update_random(0, target, MISS);
+    wait_idle();
+    wbinv(1, target, HIT);
+    wait_quiet();
+  endtask
+
+  // random traffic with resets at random cycles
+  task automatic traffic_with_resets(bit core, bit peripheral, int unsigned count, int unsigned resets);
+    traffic_on = 1;
+    fork
+      random_traffic(count);
+    join_none
+    for (int i = 0; i < resets; i++) begin
+      wait_cycles(random_range(300, 1200));
+      pulse_reset(core, peripheral, min_reset());
+      if (core) begin
+        mark_reset_tallies();
+        configure();
+      end
+    end
+    while (send_queue[0].size() + send_queue[1].size() > 0)
+      wait_cycles(50);
+    wait_idle();
+  endtask
+
+  // traffic stopped at a random cycle, then a reset
+  task automatic reset_from_random_state(bit core, bit peripheral);
+    traffic_on = 1;
+    fork
+      random_traffic(100000);
+    join_none
+    wait_cycles(random_range(200, 2500));
+    traffic_on = 0;
+    send_queue[0].delete();
+    send_queue[1].delete();
+    pulse_reset(core, peripheral, min_reset());
+    if (core) begin
+      mark_reset_tallies();
+      configure();
+      check_all_miss(pool);
+    end
+    wait_idle();
+    if (core)
+      check_traffic_counters();
+  endtask
+
+  task automatic run_resets_core();
+    cycle_limit = 60000;
+    make_pool(8, 6, 120);
+    op_weight = '{40, 40, 12, 8};
+    bring_up();
+    mark_reset_tallies();
+    check_enable_gate();
+    set_latency(12, 12, 12, 12);
+    for (int offset = 0; offset < 26; offset++)
+      fill_phase_trial(offset);
+    for (int offset = 0; offset < 26; offset++)
+      writeback_phase_trial(offset);
+    reset_and_access(1'b1, 1'b0, make_id(5, 83));
+    set_latency(10, 120, 10, 120);
+    set_stalls(20);
+    traffic_with_resets(1'b1, 1'b0, 2400, 3);
+    reset_from_random_state(1'b1, 1'b0);
+    set_stalls(0);
+    flush_and_check();
+  endtask
+
+  // APB transfers that a reset may cut short
+  bit apb_background_on = 0;
+  bit apb_background_done = 1;
+
+  task automatic tolerant_register_reads();
+    bit [31:0] value;
+    int result;
+    apb_background_done = 0;
+    while (apb_background_on) begin
+      apb.transfer(1'b0, BASE_LO, 32'd0, 4'h0, value, result);
+      if (result == apb.OKAY && value != {context_base[31:5], 5'd0})
+        fail($sformatf("BASE_LO reads %08h", value));
+      if (result == apb.SLVERR)
+        fail("PSLVERR on a register read with the core out of reset");
+      wait_pclk(random_range(0, 3));
+    end
+    apb_background_done = 1;
+  endtask
+
+  // register map: read-back masks, unmapped addresses, partial strobes
+  task automatic check_register_map();
+    bit [31:0] value;
+    int result;
+    apb.write(BASE_HI, 32'hFFFF_FFFF);
+    expect_register(BASE_HI, 32'h0000_00FF);
+    apb.write(BASE_LO, 32'hFFFF_FFFF);
+    expect_register(BASE_LO, 32'hFFFF_FFE0);
+    apb.write(ERRINJ, 32'hFFFF_FFFE);
+    expect_register(ERRINJ, 32'h003F_0306);
+    apb.write(ERRINJ, 32'd0);
+    expect_register(ERRINJ, 32'd0);
+    apb.transfer(1'b1, BASE_HI, 32'h0000_0011, 4'h1, value, result);
+    if (result != apb.SLVERR)
+      fail("partial-strobe write without PSLVERR");
+    expect_register(BASE_HI, 32'h0000_00FF);
+    apb.transfer(1'b1, CTRL, 32'd0, 4'h7, value, result);
+    if (result != apb.SLVERR)
+      fail("partial-strobe write without PSLVERR");
+    expect_register(CTRL, 32'd1);
+    foreach (unmapped_addresses[i]) begin
+      apb.transfer(1'b1, unmapped_addresses[i], 32'd0, 4'hF, value, result);
+      if (result != apb.SLVERR)
+        fail($sformatf("write to unmapped %03h without PSLVERR", unmapped_addresses[i]));
+      apb.transfer(1'b0, unmapped_addresses[i], 32'd0, 4'h0, value, result);
+      if (result != apb.SLVERR)
+        fail($sformatf("read of unmapped %03h without PSLVERR", unmapped_addresses[i]));
+    end
+    apb.write(HIT_COUNT, 32'h1234_5678);
+    expect_register(HIT_COUNT, 32'd0);
+    apb.write(BASE_LO, {context_base[31:5], 5'd0});
+    apb.write(BASE_HI, {24'd0, context_base[39:32]});
+    hits_at_clear = response_count[HIT];
+  endtask
+
+  bit [11:0] unmapped_addresses[$] = '{12'h02C, 12'h044, 12'h048, 12'h100, 12'h7FC, 12'hFFC};
+
+  task automatic run_resets_apb();
+    cycle_limit = 40000;
+    make_pool(8, 6, 120);
+    op_weight = '{40, 40, 12, 8};
+    bring_up();
+    mark_reset_tallies();
+    check_register_map();
+    set_latency(10, 120, 10, 120);
+    set_stalls(20);
+
+    // presetn alone in mid-traffic, with APB reads running
+    apb_background_on = 1;
+    fork
+      tolerant_register_reads();
+    join_none
+    traffic_with_resets(1'b0, 1'b1, 2400, 6);
+    apb_background_on = 0;
+    wait (apb_background_done);
+    reset_and_access(1'b0, 1'b1, make_id(1, 120));
+    reset_from_random_state(1'b0, 1'b1);
+    expect_register(CTRL, 32'd1);
+    set_stalls(0);
+    flush_and_check();
+    check_traffic_counters();
+  endtask
+
+  task automatic run_resets_both();
+    cycle_limit = 40000;
+    make_pool(8, 6, 120);
+    op_weight = '{40, 40, 12, 8};
+    bring_up();
+    mark_reset_tallies();
+    set_latency(10, 120, 10, 120);
+    set_stalls(20);
+    traffic_with_resets(1'b1, 1'b1, 1600, 2);
+    reset_and_access(1'b1, 1'b1, make_id(1, 121));
+    reset_from_random_state(1'b1, 1'b1);
+
+    // overlapping resets, one released before the other
+    fork
+      pulse_reset(1'b1, 1'b0, min_reset() * 2);
+      begin
+        #(min_reset() / 2);
+        pulse_reset(1'b0, 1'b1, min_reset());
+      end
+    join
+    mark_reset_tallies();
+    configure();
+    fork
+      pulse_reset(1'b0, 1'b1, min_reset() * 2);
+      begin
+        #(min_reset() / 2);
+        pulse_reset(1'b1, 1'b0, min_reset());
+      end
+    join
+    mark_reset_tallies();
+    configure();
+    set_stalls(0);
+    check_all_miss(pool);
+    flush_and_check();
+    check_traffic_counters();
+  endtask
+
+  // design review DR-7: a reset in each clk cycle of an APB write
+  int unsigned sweep_value = 32'h1000_0000;
+
+  function automatic bit [31:0] next_base();
+    sweep_value += 32'h0000_0120;
+    return sweep_value & 32'hFFFF_FFE0;
+  endfunction
+
+  task automatic sweep_trial(bit core, bit peripheral, int unsigned offset, bit extra);
+    bit [31:0] previous;
+    bit [31:0] written;
+    bit [31:0] value;
+    bit [31:0] ignored;
+    bit [31:0] follow;
+    int result;
+    int read_result;
+    realtime asserted;
+    realtime ended;
+
+    previous = next_base();
+    apb.write(BASE_LO, previous);
+    if (extra)
+      apb.write(BASE_HI, 32'h0000_0012);
+    written = next_base();
+    fork
+      apb.transfer(1'b1, BASE_LO, written, 4'hF, ignored, result);
+      begin
+        while (!apb.busy || cycle <= apb.setup_cycle)
+          @(negedge clk);
+        wait_until(apb.setup_cycle + offset);
+        pulse_reset(core, peripheral, min_reset());
+      end
+    join
+    asserted = reset_assert_time;
+    ended = apb.end_time;
+    settle_after_reset();
+    wait_pclk(4);
+    apb.transfer(1'b0, BASE_LO, 32'd0, 4'h0, value, read_result);
+    if (read_result != apb.OKAY)
+      fail($sformatf("read after reset ended with %0d", read_result));
+
+    if (core) begin
+      if (result == apb.OKAY && ended < asserted && value != 32'd0)
+        fail($sformatf("write completed before the core reset landed after it (offset %0d)", offset));
+      if (result != apb.OKAY && value != 32'd0)
+        fail($sformatf("write ended with %0d yet landed (offset %0d)", result, offset));
+      if (result == apb.OKAY && ended >= asserted && value != 32'd0 && value != written)
+        fail($sformatf("BASE_LO %08h after reset (offset %0d)", value, offset));
+    end else begin
+      if (result == apb.OKAY && value != written)
+        fail($sformatf("OKAY write lost, BASE_LO %08h (offset %0d)", value, offset));
+      if (result == apb.SLVERR)
+        fail($sformatf("PSLVERR with the core out of reset (offset %0d)", offset));
+      if (result == apb.ABORTED && value != written && value != previous)
+        fail($sformatf("BASE_LO %08h after an aborted write (offset %0d)", value, offset));
+    end
+
+    // the handshake is still in phase
+    follow = next_base();
+    apb.write(BASE_LO, follow);
+    wait_pclk(6);
+    expect_register(BASE_LO, follow);
+    if (extra && !core)
+      expect_register(BASE_HI, 32'h0000_0012);
+  endtask
+
+  task automatic run_reset_sweep();
+    int unsigned length;
+    bit [31:0] ignored;
+    int result;
+    cycle_limit = 90000;
+    bring_up();
+
+    // length of one write in clk cycles
+    apb.transfer(1'b1, BASE_LO, next_base(), 4'hF, ignored, result);
+    length = int'((apb.end_time - apb.setup_time) / period_ns) + 6;
+    $display("APB write takes %0d clk cycles", length - 6);
+    for (int offset = 0; offset < length; offset++)
+      sweep_trial(1'b1, 1'b0, offset, offset % 2 == 1);
+    for (int offset = 0; offset < length; offset++)
+      sweep_trial(1'b0, 1'b1, offset, offset % 2 == 1);
+    for (int offset = 0; offset < length; offset += 2)
+      sweep_trial(1'b1, 1'b1, offset, offset % 4 == 0);
+
+    configure();
+    lookup(0, make_id(1, 1), MISS);
+    update_random(1, make_id(1, 1), MISS);
+    wait_idle();
+  endtask
+
+  initial begin
+    int value;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", value))
+      seed = value;
+    if ($value$plusargs("trace_from=%d", value))
+      trace_from = value;
+    random_state = mix64(64'(seed) ^ 64'h5EED_0000_0000_0000);
+    memory_seed = mix64(64'(seed) + 64'h00C0_FFEE);
+    context_base = BASE;
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "review": run_review();
+      "tables": run_tables();
+      "flush": run_flush();
+      "ecc": run_ecc();
+      "axi_errors": run_axi_errors();
+      "resets_core": run_resets_core();
+      "resets_apb": run_resets_apb();
+      "resets_both": run_resets_both();
+      "reset_sweep": run_reset_sweep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (!ports_idle())
+      fail($sformatf("%0d requests left unanswered", pending_requests()));
+    if (!failed) begin
+      $display("cycles %0d responses %0d hit %0d miss %0d error %0d badop %0d reads %0d writes %0d",
+               cycle, responses_total, response_count[HIT], response_count[MISS], response_count[ERROR],
+               response_count[BADOP], read_total, write_total);
+      if (write_data_first != 0)
+        $display("%0d write data beats came ahead of their write address", write_data_first);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
