@@ -91,8 +91,7 @@
   "flow": {
     "config": "flow/ctx_cache/setup.tcl",
     "sdc": [
-      "sdc/ctx_cache_func.sdc",
-      "sdc/ctx_cache_shift.sdc"
+      "sdc/ctx_cache_func.sdc"
     ]
   },
   "goal": {

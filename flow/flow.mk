@@ -1,5 +1,5 @@
 FLOW_THREADS ?= 8
-DEPTH ?= 16
+DEPTH ?= 12
 export FLOW_THREADS DEPTH
 
 FLOW_BUILD := build/ctx_cache

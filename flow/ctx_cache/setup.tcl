@@ -13,7 +13,7 @@ set threads 8
 if {[info exists ::env(FLOW_THREADS)]} {
     set threads $::env(FLOW_THREADS)
 }
-set depth 16
+set depth 12
 if {[info exists ::env(DEPTH)]} {
     set depth $::env(DEPTH)
 }
