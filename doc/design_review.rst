@@ -5,9 +5,13 @@ ctx_cache design review
 The plan of ctx_cache was reviewed against the requirements before design work
 started, by working concrete cases through it and recomputing its budgets.
 Rows DR-1 to DR-14 are the findings of that review. Rows SR-1 to SR-4 are
-cases from a second reading of the plan. Each row gives the failing case, its
-severity, the fix now in the specification or the reason for none, and the test
-or run that covers it.
+cases from a second reading of the plan, and rows MC-1 to MC-3 are the
+counterexamples that the protocol models found (the ctx_cache specification,
+section Protocol model). Each row gives the failing case, its severity, the
+fix now in the specification or the reason for none, and the test or run that
+covers it. A ``+test=`` name is a run of the top-level testbench. A name that
+begins with ``fault-`` is a variant of ``make model-faults``, which shows the
+case in a protocol model with its fix switched off.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +63,8 @@ or run that covers it.
      - low
      - Overwrite models of both shapes are used and named in the sign-off
        configuration.
-     - four-state reset simulation, +test=review (fill over another ID)
+     - unit bench of the overwrite models, +test=review (fill over another
+       ID). The four-state reset simulation is not yet written.
    * - DR-6
      - After a core reset alone, a late read response on a reused ID was
        installed as a new context, and write data went to an old address.
@@ -72,11 +77,14 @@ or run that covers it.
      - After an odd number of APB transfers, a core reset alone put the toggle
        handshake out of phase and a flush write ran again.
      - high
-     - Each side sees the other's reset, pending transfers end with an error,
-       and each side reloads its toggle copy from the other on release. The
-       minimum reset length covers the round trip.
-     - +test=resets_core, +test=resets_apb (each reset in every cycle of a
-       transfer, after odd and even counts)
+     - The pclk side sees the core's reset, ends a transfer at once with an
+       error and holds its request toggle at 0, and the clk side resets its
+       toggles to 0. ``presetn`` leaves the request toggle alone, so a
+       transfer already sent lands once. The minimum reset length covers the
+       crossing.
+     - +test=reset_sweep (each reset alone and both together in every clk
+       cycle of an APB write, after odd and even counts), +test=resets_apb,
+       unit bench of the APB crossing
    * - DR-8
      - A flush walked past a set whose fill was outstanding, and the context
        was installed and dirtied behind it.
@@ -111,7 +119,8 @@ or run that covers it.
        assumed figures, 85 mW for the macros instead of 56.
      - low
      - The locked figures stay. The grid is sized for about 150 mW at 3% drop.
-     - ``signoff run --only power,ir`` on the first routed layout
+     - ``signoff run --only power,ir`` on the first routed layout, not yet
+       run
    * - DR-13
      - The locked cell ceiling of 100,000 is twice the estimate.
      - medium
@@ -123,41 +132,84 @@ or run that covers it.
        evictions that it must absorb.
      - medium
      - Rule kept. The specification states the round trip and the burst that
-       the chosen depth absorbs.
-     - +test=tables (``DEPTH`` + 1 back-to-back dirty evictions)
+       the chosen depth absorbs. ``DEPTH`` is 12, the smallest allowed,
+       because every allowed depth is far above 50,000 cells.
+     - +test=tables (``DEPTH`` + 1 and ``DEPTH`` + 2 back-to-back dirty
+       evictions at a round trip of 200 cycles)
    * - SR-1
-     - An update that took its line from the line store merged into the line
-       as it was before an older update in flight, and erased that update.
-       The same happened after a fill replaced the line.
+     - Lookup of X, then update U1, then update U2 from the line store. U2
+       merged into the line as the store held it before U1's write and
+       erased U1. An update just after a fill that replaced its clean line
+       still matched the store and overwrote the new context.
      - high
-     - A line-store match is ignored while an older write to the set is in P1
-       to P3, so the update reads the array and takes the bypass.
-     - +test=review (lookup, update, update from the store two cycles later),
-       pipeline model
+     - Fixed. A line-store match is ignored while an older write to the set
+       is in P1 to P3, so the update reads the array and takes the bypass.
+       The line bypass in P3 goes by ID.
+     - +test=review (lookup, update and a second update 1 to 4 cycles
+       later on either port, and updates around a fill that replaces a clean
+       line), fault-line-store
    * - SR-2
-     - A flush started while a missing update was still in the pipeline,
-       walked past its set, and reported done before the update dirtied the
-       context.
+     - An update that was to miss was picked, a flush started a cycle later
+       and walked past its set with both tables still empty, and the flush
+       ended before the fill and the replayed update dirtied the context.
      - high
-     - The walk starts only when P0 to P3 also hold no port access or replay.
-       Requests accepted before the flush are executed first.
-     - +test=flush (update picked one cycle before the flush), pipeline model
+     - Fixed. The walk starts only when both skid buffers, P0 to P3, the
+       miss table and the waiting pool are empty. Requests already in the
+       skid buffers are executed first.
+     - +test=flush (update that misses, sent from 8 cycles before to 3
+       cycles after the ports close, and a flush with 16 misses
+       outstanding), fault-flush-start
    * - SR-3
-     - A WBINV or flush step with a dirty victim found the buffer full, and an
-       update that missed found no data entry. Four data entries capped the
-       packet rate near 160 per 1,000 cycles.
+     - A WBINV with a dirty line found every buffer entry waiting for a
+       write response and had nowhere to put it, and a flush step likewise.
+       A fifth waiting update was picked with no data entry free. Four data
+       entries capped the packet rate near 160 per 1,000 cycles.
      - high
-     - Every eviction read reserves a buffer entry and every update a data
-       entry. The pool has 24 entries, 16 with data.
-     - +test=tables (full buffer with WBINV and flush, full data entries),
-       +test=workload, pipeline model
+     - Fixed. Every eviction read and every update reserves its entry at the
+       pick. The waiting pool has 32 entries, 16 of them with data space.
+     - +test=tables (16 waiting updates and more, WBINV and flush steps with
+       the buffer full), +test=workload (packet rate), fault-reservations
    * - SR-4
-     - A poisoned entry never got a write response, so the next flush never
-       ended. A double-bit tag error was replayed for ever ahead of the
-       ports.
+     - A poisoned entry never got a write response, so it was never freed
+       and the next flush never ended. A double-bit tag error was cancelled
+       and replayed for ever ahead of the ports.
      - high
-     - Poisoned entries stay until released over APB and are left out of the
-       flush's test. A set with an uncorrectable tag answers ERROR until
-       TAG_CLEAR.
-     - +test=ecc, +test=flush (flush with a poisoned entry, release, tag
-       clear)
+     - Fixed. Poisoned entries are held, answering ERROR, until
+       POISON_RELEASE, and are left out of the flush's test. A set with an
+       uncorrectable tag answers ERROR, without replay, until TAG_CLEAR.
+     - +test=ecc (poisoned write-back and poisoned flush victim, flush with
+       a poisoned entry, release, uncorrectable tag and TAG_CLEAR),
+       fault-poison, fault-tag-double
+   * - MC-1
+     - A lookup cancelled for a one-bit tag error writes the corrected tag at
+       the end of its P3. A read picked for the same edge read the macro in
+       the cycle in which it was written.
+     - high
+     - Fixed. The arbiter takes the write decision of the access in P3, made
+       in P2, and counts a cancelled access in P3 as a write, so no read is
+       picked into that cycle.
+     - fault-tag-write. +test=ecc corrects one-bit tag errors, but no bench
+       case yet offers a read for the correction's write cycle.
+   * - MC-2
+     - Lookup L and then update U of one context on one port. L was
+       cancelled for a one-bit tag error, U came from the line store, read
+       no tag and took effect before L's replay, and L returned U's data.
+     - high
+     - Fixed. Younger accesses to the set in the pipeline are cancelled with
+       L, no access to the set is picked for three cycles, and a cancelled
+       port access waits in a miss-table entry, which keeps the order of its
+       ID.
+     - fault-cancel-order. +test=ecc sends its update only after the
+       cancelled lookup is answered, so no bench case yet holds this order.
+   * - MC-3
+     - An update, a WBINV and a lookup waited on one miss. After the fill
+       the WBINV moved or dropped the context, and the lookup's replay found
+       it nowhere, with no rule for that case.
+     - high
+     - Fixed. A replay that misses reopens its entry with a new read and
+       stays at the head of the list. A replay keeps its pool entry and pins
+       its miss entry until it leaves P3, and an epoch bit discards replays
+       already in flight.
+     - +test=review (lookup and update of a missing ID on one port with a
+       WBINV on the other in the update's cycle, at most two reads),
+       fault-replay-reopen

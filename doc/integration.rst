@@ -43,15 +43,18 @@ to each other. In the shift mode both run at 100 MHz. The block's timing
 assumes 34 ps of setup uncertainty on clk and 300 ps on pclk.
 
 ``rst_n`` and ``presetn`` are active low and may be asserted asynchronously.
-Each must stay low for at least 4 pclk cycles and 8 clk cycles, 40 ns with the
-functional clocks, and both clocks must run during a reset, because the
-flip-flops behind the synchronizers have synchronous resets. In the shift mode
+Each must stay low for at least 40 ns (4 pclk cycles), and both clocks must
+run during a reset, because the flip-flops behind the synchronizers have
+synchronous resets. A request offered at an edge at which ``rst_n`` is low is
+dropped without a response. In the shift mode
 ``scan_mode`` bypasses the synchronizers and the tester drives the resets.
 
 ``rst_n`` is also the reset of the AXI4 master. The NoC bridge's AXI port that
 faces the block must be reset with ``rst_n``, in the clk domain, so that no
 transaction outlives a core reset on either side. ``presetn`` resets only the
-pclk side of the APB slave and may come from the reset of the APB fabric.
+pclk side of the APB slave and may come from the reset of the APB fabric. An
+APB transfer cut off by ``presetn`` gets no response, so the APB fabric must
+not wait for one.
 
 Flush before reset
 ==================
@@ -75,14 +78,24 @@ edge and the scan pins on the east edge. The block's port budgets are 450 ps
 outside on the request and response ports, 560 ps on AXI and 4.0 ns on APB,
 with BUFx4_ASAP7_75t_L drivers and 5 fF loads (10 fF on AXI).
 
+The op, ID, status and data of both response ports are driven by one
+register, and only the valids are separate. The pipeline cluster must take
+each port's fields only while that port's valid is high.
+
+The APB slave starts a transfer at the setup phase and does not use
+``apb_penable`` or ``apb_pprot``. Addresses must be word-aligned, and a
+write must have all four strobes set. Other accesses complete with
+``apb_pslverr``.
+
 Scan
 ====
 
 The block has 16 scan chains, 15 in clk on ``scan_in[14:0]`` and
 ``scan_out[14:0]`` and one in pclk on index 15. ``scan_en`` is also the test
 enable of the clock gates and ``scan_mode`` bypasses the reset synchronizers.
-Both are 0 in functional operation. The scan ports allow 3.0 ns of outside
-delay each way at 100 MHz. The reset synchronizer flip-flops are not scanned.
+Both are 0 in functional operation, and ``scan_out`` then reads 0. The scan
+ports allow 3.0 ns of outside delay each way at 100 MHz. The reset
+synchronizer flip-flops are not scanned.
 
 Power
 =====

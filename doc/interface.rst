@@ -111,7 +111,9 @@ both high (edge 0). While ``valid`` is high and ``ready`` low, the request must
 be held. ``ready`` is a flip-flop output, backed by a two-entry skid buffer.
 ``ready`` is low while ``rst_n``'s logic is in reset, during the 256-cycle
 initialization pass that follows it, while CTRL.ENABLE is 0 and while a flush
-runs.
+runs. Because ``ready`` is a flip-flop, it can still be high at the first edge
+after ``rst_n`` falls. A request offered at an edge at which ``rst_n`` is
+already low is not accepted and gets no response.
 
 Every accepted request gets one response, on the response port with the number
 of its request port. The response carries the request's opcode and ID, so a
@@ -121,10 +123,16 @@ contention the response of a hit is sampled at edge 5 (hit latency 5). Each
 cycle that the request waits to be picked adds one cycle. At most one response
 is produced per cycle over both response ports.
 
+One response register drives the op, ID, status and data of both response
+ports, and only the two valids are separate. The op, ID, status and data of a
+port are therefore valid only while its own valid is high. In other cycles they
+may show the response of the other port.
+
 Responses on one port can come out of request order, since a request that waits
 for a fill is answered after it, while later hits are answered at fixed
-latency. Requests to one ID are answered in the order in which they take
-effect.
+latency. A request cancelled by a one-bit tag error is also answered later,
+with its normal status. Requests to one ID are answered in the order in which
+they take effect.
 
 Opcodes and status
 ==================
@@ -351,18 +359,24 @@ BASE_LO or BASE_HI never changes an address being presented.
 Reads carry the miss-table index as ARID, so up to 16 reads are outstanding and
 the slave may return them in any order. Writes carry the victim-buffer index as
 AWID, so up to ``DEPTH`` writes are outstanding and their responses may come in
-any order. Write data follows the write addresses in the same order, in the
-same cycle or later. A context has at most one write outstanding. A context
+any order. Each write raises ``axi_awvalid`` and ``axi_wvalid`` together, and
+the two handshakes may complete in either order. The next write is presented
+when both handshakes of the last one are done. Entries marked for another
+write-back are sent first, and the others in the order in which their victims
+entered the buffer. A context has at most one write outstanding. A context
 that is in the victim buffer is not read until its write response is in, so a
 read of a context returns its last write. ``axi_rready`` and
 ``axi_bready`` can be low for any number of cycles.
 
-A read response other than OKAY leaves the context uninstalled and answers its
-waiting requests with ERROR. A write response other than OKAY frees the entry
-and may leave host memory with the older copy. Both are counted in
-AXI_ERROR_COUNT and logged in ERRLOG. All AXI outputs, the valids included, are
-0 while ``rst_n``'s logic is in reset. The NoC bridge's port must be reset with
-``rst_n``.
+Any response code other than OKAY, EXOKAY included, is an error. A read
+response in error leaves the context uninstalled and answers its waiting
+requests with ERROR, and it is counted when the fill retires. A write response
+in error sends the entry again if an update has marked it for another
+write-back. Otherwise it frees the entry and may leave host memory with the
+older copy. Both are counted in AXI_ERROR_COUNT and logged in ERRLOG.
+
+All AXI outputs, the valids included, are 0 while ``rst_n``'s logic is in
+reset. The NoC bridge's port must be reset with ``rst_n``.
 
 APB4 slave
 ==========
@@ -382,7 +396,7 @@ APB4 slave
    * - ``apb_penable``
      - in
      - 1
-     - access phase
+     - not used
    * - ``apb_pwrite``
      - in
      - 1
@@ -390,7 +404,7 @@ APB4 slave
    * - ``apb_paddr``
      - in
      - 12
-     - byte address, bits 1:0 ignored
+     - byte address, bits 1:0 must be 0
    * - ``apb_pwdata``
      - in
      - 32
@@ -398,11 +412,11 @@ APB4 slave
    * - ``apb_pstrb``
      - in
      - 4
-     - write strobes, 4'hF required
+     - write strobes, 4'hF required on writes
    * - ``apb_pprot``
      - in
      - 3
-     - ignored
+     - not used
    * - ``apb_prdata``
      - out
      - 32
@@ -416,13 +430,18 @@ APB4 slave
      - 1
      - transfer error
 
-All APB ports are in pclk. The registers are in clk, and a transfer crosses by
-a toggle handshake, so ``apb_pready`` stays low for about 3 pclk and 5 clk
-cycles in the access phase. A read returns the register's value at the clk
-edge at which the transfer was executed. A write with ``apb_pstrb`` other than
-4'hF, or any access to an unmapped offset, completes with ``apb_pslverr`` and
-has no effect. A write to a read-only register and a read of a write-only
-register complete without error, and the read returns 0.
+All APB ports are in pclk. A transfer starts at the setup phase, when
+``apb_psel`` is high, and ``apb_penable`` is not used. The registers are in
+clk, and a transfer crosses by a toggle handshake, so ``apb_pready`` stays low
+for several cycles of the access phase. In the ``+test=reset_sweep`` run of the
+testbench a write took 45 clk cycles, about five pclk cycles, from the setup
+phase to its end. A read returns the register's value at the clk edge at which
+the transfer was executed.
+
+A write with ``apb_pstrb`` other than 4'hF, or any access to an unmapped
+address, completes with ``apb_pslverr`` and has no effect. A write to STATUS
+completes without error and has no effect, and a read of POISON_RELEASE or
+TAG_CLEAR completes without error and returns 0.
 
 Register map
 ============
@@ -460,7 +479,7 @@ All registers are 32 bits, reset by ``rst_n`` and read 0 in unused bits.
    * - 0x014
      - MISS_COUNT
      - RW
-     - new miss-table entries
+     - new miss-table entries, and reopened ones again
    * - 0x018
      - WRITEBACK_COUNT
      - RW
@@ -472,11 +491,12 @@ All registers are 32 bits, reset by ``rst_n`` and read 0 in unused bits.
    * - 0x020
      - UNCORRECTED_COUNT
      - RW
-     - accesses that met an uncorrectable error (data or tag)
+     - accesses that met an uncorrectable error (data or tag), victims
+       only when dirty
    * - 0x024
      - POISON_COUNT
      - RW
-     - poisoned write-backs withheld
+     - poisoned victims entering the buffer, whose write-backs are withheld
    * - 0x028
      - AXI_ERROR_COUNT
      - RW
@@ -502,7 +522,9 @@ All registers are 32 bits, reset by ``rst_n`` and read 0 in unused bits.
      - RW
      - first uncorrectable tag
 
-Offset 0x02C and offsets above 0x040 are unmapped.
+Offset 0x02C, offsets above 0x040 and every address with bits 1:0 other than 0
+are unmapped. A write of CTRL.FLUSH, POISON_RELEASE or TAG_CLEAR acts in the
+clk cycle after the one in which the write is executed.
 
 .. list-table:: Fields
    :header-rows: 1
@@ -549,11 +571,13 @@ Offset 0x02C and offsets above 0x040 are unmapped.
      - 31:0
      - 0
      - Count up by one per event and wrap. Any write clears. A clear wins over
-       an event in the same clk cycle.
+       an event in the same clk cycle. A read includes every event up to the
+       cycle before the read is executed.
    * - ERRINJ.ARM
      - 0
      - 0
-     - Arms the injection. Clears itself when the injection is made.
+     - Arms the injection. Clears itself when the injection is made. A write
+       of ERRINJ in the cycle of an injection wins over the self-clear.
    * - ERRINJ.TARGET
      - 1
      - 0
@@ -578,12 +602,13 @@ Offset 0x02C and offsets above 0x040 are unmapped.
      - 26:24
      - 0
      - 1 uncorrectable data, 2 poisoned write-back, 3 read error response,
-       4 write error response
+       4 write error response. When one access gives kinds 1 and 2, kind 1
+       is logged.
    * - ERRLOG.VALID
      - 31
      - 0
-     - Set by the first event while 0. Any write clears it, and a clear wins
-       over an event in the same cycle.
+     - Set by the first event while 0. Any write clears it. An event in the
+       cycle of the clearing write is recorded.
    * - POISON_RELEASE
      - 0
      - 
@@ -598,7 +623,8 @@ Offset 0x02C and offsets above 0x040 are unmapped.
      - 
      - way of the tag clear. A write queues one tag-clear access, which writes
        the invalid tag to that set and way. A line held there is dropped
-       without write-back.
+       without write-back. A write made before the last tag clear was
+       executed replaces it.
    * - TAGERR_LOG.SET
      - 7:0
      - 0
@@ -610,14 +636,17 @@ Offset 0x02C and offsets above 0x040 are unmapped.
    * - TAGERR_LOG.VALID
      - 31
      - 0
-     - Set by the first uncorrectable tag while 0. Any write clears it.
+     - Set by the first uncorrectable tag while 0. Any write clears it. An
+       uncorrectable tag in the cycle of the clearing write is recorded.
 
-ERRINJ flips the chosen bits in the next array write that writes a macro of
-the chosen kind, whichever access makes it (fill, update, WBINV or flush
-invalidation, tag correction, tag clear or the initialization pass). A data
-injection lands in the chosen codeword of the way written. A tag injection
-lands in the tag word of the way written. A correctable or uncorrectable error
-is then seen by the next access that reads that way.
+ERRINJ flips the chosen bits in the next array write that holds its target,
+whichever access makes it (fill, update, WBINV or flush invalidation, tag
+correction, tag clear or the initialization pass). A data injection lands in
+the chosen codeword of the way written by the next data write. A tag injection
+lands in the tag word of the lowest-numbered way written by the next tag
+write. The injected write drops the line-store entries of its set. A
+correctable or uncorrectable error is then seen by the next access that reads
+that way.
 
 Where requests meet
 ===================
@@ -661,7 +690,8 @@ for which the order is free must match one of the allowed serial orders.
        if it was clean.
    * - Update of a context whose write-back is in progress
      - The update merges into the buffer entry and is answered HIT. If the
-       write data has already left, the entry is written back again after the
+       write data has already left, or the write response is already in while
+       the entry is still held, the entry is written back again, after the
        first write response, so host memory sees both writes in order.
    * - Lookup or update of a context whose write-back is in progress
        (refetch)
@@ -671,6 +701,21 @@ for which the order is free must match one of the allowed serial orders.
      - HIT with no effect. The write-back already under way completes.
    * - WBINV of a context not held and not pending
      - MISS with data 0 at fixed latency, nothing else.
+   * - WBINV of a context whose miss is allocated just ahead of it
+     - The WBINV joins that miss's waiting list and takes effect after the
+       fill, in its order. It is not answered MISS ahead of the miss.
+   * - Update, WBINV and lookup of one context waiting on one fill
+     - They take effect in their order after the fill. If the WBINV moves the
+       context to the victim buffer or drops it, the lookup's replay fetches
+       it again with a new read, MISS_COUNT counts again, and the lookup is
+       answered MISS with the context as written back.
+   * - Access to a set whose tag word has a one-bit error
+     - The access is cancelled, the tag word is corrected, and the access is
+       answered later with its normal status. Younger accesses to that set
+       already in the pipeline are cancelled with it. Requests to one ID keep
+       their order, and a request to another ID may be answered first (free).
+   * - Access to a set with an uncorrectable tag word
+     - ERROR, until TAG_CLEAR of that set and way.
    * - Any access to a poisoned context in the victim buffer
      - ERROR, until POISON_RELEASE.
    * - Requests accepted before a flush starts
@@ -697,8 +742,12 @@ for which the order is free must match one of the allowed serial orders.
    * - TAG_CLEAR during traffic to that set
      - The tag clear takes its place in the pick order. Accesses after it
        miss on that way.
-   * - Counter or log cleared as an event occurs
+   * - Second TAG_CLEAR before the first is executed
+     - The second replaces the first.
+   * - Counter cleared as an event occurs
      - The clear wins in that clk cycle, and the next event counts.
+   * - ERRLOG or TAGERR_LOG cleared as an event occurs
+     - The log holds that event, with VALID set.
 
 Resets at the ports
 ===================
@@ -711,7 +760,8 @@ Resets at the ports
      - ``rst_n`` alone
      - ``presetn`` alone
    * - request, response
-     - ``ready`` and ``rsp_valid`` are low. Accepted requests are discarded
+     - ``ready`` and ``rsp_valid`` are low. A request offered at an edge at
+       which ``rst_n`` is low is dropped. Accepted requests are discarded
        without response. After release ``ready`` stays low for at least 258
        cycles (2 synchronizer cycles and the 256-cycle initialization pass)
        and until CTRL.ENABLE is written 1.
@@ -723,40 +773,41 @@ Resets at the ports
      - No effect.
    * - APB
      - A transfer in progress, and any transfer while the pclk side sees
-       the clk side in reset, completes with ``apb_pslverr`` and no effect.
-       That lasts until at most 3 pclk cycles after the clk side leaves reset.
-       All registers return to their reset values.
-     - ``apb_pready`` is low. A transfer in progress takes effect once or not
-       at all, never twice, and is not completed. The registers keep their
-       values. A transfer that starts in the first cycle after release waits
-       for the pclk side to leave reset and completes normally.
+       the clk side in reset, completes at once with ``apb_pslverr``. That
+       lasts until about two pclk cycles after the clk side leaves reset, and
+       such a transfer has no effect. All registers return to their reset
+       values.
+     - ``apb_pready`` is low. A transfer in progress is not completed. It
+       takes effect exactly once if its request had crossed to the clk side,
+       and not at all otherwise. The registers keep their values. A transfer
+       that starts after release waits until an earlier transfer cut off by
+       the reset has been executed, and then completes normally.
    * - contexts
      - All are discarded, dirty ones included, with every pending miss and
        victim-buffer entry. Software flushes before a core reset.
      - Not affected.
 
-Both resets may be asserted together. Each reset must be low for at least 4
-pclk cycles and 8 clk cycles, 40 ns with the functional clocks, with both
-clocks running. The derivation is given in the ctx_cache specification,
-section Resets.
+Both resets may be asserted together. Each reset must be low for at least
+40 ns (4 pclk cycles), with both clocks running. The derivation is given in
+the ctx_cache specification, section Resets.
 
 Sizing figures
 ==============
 
-``DEPTH``, the number of victim-buffer entries, is set after the first
-synthesis within 12 to 24, and is 16 as planned. With a
-host round trip :math:`T_{rt}` (from a write address handshake to its
-response, 200 cycles in the testbench), the victim buffer absorbs ``DEPTH``
-back-to-back dirty evictions from empty and sustains :math:`DEPTH / T_{rt}`
-dirty evictions per cycle (one every 12.5 cycles). Eviction ``DEPTH`` + 1 of a
-back-to-back burst waits for the first write response of the burst, about
-:math:`T_{rt} - DEPTH` = 184 cycles. Only accesses that need a victim-buffer
+``DEPTH``, the number of victim-buffer entries, is 12. With a host round trip
+:math:`T_{rt}` (from a write address handshake to its response, 200 cycles in
+the testbench's workload), the victim buffer absorbs 12 back-to-back dirty
+evictions from empty and sustains :math:`DEPTH / T_{rt}` dirty evictions per
+cycle (one every 16.7 cycles). Eviction 13 of a back-to-back burst waits for
+the first write response of the burst, about :math:`T_{rt} - DEPTH` = 188
+cycles. Only accesses that need a victim-buffer
 entry wait in that time (fills, WBINV, flush steps), and hits go on. A WBINV
 that waits holds the later requests of its port behind it.
 
-The line store covers 24 cycles from a lookup's pick to its update's pick at
-the full packet rate (eight other lines loaded). An update farther from its
-lookup gets the same result and costs one more array cycle.
+An update picked 4 to about 27 cycles after its lookup, at the full packet
+rate, takes its line from the line store, and one picked 1 to 3 cycles after
+it takes the lookup's line in the pipeline. An update farther from its lookup
+gets the same result and costs one more array cycle.
 
 Scan ports
 ==========
@@ -785,6 +836,11 @@ Scan ports
      - out
      - 16
      - chain outputs, 0 to 14 in clk, 15 in pclk
+
+``scan_out`` reads 0 whenever ``scan_en`` is 0. While ``scan_en`` is 1, each
+``scan_out`` bit equals its ``scan_in`` bit delayed by the length of its chain,
+without inversion. The chains are described in the ctx_cache specification,
+section Scan and test.
 
 In ``shift`` both clocks run at 10 ns and ``scan_en`` and ``scan_mode`` are 1.
 ``scan_in`` and ``scan_out`` have 3.0 ns maximum and 0 ns minimum outside

@@ -49,6 +49,10 @@ core, in facing pairs that share a pin channel. From west to east::
    T  tag macro of a way       (fakeram7_256x34, 8.93 x 42.0 um, two stacked)
    >< pins facing a common channel of at least 14 um
 
+In the first placed run, with ``DEPTH`` = 16, the row spans x = 85.6 um to
+315.3 um, 229.6 um with 14 um channels and 2 um between the backs of
+neighbouring pairs.
+
 The hit latency and the sustained access rate are the same as in the old
 banking. The workload run of the testbench measures them on the new banking.
 

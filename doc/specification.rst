@@ -9,11 +9,11 @@ AXI4 master with 256-bit data. Two request ports and two response ports face
 the pipeline cluster. An APB4 port on its own clock holds the enable, the flush
 control, the context base address, the counters and the error logs.
 
-The block is built flat on ASAP7 at 893 MHz (1.120 ns) with about 50,000
-standard cells and twelve SRAM macros. The clock is three times the 297.6 Mpps
-packet rate of a 200 Gb/s port, so a minimum-size packet has three cycles: a
-lookup, an update and a slot for a fill or an eviction. The ports, their timing
-and the registers are specified in the ctx_cache interface.
+The block is built flat on ASAP7 at 893 MHz (1.120 ns) with twelve SRAM
+macros. The clock is three times the 297.6 Mpps packet rate of a 200 Gb/s
+port, so a minimum-size packet has three cycles: a lookup, an update and a
+slot for a fill or an eviction. The ports, their timing and the registers are
+specified in the ctx_cache interface.
 
 Function
 ========
@@ -26,7 +26,7 @@ word mask, marks it dirty and returns the result. A write-back-and-invalidate
 
 A request that misses allocates one of 16 miss-table entries, which reads the
 context from host memory at ``ctx_base + id * 32``. Requests that arrive for a
-context while its fetch is pending wait in a waiting pool of 24 entries, of
+context while its fetch is pending wait in a waiting pool of 32 entries, of
 which 16 can hold update data. The fill installs the context in a way of its
 set. A dirty victim of the fill goes to the victim buffer, which writes it back,
 merges later updates into it and answers the accesses to it until its write
@@ -63,13 +63,12 @@ and the check bits of a SEC-DED code over bits 17:0 in bits 23:18. The all-zero
 tag word is a codeword and means invalid.
 
 All twelve macros are read together. The write of an access goes to the
-macros of one way.
-The macros have no write mask, so a write replaces whole macro words and an
-update of part of a line needs the old line.
+macros of one way. The macros have no write mask, so a write replaces whole
+macro words and an update of part of a line needs the old line.
 
 After ``rst_n`` is released, an initialization pass writes the invalid tag into
-the four tag macros, one set a cycle, and the request ports are
-not ready for those 256 cycles. The data macros are not initialized, because
+the four tag macros, one set a cycle, and the request ports are not ready for
+those 256 cycles. The data macros are not initialized, because
 their contents are used only behind a valid tag.
 
 The kit's behavioural fakeram models OR a write into the old word and start
@@ -93,32 +92,39 @@ Picked without waiting, it spends the cycles below in P0 to P3.
    * - P0
      - 0 to edge 1
      - Pick. Set index, chip enables and write enables to all twelve macros,
-       which read at edge 1. ID compare against all victim-buffer,
-       miss-table and line-store entry. Set compare against the accesses in
-       P1 to P3.
+       which read at edge 1. ID compare against every victim-buffer,
+       miss-table and line-store entry and against the accesses in P1 to P3.
+       An update that matches the line store takes the store's line, and its
+       words are merged into it here.
    * - P1
      - 1 to edge 2
      - Macro read data (clock to output 218 ps, an estimate from the abstract
        model). Raw tag compare and way hit, with the tag syndromes computed
        beside it. 4:1 way select of 256 raw bits. Pre-select of the matching
-       victim-buffer entry. Merge of an update whose line is in the line
-       store.
+       victim-buffer entry.
    * - P2
      - 2 to edge 3
-     - SEC-DED correction of the four codewords. Tag syndrome check. Victim way
-       of a fill.
+     - SEC-DED correction of the four codewords. Tag check, with the tag words
+       of writes not yet in the macros bypassed. A single-bit tag error
+       cancels the access. Victim way of a fill. The write decision of the
+       access is registered at edge 3.
    * - P3
      - 3 to edge 4
-     - Priority pick of the newest in-flight write to the set, then the victim
-       buffer, then the array. Masked merge of an update that read the array.
-       ECC encode. The response register and the macro write are clocked at
-       edge 4.
+     - Line source: the newest line of the same ID written or returned in the
+       last three cycles, then the victim buffer, then the array. Masked
+       merge of an update that read the array. ECC encode. The response
+       register and the macro write are clocked at edge 4.
 
 The response is valid in the cycle after edge 4 and is sampled at edge 5, so
 the hit latency is 5 cycles. Each cycle that a request waits in its skid
 buffer adds one cycle. The way select and the forwarding pick sit in separate
 stages, so the wire from the far macros meets only the raw tag compare and a
-4:1 select in P1. That path is expected to be the critical one.
+4:1 select in P1. That path is expected to be the critical one. The line
+store's line is merged at the pick for the same reason, so that P1 stays a
+compare and a select.
+
+Only one fill is in the pipeline at a time. The fill queue holds up to two
+read beats that wait for a fill slot.
 
 Slot accounting and throughput
 ==============================
@@ -126,9 +132,10 @@ Slot accounting and throughput
 The arbiter picks one access a cycle (a pick slot). The array does one read of
 all twelve macros or one write of one way per clock edge (an array cycle). A
 read uses the array cycle at the end of its P0. A write uses the one at the
-end of its P3, three cycles after its pick, and reserves it when it is picked.
-No read is picked into a reserved cycle, only an access that writes without
-reading.
+end of its P3, three cycles after its pick. The arbiter reads the write
+decision of the access in P3, registered at the end of its P2, and picks no
+read into a cycle in which that access writes, only an access that writes
+without reading.
 
 .. list-table::
    :header-rows: 1
@@ -140,10 +147,11 @@ reading.
    * - LOOKUP
      - 1
      - read
-   * - UPDATE whose line is in the line store
+   * - UPDATE whose line comes from the line store or from an access in P1
+       to P3
      - 1
      - write
-   * - UPDATE whose line is not in the line store
+   * - UPDATE that reads the array
      - 1
      - read and write
    * - WBINV, fill, flush step
@@ -159,9 +167,9 @@ reading.
 A packet that hits uses two pick slots and two array cycles. Its update's write
 lands in the cycle in which the update of the next packet is picked, and that
 update needs no array cycle at its pick. The third cycle of each packet
-therefore keeps both its pick slot and its array cycle for a fill or an eviction. A
-dirty victim costs no array cycle, since it leaves through the AXI write
-channel.
+therefore keeps both its pick slot and its array cycle for a fill or an
+eviction. A dirty victim costs no array cycle, since it leaves through the AXI
+write channel.
 
 A missing packet costs more. The table counts eight packets, one of them
 missing, against the 24 cycles that they have.
@@ -190,74 +198,106 @@ missing, against the 24 cycles that they have.
      - 19 slots, 22 cycles
 
 Both orders fit in the 24 cycles of eight packets, which is the budget behind
-the goal of 333 packets per 1,000 cycles with one packet in eight missing. Hits alone are accepted at one access a
-cycle, 1,000 accesses per 1,000 cycles over both ports.
+the goal of 333 packets per 1,000 cycles with one packet in eight missing. Hits
+alone are accepted at one access a cycle, 1,000 accesses per 1,000 cycles over
+both ports.
+
+A stream of write-only accesses could keep a read out of the array. After a
+read has been blocked by writes for three cycles in a row, the arbiter holds
+the write-only picks so that the read goes.
 
 Line store
 ==========
 
 The line store holds eight entries (ID, set, way, state, line) of the lines
 most recently returned from the array by hits. An update whose ID matches an
-entry in P0 takes its old line from the entry, merges in P1 and only writes,
-which saves the array read. The entries are kept current by each write to
-their set and way. An entry is dropped when its way is written with another ID
-or invalidated.
+entry in P0 takes its old line from the entry and only writes, which saves the
+array read. The entries are kept current by each write to their set and way.
+An entry is dropped when its way is written with another ID or invalidated,
+and every entry of a set is dropped when an error is injected into a write to
+that set. A line with an uncorrectable codeword, or from a set with an
+uncorrectable tag, is never loaded, so a store update never overwrites a
+flagged codeword.
 
-A lookup loads its line at the end of its P3, so an update finds the line when
-it is picked at least four cycles after its lookup and before eight other
-lines have been loaded. At the full packet rate one new line is loaded every
-three cycles, so the eight entries cover 24 cycles (about 27 ns) from the
-lookup's pick to the update's pick. A packet pipeline that sends its update
-after the lookup's response, five cycles after acceptance, has about 19 cycles
-for its work. An update beyond that distance is still correct and costs one
-more array cycle, because it reads the array first.
+A lookup loads its line at the end of its P3. An update is served from the
+store if it is picked at least four cycles after its lookup and no more than
+seven other new lines have been loaded in between. At the full packet rate one
+new line is loaded every three cycles, so the store covers an update picked
+from 4 to about 27 cycles after its lookup. An update picked one to three
+cycles after its lookup is served by forwarding from that lookup (rule 5 of
+the next section). A packet pipeline that sends its update after the lookup's
+response, five cycles after acceptance, has about 22 cycles for its work. An
+update beyond that distance is still correct and costs one more array cycle,
+because it reads the array first.
 
 Ordering and hazards
 ====================
 
-These rules form the protocol of the pipeline and its tables. Two Murphi
-models check them at tables of two entries: a message model of the exchanges
-between the pipeline, the tables and host memory, and a pipeline model that
-follows the stages cycle by cycle.
+These rules form the protocol of the pipeline and its tables. The section
+Protocol model gives what the two Murphi models check of them.
 
-#. Requests take effect in the order in which they are picked, and a request
-   that waits for a fill takes effect at its replay. Each port's requests are
-   picked in the order of acceptance. The arbiter alternates between the ports when
-   both hold a request, so two requests to one ID accepted on the same edge on
-   both ports take effect one after the other, in either order.
+#. A request takes effect at its P3, where its response is formed, and a
+   request that waits for a fill takes effect at the P3 of its replay. Each
+   port's requests are picked in the order of acceptance. The arbiter
+   alternates between the ports when both hold a request, so two requests to
+   one ID accepted on the same edge on both ports take effect one after the
+   other, in either order. Requests of one port to one ID take effect in the
+   order of acceptance. A request to another ID may pass a request that
+   waits for a fill or that was cancelled by a tag error.
 
 #. The pick goes to a replay, then a fill, a tag clear, a flush step and the
    ports, in that order. No fill is picked while a miss entry is replaying.
 
-#. An access that writes the array reserves its write cycle when it is picked,
-   and no read is picked into a reserved cycle.
+#. No read is picked into an array cycle in which the access in P3 writes
+   (section Slot accounting and throughput). An access in P3 that was
+   cancelled to correct a tag word counts as a write.
 
-#. A read picked while an older write to its set is in P1 to P3 takes that
-   write's tags and line, found by the set compare in P0. P3 picks the newest
-   such write ahead of the victim buffer and the array.
+#. A read picked while an older write to its set is in flight takes that
+   write's tag words, which P2 bypasses from the access in P3 and from the
+   writes of the last three cycles. P3 takes the line of the newest access to
+   the same ID that wrote or returned it in the last three cycles, ahead of
+   the victim buffer and the array.
+
+#. An update whose ID matches a lookup or an update in P1 to P3 does not read
+   the array and takes its line from that access in P3. If that access did
+   not hit the array, the update is cancelled and replayed.
 
 #. A line-store match is ignored while an older write to the same set is in P1
    to P3. The update then reads the array and takes the bypass of rule 4.
    Otherwise it would merge into the line that the store held before that
    write and erase it.
 
-#. While an eviction read (of a fill, a flush step or a WBINV) is in P1 to P3,
-   no access to its set is picked, because the victim is then in neither the
-   array nor the victim buffer.
+#. While an eviction read (of a fill, a flush step or a WBINV) or a tag clear
+   is in P1 to P3, no access to its set is picked, because the victim is then
+   in neither the array nor the victim buffer.
 
 #. Table entries are reserved at the pick, beyond those already reserved by
-   accesses in P0 to P3, and returned at P3 when they are not used. An eviction
-   read reserves a victim-buffer entry. An update reserves a waiting-pool data
-   entry. A port access reserves a miss-table entry and a waiting-pool entry.
-   An access whose reservation cannot be made is not picked. Replays and fills
-   go ahead of the ports, so a full table always drains.
+   accesses in P0 to P3, and returned at P3 when they are not used. Every
+   eviction read reserves a victim-buffer entry. Every update reserves a
+   waiting-pool entry with data space. Every port access reserves a
+   miss-table entry and a waiting-pool entry, and a lookup or WBINV takes an
+   entry without data space while one is free. An access whose reservation
+   cannot be made is not picked. Replays and fills go ahead of the ports, so
+   a full table always drains.
 
 #. A miss is allocated in P3, after a second ID compare, so two misses to one ID
    picked in consecutive cycles share one entry. An access that matches a
-   pending entry joins its waiting list in P3. When the fill has been written,
-   the waiting requests are replayed in order, and a replay ignores the match
-   with its own entry. An entry is freed when its fill has been written, its
-   waiting list is empty and no access in P0 to P3 has matched it.
+   pending entry joins its waiting list in P3. A WBINV that finds its context
+   nowhere compares the miss table again in P3 and joins a miss allocated
+   just ahead of it rather than answering out of order. When the fill has
+   been written, the waiting requests are replayed in order, and a replay
+   ignores the match with its own entry. A replay keeps its waiting-pool
+   entry and pins its miss entry until it leaves P3. An entry is freed when
+   its fill has been written, its waiting list is empty and no access in P0
+   to P3 has matched it.
+
+#. A replay that finds its context nowhere (a WBINV earlier in the same list
+   moved or dropped it) reopens its own entry. The entry goes back to the
+   fetch state and sends a new read, and MISS_COUNT counts it again. The
+   replay that missed stays at the head of the list with the requests behind
+   it, and an epoch bit of the entry discards the replays of that list
+   already in flight, so that all of them are replayed after the new fill in
+   their order. A replay of a fetched entry is answered MISS.
 
 #. A fill is one access. It reads the set, chooses the victim way in P2 and
    writes the new tag (valid, clean) and line into that way at the end of P3.
@@ -270,16 +310,22 @@ follows the stages cycle by cycle.
    effect. A refetch that races the entry's write-back is answered from the
    entry, not from host memory. An entry is pinned from the P0 match of an
    access until that access leaves P3. An update merged after the entry's
-   write data has left marks it for another write-back. The entry is freed
-   when its write response is in, it is not so marked and nothing pins it.
-   Entries send their write address and data in the order of allocation.
+   write data has left marks it for another write-back, and so does a merge
+   after its write response is in. The entry is freed when its write
+   response is in, it is not so marked and nothing pins it. Entries marked
+   for another write-back send theirs first, and the others send their
+   write address and data in the order of allocation.
 
-#. A single-bit tag error cancels its access in P2, together with the younger
-   accesses to the same set in P1 and P2. The cancelled accesses are replayed
-   in their order ahead of other picks, and no other access to that set is
-   picked until they have been. The corrected tag word is written at the end
-   of the cancelled access's P3. The error is known in P2, so the arbiter
-   picks no read into that cycle.
+#. A single-bit error in any of the four tag words of the set, seen on the
+   raw syndromes in P2, cancels the access. The corrected tag word is written
+   at the end of the cancelled access's P3. The younger array accesses to the
+   same set that are in P1 and P2 while it is in P3 are cancelled with it,
+   and no access to that set is picked for three cycles after each cancel. A cancelled port access is
+   placed in a miss-table entry in a ready state, without a fetch, and is
+   replayed from there with its normal status. Later accesses to its ID join
+   that entry's list, which keeps their order. A cancelled replay stays in
+   its list, a cancelled fill stays in the fill queue, and a cancelled flush
+   step makes the walk start again when it reaches its end.
 
 Replacement
 ===========
@@ -287,7 +333,7 @@ Replacement
 The victim is the lowest-numbered invalid way of the set. With no invalid way,
 it is the way named by a 2-bit round-robin counter, common to all sets, that
 advances on each fill that replaces a valid line. The choice is made in P2 on
-the corrected tags.
+the tags as bypassed.
 
 ECC and error handling
 ======================
@@ -295,46 +341,58 @@ ECC and error handling
 A single-bit error in a codeword is corrected in the data returned, and
 CORRECTED_COUNT counts one for each access that corrects one or more codewords
 or tags. The array is not scrubbed, so the error stays until the line is next
-written. A single-bit tag error is handled by rule 11 above.
+written. A single-bit tag error is handled by rule 13 of section Ordering and
+hazards.
 
 An uncorrectable data codeword is flagged from P2 on. The access gets the error
-status, an update is not merged, and the codeword keeps its raw bits. A victim
-with a flagged codeword (of a fill, a flush step or a WBINV) enters the victim
-buffer poisoned. A poisoned entry sends no write, because AXI4 cannot mark
-data as bad. It is counted in POISON_COUNT and logged in ERRLOG when it enters
-the buffer, answers the error status to accesses to its ID, and stays until
-software writes POISON_RELEASE.
+status, an update is not merged, and the codeword keeps its raw bits. A WBINV
+of such a line is answered with the error status. A dirty victim with a
+flagged codeword (of a fill, a flush step or a WBINV) enters the victim buffer
+poisoned, and a clean one is dropped without a count, since the host copy is
+good. A poisoned entry sends no write, because AXI4 cannot mark data as bad.
+It is counted in POISON_COUNT and logged in ERRLOG when it enters the buffer,
+answers the error status to accesses to its ID, and is left out of the flush's
+test for an empty buffer. A write of POISON_RELEASE frees every poisoned entry
+once nothing pins it, and the host copy is then the context's content.
 
-An uncorrectable tag in any way of a set answers the error status to all
-accesses to that set, without replay, until software writes TAG_CLEAR for that
-set and way. The first such tag is logged in TAGERR_LOG and each access that
-meets one is counted in UNCORRECTED_COUNT. A fill into such a set is not
+A double-bit error in a tag word is judged on the words as bypassed. It
+answers the error status to every access to that set, without replay, until
+software writes TAG_CLEAR for that set and way. The first such tag is logged in
+TAGERR_LOG, with the lowest-numbered bad way. A fill into such a set is not
 installed, and its waiting requests get the error status. A flush step whose
-way has an uncorrectable tag leaves that way as it is, so that the flush
-can end.
+way has an uncorrectable tag leaves that way as it is, so that the flush can
+end. A tag clear is a write-only access that holds its set like an eviction
+read and is never cancelled. A second TAG_CLEAR written before the first is
+executed replaces it.
+
+UNCORRECTED_COUNT counts once for each access that sees a double-bit error,
+and a victim only when it is dirty. When a poisoned entry is allocated by an
+access that also logs an uncorrectable codeword, ERRLOG keeps the codeword's
+entry (kind 1).
 
 A fill whose read response is not OKAY is not installed. Its waiting requests
-get the error status, the miss entry is freed and the event is counted and
-logged. A write response that is not OKAY is counted and logged, and the entry
-is freed, so the context may be lost in host memory.
+get the error status, the miss entry is freed, and the error is counted and
+logged when the fill retires. A write response that is not OKAY is counted and
+logged. An entry marked for another write-back then sends it again, and any
+other entry is freed, so host memory may keep the older copy. Any response
+code other than 0 is an error, EXOKAY included.
 
-The ERRINJ register flips one or two bits of the next array write of the
-chosen macro kind, so that correction and detection can be tested from the
-ports.
+The ERRINJ register flips one or two bits of the next array write that holds
+its target, as the ctx_cache interface describes in section Register map.
 
 Flush
 =====
 
-A flush is started by a write of CTRL.FLUSH. It holds ``ready`` low on both
-ports, so no further request is accepted. Requests already in the skid buffers
-are still picked. Once the skid buffers are empty, no port access is picked
-until the flush ends. The walk starts when the miss table and the waiting pool
-are empty and P0 to P3 hold no port access and no replay. The walk then takes
-one step for each set and way, 1,024 steps, each an eviction read that reserves
-a victim-buffer entry. A dirty line goes to the buffer and is written back. The
-walked ways are left invalid, except a way with an uncorrectable tag. The
-flush ends when the walk is done and the victim buffer holds no entry other
-than poisoned ones.
+A flush is started by a write of CTRL.FLUSH. ``ready`` falls on both ports and
+stays low until the flush ends. Requests already in the skid buffers are
+still picked. When both skid buffers are empty, the ports are held. The walk
+starts when the miss table and the waiting pool are empty and P0 to P3 hold no
+port access and no replay. It takes one step for each set and way, 1,024 steps
+way by way with the set counting fastest, and each step is an eviction read
+that reserves a victim-buffer entry. A dirty line goes to the buffer and is
+written back. A valid way is left invalid, except a way with an uncorrectable
+tag, and an invalid way is not written. The flush ends when the walk is done
+and the victim buffer holds no entry other than poisoned ones.
 
 With all lines dirty, the walk is paced by the victim buffer, which completes
 at most ``DEPTH`` write-backs per host round trip :math:`T_{rt}`. The flush
@@ -344,7 +402,8 @@ then takes about
 
    T_{flush} \approx 1024 \cdot T_{rt} / DEPTH
 
-cycles, 12,800 cycles (14.3 us) for ``DEPTH`` = 16 and :math:`T_{rt}` = 200.
+cycles, an estimate of 17,100 cycles (19.1 us) for ``DEPTH`` = 12 and
+:math:`T_{rt}` = 200.
 
 Resets
 ======
@@ -364,26 +423,34 @@ Resets
        follows the release.
    * - ``presetn``
      - two-stage reset synchronizer in pclk
-     - the pclk side of the APB crossing only. The registers and the traffic
-       in clk are not affected.
+     - the pclk side of the APB crossing, except its request toggle. The
+       registers and the traffic in clk are not affected.
 
 Both resets are asserted asynchronously and released synchronously. The
 other flip-flops have a synchronous reset or none, because the ASAP7 scan
 flip-flops have no asynchronous reset. Both clocks must therefore run while a
-reset is low. In the shift mode ``scan_mode`` bypasses the synchronizers and the
-tester drives the resets.
+reset is low. In the shift mode ``scan_mode`` bypasses the synchronizers and
+the tester drives the resets.
 
-An APB transfer crosses by a toggle handshake. Each side sees the other's
-reset through a synchronizer. While the clk side is in reset, a transfer
-completes at once with ``pslverr`` and the pclk side sets its request toggle
-back to the acknowledge that it holds. On leaving reset, each side loads its
-last-seen copy of the other side's toggle from the synchronizer rather than
-from a constant, so that no transfer is executed twice or out of turn.
+An APB transfer crosses by a toggle handshake. At the setup phase the pclk
+side captures address, data and strobes and flips its request toggle. The
+toggle passes a two-stage synchronizer into clk, the register access is made
+in one clk cycle, and the acknowledge toggle returns through a two-stage
+synchronizer into pclk, which ends the transfer. The pclk side sees the core's
+reset through a reset synchronizer in pclk. While it sees the core in reset, a
+transfer ends at once with ``pslverr`` and the request toggle is held at 0.
+The clk side resets its toggles to 0, so both sides agree when the core
+leaves reset. For about two pclk cycles after the core's reset is released,
+until that synchronizer has passed the release, a transfer still ends at once
+with ``pslverr`` and no effect.
 
-The minimum length of each reset covers the synchronizers, the APB round trip
-and the pipeline depth that it must clear. A synchronizer sample takes up to
-one cycle to the first edge and two edges through its stages, three cycles in
-all.
+``presetn`` leaves the request toggle as it is. A transfer whose request was
+sent before ``presetn`` therefore lands exactly once and gets no response, and
+after ``presetn`` the pclk side waits for that transfer's acknowledge before
+it starts a new one.
+
+The minimum length of each reset covers the clearing of the crossing and of
+the logic behind it.
 
 .. list-table::
    :header-rows: 1
@@ -393,31 +460,31 @@ all.
      - what must finish before release
      - time
    * - ``rst_n``
-     - The clk side's reset reaches the pclk side (3 pclk), which ends a
-       pending transfer and sets its request toggle back. That toggle reaches
-       the clk side's last-seen copy (3 clk).
-     - 3 T\ :sub:`pclk` + 3 T\ :sub:`clk` = 33.4 ns
+     - The pclk side sees the core in reset and clears its request toggle at
+       its next edge (up to 1 pclk). The cleared toggle must pass the request
+       synchronizer into clk before the clk side leaves reset, which its own
+       reset synchronizer delays by two clk edges after the release, so that
+       no stale request is seen after the release. In simulation that is one
+       period of each clock. Allowing one more cycle of each clock for a
+       metastable sample doubles it.
+     - T\ :sub:`pclk` + T\ :sub:`clk` = 11.1 ns in simulation,
+       2 T\ :sub:`pclk` + 2 T\ :sub:`clk` = 22.2 ns
    * - ``rst_n``
-     - The first clk edge after the asynchronous assertion (1 clk), the
-       five stages from the skid buffers to P3 cleared (5 clk), and the request toggle loaded through its synchronizer (2 clk).
+     - Within clk, the first edge after the assertion applies the synchronous
+       resets, the skid buffers and P0 to P3 are five stages deep, and the
+       request synchronizer, which has no reset, needs two edges to take the
+       cleared toggle.
      - 8 T\ :sub:`clk` = 9.0 ns
    * - ``presetn``
-     - A request toggle already sent reaches the clk side (3 clk), the access
-       is executed and acknowledged (2 clk), and the acknowledge reaches the
-       pclk side's last-seen copy (3 pclk).
-     - 5 T\ :sub:`clk` + 3 T\ :sub:`pclk` = 35.6 ns
+     - One pclk edge while the reset is low returns the pclk side to idle.
+     - T\ :sub:`pclk` = 10 ns
 
-Each reset must therefore be low for at least
-
-.. math::
-
-   T_{reset} \ge \max(3\,T_{pclk} + 5\,T_{clk},\ 8\,T_{clk})
-
-With the functional clocks that is 35.6 ns. The minimum is stated as 4 pclk
-cycles and 8 clk cycles, 40 ns, which leaves 4.4 ns for synchronizer settling
-and holds while clk is at least five times faster than pclk. The two release
-cycles of each synchronizer are not counted and add margin. With both clocks at
-100 MHz the bound is 80 ns.
+A unit testbench of the APB crossing, with the core reset pulsed alone, fails
+at 6 ns and 9 ns and passes at 12 ns and above, which agrees with the
+simulation bound of 11.1 ns. The minimum stated for both resets is 4 pclk
+cycles, 40 ns, with both clocks running. It covers the 22.2 ns of ``rst_n`` and
+the 10 ns of ``presetn`` with margin, and with both clocks at 100 MHz the
+``rst_n`` bound is 40 ns, equal to it.
 
 Clocking
 ========
@@ -458,8 +525,8 @@ Floorplan
 =========
 
 The outline is a 3:1 rectangle with its long edges north and south, sized for
-52% utilization (cells, taps and macros over the core) at the floorplan, and it
-is fixed at RTL freeze. From the cell area :math:`A_{cells}` counted at
+52% utilization (cells, taps and macros over the core) at the floorplan. It
+will be fixed at RTL freeze. From the cell area :math:`A_{cells}` counted at
 synthesis (with scan flip-flops and taps) and the macro area
 :math:`A_{macros}`, the core is
 
@@ -467,6 +534,10 @@ synthesis (with scan flip-flops and taps) and the macro area
 
    A_{core} = \frac{A_{cells} + A_{macros}}{0.52}, \qquad
    H = \sqrt{A_{core}/3}, \qquad W = 3H
+
+The figures below are those of the first placed run, with ``DEPTH`` = 16,
+except the macro sizes, which are the kit's. Sizes marked as derived are
+computed from that run's figures.
 
 .. list-table::
    :header-rows: 1
@@ -480,18 +551,20 @@ synthesis (with scan flip-flops and taps) and the macro area
      - 8.93 x 42.0 um, 375.1 um\ :sup:`2`
    * - macro area, 8 + 4 macros
      - 12,736 um\ :sup:`2`
-   * - cell area with scan
-     - 8,500 um\ :sup:`2` (estimate before synthesis)
-   * - core area at 52%
-     - 40,840 um\ :sup:`2` (estimate before synthesis)
+   * - die, W x H
+     - 400.950 x 133.650 um
    * - core, W x H
-     - 350.0 x 116.7 um (estimate before synthesis)
-   * - macro row, W x H
-     - 229.6 x 84.0 um
+     - 387.990 x 129.330 um, 50,179 um\ :sup:`2`
+   * - utilization
+     - 51.82%
+   * - cells and taps
+     - 13,267 um\ :sup:`2` (derived)
+   * - macro row
+     - x = 85.6 to 315.3 um, 229.6 x 84.0 um
    * - band above the row
-     - 32.7 um (estimate before synthesis)
+     - about 45 um (derived)
    * - each end beside the row
-     - 60 um (estimate before synthesis)
+     - about 79 um (derived)
 
 The twelve macros stand in one row flush with the south core edge, across the
 middle of the block. From west to east they are the low data macros of ways 0
@@ -509,8 +582,9 @@ placed. The row holds five pairs and is
 
 wide, with a channel :math:`c` of at least 14 um, so that its rows receive tap
 cells and hold the first select level, and a gap :math:`g` between the backs of
-neighbouring pairs. With c = 14 um and g = 2 um the row is 229.6 um wide. The
-macros block M1 to M4 only, so M5 to M7 signals pass over them.
+neighbouring pairs. With c = 14 um and g = 2 um the row is 229.6 um wide. Each
+macro has a halo of 1 um. The macros block M1 to M4 only, so M5 to M7 signals
+pass over them.
 
 The band above the row holds P0, P3, the line store, the request skid buffers
 and the response registers, under the north pins. The request and response
@@ -519,7 +593,7 @@ data pins are interleaved bit by bit over the centre of the north edge
 that the merge and response logic of each bit is local. The north edge carries
 1,026 pins (both request and response ports, ``clk`` and ``rst_n``) on about
 7,290 M5 tracks. The 896 data pins at a pitch of four tracks (0.192 um) span
-172 um.
+172 um, and ``clk`` and ``rst_n`` are placed among them at the centre.
 
 The west end holds the APB slave, the register file, the miss table, the
 waiting pool, the fill queue and the AXI read channels. The APB pins, ``pclk``
@@ -556,10 +630,17 @@ Scan and test
 All flip-flops but those of the reset synchronizers are scan flip-flops. After
 placement they are chained by location into 16 chains: 15 in clk on
 ``scan_in[14:0]`` and ``scan_out[14:0]``, and one in pclk on ``scan_in[15]``
-and ``scan_out[15]``. No chain ends on the first stage of a synchronizer. With
-the estimated 12,800 flip-flops the clk chains hold about 850 each, and a load
-takes about 8.5 us at 100 MHz. The budgets of the scan ports in both modes are
-given in the ctx_cache interface, section Scan ports.
+and ``scan_out[15]``. No chain ends on the first stage of a synchronizer. The
+kit's scan flip-flop (SDFH) has only an inverted output, so a chain inverts at
+every stage, and a chain of odd length ends on an inverter, so that
+``scan_out`` equals ``scan_in`` delayed by the chain length. The first scan
+input of each chain is ``scan_in`` gated with ``scan_en``, and so is each
+chain's output, so ``scan_out`` reads 0 whenever ``scan_en`` is 0.
+
+In the placed run with ``DEPTH`` = 16 the clk chains hold about 1,060
+flip-flops each and the pclk chain 87, so a load takes about 10.6 us at
+100 MHz. The budgets of the scan ports in both modes are given in the
+ctx_cache interface, section Scan ports.
 
 The ERRINJ register flips chosen bits of the next array write, so that
 single-bit and double-bit errors in data and tags can be tested from the ports
@@ -570,8 +651,28 @@ Sizing
 
 ``DEPTH``, the number of victim-buffer entries, is the sizing parameter. It is
 set after the first synthesis to the value in 12 to 24 that brings the cell
-count nearest 50,000, at about 500 cells an entry. The figures below are for
-the planned ``DEPTH`` = 16.
+count nearest the estimate of 50,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - synthesis run
+     - ``DEPTH``
+     - cells
+   * - first synthesis
+     - 16
+     - 82,424
+   * - after the first timing fixes
+     - 16
+     - 88,365
+   * - after the first timing fixes
+     - 12
+     - 80,528
+
+An entry costs about 1,960 cells (derived from the two later counts), so every
+allowed depth is far above the estimate, and ``DEPTH`` is 12, the smallest
+allowed. The count stays within the specification's ceiling of 100,000 cells.
 
 A victim-buffer entry is held from the edge at which its victim enters the
 buffer until its write response is in, about one host round trip
@@ -582,18 +683,281 @@ burst of ``DEPTH`` back-to-back dirty evictions from empty, and sustains
 
    r_{max} = DEPTH / T_{rt}
 
-dirty evictions per cycle, 0.08 (one every 12.5 cycles) at ``DEPTH`` = 16. The
-eviction read of eviction ``DEPTH`` + 1 of a back-to-back burst waits for the
-first write response of the burst, about :math:`T_{rt} - DEPTH` cycles (184
-cycles). In the workload, one packet in sixteen has a dirty victim, one every
-48 cycles, which needs about 200 / 48 = 4.2 entries. The round trip at which
-``DEPTH`` entries still sustain that rate is :math:`48 \cdot DEPTH` cycles,
-768 cycles (860 ns).
+dirty evictions per cycle, 0.06 (one every 16.7 cycles) at ``DEPTH`` = 12.
+The eviction read of eviction ``DEPTH`` + 1 of a back-to-back burst waits for
+the first write response of the burst, about :math:`T_{rt} - DEPTH` cycles
+(188 cycles). In the workload, one packet in sixteen has a dirty victim, one
+every 48 cycles, which needs about 200 / 48 = 4.2 entries. The round trip at
+which ``DEPTH`` entries still sustain that rate is :math:`48 \cdot DEPTH`
+cycles, 576 cycles (645 ns).
 
 The miss table is sized the same way. One packet in eight missing gives a miss
-every 24 cycles, so about 200 / 24 = 8.3, or 9, misses are pending. Nine
-pending misses with a lookup and an update each, plus four accesses in flight,
-need 22 of the 24 waiting-pool entries and 13 of its 16 data entries.
+every 24 cycles, so about 200 / 24 = 8.3, or 9, misses are pending on
+average. Nine pending misses with a lookup and an update each, plus four
+accesses in flight, need 22 waiting-pool entries and 13 data entries. That
+mean was not enough. With a pool of 24 entries, short workload runs of the
+RTL held the packet rate near 315 per 1,000 cycles, below the goal of 333,
+and with 32 entries they gave 338 to 346. The pool has 32 entries, 16 of them
+with data space, and the miss table 16 entries.
+
+Protocol model
+==============
+
+The rules of section Ordering and hazards were checked in two Murphi models
+before the RTL of the pipeline and its tables was written. ``make model`` runs
+them with rumur outside CI.
+
+Models and sizes
+----------------
+
+Both models are at the smallest size at which requests collide. Three context
+IDs are used, of which 0 and 1 map to set 0 and ID 2 to set 1. There is one way
+per set, and a context has two words of one bit each. The miss table, the
+victim buffer and the line store have two entries. An update inverts one word
+as it stands when the request is accepted, so that a lost update shows in the
+data.
+
+The message model holds the messages between the pipeline, the miss table with
+its waiting pool, the victim buffer and host memory. The AXI channels are
+explicit messages (AR, R, AW with W, B) with ARID the miss index and AWID the
+buffer index, and a message that arrives in a state that does not expect it is
+an error. An access takes effect atomically when it is picked. The model covers
+both ports, fills with clean and dirty victims, merges into the buffer,
+repeated write-backs, a refetch racing a write-back, WBINV, flush, poisoned
+entries and their release, and AXI error responses.
+
+The pipeline model runs the pipeline cycle by cycle. It holds P1 to P3, the
+pick with its priority and port alternation, the write cycle of the access in
+P3, the set compare and bypass, the line store with its P0 rule, the set
+interlock, the entry reservations, the miss table, a waiting pool of three
+entries (two with data space), the fill queue, the victim buffer with pins,
+the flush start condition and a walk of two steps. It also holds the tag and
+data errors with cancel and replay. No stall or bypass is added beyond those
+of this specification.
+
+Both models check the same properties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - property
+     - check
+   * - ownership
+     - A context is held in at most one of a valid way, a buffer entry and a
+       miss entry that waits for its read data.
+   * - data
+     - Every response returns the latest update in effect order, and the home
+       of every context (way, buffer entry, else host memory) holds that
+       value.
+   * - order
+     - Per port and per ID, requests take effect in the order of acceptance.
+   * - flush
+     - When a flush ends, host memory holds every update and no way is dirty.
+   * - progress
+     - From every state, a state is reachable in which every accepted request
+       is answered and no flush runs (rumur liveness). The message model also
+       checks for deadlock.
+
+Order is checked per ID because requests to different contexts can be
+answered out of order, which the response's ID and opcode allow for.
+
+Runs
+----
+
+``make model`` runs the message model once and the pipeline model at three
+sizes. Each verifier is generated with four threads and compiled with
+``-O2 -mcx16``. The figures are from one run of ``make model``, which took
+3 min 38 s in all, with generation and compilation. Every run reported no
+error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 18 16
+
+   * - run
+     - workload
+     - states
+     - time
+   * - messages
+     - 3 requests, one flush, one error
+     - 2,753,756
+     - 54 s
+   * - pipeline-traffic
+     - 3 requests
+     - 547,331
+     - 13 s
+   * - pipeline-flush
+     - 3 requests, one flush
+     - 3,891,019
+     - 95 s
+   * - pipeline-errors
+     - 2 requests, one flush, one ECC error
+     - 868,702
+     - 24 s
+
+The requests are spread over both ports in any order and at any time, and host
+memory answers after any delay. An error is an uncorrectable data codeword, a
+one-bit or two-bit tag error, or an AXI error response (message model only),
+at any time.
+
+``make model-faults`` runs each model with one fix switched off and passes
+only if each variant stops with its expected error. The figures are from one
+run of ``make model-faults``, which took 2 min 36 s. A search stops at its
+first error, so the count of states before it varies with the timing of the
+four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 42 16
+
+   * - variant
+     - run size
+     - error found
+     - states
+   * - fault-line-store
+     - pipeline-traffic
+     - response data is not the latest update
+     - 1,132
+   * - fault-flush-start
+     - pipeline-flush
+     - flush done without every update in host memory
+     - 30,376
+   * - fault-reservations
+     - pipeline-traffic
+     - update data has no waiting-pool entry
+     - 78,328
+   * - fault-poison
+     - pipeline-errors
+     - flush never ends (liveness)
+     - 864,474
+   * - fault-tag-double
+     - pipeline-errors
+     - access replayed forever (liveness)
+     - 850,615
+   * - fault-tag-write
+     - pipeline-errors
+     - array read and tag correction on one edge
+     - 1,416
+   * - fault-cancel-order
+     - pipeline-errors
+     - effect order differs from acceptance
+     - 21,372
+   * - fault-replay-reopen
+     - messages
+     - replay missed
+     - 60,191
+
+Counterexamples
+---------------
+
+The first five variants are the four cases of rows SR-1 to SR-4 of the
+ctx_cache design review, the last of which has two parts. With its fix
+switched off each model shows the failing case, and with every fix in force
+the runs above find no error.
+
+* Line store. An update from the store merged into the store's line, which
+  did not yet hold the word of an older update in P1, and wrote after it, so
+  the older update was lost. Fixed by rule 6.
+* Flush start. An update that was to miss was in P1 when the flush was asked.
+  The tables were still empty, so the walk passed its set, and the fill and
+  the replayed update dirtied the context behind the walk. Fixed by the start
+  condition of section Flush.
+* Reservations. A third update to a pending context was picked because a pool
+  entry was free, but that entry had no data space. Fixed by rule 8. The same
+  rule for the buffer entries of WBINV and flush steps is in the model, but
+  its failing case needs more requests than the run size allows and is not
+  shown.
+* Poisoned entry. A poisoned victim of a flush step never got a write
+  response, so the flush waited for ever. Fixed by holding poisoned entries
+  until POISON_RELEASE and leaving them out of the flush's test.
+* Two-bit tag error. The rewritten tag was still wrong, so the access was
+  cancelled again, ahead of every port, for ever. Fixed by answering a
+  two-bit tag error with the error status and no replay.
+
+The last three variants are faults of the plan that the models found.
+
+* Tag correction write. A lookup cancelled for a one-bit tag error writes the
+  corrected tag at the end of its P3. A lookup makes no write, so a read
+  could be picked into that edge, and the single-port macro would be read and
+  written at once. Fixed by rule 3, under which a cancelled access in P3
+  counts as a write. The cancel is known one cycle ahead, at the end of P2.
+* Cancel order. Lookup L and then update U of context 0, which was in the line
+  store, were accepted on one port. L met a one-bit tag error and was
+  cancelled in P2. U came from the line store, read no tag and was not
+  cancelled, so it took effect before L's replay, and L returned U's data.
+  Fixed by cancelling the younger accesses to the set with L and replaying
+  them behind it in order (rule 13).
+* Replay that misses. An update, a WBINV and a lookup waited on one miss
+  entry. After the fill the WBINV moved or dropped the context, and the
+  lookup's replay found it nowhere, for which there was no rule, because a
+  replay ignores its own entry. Fixed by rules 9 and 10. The replay reopens
+  its entry, and a replay keeps its pool entry and pins its miss entry until
+  it leaves P3.
+
+The testbench cases of these counterexamples are named in the ctx_cache
+design review, rows SR-1 to SR-4 and MC-1 to MC-3.
+
+Decisions taken in the models
+-----------------------------
+
+The models had to settle points that the plan left open. These are now rules
+of this specification.
+
+* A request takes effect at P3, and a waiting request at the P3 of its replay
+  (rule 1).
+* A line-store update takes the store's line when it is picked. Under rule 6 no
+  write to that line can land before P1, so this is the same as taking it in
+  P1.
+* A waiting lookup or WBINV takes a pool entry without data space while one is
+  free, so that it cannot take the data space that an update has reserved
+  (rule 8).
+* A flush step on a set with a two-bit tag error does nothing. The context in
+  that way stays out of the flush's guarantee until the tag is cleared.
+* POISON_RELEASE frees a poisoned entry once nothing pins it, and the host copy
+  is then the context's content.
+* A write response with an error on an entry marked for another write-back
+  sends the entry again. On any other entry it frees the entry, and the update
+  is lost and logged.
+* A WBINV of a line with an uncorrectable codeword is answered with the error
+  status. A dirty line goes to the buffer poisoned and a clean one is dropped.
+* An update from the line store writes the whole line, which would clear a
+  flagged codeword. A line with an uncorrectable codeword, or from a set with
+  an uncorrectable tag, is therefore never loaded into the store.
+
+The pipeline model settled two more points in a way that the RTL does not
+follow. It holds off every port pick once a flush is asked, while section
+Flush picks the requests already in the skid buffers before the walk starts.
+It replays a cancelled access from a replay slot of its own, ahead of the
+miss-table replays, and holds its set until that replay, while the RTL places
+a cancelled port access in a miss-table entry and holds the set for three
+cycles (rule 13).
+
+What the models leave out
+-------------------------
+
+* The pipeline model follows the older flush rule, under which no port is
+  picked once a flush is requested, so it does not cover the drain of the
+  skid buffers before the walk. Its skid buffers hold one request.
+* The pipeline model does not have the cancel mechanism of the RTL described
+  above, the update forwarding of rule 5, the three-cycle line bypass by ID of
+  rule 4 (it takes the array content at P3 instead), the hold of write-only
+  picks for a blocked read, or the epoch bit of a reopened entry.
+* Both models use one way per set, so victim choice and the round-robin
+  counter are not checked.
+* Larger workloads exceed five minutes, so the pipeline model runs with at
+  most three requests, and with two when an error is injected. At these sizes
+  it does not reach a WBINV or flush step that finds the buffer full.
+* The message model makes every access atomic, so pins, bypass and
+  reservations are checked only in the pipeline model.
+* Neither model has TAG_CLEAR, single-bit data errors (which are corrected
+  without any effect on the protocol), the error-injection register, APB
+  timing or resets. Errors appear in the array at any time rather than
+  through a write.
+* AW and W form one handshake in both models. The pipeline model has no AXI
+  error responses. A write-back may be issued from any waiting buffer entry,
+  not only in the order of rule 12, which covers more cases than the RTL
+  allows.
 
 Measured figures
 ================

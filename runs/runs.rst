@@ -1,0 +1,68 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is func at the
+slow corner (SS) with 5% OCV and 34 ps setup uncertainty, from placement
+parasitics; hold is not judged before the clock tree. Overflow is from the
+trial global route of the placement stage. Area is cell area from synthesis,
+macros included. Cell counts include the buffers that ABC inserts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - DEPTH
+     - stage reached
+     - cells
+     - area (um2)
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+   * - first-synthesis
+     - core units as first written, pool of 24
+     - 16
+     - synthesis
+     - 82,424
+     - 23,502
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - first-placement
+     - as first-synthesis
+     - 16
+     - placement
+     - 82,401
+     - 23,565
+     - -0.567
+     - -508.9
+     - not run
+     - 0
+     - not run
+   * - timing-round-1
+     - counters, P2 compares, replay ID, table compares, pool counts
+     - 16
+     - placement
+     - 87,966
+     - 24,365
+     - -0.354
+     - -200.7
+     - not run
+     - not run
+     - not run
+   * - depth-12
+     - as timing-round-1
+     - 12
+     - synthesis
+     - 80,528
+     - 23,265
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
