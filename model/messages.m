@@ -372,7 +372,7 @@ end;
 
 ruleset p: Port do
   rule "port access"
-    queue[p].count > 0 & flush = F_IDLE
+    queue[p].count > 0
   ==>
   var q: Request; own: MissIndex;
   begin
@@ -443,7 +443,9 @@ begin
 end;
 
 rule "flush start"
-  flush = F_WAIT & forall m: MissIndex do miss[m].state = M_FREE end
+  flush = F_WAIT &
+  forall p: Port do queue[p].count = 0 end &
+  forall m: MissIndex do miss[m].state = M_FREE end
 ==>
 begin
   flush := F_WALK;

@@ -27,6 +27,7 @@ type
   StoreIndex: 0..1;
   Stage: 1..3;
   ReplaySlot: 0..2;
+  SkidIndex: 0..1;
   Line: array [Word] of Bit;
 
   Op: enum { LOOKUP, UPDATE, WBINV };
@@ -108,7 +109,11 @@ var
   replay: array [ReplaySlot] of Access;
   replayCount: 0..3;
 
-  skid: array [Port] of record valid: boolean; request: Request; end;
+  skid: array [Port] of record
+    count: 0..2;
+    entry: array [SkidIndex] of Request;
+    taken: boolean;
+  end;
   left: Count;
   turn: Port;
 
@@ -739,27 +744,31 @@ begin
     end;
   end;
 
-  if flush = F_IDLE then
-    for i: Port do
-      if i = 0 then p := turn; else p := 1 - turn; end;
-      if !a.valid & skid[p].valid then
-        undefine c;
-        c.kind := PORT;
-        c.request := skid[p].request;
-        prepare(c, false, ok);
-        if ok then
-          a := c;
-          undefine skid[p];
-          skid[p].valid := false;
-          turn := 1 - p;
-        end;
+  -- requests accepted before a flush are still picked while it waits
+  for i: Port do
+    if i = 0 then p := turn; else p := 1 - turn; end;
+    if !a.valid & skid[p].count > 0 then
+      undefine c;
+      c.kind := PORT;
+      c.request := skid[p].entry[0];
+      prepare(c, false, ok);
+      if ok then
+        a := c;
+        if skid[p].count = 2 then skid[p].entry[0] := skid[p].entry[1]; end;
+        undefine skid[p].entry[skid[p].count - 1];
+        skid[p].count := skid[p].count - 1;
+        turn := 1 - p;
       end;
     end;
   end;
 end;
 
-function portOrReplayInFlight(): boolean;
+-- port work that the walk must wait for
+function portWorkLeft(): boolean;
 begin
+  for p: Port do
+    if skid[p].count > 0 then return true; end;
+  end;
   for i: Stage do
     if pipe[i].valid then
       if pipe[i].kind = PORT | pipe[i].kind = REPLAY then return true; end;
@@ -828,7 +837,7 @@ begin
   start := false;
   if flush = F_WAIT then
     start := freeMiss() = 2 & freePool() = 3;
-    if FIX_FLUSH_START & portOrReplayInFlight() then start := false; end;
+    if FIX_FLUSH_START & portWorkLeft() then start := false; end;
   end;
   drained := flush = F_DRAIN & !stepInFlight() & bufferDrained();
 
@@ -868,6 +877,7 @@ begin
   end;
 
   freeEntries();
+  for p: Port do skid[p].taken := false; end;
 
   if start then flush := F_WALK; step := 0; end;
   if flush = F_WALK & step = 2 then flush := F_DRAIN; end;
@@ -907,7 +917,8 @@ begin
   replayCount := 0;
   for p: Port do
     undefine skid[p];
-    skid[p].valid := false;
+    skid[p].count := 0;
+    skid[p].taken := false;
     for id: Id do accepted[p][id] := 0; answered[p][id] := 0; end;
   end;
   turn := 0;
@@ -925,24 +936,28 @@ begin
   clock();
 end;
 
--- request ports; ready is low while a flush runs
+-- request ports, one handshake per port and edge; ready falls on the
+-- flush request and stays low until the flush ends
 
 -- an update inverts one word of the context as it stands at acceptance,
 -- so that a lost update shows in the data
 ruleset p: Port; id: Id; op: Op; w: Word do
   rule "request"
-    !skid[p].valid & left > 0 & flush = F_IDLE & (op = UPDATE | w = 0)
+    skid[p].count < 2 & !skid[p].taken & left > 0 & flush = F_IDLE & (op = UPDATE | w = 0)
   ==>
+  var n: SkidIndex;
   begin
-    skid[p].valid := true;
-    skid[p].request.op := op;
-    skid[p].request.id := id;
+    n := skid[p].count;
+    skid[p].entry[n].op := op;
+    skid[p].entry[n].id := id;
     if op = UPDATE then
-      skid[p].request.word := w;
-      skid[p].request.value := 1 - latest[id][w];
+      skid[p].entry[n].word := w;
+      skid[p].entry[n].value := 1 - latest[id][w];
     end;
-    skid[p].request.port := p;
-    skid[p].request.order := accepted[p][id];
+    skid[p].entry[n].port := p;
+    skid[p].entry[n].order := accepted[p][id];
+    skid[p].count := n + 1;
+    skid[p].taken := true;
     accepted[p][id] := accepted[p][id] + 1;
     left := left - 1;
   end;
