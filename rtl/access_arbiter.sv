@@ -60,10 +60,10 @@ module access_arbiter (
   input  logic [1:0]   reserved_pool,
   input  logic [1:0]   reserved_data,
   input  logic [1:0]   reserved_buffer,
-  input  logic [4:0]   miss_free,
+  input  logic [3:0]   miss_room_above,
   input  logic [5:0]   pool_free,
   input  logic [5:0]   pool_data_free,
-  input  logic [4:0]   buffer_free,
+  input  logic [3:0]   buffer_room_above,
   output logic         pick_valid,
   output logic         pick_port_access,
   output logic         pick_clear,
@@ -138,10 +138,10 @@ module access_arbiter (
   logic data_room;
   logic buffer_room;
 
-  assign miss_room = miss_free > {3'd0, reserved_miss};
+  assign miss_room = miss_room_above[reserved_miss];
   assign pool_room = pool_free > {4'd0, reserved_pool};
   assign data_room = pool_data_free > {4'd0, reserved_data};
-  assign buffer_room = buffer_free > {3'd0, reserved_buffer};
+  assign buffer_room = buffer_room_above[reserved_buffer];
 
   // updates served from the line store, when no older write to the set is in flight
   logic port0_line;

@@ -1,5 +1,5 @@
 module ctx_cache #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -283,6 +283,7 @@ module ctx_cache #(
   logic         replay_pick;
   logic         replay_active;
   logic [23:0]  fill_id;
+  logic [23:0]  beat_id;
   logic         fetch_valid;
   logic [3:0]   fetch_entry;
   logic [23:0]  fetch_id;
@@ -302,7 +303,7 @@ module ctx_cache #(
   logic         fill_done_valid;
   logic [3:0]   fill_done_entry;
   logic         fill_done_ok;
-  logic [4:0]   miss_free;
+  logic [3:0]   miss_room;
   logic [5:0]   pool_free;
   logic [5:0]   pool_data_free;
   logic         table_empty;
@@ -356,8 +357,8 @@ module ctx_cache #(
     .replay_epoch       (replay_epoch),
     .replay_pick        (replay_pick),
     .replay_active      (replay_active),
-    .fill_entry         (fill_entry),
-    .fill_id            (fill_id),
+    .beat_entry         (axi_rid[3:0]),
+    .beat_id            (beat_id),
     .fetch_valid        (fetch_valid),
     .fetch_entry        (fetch_entry),
     .fetch_id           (fetch_id),
@@ -375,7 +376,7 @@ module ctx_cache #(
     .fill_done_valid    (fill_done_valid),
     .fill_done_entry    (fill_done_entry),
     .fill_done_ok       (fill_done_ok),
-    .miss_free          (miss_free),
+    .miss_room          (miss_room),
     .miss_used          (miss_used),
     .pool_free          (pool_free),
     .pool_data_free     (pool_data_free),
@@ -394,8 +395,10 @@ module ctx_cache #(
     .axi_rid      (axi_rid),
     .axi_rresp    (axi_rresp),
     .axi_rdata    (axi_rdata),
+    .beat_id      (beat_id),
     .head_valid   (fill_valid),
     .head_entry   (fill_entry),
+    .head_id      (fill_id),
     .head_error   (fill_error),
     .head_data    (fill_data),
     .head_pick    (fill_pick),
@@ -425,7 +428,7 @@ module ctx_cache #(
   logic [4:0]       response_index;
   logic             response_error;
   logic [23:0]      response_id;
-  logic [4:0]       buffer_free;
+  logic [3:0]       buffer_room;
   logic             buffer_clean_empty;
 
   victim_buffer #(
@@ -457,7 +460,7 @@ module ctx_cache #(
     .response_valid  (response_valid),
     .response_index  (response_index),
     .response_id     (response_id),
-    .free_count      (buffer_free),
+    .free_room       (buffer_room),
     .used_count      (buffer_used),
     .clean_empty     (buffer_clean_empty)
   );
@@ -607,10 +610,10 @@ module ctx_cache #(
     .reserved_pool       (reserved_pool),
     .reserved_data       (reserved_data),
     .reserved_buffer     (reserved_buffer),
-    .miss_free           (miss_free),
+    .miss_room_above     (miss_room),
     .pool_free           (pool_free),
     .pool_data_free      (pool_data_free),
-    .buffer_free         (buffer_free),
+    .buffer_room_above   (buffer_room),
     .pick_valid          (pick_valid),
     .pick_port_access    (pick_port_access),
     .pick_clear          (pick_clear),
@@ -884,7 +887,17 @@ module ctx_cache #(
   always_comb begin
     errlog_event = log_valid | write_error;
     errlog_kind = log_valid ? log_kind : 3'd4;
-    errlog_id = log_valid ? log_id : response_id;
   end
+
+  // The logged id follows its event by a cycle, so that a write response's entry is read from a register.
+  logic        log_held;
+  logic [23:0] log_id_held;
+
+  always_ff @(posedge clk) begin
+    log_held <= log_valid;
+    log_id_held <= log_id;
+  end
+
+  assign errlog_id = log_held ? log_id_held : response_id;
 
 endmodule

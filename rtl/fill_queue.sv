@@ -7,8 +7,10 @@ module fill_queue (
   input  logic [4:0]   axi_rid,
   input  logic [1:0]   axi_rresp,
   input  logic [255:0] axi_rdata,
+  input  logic [23:0]  beat_id,
   output logic         head_valid,
   output logic [3:0]   head_entry,
+  output logic [23:0]  head_id,
   output logic         head_error,
   output logic [223:0] head_data,
   input  logic         head_pick,
@@ -25,6 +27,7 @@ module fill_queue (
   logic [1:0]   count;
   logic [1:0]   count_next;
   logic [1:0][3:0]   entry_id;
+  logic [1:0][23:0]  entry_line_id;
   logic [1:0]        entry_error;
   logic [1:0][223:0] entry_data;
 
@@ -62,6 +65,7 @@ module fill_queue (
   for (genvar i = 0; i < 2; i++) begin : slots
     logic         gated_clk;
     logic [3:0]   id;
+    logic [23:0]  line_id;
     logic         error;
     logic [223:0] data;
 
@@ -74,17 +78,20 @@ module fill_queue (
 
     always_ff @(posedge gated_clk) begin
       id <= axi_rid[3:0];
+      line_id <= beat_id;
       error <= |axi_rresp;
       data <= axi_rdata[223:0];
     end
 
     assign entry_id[i] = id;
+    assign entry_line_id[i] = line_id;
     assign entry_error[i] = error;
     assign entry_data[i] = data;
   end
 
   assign head_valid = occupied[read_pointer] & ~in_flight;
   assign head_entry = entry_id[read_pointer];
+  assign head_id = entry_line_id[read_pointer];
   assign head_error = entry_error[read_pointer];
   assign head_data = entry_data[read_pointer];
 

@@ -395,31 +395,26 @@ module lookup_pipe #(
   logic [1:0]   cancel_history_valid;
   logic [15:0]  cancel_history_set;
 
-  // P2 tag check, with bypass of the writes not yet in the macros
+  // P2 tag check, with bypass of the writes not yet in the macros.
+  // The bypassed words are kept as encoded, and their injected flips are noted beside them. State and
+  // tag bits are taken undecoded, which is exact because any raw error cancels the access or fails it.
   logic [7:0]  p2_set;
   logic [3:0]  raw_single;
   logic [3:0]  raw_double;
   logic [71:0] effective_data;
-  logic [3:0]  effective_single;
   logic [3:0]  effective_double;
   logic [3:0]  effective_valid;
   logic [3:0]  effective_dirty;
   logic [23:0] fix_word [4];
+  logic [3:0]  p3_flip_ways;
+  logic        p3_flip_double;
+  logic [3:0]  tag_history_double;
 
   assign p2_set = p2_id[7:0];
 
-  // each source of a way's tag word is decoded on its own, and the results are selected after
   for (genvar way = 0; way < 4; way++) begin : tag_check
     logic [17:0] raw_data;
-    logic [17:0] ahead_data;
-    logic        ahead_single;
-    logic        ahead_double;
-    logic [17:0] behind_data;
-    logic        behind_single;
-    logic        behind_double;
     logic [5:0]  raw_check;
-    logic [5:0]  ahead_check;
-    logic [5:0]  behind_check;
     logic        from_ahead;
     logic        from_behind;
 
@@ -430,33 +425,9 @@ module lookup_pipe #(
       .double_error (raw_double[way])
     );
 
-    secded_tag_dec ahead_decoder (
-      .word         (p3_tag_word[24*way +: 24]),
-      .data         (ahead_data),
-      .single_error (ahead_single),
-      .double_error (ahead_double)
-    );
-
-    secded_tag_dec behind_decoder (
-      .word         (tag_history_word[24*way +: 24]),
-      .data         (behind_data),
-      .single_error (behind_single),
-      .double_error (behind_double)
-    );
-
     secded_tag_enc raw_encoder (
       .data  (raw_data),
       .check (raw_check)
-    );
-
-    secded_tag_enc ahead_encoder (
-      .data  (ahead_data),
-      .check (ahead_check)
-    );
-
-    secded_tag_enc behind_encoder (
-      .data  (behind_data),
-      .check (behind_check)
     );
 
     assign from_ahead = p3_effective & p3_tag_we[way] & p2_set_ahead;
@@ -464,18 +435,15 @@ module lookup_pipe #(
 
     always_comb begin
       if (from_ahead) begin
-        effective_data[18*way +: 18] = ahead_data;
-        effective_single[way] = ahead_single;
-        effective_double[way] = ahead_double;
-        fix_word[way] = {ahead_check, ahead_data};
+        effective_data[18*way +: 18] = p3_tag_word[24*way +: 18];
+        effective_double[way] = p3_flip_ways[way] & p3_flip_double;
+        fix_word[way] = p3_tag_word[24*way +: 24];
       end else if (from_behind) begin
-        effective_data[18*way +: 18] = behind_data;
-        effective_single[way] = behind_single;
-        effective_double[way] = behind_double;
-        fix_word[way] = {behind_check, behind_data};
+        effective_data[18*way +: 18] = tag_history_word[24*way +: 18];
+        effective_double[way] = tag_history_double[way];
+        fix_word[way] = tag_history_word[24*way +: 24];
       end else begin
-        effective_data[18*way +: 18] = raw_data;
-        effective_single[way] = raw_single[way];
+        effective_data[18*way +: 18] = p2_tag_raw[24*way +: 18];
         effective_double[way] = raw_double[way];
         fix_word[way] = {raw_check, raw_data};
       end
@@ -729,7 +697,13 @@ module lookup_pipe #(
           n_line_we = 1'b1;
           if (p2_op == UPDATE) begin
             n_tag_we[hit_way] = 1'b1;
-            n_tag_word[24*hit_way +: 24] = {new_tag_check, new_tag_data};
+            // constant slices only, because Yosys turns a variable slice into a
+            // negative-offset part-select that Verilator reads wrongly
+            for (int way = 0; way < 4; way++) begin
+              if (hit_way == 2'(way)) begin
+                n_tag_word[24*way +: 24] = {new_tag_check, new_tag_data};
+              end
+            end
             n_data_we = 1'b1;
           end
         end
@@ -757,7 +731,11 @@ module lookup_pipe #(
         n_fill_done = 1'b1;
         n_fill_ok = 1'b1;
         n_tag_we[install_way] = 1'b1;
-        n_tag_word[24*install_way +: 24] = {new_tag_check, new_tag_data};
+        for (int way = 0; way < 4; way++) begin
+          if (install_way == 2'(way)) begin
+            n_tag_word[24*way +: 24] = {new_tag_check, new_tag_data};
+          end
+        end
         n_data_we = 1'b1;
         n_data_way = install_way;
         n_line_way = install_way;
@@ -836,22 +814,6 @@ module lookup_pipe #(
     end
   end
 
-  logic [95:0] n_tag_word_injected;
-  logic [1:0]  inject_way;
-
-  always_comb begin
-    inject_way = '0;
-    for (int way = 3; way >= 0; way--) begin
-      if (n_tag_we[way]) begin
-        inject_way = 2'(way);
-      end
-    end
-    n_tag_word_injected = n_tag_word;
-    if (n_inject_tag) begin
-      n_tag_word_injected[24*inject_way +: 24] = n_tag_word[24*inject_way +: 24] ^ tag_flip;
-    end
-  end
-
   // P3 registers
   logic         p3_respond;
   logic [1:0]   p3_status;
@@ -884,6 +846,7 @@ module lookup_pipe #(
   logic         p3_advance;
   logic         p3_write;
   logic [223:0] p3_read_line;
+  logic [23:0]  p3_tag_flip;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -934,7 +897,9 @@ module lookup_pipe #(
   always_ff @(posedge clk) begin
     p3_status <= n_status;
     p3_respond_select <= n_respond_select;
-    p3_tag_word <= n_tag_word_injected;
+    p3_tag_word <= n_tag_word;
+    p3_tag_flip <= tag_flip;
+    p3_flip_double <= errinj_double & (errinj_bit < 6'd24);
     p3_data_way <= n_data_way;
     p3_mask <= n_mask;
     p3_select_history0 <= select_history0;
@@ -1001,7 +966,14 @@ module lookup_pipe #(
   assign data_write_data = encoded_line ^ data_flip;
   assign data_write_enable = (p3_effective & p3_data_we) ? (4'b0001 << p3_data_way) : 4'b0000;
   assign tag_write_enable = p3_effective ? p3_tag_we : 4'b0000;
-  assign tag_write_words = p3_tag_word;
+  // the injected flip goes into the lowest way written, on the way to the macro only
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      p3_flip_ways[way] = p3_inject_tag & p3_tag_we[way] & ~(|(p3_tag_we & ((4'd1 << way) - 4'd1)));
+      tag_write_words[24*way +: 24] = p3_tag_word[24*way +: 24] ^ (p3_flip_ways[way] ? p3_tag_flip : 24'd0);
+    end
+  end
+
   assign write_set = p3_id[7:0];
   assign errinj_consumed = p3_effective & (p3_inject_tag | p3_inject_data);
 
@@ -1074,6 +1046,7 @@ module lookup_pipe #(
     history1_corrected <= history0_corrected;
     tag_history_set <= p3_id[7:0];
     tag_history_word <= p3_tag_word;
+    tag_history_double <= p3_flip_ways & {4{p3_flip_double}};
     cancel_history_set <= {cancel_history_set[7:0], p3_id[7:0]};
   end
 

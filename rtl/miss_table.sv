@@ -18,8 +18,8 @@ module miss_table (
   output logic         replay_epoch,
   input  logic         replay_pick,
   output logic         replay_active,
-  input  logic [3:0]   fill_entry,
-  output logic [23:0]  fill_id,
+  input  logic [3:0]   beat_entry,
+  output logic [23:0]  beat_id,
   output logic         fetch_valid,
   output logic [3:0]   fetch_entry,
   output logic [23:0]  fetch_id,
@@ -37,7 +37,7 @@ module miss_table (
   input  logic         fill_done_valid,
   input  logic [3:0]   fill_done_entry,
   input  logic         fill_done_ok,
-  output logic [4:0]   miss_free,
+  output logic [3:0]   miss_room,
   output logic [4:0]   miss_used,
   output logic [5:0]   pool_free,
   output logic [5:0]   pool_data_free,
@@ -155,7 +155,7 @@ module miss_table (
   end
 
   assign fetch_id = entry_id[fetch_entry];
-  assign fill_id = entry_id[fill_entry];
+  assign beat_id = entry_id[beat_entry];
 
   // replay candidate
   assign replay_valid = current_valid & pointer_valid;
@@ -292,6 +292,41 @@ module miss_table (
 
   assign count_miss = (enqueue_valid & enqueue_new & ~enqueue_ready)
                     | (retire_live & (retire_outcome == RETIRE_REARM));
+
+  // Free entries are counted only as far as the arbiter asks (more than 0 to 3), by a tree of
+  // saturating sums in thermometer code, which is shallower than a full count.
+  function automatic logic [4:0] room_sum(input logic [4:0] a, input logic [4:0] b);
+    for (int k = 0; k < 5; k++) begin
+      room_sum[k] = 1'b0;
+      for (int i = 0; i <= k; i++) begin
+        room_sum[k] = room_sum[k] | (a[i] & b[k-i]);
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] room_of(input logic [31:0] free);
+    logic [4:0] level [32];
+    for (int i = 0; i < 32; i++) begin
+      level[i] = {3'b000, free[i], 1'b1};
+    end
+    for (int step = 1; step < 32; step = step * 2) begin
+      for (int i = 0; i < 32; i = i + 2 * step) begin
+        level[i] = room_sum(level[i], level[i+step]);
+      end
+    end
+    return level[0][4:1];
+  endfunction
+
+  logic [15:0] entry_free;
+  logic [4:0]  miss_free;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      entry_free[i] = state[i] == FREE;
+    end
+  end
+
+  assign miss_room = room_of(32'(entry_free));
 
   // occupancy
   always_comb begin

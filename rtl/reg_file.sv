@@ -67,6 +67,13 @@ module reg_file (
   logic [23:0] errlog_id_value;
   logic [2:0]  errlog_kind_value;
   logic        errlog_valid;
+  logic        errlog_pending;
+  logic        errlog_pending_clear;
+  logic [2:0]  errlog_pending_kind;
+  logic        errlog_take;
+  logic        errlog_valid_now;
+  logic [2:0]  errlog_kind_now;
+  logic [23:0] errlog_id_now;
   logic [7:0]  tagerr_set_value;
   logic [1:0]  tagerr_way_value;
   logic        tagerr_valid;
@@ -101,7 +108,7 @@ module reg_file (
       POISON_COUNT: reg_rdata = count_value[5];
       AXI_ERROR_COUNT: reg_rdata = count_value[6];
       ERRINJ: reg_rdata = {10'b0, errinj_bit, 6'b0, errinj_codeword, 5'b0, errinj_double, errinj_target, errinj_arm};
-      ERRLOG: reg_rdata = {errlog_valid, 4'b0, errlog_kind_value, errlog_id_value};
+      ERRLOG: reg_rdata = {errlog_valid_now, 4'b0, errlog_kind_now, errlog_id_now};
       TAGERR_LOG: reg_rdata = {tagerr_valid, 21'b0, tagerr_way_value, tagerr_set_value};
       default: reg_rdata = '0;
     endcase
@@ -205,18 +212,37 @@ module reg_file (
     assign count_value[i] = counter[i] + 32'(count_pending[i]);
   end
 
-  // logs keep the first event, and an event in the cycle of the clearing write is kept
+  // logs keep the first event, and an event in the cycle of the clearing write is kept.
+  // The error log takes its event a cycle late, like the counters, and reads as if it had not.
+  // Its id arrives with that delay, a cycle after the event.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      errlog_pending <= 1'b0;
+      errlog_pending_clear <= 1'b0;
+    end else begin
+      errlog_pending <= errlog_event;
+      errlog_pending_clear <= write && reg_address == ERRLOG;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    errlog_pending_kind <= errlog_kind;
+  end
+
+  assign errlog_take = errlog_pending & (~errlog_valid | errlog_pending_clear);
+  assign errlog_valid_now = errlog_take | (errlog_valid & ~errlog_pending_clear);
+  assign errlog_kind_now = errlog_take ? errlog_pending_kind : errlog_kind_value;
+  assign errlog_id_now = errlog_take ? errlog_id : errlog_id_value;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       errlog_valid <= 1'b0;
       errlog_id_value <= '0;
       errlog_kind_value <= '0;
-    end else if (errlog_event && (!errlog_valid || (write && reg_address == ERRLOG))) begin
-      errlog_valid <= 1'b1;
-      errlog_id_value <= errlog_id;
-      errlog_kind_value <= errlog_kind;
-    end else if (write && reg_address == ERRLOG) begin
-      errlog_valid <= 1'b0;
+    end else begin
+      errlog_valid <= errlog_valid_now;
+      errlog_id_value <= errlog_id_now;
+      errlog_kind_value <= errlog_kind_now;
     end
   end
 

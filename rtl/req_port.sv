@@ -25,7 +25,6 @@ module req_port (
   logic             spare_full;
   logic             push;
   logic             pop;
-  logic             head_load;
   logic             spare_load;
   logic             head_full_next;
   logic             spare_full_next;
@@ -36,7 +35,6 @@ module req_port (
 
   // the spare entry moves up on a pop, an arrival goes to the first free place
   // ready is low whenever both entries are full, so no arrival meets a full spare entry
-  assign head_load = (pop & spare_full) | (push & (~head_full | pop));
   assign spare_load = push & head_full & ~pop;
   assign head_full_next = head_full ? (~pop | spare_full | push) : push;
   assign spare_full_next = spare_full ? ~pop : spare_load;
@@ -53,13 +51,19 @@ module req_port (
     end
   end
 
+  // The pop arrives late from the pick, so it is the last select in front of the entries. Each side of
+  // it holds what the entries take for that value of pop.
+  logic [WIDTH-1:0] head_if_pop;
+  logic [WIDTH-1:0] head_if_kept;
+  logic [WIDTH-1:0] spare_if_kept;
+
+  assign head_if_pop = (spare_full | push) ? (spare_full ? spare_entry : incoming) : head_entry;
+  assign head_if_kept = (push & ~head_full) ? (spare_full ? spare_entry : incoming) : head_entry;
+  assign spare_if_kept = (push & head_full) ? incoming : spare_entry;
+
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_entry <= spare_full ? spare_entry : incoming;
-    end
-    if (spare_load) begin
-      spare_entry <= incoming;
-    end
+    head_entry <= pop ? head_if_pop : head_if_kept;
+    spare_entry <= pop ? spare_entry : spare_if_kept;
   end
 
   assign head_valid = head_full;

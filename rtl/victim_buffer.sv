@@ -27,7 +27,7 @@ module victim_buffer #(
   input  logic             response_valid,
   input  logic [4:0]       response_index,
   output logic [23:0]      response_id,
-  output logic [4:0]       free_count,
+  output logic [3:0]       free_room,
   output logic [4:0]       used_count,
   output logic             clean_empty
 );
@@ -52,14 +52,22 @@ module victim_buffer #(
   logic [INDEX_WIDTH:0]   queue_count;
   logic [DEPTH-1:0]       alloc_target;
   logic [INDEX_WIDTH-1:0] alloc_index;
-  logic                   resend_any;
-  logic [INDEX_WIDTH-1:0] resend_index;
+  logic [INDEX_WIDTH-1:0] queue_head_next;
+  logic [INDEX_WIDTH:0]   queue_count_next;
+  logic                   send_valid;
   logic [INDEX_WIDTH-1:0] send_index;
+  logic                   send_resend;
   logic                   queue_push;
   logic                   queue_pop;
   logic [DEPTH-1:0]       load_target;
   logic [DEPTH-1:0]       response_target;
   logic [DEPTH-1:0]       write_target;
+  logic [DEPTH-1:0]       send_select;
+  logic [DEPTH-1:0]       resend_open;
+  logic [DEPTH-1:0]       resend_kept;
+  logic [DEPTH-1:0]       resend_answered;
+  logic                   response_here;
+  logic [INDEX_WIDTH-1:0] response_entry;
 
   // id compare for the access in P0, made for every candidate and selected by the pick
   always_comb begin
@@ -92,30 +100,25 @@ module victim_buffer #(
     end
   end
 
-  // entries marked for another write-back go ahead of the queue
-  always_comb begin
-    resend_any = |resend;
-    resend_index = '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (resend[i]) begin
-        resend_index = INDEX_WIDTH'(i);
-      end
-    end
-  end
-
-  assign send_index = resend_any ? resend_index : queue[queue_head];
-  assign writeback_valid = resend_any | (queue_count != '0);
+  assign writeback_valid = send_valid;
   assign writeback_index = 5'(send_index);
   assign writeback_id = entry_id[send_index];
   assign writeback_data = entry_data[send_index];
-  assign response_id = entry_id[response_index[INDEX_WIDTH-1:0]];
+  // the id of last cycle's write response, for the error log
+  logic [INDEX_WIDTH-1:0] response_held;
+
+  always_ff @(posedge clk) begin
+    response_held <= response_index[INDEX_WIDTH-1:0];
+  end
+
+  assign response_id = entry_id[response_held];
 
   assign queue_push = alloc_valid & ~alloc_poison;
-  assign queue_pop = writeback_load & ~resend_any;
+  assign queue_pop = writeback_load & ~send_resend;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      load_target[i] = writeback_load & (send_index == INDEX_WIDTH'(i));
+      load_target[i] = writeback_load & send_select[i];
       response_target[i] = response_valid & (response_index == 5'(i));
       write_target[i] = alloc_target[i] | (merge_valid & merge_select[i]);
     end
@@ -132,12 +135,126 @@ module victim_buffer #(
         queue[queue_tail] <= alloc_index;
         queue_tail <= (queue_tail == INDEX_WIDTH'(DEPTH - 1)) ? '0 : queue_tail + 1'b1;
       end
-      if (queue_pop) begin
-        queue_head <= (queue_head == INDEX_WIDTH'(DEPTH - 1)) ? '0 : queue_head + 1'b1;
-      end
-      queue_count <= queue_count + (INDEX_WIDTH+1)'(queue_push) - (INDEX_WIDTH+1)'(queue_pop);
+      queue_head <= queue_head_next;
+      queue_count <= queue_count_next;
     end
   end
+
+  // Entries marked for another write-back go ahead of the queue. The next entry to send is chosen a
+  // cycle ahead and held in a register, to keep the pick off the data mux. The write handshake and the
+  // write response come late from the ports, so the pick is worked out from the registers for both
+  // outcomes of the handshake, and the responded entry is put in last.
+  function automatic logic [INDEX_WIDTH:0] lowest(input logic [DEPTH-1:0] marks);
+    lowest = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (marks[i]) begin
+        lowest = {1'b1, INDEX_WIDTH'(i)};
+      end
+    end
+  endfunction
+
+  assign response_here = response_valid & (response_index < 5'(DEPTH));
+  assign response_entry = response_index[INDEX_WIDTH-1:0];
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic merged;
+      merged = merge_valid & merge_select[i];
+      send_select[i] = send_index == INDEX_WIDTH'(i);
+      resend_open[i] = rst_n & valid[i] & ~poison[i] & ~alloc_target[i];
+      resend_answered[i] = resend[i] | rewrite[i] | (merged & (state[i] == SENDING));
+      if (!rst_n || alloc_target[i]) begin
+        resend_kept[i] = 1'b0;
+      end else if (resend_open[i] & (state[i] == DONE)) begin
+        resend_kept[i] = resend[i] | merged;
+      end else begin
+        resend_kept[i] = resend[i];
+      end
+    end
+  end
+
+  // One candidate for each outcome of this cycle's write handshake and write response, registered
+  // with a one-hot selection made from those late inputs.
+  localparam int CHOICES = 2 * (DEPTH + 1);
+  localparam int CHOICE_WIDTH = INDEX_WIDTH + 2;
+
+  logic [CHOICES-1:0][CHOICE_WIDTH-1:0] choice;
+  logic [CHOICES-1:0][CHOICE_WIDTH-1:0] choice_held;
+  logic [CHOICES-1:0]                   choice_select;
+  logic [CHOICES-1:0]                   choice_taken;
+  logic [CHOICE_WIDTH-1:0]              send;
+
+  for (genvar load = 0; load < 2; load++) begin : next_pick
+    logic [DEPTH-1:0]       marks;
+    logic [DEPTH-1:0]       open;
+    logic [INDEX_WIDTH:0]   first;
+    logic [INDEX_WIDTH:0]   second;
+    logic                   pop;
+    logic [INDEX_WIDTH-1:0] head;
+    logic [INDEX_WIDTH:0]   count;
+    logic [INDEX_WIDTH-1:0] queued;
+
+    assign open = resend_open & ~((load == 1) ? send_select : '0);
+    assign marks = resend_kept & ~(((load == 1) ? send_select : '0) & resend_open);
+    assign first = lowest(marks);
+    assign second = lowest(marks & ~(DEPTH'(first[INDEX_WIDTH]) << first[INDEX_WIDTH-1:0]));
+
+    assign pop = (load == 1) & ~send_resend;
+    assign head = !pop ? queue_head : ((queue_head == INDEX_WIDTH'(DEPTH - 1)) ? '0 : queue_head + 1'b1);
+    assign count = queue_count + (INDEX_WIDTH+1)'(queue_push) - (INDEX_WIDTH+1)'(pop);
+    assign queued = (queue_push && queue_tail == head) ? alloc_index : queue[head];
+
+    // each choice holds {valid, resend, index} of the next entry to send
+    assign choice[(DEPTH + 1) * load] = {first[INDEX_WIDTH] | (count != '0), first[INDEX_WIDTH],
+                                         first[INDEX_WIDTH] ? first[INDEX_WIDTH-1:0] : queued};
+
+    // a write response to entry j puts that entry's new mark in place of its old one
+    for (genvar j = 0; j < DEPTH; j++) begin : answers
+      logic [INDEX_WIDTH:0] others;
+      logic                 answered;
+      logic [INDEX_WIDTH:0] pick;
+
+      assign others = (first[INDEX_WIDTH] & (first[INDEX_WIDTH-1:0] == INDEX_WIDTH'(j))) ? second : first;
+      assign answered = open[j] ? resend_answered[j] : marks[j];
+      assign pick = (answered & (~others[INDEX_WIDTH] | (INDEX_WIDTH'(j) < others[INDEX_WIDTH-1:0])))
+                  ? {1'b1, INDEX_WIDTH'(j)} : others;
+      assign choice[(DEPTH + 1) * load + j + 1] = {pick[INDEX_WIDTH] | (count != '0), pick[INDEX_WIDTH],
+                                                   pick[INDEX_WIDTH] ? pick[INDEX_WIDTH-1:0] : queued};
+    end
+
+    for (genvar j = 0; j <= DEPTH; j++) begin : selects
+      if (j == 0) begin : idle
+        assign choice_select[(DEPTH + 1) * load] = (writeback_load == 1'(load)) & ~response_here;
+      end else begin : answer
+        assign choice_select[(DEPTH + 1) * load + j] = (writeback_load == 1'(load)) & response_here
+                                                     & (response_entry == INDEX_WIDTH'(j - 1));
+      end
+    end
+  end
+
+  assign queue_head_next = !queue_pop ? queue_head : ((queue_head == INDEX_WIDTH'(DEPTH - 1)) ? '0 : queue_head + 1'b1);
+  assign queue_count_next = queue_count + (INDEX_WIDTH+1)'(queue_push) - (INDEX_WIDTH+1)'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choice_taken <= '0;
+    end else begin
+      choice_taken <= choice_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    choice_held <= choice;
+  end
+
+  always_comb begin
+    send = '0;
+    for (int k = 0; k < CHOICES; k++) begin
+      send = send | ({CHOICE_WIDTH{choice_taken[k]}} & choice_held[k]);
+    end
+  end
+
+  assign {send_valid, send_resend, send_index} = send;
 
   // entry state
   always_ff @(posedge clk) begin
@@ -223,6 +340,35 @@ module victim_buffer #(
     assign entry_data[i] = data;
   end
 
+  // Free entries are counted only as far as the arbiter asks (more than 0 to 3), by a tree of
+  // saturating sums in thermometer code, which is shallower than a full count.
+  function automatic logic [4:0] room_sum(input logic [4:0] a, input logic [4:0] b);
+    for (int k = 0; k < 5; k++) begin
+      room_sum[k] = 1'b0;
+      for (int i = 0; i <= k; i++) begin
+        room_sum[k] = room_sum[k] | (a[i] & b[k-i]);
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] room_of(input logic [31:0] free);
+    logic [4:0] level [32];
+    for (int i = 0; i < 32; i++) begin
+      level[i] = {3'b000, free[i], 1'b1};
+    end
+    for (int step = 1; step < 32; step = step * 2) begin
+      for (int i = 0; i < 32; i = i + 2 * step) begin
+        level[i] = room_sum(level[i], level[i+step]);
+      end
+    end
+    return level[0][4:1];
+  endfunction
+
+  logic [DEPTH-1:0] entry_free;
+
+  assign entry_free = ~valid;
+  assign free_room = room_of(32'(entry_free));
+
   // occupancy
   always_comb begin
     used_count = '0;
@@ -231,7 +377,6 @@ module victim_buffer #(
       used_count = used_count + 5'(valid[i]);
       clean_empty = clean_empty & ~(valid[i] & ~poison[i]);
     end
-    free_count = 5'(DEPTH) - used_count;
   end
 
 endmodule

@@ -86,3 +86,27 @@ proc check_supply {} {
         }
     }
 }
+
+proc report_vt_share {path} {
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_* $master] || [string match TAPCELL* $master]} {
+            continue
+        }
+        incr cells
+        if {[string match *_ASAP7_75t_SL $master]} {
+            incr slvt
+        }
+    }
+    set share [expr {100.0 * $slvt / $cells}]
+    set channel [open $path w]
+    puts $channel [format "cells %d slvt %d share %.2f%%" $cells $slvt $share]
+    close $channel
+
+    # the specification allows SLVT on at most a quarter of the cells
+    if {$share > 25.0} {
+        error [format "slvt share %.2f%% is over 25%%" $share]
+    }
+}

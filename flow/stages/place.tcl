@@ -32,6 +32,12 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# setup repair at the slow corner, where SLVT becomes available; its share is checked afterwards
+unset_dont_use [get_lib_cells $slvt_cells]
+set_dont_use [get_lib_cells $dont_use]
+repair_timing -setup -setup_margin 20 -max_passes 10
+report_vt_share [file join $reports place_vt.txt]
+
 # detailed placement, which takes the channels' partial blockages for hard ones
 foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage

@@ -172,6 +172,8 @@ module reg_file_tb;
     errlog_id = 24'hABCDEF;
     errlog_kind = 3'd2;
     pulse(errlog_event);
+    @(posedge clk);
+    #0.1;
     errlog_id = 24'h123456;
     errlog_kind = 3'd4;
     pulse(errlog_event);
