@@ -65,7 +65,7 @@ banking. The workload run of the testbench measures them on the new banking.
      - measured on the new banking
    * - hit latency
      - at most 5 cycles
-     - to be measured by the workload run
+     - 5 (run rtl-checks, DEPTH 12)
    * - sustained access rate
      - at least 1,000 accesses per 1,000 cycles
-     - to be measured by the workload run
+     - 1,000 (run rtl-checks, DEPTH 12)

@@ -976,14 +976,14 @@ goals read. Its host model answers reads and writes after 200 cycles.
    * - ``hit_latency_cycles``
      - edges from request handshake to response sample, uncontended hit
      - at most 5
-     - to be measured by the workload run
+     - 5 (run rtl-checks)
    * - ``access_rate_per_kcycle``
      - accepted accesses per 1,000 cycles, all-hit lookups offered on both
        ports every cycle
      - at least 1,000
-     - to be measured by the workload run
+     - 1,000 (run rtl-checks)
    * - ``packet_rate_per_kcycle``
      - lookup-and-update pairs per 1,000 cycles, both ports saturated, one
        packet in eight missing, half of those with a dirty victim
      - at least 333
-     - to be measured by the workload run
+     - 363 (run rtl-checks)

@@ -66,3 +66,25 @@ macros included. Cell counts include the buffers that ABC inserts.
      - n/a
      - n/a
      - n/a
+   * - timing-round-2 (b2)
+     - write-back pick a cycle ahead, fill index held, room counts, error log
+     - 12
+     - placement
+     - 81,854
+     - 23,490
+     - -0.144
+     - -38.0
+     - not run
+     - not run
+     - not run
+   * - placement-repair
+     - as timing-round-2
+     - 12
+     - placement with setup repair
+     - 81,854
+     - 23,490
+     - -0.038
+     - -0.138
+     - not run
+     - 0
+     - not run
