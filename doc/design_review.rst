@@ -188,8 +188,10 @@ case in a protocol model with its fix switched off.
      - Fixed. The arbiter takes the write decision of the access in P3, made
        in P2, and counts a cancelled access in P3 as a write, so no read is
        picked into that cycle.
-     - fault-tag-write. +test=ecc corrects one-bit tag errors, but no bench
-       case yet offers a read for the correction's write cycle.
+     - fault-tag-write. +test=ecc streams lookups on both ports to the same
+       and other sets right behind a lookup cancelled for a one-bit tag error,
+       so that reads are offered for the cycle of the corrected tag's write,
+       and checks every answer.
    * - MC-2
      - Lookup L and then update U of one context on one port. L was
        cancelled for a one-bit tag error, U came from the line store, read
@@ -199,8 +201,12 @@ case in a protocol model with its fix switched off.
        L, no access to the set is picked for three cycles, and a cancelled
        port access waits in a miss-table entry, which keeps the order of its
        ID.
-     - fault-cancel-order. +test=ecc sends its update only after the
-       cancelled lookup is answered, so no bench case yet holds this order.
+     - fault-cancel-order. +test=ecc sends an update of the context on the
+       lookup's port one to six cycles after a lookup cancelled for a one-bit
+       tag error in its own or another way of the set. The lookup must return
+       the old context and the update must take effect after it. The
+       injection drops the set from the line store, so that update is not
+       served from the store.
    * - MC-3
      - An update, a WBINV and a lookup waited on one miss. After the fill
        the WBINV moved or dropped the context, and the lookup's replay found

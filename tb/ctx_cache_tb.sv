@@ -441,6 +441,8 @@ module ctx_cache_tb;
     int unsigned done_cycle;
     int unsigned stale;
     flush(done_cycle, limit);
+    if (writes_pending != 0 || reads_pending != 0)
+      fail($sformatf("flush ended with %0d writes and %0d reads outstanding", writes_pending, reads_pending));
     stale = stale_in_host(done_cycle);
     if (stale != 0)
       fail($sformatf("%0d contexts not written back by the flush", stale));
@@ -1027,15 +1029,15 @@ module ctx_cache_tb;
     trial = 0;
     for (int first = 1; first <= 3; first++)
       for (int second = 1; second <= 4; second++)
-        for (int other_port = 0; other_port < 2; other_port++) begin
-          target = make_id(5, 100 + trial);
+        for (int arrangement = 0; arrangement < 4; arrangement++) begin
+          target = make_id(5 + trial / 64, 64 + trial % 64);
           trial++;
           prepare_one(target, 1'b0);
           push_out_of_line_store();
           start = cycle + 4;
-          lookup(0, target, HIT, start);
-          update(0, target, random_context(), 7'h01, HIT, start + first);
-          update(other_port, target, random_context(), 7'h02, HIT, start + first + second);
+          lookup(arrangement / 2, target, HIT, start);
+          update(arrangement / 2, target, random_context(), 7'h01, HIT, start + first);
+          update(arrangement % 2, target, random_context(), 7'h02, HIT, start + first + second);
           lookup(1, target, HIT, start + first + second + 8);
           wait_idle();
         end
@@ -1385,11 +1387,44 @@ module ctx_cache_tb;
     end
   endtask
 
+  // a flush waits for the write response of every buffer entry, the ninth one last
+  task automatic flush_waits_for_response();
+    id_t lines[$];
+    for (int i = 0; i < 9; i++)
+      lines.push_back(make_id(1, 180 + i));
+    set_latency(30, 30, 30, 30);
+    prepare(lines, 1'b1);
+    wait_quiet();
+    hold_write_response = 1;
+    for (int i = 0; i < 8; i++)
+      wbinv(i % 2, lines[i], HIT);
+    wait_idle();
+    while (writes_pending < 8)
+      @(negedge clk);
+    set_latency(30, 30, 3000, 3000);
+    wbinv(0, lines[8], HIT);
+    wait_idle();
+    while (writes_pending < 9)
+      @(negedge clk);
+    wait_cycles(4);
+    set_latency(30, 30, 30, 30);
+    hold_write_response = 0;
+    flush_and_check();
+    foreach (lines[i])
+      lookup(i % 2, lines[i], MISS);
+    wait_idle();
+  endtask
+
   task automatic run_flush();
     cycle_limit = 60000;
     bring_up();
     flush_with_misses();
     flush_race();
+    flush_waits_for_response();
+    set_latency(30, 30, 30, 30);
+    dirty_sets(224, 32);
+    wait_quiet();
+    set_latency(30, 30, 300, 300);
     flush_and_check();
   endtask
 
@@ -1424,21 +1459,26 @@ module ctx_cache_tb;
       fail($sformatf("register %03h reads %0d, at least %0d expected", address, value, low));
   endtask
 
+  // every bit of every codeword, counted on the first of each codeword
   task automatic ecc_data_single();
     id_t target;
-    int codewords[4] = '{0, 1, 2, 3};
-    int bits[4] = '{0, 37, 55, 60};
-    for (int i = 0; i < 4; i++) begin
-      target = make_id(1, 10 + i);
+    for (int codeword = 0; codeword < 4; codeword++) begin
+      target = make_id(1, 10 + codeword);
       prepare_one(target, 1'b0);
-      clear_counters();
-      write_with_error(target, 1'b0, 1'b0, codewords[i], bits[i]);
-      lookup(1, target, HIT);
-      wait_idle();
-      expect_register(CORRECTED_COUNT, 32'd1);
-      lookup(0, target, HIT);
-      wait_idle();
-      expect_register(CORRECTED_COUNT, 32'd2);
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        if (bit_index == 0)
+          clear_counters();
+        write_with_error(target, 1'b0, 1'b0, codeword, (bit_index * 37 + codeword) % 64);
+        lookup(1, target, HIT);
+        wait_idle();
+        if (bit_index == 0) begin
+          expect_register(CORRECTED_COUNT, 32'd1);
+          lookup(0, target, HIT);
+          wait_idle();
+          expect_register(CORRECTED_COUNT, 32'd2);
+          expect_register(UNCORRECTED_COUNT, 32'd0);
+        end
+      end
       expect_register(UNCORRECTED_COUNT, 32'd0);
     end
   endtask
@@ -1516,18 +1556,25 @@ module ctx_cache_tb;
   endtask
 
   // design review DR-10: a one-bit tag error is corrected and the access replayed
+  // every tag bit; the replay takes a different miss entry each time
   task automatic ecc_tag_single();
     id_t target;
-    int bits[4] = '{3, 16, 17, 20};
     int unsigned reads;
-    for (int i = 0; i < 4; i++) begin
-      target = make_id(1, 40 + i);
+    for (int bit_index = 0; bit_index < 24; bit_index++) begin
+      target = make_id(1, 40 + bit_index);
       prepare_one(target, 1'b1);
       clear_counters();
-      write_with_error(target, 1'b1, 1'b0, 0, bits[i]);
+      write_with_error(target, 1'b1, 1'b0, 0, bit_index);
       push_out_of_line_store();
       reads = reads_of(target);
-      lookup(1, target, HIT);
+      hold_read_data = 1;
+      for (int i = 0; i < bit_index % 16; i++)
+        lookup(1, make_id(2 + bit_index, 150 + i), MISS);
+      while (reads_pending < bit_index % 16)
+        @(negedge clk);
+      lookup(0, target, HIT);
+      wait_port_idle(0);
+      hold_read_data = 0;
       wait_idle();
       update_random(0, target, HIT);
       lookup(1, target, HIT);
@@ -1584,19 +1631,128 @@ module ctx_cache_tb;
     wait_idle();
   endtask
 
+  // a poisoned victim that lands beside busy entries keeps its poison while others come and go
+  task automatic ecc_poison_slots(int unsigned busy, int unsigned set);
+    id_t target;
+    id_t lines[$];
+    target = make_id(1, set);
+    for (int i = 0; i < 16; i++)
+      lines.push_back(make_id(2 + i, set + 1 + i / 4));
+    prepare(lines, 1'b1);
+    prepare_one(target, 1'b1);
+    clear_counters();
+    write_with_error(target, 1'b0, 1'b1, 2, 7);
+    error_ids[target] = 2;
+    hold_write_response = 1;
+    for (int i = 0; i < busy; i++)
+      wbinv(0, lines[i], HIT);
+    wait_port_idle(0);
+    wbinv(1, target);
+    wait_port_idle(1);
+    for (int i = busy; i < busy + 2; i++)
+      wbinv(0, lines[i], HIT);
+    wait_cycles(50);
+    hold_write_response = 0;
+    wait_idle();
+    wait_writes_settled(300, 4000);
+    for (int i = 0; i < busy + 2; i++)
+      wbinv(1, lines[i], MISS);
+    wait_idle();
+    wait_cycles(100);
+    if (writes_of(target) != 0)
+      fail("poisoned context written to host memory");
+    expect_register(POISON_COUNT, 32'd1);
+    expect_buffer_used(1);
+    lookup(0, target);
+    wait_idle();
+    apb.write(POISON_RELEASE, 32'd1);
+    wait_cycles(20);
+    expect_buffer_used(0);
+    error_ids.delete(target);
+    context_value.delete(target);
+    lookup(1, target, MISS);
+    wait_idle();
+  endtask
+
+  // protocol model MC-1: reads on both ports right behind a lookup cancelled for a one-bit tag error
+  task automatic ecc_tag_write_slot();
+    id_t target;
+    id_t lines[$];
+    int unsigned start;
+    for (int offset = 0; offset < 6; offset++) begin
+      target = make_id(1, 70 + offset);
+      lines.delete();
+      lines.push_back(make_id(2, 70 + offset));
+      lines.push_back(make_id(1, 76 + offset % 2));
+      lines.push_back(make_id(3, 70 + offset));
+      lines.push_back(make_id(2, 76 + offset % 2));
+      prepare(lines, 1'b1);
+      prepare_one(target, 1'b1);
+      write_with_error(target, 1'b1, 1'b0, 0, offset * 4 + 1);
+      start = cycle + 4;
+      lookup(0, target, HIT, start);
+      for (int i = 0; i < 8; i++) begin
+        lookup(1, lines[i % 4], HIT, start + offset / 2 + i);
+        if (i < 4)
+          lookup(0, lines[(i + 1) % 4], HIT, start + 1 + i);
+      end
+      lookup(1, target, HIT, start + 3);
+      wait_idle();
+      foreach (lines[i])
+        lookup(i % 2, lines[i], HIT);
+      lookup(0, target, HIT);
+      wait_idle();
+    end
+  endtask
+
+  // protocol model MC-2: an update picked while the cancelled lookup of its context is in P3
+  task automatic ecc_cancel_order();
+    id_t target;
+    id_t other;
+    int unsigned start;
+    for (int gap = 1; gap <= 6; gap++)
+      for (int own_way = 0; own_way < 2; own_way++) begin
+        target = make_id(1 + own_way, 80 + gap);
+        other = make_id(3 + own_way, 80 + gap);
+        prepare_one(target, 1'b1);
+        prepare_one(other, 1'b1);
+        lookup(gap % 2, target, HIT);
+        wait_idle();
+        write_with_error(own_way ? target : other, 1'b1, 1'b0, 0, gap * 3 + own_way);
+        start = cycle + 4;
+        lookup(gap % 2, target, HIT, start);
+        update_random(gap % 2, target, HIT, start + gap);
+        lookup(gap % 2, target, HIT, start + gap + 1);
+        wait_idle();
+        lookup(1 - gap % 2, target, HIT);
+        lookup(gap % 2, other, HIT);
+        wait_idle();
+      end
+  endtask
+
   task automatic run_ecc();
-    cycle_limit = 40000;
+    cycle_limit = 90000;
     bring_up();
     set_latency(30, 30, 30, 30);
     prepare_filler();
     ecc_data_single();
     ecc_data_double();
+    ecc_poison_slots(6, 100);
+    ecc_poison_slots(11, 110);
     ecc_tag_single();
+    ecc_tag_write_slot();
+    ecc_cancel_order();
     ecc_tag_double();
     flush_and_check();
   endtask
 
   // AXI error responses
+
+  // a failed fill is no tag error
+  task automatic expect_no_tag_error();
+    expect_register(TAGERR_LOG, 32'd0, 32'h8000_0000);
+    expect_register(UNCORRECTED_COUNT, 32'd0);
+  endtask
 
   task automatic run_axi_errors();
     id_t target;
@@ -1623,6 +1779,7 @@ module ctx_cache_tb;
     error_ids.delete(make_id(3, 5));
     expect_register(AXI_ERROR_COUNT, 32'd2);
     expect_log(3'd3, target);
+    expect_no_tag_error();
     lookup(1, target, MISS);
     update_random(1, target, MISS);
     wait_idle();
@@ -1656,6 +1813,7 @@ module ctx_cache_tb;
     set_stalls(0);
     flush_and_check();
     expect_register(AXI_ERROR_COUNT, read_errors_delivered + write_errors_delivered - errors_at_clear);
+    expect_no_tag_error();
     check_traffic_counters();
   endtask
 
@@ -1789,12 +1947,89 @@ module ctx_cache_tb;
       check_traffic_counters();
   endtask
 
+  // a core reset empties the line store and the waiting pool
+  task automatic reset_clears_tables();
+    id_t target;
+    id_t waiting;
+    target = make_id(6, 86);
+    waiting = make_id(7, 87);
+    prepare_one(target, 1'b1);
+    update_random(0, target, HIT);
+    hold_read_data = 1;
+    lookup(1, waiting, MISS);
+    update_random(1, waiting, MISS);
+    wait_read_issued(waiting, 1);
+    wait_cycles(10);
+    pulse_reset(1'b1, 1'b0, min_reset());
+    hold_read_data = 0;
+    mark_reset_tallies();
+    configure();
+
+    // the dirty line held before the reset is gone, host memory answers
+    update_random(0, target, MISS);
+    lookup(0, waiting, MISS);
+    update_random(0, waiting, MISS);
+    lookup(1, make_id(8, 87), MISS);
+    wait_idle();
+    lookup(1, target, HIT);
+    wait_idle();
+  endtask
+
+  // updates on port 1 right behind a lookup of their context write without reading
+  task automatic forward_stream(int lookup_port);
+    id_t target;
+    request_t request;
+    int unsigned start;
+    target = make_id(9, 88 + lookup_port);
+    prepare_one(target, 1'b1);
+    wait_cycles(10);
+    start = cycle + 4;
+    lookup(lookup_port, target, HIT, start, 5);
+    for (int i = 1; i <= 6; i++) begin
+      request = make_request(UPDATE, target, random_context(), random_mask());
+      request.expect_status = HIT;
+      request.expect_latency = 5;
+      request.not_before = start + i;
+      send(1, request);
+    end
+    wait_idle();
+  endtask
+
+  // an update on port 1 one to three cycles behind an access of its context, with a write landing at its pick
+  task automatic forward_after(int distance, int first_port, bit first_update);
+    id_t target;
+    id_t other;
+    request_t request;
+    int unsigned start;
+    target = make_id(10 + distance, 90 + first_port * 2 + first_update);
+    other = make_id(10 + distance, 96 + first_port * 2 + first_update);
+    prepare_one(target, 1'b1);
+    prepare_one(other, 1'b1);
+    wait_cycles(10);
+    start = cycle + 6;
+    if (distance < 3)
+      update_random(1, other, HIT, start + distance - 3);
+    if (first_update)
+      update_random(first_port, target, HIT, start);
+    else
+      lookup(first_port, target, HIT, start);
+    request = make_request(UPDATE, target, random_context(), random_mask());
+    request.expect_status = HIT;
+    request.expect_latency = 5;
+    request.not_before = start + distance;
+    send(1, request);
+    wait_idle();
+  endtask
+
   task automatic run_resets_core();
     cycle_limit = 60000;
     make_pool(8, 6, 120);
     op_weight = '{40, 40, 12, 8};
     bring_up();
     mark_reset_tallies();
+    apb.write(ERRINJ, 32'h003F_0306);
+    lookup(0, make_id(9, 84), MISS);
+    wait_idle();
     check_enable_gate();
     set_latency(12, 12, 12, 12);
     for (int offset = 0; offset < 26; offset++)
@@ -1802,6 +2037,13 @@ module ctx_cache_tb;
     for (int offset = 0; offset < 26; offset++)
       writeback_phase_trial(offset);
     reset_and_access(1'b1, 1'b0, make_id(5, 83));
+    reset_clears_tables();
+    forward_stream(0);
+    forward_stream(1);
+    for (int distance = 1; distance <= 3; distance++)
+      for (int first = 0; first < 4; first++)
+        if (distance < 3 || first % 2 == 1)
+          forward_after(distance, first / 2, first % 2);
     set_latency(10, 120, 10, 120);
     set_stalls(20);
     traffic_with_resets(1'b1, 1'b0, 2400, 3);
