@@ -23,7 +23,7 @@ both modes and the flow through placement are in place; the clock tree, routing,
 | specification, interface, review table | written (`doc/`); every review finding has a row and a covering run |
 | protocol models | `make model` passes; `make model-faults` finds each of the eight counterexamples with its fix switched off |
 | testbench | all twelve runs pass in `signoff run --only bench` |
-| mutants | open: 25 of 30 and 12 of 20 control mutants caught, under the bars of 26 and 14 (listed in `signoff/pending`) |
+| mutants | 26 of 30 and 18 of 20 control mutants caught (bars 26 and 14), run rtl-checks-2; six survivors stay, listed in runs/rtl-checks.rst |
 | placed timing, func at SS | within the trial bound of 5% of the period: WNS -37.8 ps |
 | clock tree, routing, GDS, hold, IR drop, DRC, LVS | not run |
 | RTL freeze | not declared |
@@ -33,7 +33,7 @@ both modes and the flow through placement are in place; the clock tree, routing,
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, func at SS with 5% OCV and 34 ps uncertainty | 1.120 ns, setup slack >= 0 | placed WNS -37.8 ps, TNS -137.5 ps (no clock tree, placement parasitics) | placement-repair |
-| hit latency | at most 5 cycles | 5 | rtl-checks (workload run of the bench) |
+| hit latency | at most 5 cycles | 5 | rtl-checks, rtl-checks-2 (workload run of the bench) |
 | access rate, all-hit lookups on both ports | at least 1,000 per 1,000 cycles | 1,000 | rtl-checks |
 | packet rate, one packet in eight missing, 200-cycle round trip | at least 333 per 1,000 cycles | 363 | rtl-checks |
 | cells | about 50,000 (estimate) | 82,424 at the first synthesis (DEPTH 16); 81,854 at DEPTH 12 | first-synthesis, placement-repair |
