@@ -515,6 +515,11 @@ data that they qualify. They are bounded by a maximum delay rather than cut.
 
 Registers that load under a common enable are clocked through clock gates
 (ICGx1 behind the ``clock_gate`` wrapper), whose test enable is ``scan_en``.
+The wide registers (miss-table data slots, victim-buffer entries and the AXI
+write data) have one gate for each 32-bit word, 232 gates in all. A gate that
+drives a few hundred flip-flops needs several buffer levels below it, so it is
+clocked that much earlier than the registers that launch its enable, and the
+gating check loses the difference (run clock-tree-1).
 
 The clk tree is built from the clock pin at the centre of the north edge. The
 macros' clock pins are joined to the register tree after it is built, so that

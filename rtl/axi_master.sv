@@ -54,7 +54,6 @@ module axi_master (
   logic [223:0] write_data;
   logic [34:0]  fetch_line;
   logic [34:0]  writeback_line;
-  logic         write_clk;
 
   // one beat of 32 bytes, normal non-cacheable
   assign axi_arlen = 8'd0;
@@ -124,18 +123,23 @@ module axi_master (
     end
   end
 
-  clock_gate write_gate (
-    .clk         (clk),
-    .enable      (writeback_load | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
+  // one clock gate per word, so that each gated tree stays shallow
+  for (genvar w = 0; w < 7; w++) begin : write_words
+    logic gated_clk;
 
-  always_ff @(posedge write_clk) begin
-    if (!rst_n) begin
-      write_data <= '0;
-    end else begin
-      write_data <= writeback_data;
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (writeback_load | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        write_data[32*w +: 32] <= '0;
+      end else begin
+        write_data[32*w +: 32] <= writeback_data[32*w +: 32];
+      end
     end
   end
 

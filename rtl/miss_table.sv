@@ -271,20 +271,23 @@ module miss_table (
     end
   end
 
-  // update data of waiting requests
+  // update data of waiting requests, one clock gate per word so that each gated tree stays shallow
   for (genvar i = 0; i < POOL_DATA; i++) begin : data_slots
-    logic         gated_clk;
     logic [223:0] data;
 
-    clock_gate gate (
-      .clk         (clk),
-      .enable      (enqueue_valid & (slot == SLOT_BITS'(i))),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
+    for (genvar w = 0; w < 7; w++) begin : words
+      logic gated_clk;
 
-    always_ff @(posedge gated_clk) begin
-      data <= enqueue_data;
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (enqueue_valid & (slot == SLOT_BITS'(i))),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        data[32*w +: 32] <= enqueue_data[32*w +: 32];
+      end
     end
 
     assign pool_data[i] = data;

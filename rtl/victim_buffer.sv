@@ -315,24 +315,41 @@ module victim_buffer #(
     end
   end
 
+  // one clock gate per data word and one for the ID, so that each gated tree stays shallow
   for (genvar i = 0; i < DEPTH; i++) begin : entries
-    logic         gated_clk;
+    logic         id_clk;
     logic [23:0]  id;
     logic [223:0] data;
 
-    clock_gate gate (
+    clock_gate id_gate (
       .clk         (clk),
       .enable      (write_target[i]),
       .test_enable (scan_en),
-      .gated_clk   (gated_clk)
+      .gated_clk   (id_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge id_clk) begin
       if (alloc_target[i]) begin
         id <= alloc_id;
-        data <= alloc_data;
-      end else begin
-        data <= merge_data;
+      end
+    end
+
+    for (genvar w = 0; w < 7; w++) begin : words
+      logic gated_clk;
+
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (write_target[i]),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        if (alloc_target[i]) begin
+          data[32*w +: 32] <= alloc_data[32*w +: 32];
+        end else begin
+          data[32*w +: 32] <= merge_data[32*w +: 32];
+        end
       end
     end
 

@@ -78,7 +78,7 @@ proc add_cell {master_name name location inputs output} {
     foreach {pin net} $inputs {
         [$inst findITerm $pin] connect $net
     }
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_$output]
     [$inst findITerm $output] connect $net
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
@@ -197,6 +197,31 @@ proc order_chains {units count} {
     return $ordered
 }
 
+# synthesis drives the tied-off port through a buffer from a tie cell, and both go once the port is moved
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} {
+            error "scan: [$net getName] still has loads"
+        }
+        set inst [[lindex $iterms 0] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match TIE* $master]} {
+            set next NULL
+        } elseif {[string match BUF* $master]} {
+            set next [[$inst findITerm A] getNet]
+        } else {
+            error "scan: [$net getName] is driven by a $master"
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+            break
+        }
+    }
+}
+
 # SI from the previous QN, so every stage inverts, and odd chains get an inverter at the end
 proc stitch_chain {index flops report_channel} {
     set enable [port_net scan_en]
@@ -223,11 +248,7 @@ proc stitch_chain {index flops report_channel} {
     set port [odb::dbNet_create $block scan_out_$index]
     $bterm connect $port
     if {$old ne "NULL"} {
-        set ties [lmap iterm [$old getITerms] {$iterm getInst}]
-        if {[llength $ties] == 1 && [string match TIELO* [[[lindex $ties 0] getMaster] getName]]} {
-            odb::dbInst_destroy [lindex $ties 0]
-            odb::dbNet_destroy $old
-        }
+        remove_dead_drivers $old
     }
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] scan_out_gate_$index]
     [$gate findITerm A] connect $tail

@@ -24,6 +24,12 @@ buffer_ports -inputs -outputs
 foreach port {scan_en scan_mode} {
     insert_buffer -buffer_cell $buffer_cell -net [get_nets $port] -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+
+# the scan outputs are constant under case analysis, which buffer_ports skips as well
+for {set chain 0} {$chain < 16} {incr chain} {
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets scan_out_$chain] \
+        -buffer_name scan_out_buffer_$chain -net_name scan_out_buffered_$chain
+}
 estimate_parasitics -placement
 
 # repair_design leaves nets under case analysis alone, so the scan enables are released while it
