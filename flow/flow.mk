@@ -9,7 +9,7 @@ FLOW_SETUP := design.json flow/ctx_cache/setup.tcl flow/lib/kit.tcl
 FLOW_LIB := flow/lib/database.tcl flow/lib/checks.tcl flow/lib/scan.tcl
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place flow-clean FORCE
+.PHONY: synth floorplan place cts grt route final handoff flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -80,3 +80,55 @@ check-flow-faults: $(FLOW_BUILD)/2_floorplan.odb
 			echo "FAIL $$fault: stopped without '$$says'"; tail -3 $(FLOW_BUILD)/logs/fault_$$fault.log; exit 1; \
 		fi; \
 	done
+
+cts: $(FLOW_BUILD)/4_cts.odb
+
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/3_place.odb FORCE
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/clock.tcl $(FLOW_SDC) $< flow/stages/cts.tcl,)
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp
+	$(OPENROAD) flow/stages/cts.tcl > $(FLOW_BUILD)/logs/4_cts.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/4_cts.log; exit 1; }
+	@grep "^cts:" $(FLOW_BUILD)/logs/4_cts.log
+	@head -6 $(FLOW_BUILD)/reports/cts_timing.txt
+
+grt: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/4_cts.odb FORCE
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/clock.tcl $(FLOW_SDC) $< flow/stages/grt.tcl,)
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/grt.stamp
+	$(OPENROAD) flow/stages/grt.tcl > $(FLOW_BUILD)/logs/5_1_grt.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/5_1_grt.log; exit 1; }
+	@head -6 $(FLOW_BUILD)/reports/grt_timing.txt
+
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/5_1_grt.odb FORCE
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) $< flow/stages/route.tcl,)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
+	$(OPENROAD) flow/stages/route.tcl > $(FLOW_BUILD)/logs/5_route.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/5_route.log; exit 1; }
+	@grep -E "Number of violations|Total wire length" $(FLOW_BUILD)/logs/5_route.log | tail -2
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_route.odb FORCE
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) $< flow/stages/finish.tcl,)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.stamp
+	$(OPENROAD) flow/stages/finish.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/6_final.log; exit 1; }
+	@grep -E "ERROR|All LEF cells|orphan" $(FLOW_BUILD)/logs/6_final.log | tail -3
+
+# hand-off views: abstract, timing models by corner, netlist, parasitics and constraints
+HANDOFF := $(FLOW_BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	for corner in SS TT FF; do \
+		HANDOFF_CORNER=$$corner $(OPENROAD) flow/stages/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$$corner.log 2>&1 \
+			|| { tail -20 $(FLOW_BUILD)/logs/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef $(FLOW_SDC) $(HANDOFF)/
+	@ls $(HANDOFF)

@@ -4,9 +4,10 @@ Runs
 
 Each row is one run of the flow that decided something. Timing is func at the
 slow corner (SS) with 5% OCV and 34 ps setup uncertainty, from placement
-parasitics; hold is not judged before the clock tree. Overflow is from the
-trial global route of the placement stage. Area is cell area from synthesis,
-macros included. Cell counts include the buffers that ABC inserts.
+parasitics up to the clock tree; hold is not judged before the clock tree.
+Overflow is from the trial global route of the placement stage. Area is cell
+area from synthesis, macros included, up to placement, and the design area at
+the stage reached after that. Cell counts include the buffers that ABC inserts.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +89,36 @@ macros included. Cell counts include the buffers that ABC inserts.
      - not run
      - 0
      - not run
+   * - clock-tree-1
+     - as timing-round-2
+     - 12
+     - clock tree, stopped before repair
+     - not counted
+     - n/a
+     - -0.295
+     - -30.66
+     - not run
+     - not run
+     - not run
+   * - clock-tree-2
+     - one clock gate per word (frozen)
+     - 12
+     - global route with repair (detailed route stopped)
+     - 112,123
+     - 28,067
+     - -0.169
+     - -47.87
+     - -0.050
+     - 0 (global route)
+     - not run
+   * - route-trial
+     - as timing-round-2
+     - 12
+     - GDS, trial without repair after the tree
+     - not counted
+     - n/a
+     - -0.382
+     - not read
+     - -0.271
+     - 0 (global route)
+     - 2 router, 462 deck

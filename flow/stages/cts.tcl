@@ -1,0 +1,82 @@
+source [file join [file dirname [info script]] .. ctx_cache setup.tcl]
+source [file join $root flow lib database.tcl]
+source [file join $root flow lib checks.tcl]
+source [file join $root flow lib clock.tcl]
+set_thread_count $threads
+
+# setup is repaired at SS and hold at FF in one session
+read_corners {SS FF}
+read_db [file join $build 3_place.odb]
+set_dont_use [get_lib_cells $dont_use]
+read_constraints $func_sdc
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# the kit's clock wire estimate is M1's; the tree is routed on M4 to M7
+set_wire_rc -clock -layer M5
+
+# tree for clk and pclk, with the macros hung on the register tree afterwards
+set detached [detach_macro_clocks]
+set clock_root_cell BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffers \
+    -sink_clustering_enable -repair_clock_nets
+attach_macro_clocks $detached [file join $reports cts_macros.txt]
+puts "cts: [lower_branch_registers] registers moved from branch nets to leaves"
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# propagated clocks, with the port budgets taken from the built tree
+set ::clock_tree_built 1
+read_constraints $func_sdc
+estimate_parasitics -placement
+
+# the specification's clock pin slew of 60 ps holds at TT, which is about 1.4 times faster than SS
+set strengthened [strengthen_slow_leaves 60 BUFx16f_ASAP7_75t_L]
+puts "cts: $strengthened leaf buffers strengthened"
+detailed_placement
+estimate_parasitics -placement
+write_db [file join $build 4_1_tree.odb]
+utl::redirectFileBegin [file join $reports cts_tree.txt]
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+utl::redirectFileEnd
+
+# slew and load of the enable nets, then setup at SS in func
+repair_design
+repair_timing -setup -setup_margin 20 -max_passes 10
+report_vt_share [file join $reports cts_vt.txt]
+
+# hold at FF with the scan enables free, so that the shift paths are repaired too
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+detailed_placement
+global_connect
+check_placement -verbose
+check_supply
+check_constraints
+write_db [file join $build 4_cts.odb]
+
+# reports
+estimate_parasitics -placement
+utl::redirectFileBegin [file join $reports cts_timing.txt]
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+set worst [report_clock_pins {SS FF} [file join $reports cts_clock_pins.txt]]
+puts [format "cts: worst clock pin slew %.1f ps" $worst]
