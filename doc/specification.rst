@@ -15,6 +15,10 @@ port, so a minimum-size packet has three cycles: a lookup, an update and a
 slot for a fill or an eviction. The ports, their timing and the registers are
 specified in the ctx_cache interface.
 
+The RTL is frozen at the netlist of run first-pass, with ``DEPTH`` = 12. A
+later change to the RTL must name its reason, a sign-off report, a review row
+or a failing test, and reruns the flow from synthesis.
+
 Function
 ========
 
@@ -530,8 +534,11 @@ Floorplan
 =========
 
 The outline is a 3:1 rectangle with its long edges north and south, sized for
-52% utilization (cells, taps and macros over the core) at the floorplan. It
-will be fixed at RTL freeze. From the cell area :math:`A_{cells}` counted at
+52% utilization (cells, taps and macros over the core) at the floorplan, and
+was fixed at RTL freeze from the frozen netlist (run first-pass): the die is
+393.660 x 131.220 um (51,657 um\ :sup:`2`) and the core 380.700 x 126.900 um
+(48,311 um\ :sup:`2`), which 25,060 um\ :sup:`2` of cells, taps and macros
+fill to 52% at the floorplan. From the cell area :math:`A_{cells}` counted at
 synthesis (with scan flip-flops and taps) and the macro area
 :math:`A_{macros}`, the core is
 
@@ -574,8 +581,10 @@ computed from that run's figures.
 The twelve macros stand in one row flush with the south core edge, across the
 middle of the block. From west to east they are the low data macros of ways 0
 to 3, the four tag macros in two stacks of two (ways 0 and 1, then 2 and 3),
-and the high data macros of ways 0 to 3. A tag stack is 2 x 42.0 = 84.0 um
-tall, the height of a data macro. The kit's macros have their pins on the west
+and the high data macros of ways 0 to 3. The two macros of a tag stack stand
+2.16 um apart, so that the router can reach the top pins of the lower one
+(run route-trial), and a stack is 2 x 42.0 + 2.16 = 86.16 um tall, 2.16 um
+more than a data macro. The kit's macros have their pins on the west
 edge, so the western macro of each pair is mirrored (MY) and both pin edges
 open onto a common channel, in which the first level of the way select is
 placed. The row holds five pairs and is
@@ -611,11 +620,16 @@ signal pins together.
 Power grid
 ==========
 
-The standard-cell rails on M1 and M2 are strapped on M5 and M6, and a mesh on
-M8 and M9 carries the current across the block. M7 holds only the via stacks
-between them, and signals stay on M1 to M7. The block's supply pins are its M9
-straps, where the chip grid joins it. The macros' M4 supply stripes are crossed
-by the M5 straps of a macro grid.
+The standard-cell rails on M1 and M2 are strapped on M5 and M6, and straps on
+M7, M8 and M9 carry the current across the block. Signals stay on M1 to M7, so
+the M7 straps take 0.544 um of every 10.8 um of that layer. Every pair of
+neighbouring strap layers is joined by its own vias. A stack from M5 straight
+to M8 leaves M6 and M7 pads as tall as the M8 strap, which break the kit's
+width and enclosure rules (run route-trial). Above M6 the via arrays are drawn
+at a cut pitch of 0.078 um (0.114 um between M8 and M9), because the default
+arrays break the cut spacing of the kit's rules. The block's supply pins are
+its M9 straps, where the chip grid joins it. The macros' M4 supply stripes are
+crossed by the M5 straps of a macro grid.
 
 The requirements assume 6 mW for each fakeram_256x128 and 2 mW for each
 fakeram7_256x34 at full rate, 56 mW in all. Sign-off adds each macro's Liberty
@@ -674,6 +688,9 @@ count nearest the estimate of 50,000.
    * - after the first timing fixes
      - 12
      - 80,528
+   * - RTL freeze (one clock gate per word)
+     - 12
+     - 82,045
 
 An entry costs about 1,960 cells (derived from the two later counts), so every
 allowed depth is far above the estimate, and ``DEPTH`` is 12, the smallest

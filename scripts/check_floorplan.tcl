@@ -129,7 +129,7 @@ proc check_macros {block} {
             if {[$box xMin] < $previous} {
                 lappend faults "$name is out of order"
             }
-            set y [$box yMax]
+            set y [expr {[$box yMax] + round(2.16 * [$block getDbUnitsPerMicron])}]
         }
         set previous [[[lindex $column 0] getBBox] xMax]
         incr index
@@ -452,7 +452,7 @@ proc check_layers {block signal_layers} {
             }
         }
     }
-    set long [expr {2 * [$block getDbUnitsPerMicron]}]
+    set strap [expr {round(0.544 * [$block getDbUnitsPerMicron])}]
     foreach net [$block getNets] {
         set supply [expr {[$net getSigType] in {POWER GROUND}}]
         foreach swire [$net getSWires] {
@@ -461,8 +461,9 @@ proc check_layers {block signal_layers} {
                     continue
                 }
                 set layer [$box getTechLayer]
-                if {$supply && [$layer getName] eq "M7" && ([$box dx] > $long || [$box dy] > $long)} {
-                    lappend faults "an M7 shape of [$net getName] is a strap, not a via stack"
+                if {$supply && [$layer getName] eq "M7" && min([$box getDX], [$box getDY]) > $strap} {
+                    lappend faults [format "an M7 strap of %s is %.3f um wide" [$net getName] \
+                        [microns $block [expr {min([$box getDX], [$box getDY])}]]]
                 }
                 if {!$supply && [$layer getRoutingLevel] > $limit} {
                     lappend faults "special wire of [$net getName] on [$layer getName]"

@@ -83,6 +83,9 @@ if {[array size data] != 8 || [array size tag] != 4} {
 set channel 14.0
 set gap 2.0
 set halo 1.0
+
+# stacked tag macros keep a gap, or the router has no room for the top pin of the lower one
+set stack_gap 2.16
 set columns [list \
     [list $data(low,0)] [list $data(low,1)] [list $data(low,2)] [list $data(low,3)] \
     [list $tag(0) $tag(1)] [list $tag(2) $tag(3)] \
@@ -100,8 +103,9 @@ foreach column $columns {
     foreach inst $column {
         place_macro -macro_name [$inst getName] -location [list $x $y] \
             -orientation [expr {$index % 2 ? "R0" : "MY"}]
-        set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
+        set y [expr {$y + [microns [[$inst getMaster] getHeight]] + $stack_gap}]
     }
+    set y [expr {$y - $stack_gap}]
     set x [expr {$x + [microns [[[lindex $column 0] getMaster] getWidth]]}]
     if {$index % 2 == 0} {
         lappend channels [list $x $core_y0 [expr {$x + $channel}] $y]
@@ -138,15 +142,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# the mesh straps sit between the M6 pairs, so the stacks through M7 stay clear of them
+# every layer up to M9 carries straps, since a stack from M5 straight to M8 leaves M6 and M7
+# pads as tall as the M8 strap, which break the deck's width and enclosure rules
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.749
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 # the deck wants wider via spacing above M6 than pdngen draws by default
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grid across the macros' M4 supply stripes
@@ -155,7 +162,6 @@ define_pdn_grid -name macros -macro -cells [list $data_master $tag_master] -volt
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
 pdngen
 
 # pins on free tracks, clear of the M5 straps that reach the edge

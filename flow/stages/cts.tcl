@@ -52,10 +52,9 @@ repair_design
 repair_timing -setup -setup_margin 20 -max_passes 10
 report_vt_share [file join $reports cts_vt.txt]
 
-# hold at FF with the scan enables free, so that the shift paths are repaired too
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# hold at FF with scan_en held: the shift paths end on SI pins, whose checks are timed with it
+# at 0, while the scan_en nets themselves are constant in both sign-off modes
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 detailed_placement
 global_connect
