@@ -113,7 +113,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 	@grep -E "Number of violations|Total wire length" $(FLOW_BUILD)/logs/5_route.log | tail -2
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_route.odb FORCE
-	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) $< flow/stages/finish.tcl,)
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) $< flow/stages/finish.tcl flow/lib/routed_picture.py,)
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.stamp
 	$(OPENROAD) flow/stages/finish.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1 \

@@ -6,6 +6,9 @@ read_cells SS
 read_db [file join $build 5_route.odb]
 write_db [file join $build 6_final.odb]
 write_def [file join $build 6_final.def]
+exec klayout -zz -r [file join $root flow lib routed_picture.py] -rd layout=[file join $build 6_final.def] \
+    -rd lefs=[join [concat $tech_lef $cell_lefs $macro_lefs]] \
+    -rd picture=[file join $build final.png] -rd width=2400
 write_verilog [file join $build 6_final.v]
 write_verilog -include_pwr_gnd [file join $build 6_final_power.v]
 

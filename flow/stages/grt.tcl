@@ -30,9 +30,8 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 10 -max_passes 10
-# hold with scan_en held: the shift paths end on SI pins, whose checks are timed with it at 0,
-# while the scan_en nets themselves are constant in both sign-off modes
-repair_timing -hold -hold_margin 5 -max_buffer_percent 25
+# hold is repaired after the tree only, since here each new buffer is rerouted and the repair
+# ran for hours
 report_vt_share [file join $reports grt_vt.txt]
 global_route -start_incremental
 detailed_placement
