@@ -70,7 +70,7 @@ extra iterations (M6 27.8%, M7 4.8% in use).
      - 
      - 112,123, 2.65%
 
-Hold repair in both stages runs with the scan enables free, so much of its
-work went into ``SE`` pins that neither mode of the sign-off times, since
-both hold ``scan_en`` constant. Detailed routing of this database was started
+Hold repair in both stages ran with the scan enables free. The hold repair of
+run first-pass held ``scan_en`` at 0 and still inserted 14,171 buffers, so the
+free enables were not what cost the buffers here. Detailed routing of this database was started
 and stopped unfinished; no GDS or sign-off run exists for it.

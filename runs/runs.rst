@@ -122,3 +122,14 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.271
      - 0 (global route)
      - 2 router, 462 deck
+   * - first-pass
+     - as clock-tree-2 (frozen)
+     - 12
+     - GDS and the whole sign-off run
+     - 102,571
+     - 27,308
+     - -0.185
+     - -23.03
+     - -0.192
+     - 0 (global route), 0 router
+     - pass (sampled windows)

@@ -8,44 +8,55 @@ is built flat on ASAP7 at 893 MHz with twelve SRAM macros under the memory relea
 the 256x256 shape, so each way's line sits on a low and a high `fakeram_256x128` macro beside a
 `fakeram7_256x34` tag macro.
 
-![placed layout](doc/images/placed.png)
+![routed layout](doc/images/final.png)
 
-The picture is the placed database of the run placement-repair (runs/placement-repair.rst), drawn by `flow/lib/picture.py`.
+The picture is the routed database of the run first-pass (runs/first-pass.rst), drawn by
+`flow/lib/routed_picture.py` in the final stage: signal wires by layer (M2 to M7) and the M9 supply
+straps.
 
 ## Status
 
-The design is **not signed off**, and the RTL is not yet declared frozen. The RTL, the testbench,
-the protocol models, the constraints of both modes and every flow stage to a GDS are in place. The
-frozen-candidate netlist (one clock gate per word) has reached global route; a trial of the later
-stages reached a GDS on the earlier netlist (runs/route-trial.rst). No `make signoff` run exists yet.
+The design is **not signed off**. The RTL is frozen at the netlist of run first-pass (DEPTH 12), and
+the outline is fixed with it: die 393.660 x 131.220 um (51,657 um2), core 380.700 x 126.900 um
+(48,311 um2), 52% utilization at the floorplan. After freeze an RTL change needs a reason from a
+sign-off report, a review row or a failing test.
+
+Run first-pass took the frozen netlist from the floorplan to a GDS, and `make signoff` ran the whole
+sign-off command and the project's own checks on it. The verdict was SIGNOFF FAIL: lock, design, bench, coverage, mutants, size, structure, crossings, equiv, gatesim, placement, macros, grid, routing, drc, lvs, corners, parasitics, power, ir, constrained, exceptions, sdc and goals pass, while slack, clocks, electrical, rtl and record fail (runs/first-pass.rst). Every miss stands in
+`signoff/pending` with its figure.
 
 | item | state |
 |---|---|
 | specification, interface, review table | written (`doc/`); every review finding has a row and a covering run |
 | protocol models | `make model` passes; `make model-faults` finds each of the eight counterexamples with its fix switched off |
-| testbench, coverage | all twelve runs pass; 98.5% of lines and 98.3% of branches (`signoff run --only coverage`) |
-| mutants | 26 of 30 and 18 of 20 control mutants caught (bars 26 and 14); six survivors stay, listed in runs/rtl-checks.rst |
-| logic checks on the placed database | size, structure and crossings pass |
-| clock tree and global route | built with repair (runs/clock-tree-2.rst): setup -168.6 ps, hold -49.5 ps at global route |
-| detailed route, GDS | trial only: two router markers at the stacked tag macros, 462 deck markers from the supply stacks; floorplan fixes written up but not built |
-| own checks | scan shift through all 16 chains and the four-state simulation pass on the placed netlist and RTL, and each fails on its planted fault; the layout check (outline, utilization, SLVT) passes on the placed database |
-| RTL freeze | not declared |
+| testbench, coverage | all runs pass; 98.5% of lines and 98.3% of branches (run first-pass) |
+| mutants | 26 of 30 and 17 of 20 control mutants caught (bars 26 and 14) in run first-pass; seven survivors, six listed in runs/rtl-checks.rst and one in runs/first-pass.rst |
+| logic checks | structure, crossings, equiv and gatesim pass on the final netlist; the rtl check fails (4,159 registers differ from the RTL by its count), not yet analysed |
+| layout | routed with no router marker; drc (on the windows that the command samples), lvs, grid, macros, parasitics and routing pass; the kit has no antenna rules |
+| timing | setup -185.4 ps and hold -192.4 ps at SS; clock pin slew, port skew and slew misses (signoff/pending) |
+| own checks | scan shift through all 16 chains, the four-state simulation and the layout check pass on the final layout, and each fails on its planted fault |
+| hand-off | `make handoff` wrote the abstract, the SS, TT and FF timing models, netlist, parasitics and SDC of run first-pass |
+| RTL freeze | declared at run first-pass |
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, func at SS with 5% OCV and 34 ps uncertainty | 1.120 ns, setup slack >= 0 | WNS -168.6 ps, TNS -47.9 ns at global route | clock-tree-2 |
-| hold, at every corner | slack >= 0 | -49.5 ps at global route (SS and FF loaded) | clock-tree-2 |
-| hit latency | at most 5 cycles | 5 | rtl-checks, rtl-checks-2 (workload run of the bench) |
-| access rate, all-hit lookups on both ports | at least 1,000 per 1,000 cycles | 1,000 | rtl-checks |
-| packet rate, one packet in eight missing, 200-cycle round trip | at least 333 per 1,000 cycles | 363 | rtl-checks |
-| cells | about 50,000 (estimate) | 82,424 at the first synthesis (DEPTH 16); 81,854 at DEPTH 12 | first-synthesis, placement-repair |
-| outline | 3:1, long edges north and south, 52% | die 393.660 x 131.220 um, 52% at the floorplan | placement-repair |
-| SLVT share | at most 25% of cells | 2.65% of 112,123 cells at global route | clock-tree-2 |
-| signal layers | M1 to M7 | flow limited to M2 to M7; not routed yet | placement-repair |
-| static IR drop | at most 3% per rail | not run | |
-| scan | full scan, 16 chains | 16 chains (15 clk, 1 pclk); the shift simulation passes on the placed netlist | clock-tree-2 (placement) |
+| core clock, func at SS with 5% OCV and 34 ps uncertainty | 1.120 ns, setup slack >= 0 | WNS -185.4 ps, 900 endpoints, TNS -23.0 ns | first-pass (sign-off) |
+| hold, at every corner | slack >= 0 | -192.4 ps at SS, -166.8 ps at TT, -151.9 ps at FF | first-pass (sign-off) |
+| hit latency | at most 5 cycles | 5 | first-pass (bench) |
+| access rate, all-hit lookups on both ports | at least 1,000 per 1,000 cycles | 1,000 | first-pass (bench) |
+| packet rate, one packet in eight missing, 200-cycle round trip | at least 333 per 1,000 cycles | 363 | first-pass (bench) |
+| cells | about 50,000 (estimate) | 82,045 at synthesis (DEPTH 12, the smallest allowed), 102,571 after the tree and repairs | first-pass |
+| outline | 3:1, long edges north and south, 52% | die 393.660 x 131.220 um, 51.87% at the floorplan | first-pass |
+| SLVT share | at most 25% of cells | 2.67% of 102,571 cells | first-pass (layout check) |
+| signal layers | M1 to M7 | routed on M2 to M7; M8 and M9 carry supply straps only | first-pass (routing) |
+| static IR drop | at most 3% per rail | 1.82% on VDD, 1.39% on VSS, fed at the M9 pins | first-pass (ir) |
+| clock pin slew at TT | at most 60 ps | 126 pins over, worst 344.5 ps | first-pass (clocks) |
+| scan | full scan, 16 chains | 16 chains (15 clk, 1 pclk); the shift simulation passes on the final netlist | first-pass |
+
+The cell count stays far above the estimate with the sizing parameter at its smallest value, mostly
+because of about 15,300 flip-flops; the design is neither padded nor cut to meet it.
 
 ## Build and test
 
@@ -60,8 +71,8 @@ protocol models need rumur (Debian package `rumur`).
 | `make synth`, `make floorplan`, `make place` | one flow stage each, saved under `build/ctx_cache/` and redone only when the hash of its inputs changes (`FLOW_THREADS=8`, `DEPTH=12` by default) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with filler, and the final database, netlist, parasitics and GDS |
-| `make handoff` | the abstract LEF, a timing model for each corner, netlist, parasitics and SDC (not yet run) |
-| `make signoff` | the whole `signoff run` on the final layout, then the scan shift simulation, the four-state simulation and the layout check, each also on a planted fault |
+| `make handoff` | the abstract LEF, a timing model for each corner (each written in a session of its own), netlist, parasitics and SDC, under `build/ctx_cache/handoff/` |
+| `make signoff` | the whole `signoff run` on the final layout, then the scan shift simulation, the four-state simulation and the layout check, each also on a planted fault; every miss is listed in `signoff/pending` |
 | `make model`, `make model-faults` | the Murphi models of the protocol, and each fix switched off |
 | `tests/unit/run` | unit benches of the SEC-DED codes, the skid buffer, the register file and the APB crossing |
 
