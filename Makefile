@@ -3,6 +3,8 @@ export TMPDIR := /tmp
 
 CONFIG := signoff/ctx_cache.toml
 SIGNOFF_CORES ?= 4
+# extra flags for the whole sign-off run, such as --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all test unit rtl-checks early
 
@@ -38,4 +40,4 @@ signoff: $(FLOW_BUILD)/6_final.gds
 	echo "make signoff: every part passed"
 
 signoff-run: $(FLOW_BUILD)/6_final.gds
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ctx_cache
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/ctx_cache
