@@ -1730,6 +1730,54 @@ module ctx_cache_tb;
       end
   endtask
 
+  // a tag error in each way, corrected from the array or from the write in P3
+  task automatic ecc_tag_bypass();
+    id_t ahead;
+    id_t lines[$];
+    id_t target;
+    int unsigned reads;
+    int unsigned start;
+    ahead = make_id(1, 183);
+    prepare_one(ahead, 1'b0);
+    clear_counters();
+    apb.write(TAGERR_LOG, 32'd0);
+    for (int way = 0; way < 4; way++) begin
+      lines.delete();
+      for (int tag = 1; tag <= 4; tag++) begin
+        lines.push_back(make_id(tag, 184 + way));
+        prepare_one(lines[tag - 1], 1'b1);
+      end
+      target = lines[way];
+      reads = reads_of(target);
+
+      // one-bit error, read right behind a hit in another set
+      write_with_error(target, 1'b1, 1'b0, 0, 6 * way + 2);
+      start = cycle + 4;
+      lookup(way % 2, ahead, HIT, start);
+      lookup(way % 2, target, HIT, start + 1);
+      wait_idle();
+
+      // the second update is picked while the first, which carries a two-bit tag error, is in P3, and writes
+      // without a read, so the lookup right behind it reads the bad word while the good one is in P3
+      inject(1'b1, 1'b1, 0, 4 * way + 1);
+      start = cycle + 4;
+      update_random(way % 2, target, HIT, start);
+      update_random(way % 2, target, HIT, start + 3);
+      lookup(way % 2, target, HIT, start + 4);
+      wait_idle();
+      expect_register(ERRINJ, 32'd0, 32'd1);
+
+      foreach (lines[i])
+        lookup(i % 2, lines[i], HIT);
+      wait_idle();
+      if (reads_of(target) != reads)
+        fail($sformatf("tag error on %06h read host memory", target));
+    end
+    expect_at_least(CORRECTED_COUNT, 4);
+    expect_register(UNCORRECTED_COUNT, 32'd0);
+    expect_register(TAGERR_LOG, 32'd0, 32'h8000_0000);
+  endtask
+
   task automatic run_ecc();
     cycle_limit = 90000;
     bring_up();
@@ -1742,6 +1790,7 @@ module ctx_cache_tb;
     ecc_tag_single();
     ecc_tag_write_slot();
     ecc_cancel_order();
+    ecc_tag_bypass();
     ecc_tag_double();
     flush_and_check();
   endtask
