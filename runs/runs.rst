@@ -133,3 +133,26 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.192
      - 0 (global route), 0 router
      - pass (sampled windows)
+   * - next-trial
+     - as first-pass (frozen); synthesis without FSM recoding, arrays mapped
+       first; tree of probe v5 (runs/closure-probes.rst)
+     - 12
+     - clock tree repair, stopped after 95 minutes
+     - 81,498
+     - 23,462
+     - -0.025 (placement)
+     - -1.36 (placement)
+     - not run
+     - not run
+     - not run
+   * - next-trial-2
+     - as next-trial; tree of probe v3, no cloned gates
+     - 12
+     - clock tree, hold repair stopped after 50 minutes
+     - 81,498
+     - 23,462
+     - -0.161 (tree, after repair)
+     - -12.5 (tree, endpoints)
+     - -0.165 (tree, before repair)
+     - not run
+     - not run
