@@ -205,5 +205,6 @@ tree.
 The mutant run drew a different control set from run rtl-checks. Its new
 survivor inverts ``from_ahead`` of way 2 in the tag check's correction word
 (``rtl/lookup_pipe.sv`` line 437), so the bench has no case of a corrected tag
-word forwarded from P3 for that way. It is a weakness of the bench and is
-listed here.
+word forwarded from P3 for that way. The bench has since gained the case
+``ecc_tag_bypass``, a tag word corrected from the array or from the write in
+P3, in every way; run clean-pass records the mutant figures with it.

@@ -156,3 +156,14 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.165 (tree, before repair)
      - not run
      - not run
+   * - clean-pass
+     - as first-pass (frozen)
+     - 12
+     - GDS and the whole sign-off run, from a clean checkout
+     - 102,571
+     - 27,308
+     - -0.185
+     - -23.03
+     - -0.192
+     - 0 (global route), 0 router
+     - pass (sampled windows)

@@ -12,7 +12,8 @@ the 256x256 shape, so each way's line sits on a low and a high `fakeram_256x128`
 
 The picture is the routed database of the run first-pass (runs/first-pass.rst), drawn by
 `flow/lib/routed_picture.py` in the final stage: signal wires by layer (M2 to M7) and the M9 supply
-straps.
+straps. Run clean-pass (runs/clean-pass.rst) rebuilt the design from a clean checkout and drew the
+same picture byte for byte.
 
 ## Status
 
@@ -21,20 +22,27 @@ the outline is fixed with it: die 393.660 x 131.220 um (51,657 um2), core 380.70
 (48,311 um2), 52% utilization at the floorplan. After freeze an RTL change needs a reason from a
 sign-off report, a review row or a failing test.
 
-Run first-pass took the frozen netlist from the floorplan to a GDS, and `make signoff` ran the whole
-sign-off command and the project's own checks on it. The verdict was SIGNOFF FAIL: lock, design, bench, coverage, mutants, size, structure, crossings, equiv, gatesim, placement, macros, grid, routing, drc, lvs, corners, parasitics, power, ir, constrained, exceptions, sdc and goals pass, while slack, clocks, electrical, rtl and record fail (runs/first-pass.rst). Every miss stands in
-`signoff/pending` with its figure.
+Run clean-pass ran one `make signoff` from a clean checkout: it rebuilt the design from the RTL to a
+GDS, ran the whole sign-off command in both modes (func and shift) and the project's own checks, and
+repeated every stage figure of run first-pass. Lock, design, bench, coverage, mutants, size,
+structure, crossings, equiv, gatesim, placement, macros, grid, routing, drc, lvs, corners,
+parasitics, power, ir, constrained, exceptions, sdc and goals pass; slack, clocks, electrical and rtl
+miss, each with its row in `signoff/pending`. Its verdict was SIGNOFF FAIL only because the pending
+row for the missing record had nothing under it once the run wrote `runs/signoff.csv`; that row is
+removed. The sign-off command run again on the same layout with the record in place (run
+clean-pass-recheck) gave SIGNOFF OPEN: 25 checks pass, and rtl, slack, clocks and electrical stay open
+on their pending rows.
 
 | item | state |
 |---|---|
 | specification, interface, review table | written (`doc/`); every review finding has a row and a covering run |
 | protocol models | `make model` passes; `make model-faults` finds each of the eight counterexamples with its fix switched off |
-| testbench, coverage | all runs pass; 98.5% of lines and 98.3% of branches (run first-pass) |
-| mutants | 26 of 30 and 17 of 20 control mutants caught (bars 26 and 14) in run first-pass; seven survivors, six listed in runs/rtl-checks.rst and one in runs/first-pass.rst |
-| logic checks | structure, crossings, equiv and gatesim pass on the final netlist; the rtl check fails (4,159 registers differ from the RTL by its count), not yet analysed |
+| testbench, coverage | all runs pass; 98.5% of lines and 98.3% of branches (run clean-pass) |
+| mutants | 26 of 30 and 18 of 20 control mutants caught (bars 26 and 14) in run clean-pass; the six survivors are listed in runs/rtl-checks.rst |
+| logic checks | structure, crossings, equiv and gatesim pass on the final netlist; the rtl check fails (4,159 registers differ from the RTL by its count), because synthesis recodes two state registers and widens three arrays so that the check can't pair them by name; a synthesis change that passed it in a probe waits for the next pass (runs/closure-probes.rst) |
 | layout | routed with no router marker; drc (on the windows that the command samples), lvs, grid, macros, parasitics and routing pass; the kit has no antenna rules |
-| timing | setup -185.4 ps and hold -192.4 ps at SS; clock pin slew, port skew and slew misses (signoff/pending) |
-| own checks | scan shift through all 16 chains, the four-state simulation and the layout check pass on the final layout, and each fails on its planted fault |
+| timing | setup -185.4 ps and hold -192.4 ps at SS; clock pin slew, port skew and slew misses (signoff/pending); causes and the next pass in runs/closure-probes.rst |
+| own checks | scan shift through all 16 chains, the four-state simulation and the layout check pass on the final layout, and each fails on its planted fault (run clean-pass) |
 | hand-off | `make handoff` wrote the abstract, the SS, TT and FF timing models, netlist, parasitics and SDC of run first-pass |
 | RTL freeze | declared at run first-pass |
 
@@ -42,18 +50,18 @@ sign-off command and the project's own checks on it. The verdict was SIGNOFF FAI
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, func at SS with 5% OCV and 34 ps uncertainty | 1.120 ns, setup slack >= 0 | WNS -185.4 ps, 900 endpoints, TNS -23.0 ns | first-pass (sign-off) |
-| hold, at every corner | slack >= 0 | -192.4 ps at SS, -166.8 ps at TT, -151.9 ps at FF | first-pass (sign-off) |
-| hit latency | at most 5 cycles | 5 | first-pass (bench) |
-| access rate, all-hit lookups on both ports | at least 1,000 per 1,000 cycles | 1,000 | first-pass (bench) |
-| packet rate, one packet in eight missing, 200-cycle round trip | at least 333 per 1,000 cycles | 363 | first-pass (bench) |
-| cells | about 50,000 (estimate) | 82,045 at synthesis (DEPTH 12, the smallest allowed), 102,571 after the tree and repairs | first-pass |
-| outline | 3:1, long edges north and south, 52% | die 393.660 x 131.220 um, 51.87% at the floorplan | first-pass |
-| SLVT share | at most 25% of cells | 2.67% of 102,571 cells | first-pass (layout check) |
-| signal layers | M1 to M7 | routed on M2 to M7; M8 and M9 carry supply straps only | first-pass (routing) |
-| static IR drop | at most 3% per rail | 1.82% on VDD, 1.39% on VSS, fed at the M9 pins | first-pass (ir) |
-| clock pin slew at TT | at most 60 ps | 126 pins over, worst 344.5 ps | first-pass (clocks) |
-| scan | full scan, 16 chains | 16 chains (15 clk, 1 pclk); the shift simulation passes on the final netlist | first-pass |
+| core clock, func at SS with 5% OCV and 34 ps uncertainty | 1.120 ns, setup slack >= 0 | WNS -185.4 ps, 900 endpoints, TNS -23.0 ns | first-pass, clean-pass (sign-off) |
+| hold, at every corner | slack >= 0 | -192.4 ps at SS, -166.8 ps at TT, -151.9 ps at FF | first-pass, clean-pass (sign-off) |
+| hit latency | at most 5 cycles | 5 | clean-pass (bench) |
+| access rate, all-hit lookups on both ports | at least 1,000 per 1,000 cycles | 1,000 | clean-pass (bench) |
+| packet rate, one packet in eight missing, 200-cycle round trip | at least 333 per 1,000 cycles | 363 | clean-pass (bench) |
+| cells | about 50,000 (estimate) | 82,045 at synthesis (DEPTH 12, the smallest allowed), 102,571 after the tree and repairs | first-pass, clean-pass |
+| outline | 3:1, long edges north and south, 52% | die 393.660 x 131.220 um, 51.87% at the floorplan | first-pass, clean-pass |
+| SLVT share | at most 25% of cells | 2.67% of 102,571 cells | first-pass, clean-pass (layout check) |
+| signal layers | M1 to M7 | routed on M2 to M7; M8 and M9 carry supply straps only | first-pass, clean-pass (routing) |
+| static IR drop | at most 3% per rail | 1.82% on VDD, 1.39% on VSS, fed at the M9 pins | first-pass, clean-pass (ir) |
+| clock pin slew at TT | at most 60 ps | 126 pins over, worst 344.5 ps | first-pass, clean-pass (clocks) |
+| scan | full scan, 16 chains | 16 chains (15 clk, 1 pclk); the shift simulation passes on the final netlist | first-pass, clean-pass |
 
 The cell count stays far above the estimate with the sizing parameter at its smallest value, mostly
 because of about 15,300 flip-flops; the design is neither padded nor cut to meet it.
@@ -82,3 +90,5 @@ protocol models need rumur (Debian package `rumur`).
 
 The specification, the interface, the review table, the integration notes and the macro map are in
 `doc/`. `runs/runs.rst` is the table of runs, with a record of each run that decided something.
+`runs/signoff.csv` is generated: `signoff run --record` wrote it in run clean-pass, and the record
+check holds later runs to its figures.
