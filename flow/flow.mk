@@ -9,10 +9,11 @@ FLOW_SETUP := design.json flow/ctx_cache/setup.tcl flow/lib/kit.tcl
 FLOW_LIB := flow/lib/database.tcl flow/lib/checks.tcl flow/lib/scan.tcl
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place cts grt route final handoff flow-clean FORCE
+.PHONY: synth floorplan gpl place cts grt route final handoff flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
+gpl: $(FLOW_BUILD)/3_1_gpl.odb
 place: $(FLOW_BUILD)/3_place.odb
 
 # a stage's stamp holds the hash of its inputs' content and of the settings that change its result,
@@ -41,7 +42,15 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
 		|| { tail -20 $(FLOW_BUILD)/logs/2_floorplan.log; exit 1; }
 	@grep "^floorplan:" $(FLOW_BUILD)/logs/2_floorplan.log
 
-$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/2_floorplan.odb FORCE
+$(FLOW_BUILD)/gpl.stamp: $(FLOW_BUILD)/2_floorplan.odb FORCE
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) $(FLOW_SDC) $< flow/stages/gpl.tcl,)
+
+$(FLOW_BUILD)/3_1_gpl.odb: $(FLOW_BUILD)/gpl.stamp
+	$(OPENROAD) flow/stages/gpl.tcl > $(FLOW_BUILD)/logs/3_1_gpl.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/3_1_gpl.log; exit 1; }
+	@grep -c . $(FLOW_BUILD)/reports/scan_chains.txt
+
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/3_1_gpl.odb FORCE
 	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) $(FLOW_SDC) $< flow/lib/picture.py flow/stages/place.tcl,)
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.stamp

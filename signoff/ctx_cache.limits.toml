@@ -91,3 +91,9 @@ min = 1000
 [[goal]]
 figure = "bench_packet_rate_per_kcycle"
 min = 333
+
+# outline fixed at RTL freeze: die 393.660 x 131.220 um, 3:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 51650
+max = 51660

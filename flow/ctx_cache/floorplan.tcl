@@ -26,25 +26,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# core at 52% utilization, 3:1, with the taps that a core of that size takes
-set utilization 0.52
-set aspect 3.0
-set tap_distance 25.0
-set tap_master [[ord::get_db] findMaster $tap_cell]
-set tap_area [expr {[microns [$tap_master getWidth]] * [microns [$tap_master getHeight]]}]
-set core_height [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect)}]
-for {set step 0} {$step < 4} {incr step} {
-    set taps [expr {($core_height / $row_height) * ($aspect * $core_height / $tap_distance + 2)}]
-    set core_height [expr {sqrt(($cell_area + $macro_area + $taps * $tap_area) / $utilization / $aspect)}]
-}
-set rows [expr {int(round($core_height / $row_height))}]
+# core fixed at RTL freeze, 3:1 and sized for 52% utilization by the frozen netlist
+set rows 470
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
+set core_width [expr {7050 * $site_width}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # the die keeps 3:1; 2.16 um is a multiple of both the row and the M4 pitch, so macros on the
 # south core edge have their pins on track
 set margin_y 2.16
-set margin_x [expr {$aspect * $margin_y}]
+set margin_x [expr {3.0 * $margin_y}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site \
@@ -57,7 +48,7 @@ set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, about %d taps" $cell_area $macro_area [expr {int($taps)}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, %.1f%% of the core before taps" $cell_area $macro_area [expr {100.0 * $utilization}]]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 
 # macros by way: low data, tags, high data
@@ -128,6 +119,7 @@ foreach box $channels {
 }
 
 # taps
+set tap_distance 25.0
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $halo -halo_width_y $halo
 

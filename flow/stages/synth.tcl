@@ -25,7 +25,15 @@ foreach wrapper {reset_sync sync_2ff} {
 close $channel
 
 # generic synthesis, flat
-synth -top $design -flatten -run :fine
+# state registers keep their RTL encoding and arrays are mapped to registers before the coarse
+# passes, which would otherwise recode, widen and merge them, so that every register pairs with
+# its RTL name in the equivalence and register checks
+synth -top $design -flatten -nofsm -run :coarse
+yosys proc
+yosys flatten
+yosys memory_collect
+yosys memory_map
+synth -top $design -flatten -nofsm -run coarse:fine
 synth -top $design -noabc -extra-map [file join $::env(FLOW_HOME) platforms common lcu_kogge_stone.v] -run fine:check
 chformal -remove
 delete t:\$print
