@@ -538,18 +538,21 @@ The outline is a 3:1 rectangle with its long edges north and south, sized for
 was fixed at RTL freeze from the frozen netlist (run first-pass): the die is
 393.660 x 131.220 um (51,657 um\ :sup:`2`) and the core 380.700 x 126.900 um
 (48,311 um\ :sup:`2`), which 25,060 um\ :sup:`2` of cells, taps and macros
-fill to 52% at the floorplan. From the cell area :math:`A_{cells}` counted at
-synthesis (with scan flip-flops and taps) and the macro area
-:math:`A_{macros}`, the core is
+fill to 52% at the floorplan. The floorplan script takes these figures as
+fixed (470 rows of 0.27 um and 7,050 sites of 0.054 um, with margins of 6.48
+and 2.16 um), so later synthesis changes move the utilization and not the
+outline. The layout check reports the starting utilization that each netlist
+gives in this outline. The figures were derived once from the cell area
+:math:`A_{cells}` counted at synthesis (with scan flip-flops and taps) and the
+macro area :math:`A_{macros}`:
 
 .. math::
 
    A_{core} = \frac{A_{cells} + A_{macros}}{0.52}, \qquad
    H = \sqrt{A_{core}/3}, \qquad W = 3H
 
-The figures below are those of the first placed run, with ``DEPTH`` = 16,
-except the macro sizes, which are the kit's. Sizes marked as derived are
-computed from that run's figures.
+The figures below are the frozen outline of run first-pass, except the macro
+sizes, which are the kit's. Sizes marked as derived are computed from them.
 
 .. list-table::
    :header-rows: 1
@@ -564,19 +567,17 @@ computed from that run's figures.
    * - macro area, 8 + 4 macros
      - 12,736 um\ :sup:`2`
    * - die, W x H
-     - 400.950 x 133.650 um
+     - 393.660 x 131.220 um, 51,657 um\ :sup:`2`
    * - core, W x H
-     - 387.990 x 129.330 um, 50,179 um\ :sup:`2`
-   * - utilization
-     - 51.82%
-   * - cells and taps
-     - 13,267 um\ :sup:`2` (derived)
+     - 380.700 x 126.900 um, 48,311 um\ :sup:`2`
+   * - utilization at the floorplan
+     - 52% (run first-pass, 25,060 um\ :sup:`2` of cells, taps and macros)
    * - macro row
-     - x = 85.6 to 315.3 um, 229.6 x 84.0 um
+     - x = 82.0 to 311.6 um, 229.6 x 86.2 um
    * - band above the row
-     - about 45 um (derived)
+     - 40.7 um (derived)
    * - each end beside the row
-     - about 79 um (derived)
+     - 75.5 um (derived)
 
 The twelve macros stand in one row flush with the south core edge, across the
 middle of the block. From west to east they are the low data macros of ways 0

@@ -74,6 +74,9 @@ set failures [catch {
     if {abs($ratio / 3.0 - 1.0) > 0.01} {
         lappend faults [format "die is %.3f x %.3f um, width over height %.4f is not within 1%% of 3.0" $width $height $ratio]
     }
+    if {abs($width - 393.660) > 0.001 || abs($height - 131.220) > 0.001} {
+        lappend faults [format "die is %.3f x %.3f um, not the 393.660 x 131.220 um fixed at RTL freeze" $width $height]
+    }
     verdict outline $faults
 
     # starting utilization, from the floorplan database

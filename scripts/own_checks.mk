@@ -27,11 +27,11 @@ check-layout-fault: $(CHECK_DB) $(CHECK_FLOORPLAN_DB)
 	@mkdir -p $(OWN_BUILD)
 	CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) $(OWN_OPENROAD) tests/cases/layout_fault.tcl \
 		> $(OWN_BUILD)/layout_fault.log 2>&1 || { tail -5 $(OWN_BUILD)/layout_fault.log; exit 1; }
-	@for fault in slvt outline floorplan; do \
+	@for fault in slvt outline outline_scaled floorplan; do \
 		final=$(CHECK_DB); floorplan=$(CHECK_FLOORPLAN_DB); copy=$(OWN_BUILD)/layout_fault/$$fault.odb; \
 		case $$fault in \
 			slvt) final=$$copy; says="FAIL slvt share";; \
-			outline) final=$$copy; says="FAIL outline";; \
+			outline|outline_scaled) final=$$copy; says="FAIL outline";; \
 			floorplan) floorplan=$$copy; says="FAIL starting utilization";; \
 		esac; \
 		log=$(OWN_BUILD)/layout_fault_$$fault.log; \

@@ -57,6 +57,16 @@ set die [$block getDieArea]
 puts [format "layout_fault: die %d x %d dbu" [$die dx] [$die dy]]
 odb::write_db $db [file join $fault outline.odb]
 
+# die 2% larger, still 3:1
+set db [open_copy $source_db]
+set block [[$db getChip] getBlock]
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] \
+    [expr {[$die xMin] + [$die dx] * 51 / 50}] [expr {[$die yMin] + [$die dy] * 51 / 50}]]
+set die [$block getDieArea]
+puts [format "layout_fault: die %d x %d dbu" [$die dx] [$die dy]]
+odb::write_db $db [file join $fault outline_scaled.odb]
+
 # floorplan short of one data macro
 set db [open_copy $floorplan_db]
 set block [[$db getChip] getBlock]
