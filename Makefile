@@ -14,6 +14,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/own_checks.mk
 include scripts/scan_shift.mk
+include scripts/docs.mk
 
 # the landing test: sources, then the flow through placement
 test: unit rtl-checks four-state four-state-fault place check-floorplan check-floorplan-fault check-flow-faults early
