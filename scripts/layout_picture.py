@@ -51,6 +51,8 @@ skipped = skip.split()
 macro_count = 0
 for instance in top.each_inst():
     name = instance.cell.name
+
+    # the reader places every via as an instance of a cell of its own
     if name.startswith("VIA") or any(fnmatch.fnmatch(name, pattern) for pattern in skipped):
         continue
     if name not in macro_names:

@@ -82,8 +82,8 @@ checks leave out.
 <!-- end targets -->
 
 The cell count stays far above the estimate with the sizing parameter at its smallest value, mostly
-because of about 15,300 flip-flops, and the design is neither padded nor cut to meet it. The IR drop and
-every timing figure of a path through a macro rest on the kit's typical-only SRAM models and are
+because of about 15,300 flip-flops, and the design is neither padded nor cut to meet it. The IR drop
+and the timing of every path through a macro rest on the kit's typical-only SRAM models and are
 estimates.
 
 ## Build and test
@@ -91,7 +91,7 @@ estimates.
 | command | what it does |
 |---|---|
 | `make test` | the landing test that CI runs: unit benches, `signoff run signoff/ctx_cache.toml --only lock,design,bench,coverage,mutants`, the four-state simulation and its fault, synthesis, floorplan and placement with their checks, and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make place` | one flow stage each, saved under `build/ctx_cache/` and redone only when the hash of its inputs changes (`FLOW_THREADS=8`, `DEPTH=12` by default) |
+| `make synth`, `make floorplan`, `make gpl`, `make place` | one flow stage each, saved under `build/ctx_cache/` and redone only when the hash of its inputs changes (`FLOW_THREADS=8`, `DEPTH=12` by default) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with filler, and the final database, netlist, parasitics and GDS |
 | `make handoff` | the hand-off views under `build/ctx_cache/handoff/` |
@@ -113,6 +113,7 @@ The protocol models need rumur (Debian package `rumur`).
 ## Documents
 
 The specification, the interface, the review table, the integration notes and the macro map are in
-`doc/`. Every finding of the design review has a row in the review table and a covering test or run. `runs/runs.rst` is the table of runs, with a record of each run that decided something.
+`doc/`. Every finding of the design review has a row in the review table and a covering test or
+run. `runs/runs.rst` is the table of runs, with a record of each run that decided something.
 `runs/signoff.csv` is generated: `signoff run --record` wrote it in run clean-pass, and the record
 check holds later runs to its figures.
