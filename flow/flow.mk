@@ -129,15 +129,64 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.stamp
 		|| { tail -20 $(FLOW_BUILD)/logs/6_final.log; exit 1; }
 	@grep -E "ERROR|All LEF cells|orphan" $(FLOW_BUILD)/logs/6_final.log | tail -3
 
-# hand-off views: abstract, timing models by corner, netlist, parasitics and constraints
+# hand-off views, each built from the final database
 HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(HANDOFF)/ctx_cache.gds $(HANDOFF)/ctx_cache.v $(HANDOFF)/ctx_cache.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ctx_cache_$(corner).lib $(HANDOFF)/ctx_cache_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/ctx_cache_$(mode).sdc)
+HANDOFF_SCRIPTS := flow/lib/handoff.tcl flow/stages/handoff.tcl
 
 .PHONY: handoff
-handoff: $(FLOW_BUILD)/6_final.gds
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
+$(HANDOFF)/ctx_cache.gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(HANDOFF)
-	for corner in SS TT FF; do \
-		HANDOFF_CORNER=$$corner $(OPENROAD) flow/stages/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$$corner.log 2>&1 \
-			|| { tail -20 $(FLOW_BUILD)/logs/handoff_$$corner.log; exit 1; }; \
-	done
-	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef $(FLOW_SDC) $(HANDOFF)/
-	@ls $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/ctx_cache.v: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW_BUILD)/6_final.v $@
+
+$(HANDOFF)/ctx_cache_%.sdc: sdc/ctx_cache_%.sdc
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/ctx_cache.lef: $(FLOW_BUILD)/6_final.gds flow/stages/handoff_abstract.tcl
+	@mkdir -p $(HANDOFF) $(FLOW_BUILD)/logs
+	@start=$$(date +%s); \
+	$(OPENROAD) flow/stages/handoff_abstract.tcl > $(FLOW_BUILD)/logs/handoff_abstract.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/handoff_abstract.log; exit 1; }; \
+	echo "handoff: $@ in $$(( $$(date +%s) - start )) s"
+
+# the timing models are written from a copy of the func constraints without the driving cell on
+# the clock ports, because the writer would count that cell into every arc
+$(FLOW_BUILD)/handoff_func.sdc: sdc/ctx_cache_func.sdc
+	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $< > $@.partial
+	grep -q '^set_driving_cell .* \[all_inputs -no_clocks\]$$' $@.partial
+	mv $@.partial $@
+
+$(HANDOFF)/ctx_cache_%.lib $(HANDOFF)/ctx_cache_%.spef: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/handoff_func.sdc $(HANDOFF_SCRIPTS)
+	@mkdir -p $(HANDOFF) $(FLOW_BUILD)/logs
+	@start=$$(date +%s); \
+	HANDOFF_CORNER=$* HANDOFF_SDC=$(FLOW_BUILD)/handoff_func.sdc $(OPENROAD) flow/stages/handoff.tcl \
+		> $(FLOW_BUILD)/logs/handoff_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/handoff_$*.log; exit 1; }; \
+	echo "handoff: ctx_cache_$*.lib and ctx_cache_$*.spef in $$(( $$(date +%s) - start )) s"
+
+# read-back of the views, which rebuilds nothing, so that a missing view fails it
+SIGNOFF_REPORT ?= build/signoff/ctx_cache/report.json
+HANDOFF_TOLERANCE_PS ?= 5
+export SIGNOFF_REPORT HANDOFF_TOLERANCE_PS
+HANDOFF_PARTS := gds $(foreach corner,$(HANDOFF_CORNERS),macro:$(corner)) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),timing:$(mode):$(corner)))
+
+.PHONY: handoff-check handoff-check-fault
+handoff-check:
+	scripts/handoff_check.sh $(HANDOFF) $(FLOW_BUILD)/handoff_check $(HANDOFF_PARTS)
+
+# the read-back must fail on a model of the wrong corner, an abstract without some pins, a missing
+# corner and a sign-off figure beyond the tolerance
+handoff-check-fault:
+	tests/cases/handoff_fault.sh $(HANDOFF) $(FLOW_BUILD)/handoff_fault $(SIGNOFF_REPORT)

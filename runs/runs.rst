@@ -167,3 +167,14 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.192
      - 0 (global route), 0 router
      - pass (sampled windows)
+   * - handoff-1
+     - as first-pass (frozen)
+     - 12
+     - hand-off views of the clean-pass layout, read back
+     - 102,571
+     - 27,308
+     - -0.185 (read back)
+     - not read
+     - -0.192 (read back)
+     - n/a
+     - not run

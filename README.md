@@ -56,7 +56,7 @@ stay open, each with its row in `signoff/pending`:
 
 <!-- end open-items -->
 
-The hand-off views were last built by `make handoff` from the layout of run first-pass. The
+The hand-off views were last built by `make handoff` from the final database of run clean-pass and read back by `make handoff-check` (run handoff-1): the netlist with each corner's parasitics timed within 0.1 ps of sign-off in both modes at every corner. The
 ctx_cache integration notes, section Open items, give every open item in full and what the passing
 checks leave out.
 
@@ -94,7 +94,8 @@ estimates.
 | `make synth`, `make floorplan`, `make gpl`, `make place` | one flow stage each, saved under `build/ctx_cache/` and redone only when the hash of its inputs changes (`FLOW_THREADS=8`, `DEPTH=12` by default) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with filler, and the final database, netlist, parasitics and GDS |
-| `make handoff` | the hand-off views under `build/ctx_cache/handoff/` |
+| `make handoff` | the hand-off views under `build/ctx_cache/handoff/`: the GDS, the final netlist, the abstract LEF, a timing model and a SPEF for each corner (one OpenROAD session a corner) and the SDC of each mode |
+| `make handoff-check` | reads the views back: the GDS, the abstract with each timing model as a macro in a wrapper under the port budgets, and the netlist with each corner's SPEF, whose worst setup and hold in each mode must come within 5 ps of `build/signoff/ctx_cache/report.json`; `make handoff-check-fault` shows it failing on bad views |
 | `make signoff` | the whole `signoff run` on the final layout, then the scan shift simulation, the four-state simulation and the layout check, each also on a planted fault; every miss is listed in `signoff/pending` |
 | `make doc-tables DOC_RUN=name` | the tables of this README, the macro map and the integration notes, from a run's final layout and sign-off report (`DOC_LAYOUT`, `DOC_SIGNOFF`, `DOC_SCAN` and `DOC_COMMIT` point at the run) |
 | `make picture` | the picture above, from the final DEF (`DOC_LAYOUT`) |
@@ -102,6 +103,11 @@ estimates.
 | `tests/unit/run` | unit benches of the SEC-DED codes, the skid buffer, the register file and the APB crossing |
 
 `build/` is expected to be a link to a cache folder; the flow creates it if it is missing.
+
+The views need only the final stage's files (`6_final.odb`, `.gds`, `.v`). For a layout built in
+another checkout, link those files into `build/ctx_cache/` and run `make -o
+build/ctx_cache/6_final.gds handoff`, so that make takes them as they are instead of rebuilding the
+flow whose stamps it cannot find.
 
 ## Tools
 
