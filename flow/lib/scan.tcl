@@ -112,6 +112,10 @@ proc scan_units {flops first_stage_paths} {
     }
     set units {}
     set taken {}
+    # second stages go with their first, wherever they stand in the database
+    dict for {name next} $followers {
+        dict set taken [$next getName] 1
+    }
     foreach inst $flops {
         set name [$inst getName]
         if {[dict exists $taken $name]} {
