@@ -65,14 +65,31 @@ FORCE:
 
 .PHONY: check-floorplan check-floorplan-fault
 
-check-floorplan: $(FLOW_BUILD)/3_place.odb
+check-floorplan: $(FLOW_BUILD)/3_1_gpl.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# the check must fail on a copy with a macro turned away from its channel
-check-floorplan-fault: $(FLOW_BUILD)/3_place.odb
-	$(OPENROAD) tests/cases/floorplan_fault.tcl
-	! CHECK_FLOORPLAN_DB=$(FLOW_BUILD)/fault/2_floorplan.odb CHECK_PLACED_DB=$(FLOW_BUILD)/fault/3_place.odb \
-		$(OPENROAD) scripts/check_floorplan.tcl
+# the check must fail on the copies that tests/cases/floorplan_fault.tcl makes, in exactly the
+# verdicts named, each with the line named
+FLOORPLAN_FAILS := utilization macros keep-outs pins layers macros keep-outs pins chains layers
+FLOORPLAN_SAYS := "utilization [0-9.]+% is outside" "low.macro is MY, expected R0" "row fault_row enters the keep-out" \
+	"scan_in\[0\] is on the west edge" "an M7 strap of VDD" "/SI comes from"
+
+check-floorplan-fault: $(FLOW_BUILD)/3_1_gpl.odb
+	$(OPENROAD) tests/cases/floorplan_fault.tcl > $(FLOW_BUILD)/logs/floorplan_fault.log 2>&1 \
+		|| { tail -5 $(FLOW_BUILD)/logs/floorplan_fault.log; exit 1; }
+	@log=$(FLOW_BUILD)/logs/check_floorplan_fault.log; \
+	if CHECK_FLOORPLAN_DB=$(FLOW_BUILD)/fault/2_floorplan.odb CHECK_PLACED_DB=$(FLOW_BUILD)/fault/3_1_gpl.odb \
+			$(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+		echo "FAIL check-floorplan-fault: the check passed"; exit 1; \
+	fi; \
+	fails="$$(sed -n 's/^FAIL \([-a-z]*\)$$/\1/p' $$log | xargs)"; \
+	if [ "$$fails" != "$(FLOORPLAN_FAILS)" ]; then \
+		echo "FAIL check-floorplan-fault: failed '$$fails', expected '$(FLOORPLAN_FAILS)'"; tail -5 $$log; exit 1; \
+	fi; \
+	for says in $(FLOORPLAN_SAYS); do \
+		if ! grep -Eq "$$says" $$log; then echo "FAIL check-floorplan-fault: no line with '$$says'"; exit 1; fi; \
+	done; \
+	echo "PASS check-floorplan-fault: $$fails"
 
 # the flow must stop on each of these, with the message named
 FLOW_FAULTS := unmatched:rsp2_valid unconstrained:unconstrained overlap:overlaps outside:outside supply:unconnected

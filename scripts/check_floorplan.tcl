@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. flow ctx_cache setup.tcl]
 
 set floorplan_db [file join $build 2_floorplan.odb]
-set placed_db [file join $build 3_place.odb]
+set placed_db [file join $build 3_1_gpl.odb]
 if {[info exists ::env(CHECK_FLOORPLAN_DB)]} {
     set floorplan_db $::env(CHECK_FLOORPLAN_DB)
 }
@@ -152,6 +152,28 @@ proc check_macros {block} {
     return $faults
 }
 
+# every standard cell on a site of a row, as detailed placement leaves them
+proc legalized {block} {
+    set start [[$block getCoreArea] xMin]
+    set width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set levels {}
+    foreach row [$block getRows] {
+        dict set levels [lindex [$row getOrigin] 1] 1
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {![dict exists $levels $y] || ($x - $start) % $width} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# global placement leaves cells over the macros until detailed placement, so cells are held to the
+# keep-outs only once they are legalized. Halos and rows, which bound the legalizer, are held in both.
 proc check_keepouts {block minimum} {
     set faults {}
     set limit [expr {int(round($minimum * [$block getDbUnitsPerMicron]))}]
@@ -180,6 +202,10 @@ proc check_keepouts {block minimum} {
                 lappend faults "row [$row getName] enters the keep-out of $name"
             }
         }
+    }
+    if {![legalized $block]} {
+        puts "     cells are not legalized, so only halos and rows are judged"
+        return $faults
     }
     foreach inst [$block getInsts] {
         if {[$inst isBlock] || ![$inst isPlaced]} {

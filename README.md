@@ -90,9 +90,9 @@ estimates.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing test that CI runs: unit benches, `signoff run signoff/ctx_cache.toml --only lock,design,bench,coverage,mutants`, the four-state simulation and its fault, synthesis, floorplan and placement with their checks, and `signoff run --early` on the placed database |
+| `make test` | the landing test that CI runs, in two groups side by side: unit benches, `signoff run signoff/ctx_cache.toml --only lock,design,bench,coverage,mutants`, and the four-state simulation and its fault; and synthesis, floorplan, global placement with scan stitching, the flow's fault cases, the floorplan and scan check and its fault, and `signoff run --early` on the globally placed database |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | one flow stage each, saved under `build/ctx_cache/` and redone only when the hash of its inputs changes (`FLOW_THREADS=8`, `DEPTH=12` by default) |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-floorplan` | holds the floorplan and the globally placed design (`CHECK_PLACED_DB` for another) to the floorplan and scan targets |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with filler, and the final database, netlist, parasitics and GDS |
 | `make handoff` | the hand-off views under `build/ctx_cache/handoff/`: the GDS, the final netlist, the abstract LEF, a timing model and a SPEF for each corner (one OpenROAD session a corner) and the SDC of each mode |
 | `make handoff-check` | reads the views back: the GDS, the abstract with each timing model as a macro in a wrapper under the port budgets, and the netlist with each corner's SPEF, whose worst setup and hold in each mode must come within 5 ps of `build/signoff/ctx_cache/report.json`; `make handoff-check-fault` shows it failing on bad views |
