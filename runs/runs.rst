@@ -177,4 +177,27 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - not read
      - -0.192 (read back)
      - n/a
+     - n/a
+   * - ci-1
+     - as next-trial; the landing test, with the scan stitching fix of
+       record ci
+     - 12
+     - global placement with scan stitching
+     - 81,498
+     - 23,462
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ci-2
+     - as ci-1, without the stitching fix
+     - 12
+     - global placement; the floorplan and scan check failed on chain 15
+     - 81,498
+     - 23,462
+     - not run
+     - not run
+     - not run
+     - not run
      - not run
