@@ -209,3 +209,255 @@ proc lower_branch_registers {} {
     }
     return $moved
 }
+
+# the clock gate whose branch clocks this pin, or NULL on a free branch
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        if {![is_buffer $inst]} {
+            return NULL
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc percentile {sorted fraction} {
+    lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]
+}
+
+proc mean {values} {
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    expr {$sum / [llength $values]}
+}
+
+# register clock arrivals of one clock at the corners loaded, split into free and gated branches,
+# and how far each clock gate is clocked ahead of its registers
+proc report_clock_arrivals {clock path} {
+    set arrivals(free) {}
+    set arrivals(gated) {}
+    set gated {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$arrival eq "" || $iterm eq "NULL" || [[$iterm getInst] isBlock]} {
+            continue
+        }
+        set gate [clock_gate_of $iterm]
+        if {$gate eq "NULL"} {
+            lappend arrivals(free) $arrival
+        } else {
+            lappend arrivals(gated) $arrival
+            dict lappend gated [$gate getName] $arrival
+        }
+    }
+    set leads {}
+    dict for {name values} $gated {
+        set gate [get_property [get_pins $name/CLK] arrival_max_rise]
+        if {$gate ne ""} {
+            lappend leads [expr {[mean $values] - $gate}]
+        }
+    }
+
+    set channel [open $path w]
+    set all [concat $arrivals(free) $arrivals(gated)]
+    foreach {name values} [list all $all free $arrivals(free) gated $arrivals(gated)] {
+        if {![llength $values]} {
+            puts $channel "$name registers: none"
+            continue
+        }
+        set values [lsort -real $values]
+        puts $channel [format "%-5s registers %6d  mean %6.1f  p5 %6.1f  p50 %6.1f  p95 %6.1f  max %6.1f ps" $name \
+            [llength $values] [mean $values] [percentile $values 0.05] [percentile $values 0.5] \
+            [percentile $values 0.95] [lindex $values end]]
+    }
+    if {[llength $leads]} {
+        set leads [lsort -real $leads]
+        puts $channel [format "clock gates %d, ahead of their registers by %.1f to %.1f ps (median %.1f)" \
+            [llength $leads] [lindex $leads 0] [lindex $leads end] [percentile $leads 0.5]]
+    } else {
+        puts $channel "clock gates: none timed"
+    }
+    close $channel
+}
+
+# flip-flops on paths from data input ports or to data output ports, through logic only
+proc port_registers {patterns} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        set wanted 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                set wanted 1
+            }
+        }
+        if {!$wanted || $net eq "NULL"} {
+            continue
+        }
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set front [list $net]
+        set seen {}
+        while {[llength $front]} {
+            set net [lindex $front 0]
+            set front [lrange $front 1 end]
+            foreach iterm [$net getITerms] {
+                if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[dict exists $seen [$inst getName]]} {
+                    continue
+                }
+                dict set seen [$inst getName] 1
+                set master [[$inst getMaster] getName]
+                if {[string match *DF* $master]} {
+                    dict set found [$inst getName] $inst
+                    continue
+                }
+                if {[$inst isBlock] || [string match ICG* $master]} {
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+                        lappend front [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    dict values $found
+}
+
+# a port register whose leaf arrives further than the tolerance from the mean moves to the leaf of
+# the same branch within reach that arrives nearest the mean, so that port budgets counted from the
+# mean hold at it
+proc move_port_registers {clock ports tolerance reach} {
+    set block [ord::get_db_block]
+    set reach [expr {$reach * [$block getDbUnitsPerMicron]}]
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && ![[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+            lappend arrivals $arrival
+        }
+    }
+    set mean [mean $arrivals]
+
+    # leaves by branch, with the mean arrival of their registers
+    set leaves {}
+    foreach net [tree_leaves] {
+        set values {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set arrival [get_property $pin arrival_max_rise]
+                if {$arrival ne ""} {
+                    lappend values $arrival
+                }
+            }
+        }
+        if {[llength $values]} {
+            set driver [[$net getFirstOutput] getInst]
+            dict lappend leaves [clock_gate_of [$driver findITerm Y]] \
+                [list $net [expr {abs([mean $values] - $mean)}] {*}[$driver getLocation]]
+        }
+    }
+
+    set moved 0
+    foreach inst [port_registers $ports] {
+        set iterm [clock_pin_of $inst]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || abs($arrival - $mean) <= $tolerance} {
+            continue
+        }
+        set branch [clock_gate_of $iterm]
+        if {![dict exists $leaves $branch]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set best NULL
+        set best_offset [expr {abs($arrival - $mean) - 10.0}]
+        foreach leaf [dict get $leaves $branch] {
+            lassign $leaf net offset bx by
+            if {abs($bx - $x) + abs($by - $y) <= $reach && $offset < $best_offset} {
+                set best $net
+                set best_offset $offset
+            }
+        }
+        if {$best ne "NULL" && $best ne [$iterm getNet]} {
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        }
+    }
+
+    return $moved
+}
+
+# mean clock arrival of the free and of the gated registers of a clock
+proc branch_means {clock} {
+    set free {}
+    set gated {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$arrival eq "" || [[$iterm getInst] isBlock]} {
+            continue
+        }
+        if {[clock_gate_of $iterm] eq "NULL"} {
+            lappend free $arrival
+        } else {
+            lappend gated $arrival
+        }
+    }
+    list [mean $free] [mean $gated]
+}
+
+# the delay buffers that the builder put ahead of the free registers' tree take out one at a time,
+# nearest the tree first, while the free registers arrive later than the gated ones by more than
+# the target; step is the delay of one such buffer
+proc balance_free_registers {clock target step} {
+    set block [ord::get_db_block]
+    set removed 0
+    while 1 {
+        lassign [branch_means $clock] free gated
+        if {$free - $gated - $target < $step / 2.0} {
+            break
+        }
+        set root [$block findInst clkbuf_regs_0_$clock]
+        if {$root eq "NULL"} {
+            break
+        }
+        set input [[$root findITerm A] getNet]
+        set driver [$input getFirstOutput]
+        if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+            break
+        }
+        set buffer [$driver getInst]
+        set upstream [[$buffer findITerm A] getNet]
+        foreach iterm [$input getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $upstream
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $input
+        incr removed
+        estimate_parasitics -placement
+    }
+    return $removed
+}

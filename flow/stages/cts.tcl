@@ -4,7 +4,7 @@ source [file join $root flow lib checks.tcl]
 source [file join $root flow lib clock.tcl]
 set_thread_count $threads
 
-# setup is repaired at SS and hold at FF in one session
+# setup is repaired at SS, and hold at SS and FF, in one session
 read_corners {SS FF}
 read_db [file join $build 3_place.odb]
 set_dont_use [get_lib_cells $dont_use]
@@ -13,19 +13,8 @@ set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
-# the kit's clock wire estimate is M1's; the tree is routed on M4 to M7
-set_wire_rc -clock -layer M5
-
-# tree for clk and pclk, with the macros hung on the register tree afterwards
-set detached [detach_macro_clocks]
-set clock_root_cell BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets
-attach_macro_clocks $detached [file join $reports cts_macros.txt]
-puts "cts: [lower_branch_registers] registers moved from branch nets to leaves"
-set_placement_padding -global -left 0 -right 0
-detailed_placement
+# clock gates and tree, by the block's own clock file
+source [file join $root flow ctx_cache clock.tcl]
 
 # propagated clocks, with the port budgets taken from the built tree
 set ::clock_tree_built 1
@@ -38,6 +27,7 @@ puts "cts: $strengthened leaf buffers strengthened"
 detailed_placement
 estimate_parasitics -placement
 write_db [file join $build 4_1_tree.odb]
+report_clock_arrivals clk [file join $reports cts_arrivals.txt]
 utl::redirectFileBegin [file join $reports cts_tree.txt]
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
@@ -52,9 +42,12 @@ repair_design
 repair_timing -setup -setup_margin 20 -max_passes 10
 report_vt_share [file join $reports cts_vt.txt]
 
-# hold at FF with scan_en held: the shift paths end on SI pins, whose checks are timed with it
-# at 0, while the scan_en nets themselves are constant in both sign-off modes
+# hold at SS and FF with scan_en held: the shift paths end on SI pins, whose checks are timed with
+# it at 0, while the scan_en nets themselves are constant in both sign-off modes; the kit's delay
+# cells, which the small-cell pattern bars, are freed for this repair only
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 
 detailed_placement
 global_connect

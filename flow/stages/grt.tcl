@@ -17,6 +17,7 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file [file join $reports grt_congestion.rpt] -verbose
 estimate_parasitics -global_routing
+report_clock_arrivals clk [file join $reports grt_arrivals.txt]
 utl::redirectFileBegin [file join $reports grt_before_repair.txt]
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -30,9 +31,16 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 10 -max_passes 10
-# hold is repaired after the tree only, since here each new buffer is rerouted and the repair
-# ran for hours
+
+# hold again with the routed clock nets, which spread the arrivals further than the estimate
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 report_vt_share [file join $reports grt_vt.txt]
+
+# leaves that the routed wire slowed
+set strengthened [strengthen_slow_leaves 60 BUFx16f_ASAP7_75t_L]
+puts "grt: $strengthened leaf buffers strengthened"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports grt_congestion_repair.rpt]

@@ -17,9 +17,10 @@ foreach port {scan_en scan_mode} {
     insert_buffer -buffer_cell $buffer_cell -net [get_nets $port] -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# the scan outputs are constant under case analysis, which buffer_ports skips as well
+# the scan outputs are constant under case analysis, which buffer_ports skips as well; each buffer
+# drives a long wire to the east edge, which was over a BUFx2's load limit in shift
 for {set chain 0} {$chain < 16} {incr chain} {
-    insert_buffer -buffer_cell $buffer_cell -net [get_nets scan_out_$chain] \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets scan_out_$chain] \
         -buffer_name scan_out_buffer_$chain -net_name scan_out_buffered_$chain
 }
 estimate_parasitics -placement
