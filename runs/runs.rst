@@ -201,3 +201,37 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - not run
      - not run
      - not run
+   * - tree-clones
+     - as next-trial; clock gates cloned by location, hold repaired with
+       delay cells (record closure-1)
+     - 12
+     - global route; stopped in its setup repair
+     - 81,498
+     - 27,127 (tree)
+     - -0.144 (tree); -0.404 (global route, before repair)
+     - -12.4 (tree); -286.6 (global route, before repair)
+     - -0.051 (tree, 9,143 hold buffers); -0.119 (global route)
+     - 0
+     - not run
+   * - unit-regions
+     - as tree-clones, with the units held to the ends of the macro row
+     - 12
+     - placement; legalization failed on 685 cells (DPL-0036)
+     - 81,498
+     - 23,462
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+   * - write-guide
+     - as tree-clones, with the AXI write registers guided to their pins
+     - 12
+     - clock tree; stopped in its repair
+     - 81,498
+     - 25,991 (placement)
+     - -0.073 (placement); -0.343 (tree, before repair)
+     - -27.8 (placement)
+     - not reached
+     - not run
+     - not run
