@@ -1,15 +1,16 @@
 # protocol models, run with rumur outside CI
 
 MODEL_BUILD := build/model
-MODEL_THREADS := 4
+MODEL_THREADS := 3
 MODEL_LIMIT := 300
 RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS := -std=gnu11 -O2 -mcx16
 
-# run sizes of the pipeline model, each well inside the time limit
+# run sizes of the pipeline model; the flush run updates one word only, which keeps the whole of make
+# model within five minutes at three threads
 PIPELINE_TRAFFIC := s/^  ERRORS: 1;/  ERRORS: 0;/;s/^  FLUSHES: 1;/  FLUSHES: 0;/
-PIPELINE_FLUSH := s/^  ERRORS: 1;/  ERRORS: 0;/
+PIPELINE_FLUSH := s/^  ERRORS: 1;/  ERRORS: 0;/;s/^  UPDATE_WORDS: 2;/  UPDATE_WORDS: 1;/
 PIPELINE_ERRORS := s/^  REQUESTS: 3;/  REQUESTS: 2;/
 
 fix_off = s/^  $(1): true;/  $(1): false;/

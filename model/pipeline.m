@@ -12,6 +12,7 @@ const
   REQUESTS: 3;
   ERRORS: 1;
   FLUSHES: 1;
+  UPDATE_WORDS: 2;
 
 type
   Id: 0..2;
@@ -26,14 +27,13 @@ type
   BufferIndex: 0..1;
   StoreIndex: 0..1;
   Stage: 1..3;
-  ReplaySlot: 0..2;
   SkidIndex: 0..1;
   Line: array [Word] of Bit;
 
   Op: enum { LOOKUP, UPDATE, WBINV };
   Kind: enum { PORT, REPLAY, FILL, STEP };
   TagState: enum { TAG_GOOD, TAG_SINGLE, TAG_DOUBLE };
-  MissState: enum { M_FREE, M_READ, M_QUEUED, M_FILLING, M_REPLAY };
+  MissState: enum { M_FREE, M_READ, M_QUEUED, M_FILLING, M_REPLAY, M_READY };
   BufferState: enum { B_FREE, B_IDLE, B_SENT, B_DONE };
   FlushState: enum { F_IDLE, F_WAIT, F_WALK, F_DRAIN };
   Status: enum { HIT, MISS, FAULT };
@@ -54,6 +54,7 @@ type
     set: Set;
     entry: MissIndex;
     slot: PoolIndex;
+    fetched: boolean;
     fromStore: boolean;
     line: Line;
     reserveBuffer: boolean;
@@ -89,10 +90,11 @@ var
     line: Line;
     waiting: array [PoolIndex] of PoolIndex;
     count: 0..3;
-    reopened: 0..3;
+    returned: 0..3;
   end;
   fillQueue: array [0..1] of MissIndex;
   fillCount: 0..2;
+  fillInFlight: boolean;
 
   pool: array [PoolIndex] of record valid: boolean; request: Request; end;
 
@@ -106,8 +108,7 @@ var
   end;
 
   pipe: array [Stage] of Access;
-  replay: array [ReplaySlot] of Access;
-  replayCount: 0..3;
+  hold: array [Set] of 0..2;
 
   skid: array [Port] of record
     count: 0..2;
@@ -119,6 +120,7 @@ var
 
   flush: FlushState;
   step: 0..2;
+  walkAgain: boolean;
   flushesLeft: 0..FLUSHES;
   errorsLeft: 0..ERRORS;
 
@@ -263,11 +265,6 @@ begin
       if pipe[i].kind = REPLAY & pipe[i].entry = m then return true; end;
     end;
   end;
-  for r: ReplaySlot do
-    if r < replayCount then
-      if replay[r].kind = REPLAY & replay[r].entry = m then return true; end;
-    end;
-  end;
   return false;
 end;
 
@@ -291,16 +288,14 @@ begin
   return false;
 end;
 
--- a cancelled access of the set still waits for its replay
-function cancelPending(s: Set): boolean;
+-- the set of a cancelled access is held while it is in P3 and for two cycles
+-- after, until the accesses cancelled with it have joined the miss table
+function cancelHeld(s: Set): boolean;
 begin
   if pipe[3].valid then
     if pipe[3].cancel & pipe[3].set = s then return true; end;
   end;
-  for r: ReplaySlot do
-    if r < replayCount then if replay[r].set = s then return true; end; end;
-  end;
-  return false;
+  return hold[s] > 0;
 end;
 
 -- the access in P3 writes at the end of this cycle
@@ -368,7 +363,7 @@ end;
 -- build an access record for a candidate; eligible is false when it
 -- cannot be picked this cycle
 
-procedure prepare(var a: Access; head: boolean; var eligible: boolean);
+procedure prepare(var a: Access; var eligible: boolean);
 var s: Set;
 begin
   if a.kind = STEP then
@@ -380,7 +375,7 @@ begin
   end;
   a.set := s;
   eligible := !interlocked(s);
-  if FIX_CANCEL_ORDER & !head & cancelPending(s) then eligible := false; end;
+  if FIX_CANCEL_ORDER & cancelHeld(s) then eligible := false; end;
 
   a.fromStore := false;
   if a.kind = PORT | a.kind = REPLAY then
@@ -506,13 +501,13 @@ begin
   miss[m].count := miss[m].count + 1;
 end;
 
-procedure allocate(a: Access);
+procedure allocate(a: Access; ready: boolean);
 var placed: boolean;
 begin
   placed := false;
   for m: MissIndex do
     if !placed & miss[m].state = M_FREE then
-      miss[m].state := M_READ;
+      if ready then miss[m].state := M_READY; else miss[m].state := M_READ; end;
       miss[m].id := a.request.id;
       miss[m].count := 0;
       wait(a, m);
@@ -522,26 +517,45 @@ begin
   assert placed "miss table overflow";
 end;
 
--- a WBINV replayed ahead of this replay dropped the context; the entry
--- reads host memory again and the replays that missed go back to the head
--- of its list in their own order
-procedure reopen(a: Access);
+-- a replay that is cancelled or reopens its entry goes back to the head of
+-- its list, behind the replays of the list returned since the last pick
+procedure putBack(a: Access);
 var m: MissIndex;
 begin
   m := a.entry;
-  if miss[m].state = M_REPLAY then
-    miss[m].state := M_READ;
-    miss[m].reopened := 0;
-  end;
   assert miss[m].count < 3 "waiting pool overflow";
   for i: PoolIndex do
-    if 2 - i > miss[m].reopened & 2 - i <= miss[m].count then
+    if 2 - i > miss[m].returned & 2 - i <= miss[m].count then
       miss[m].waiting[2 - i] := miss[m].waiting[1 - i];
     end;
   end;
-  miss[m].waiting[miss[m].reopened] := a.slot;
+  miss[m].waiting[miss[m].returned] := a.slot;
   miss[m].count := miss[m].count + 1;
-  miss[m].reopened := miss[m].reopened + 1;
+  miss[m].returned := miss[m].returned + 1;
+end;
+
+-- a WBINV replayed ahead of this replay dropped the context; the entry
+-- reads host memory again
+procedure reopen(a: Access);
+begin
+  if miss[a.entry].state = M_REPLAY | miss[a.entry].state = M_READY then
+    miss[a.entry].state := M_READ;
+  end;
+  putBack(a);
+end;
+
+-- a cancelled port access joins the entry of its id, else takes an entry
+-- that is ready at once and fetches nothing
+procedure park(a: Access);
+var found: boolean; m: MissIndex;
+begin
+  found := false;
+  for m2: MissIndex do
+    if miss[m2].state != M_FREE then
+      if miss[m2].id = a.request.id then found := true; m := m2; end;
+    end;
+  end;
+  if found then wait(a, m); else allocate(a, true); end;
 end;
 
 function listed(m: MissIndex; p: PoolIndex): boolean;
@@ -554,22 +568,38 @@ end;
 
 -- end of P3
 
-procedure retire(a: Access);
+procedure retire(a: Access; var reopened: boolean);
 var s: Set; id: Id; hit: boolean; l: Line; m: MissIndex; status: Status; found: boolean;
 begin
   s := a.set;
+  reopened := false;
 
   if a.cancel then
     if a.tagRead = TAG_SINGLE then tag[s] := TAG_GOOD; end;
-    assert replayCount < 3 "replay queue overflow";
-    replay[replayCount] := a;
-    replay[replayCount].cancel := false;
-    replayCount := replayCount + 1;
+    switch a.kind
+    case PORT:
+      park(a);
+    case REPLAY:
+      putBack(a);
+    case FILL:
+      fillInFlight := false;
+      miss[a.entry].state := M_QUEUED;
+    case STEP:
+      walkAgain := true;
+    end;
     return;
   end;
 
   if a.kind = FILL then
     m := a.entry;
+    fillInFlight := false;
+    if fillCount = 2 then
+      fillQueue[0] := fillQueue[1];
+      undefine fillQueue[1];
+    else
+      undefine fillQueue[0];
+    end;
+    fillCount := fillCount - 1;
     if a.tagRead != TAG_DOUBLE then
       evictWay(s);
       array_[s].valid := true;
@@ -591,11 +621,18 @@ begin
   id := a.request.id;
   undefine l;
 
-  -- pending miss first, the P0 match pinned it
+  -- pending miss first; an entry parked by a cancel after this access's P0
+  -- is seen only by the second compare of an allocation
   found := false;
   for m2: MissIndex do
     if miss[m2].state != M_FREE & (a.kind != REPLAY | m2 != a.entry) then
-      if miss[m2].id = id then found := true; m := m2; end;
+      if miss[m2].id = id then
+        if miss[m2].state != M_READY then
+          found := true; m := m2;
+        elsif a.missMatch then
+          if a.missIndex = m2 then found := true; m := m2; end;
+        end;
+      end;
     end;
   end;
   if found then wait(a, m); return; end;
@@ -621,7 +658,10 @@ begin
   end;
   if found then return; end;
 
-  if a.kind = REPLAY then status := MISS; else status := HIT; end;
+  status := HIT;
+  if a.kind = REPLAY then
+    if a.fetched then status := MISS; end;
+  end;
 
   if a.fromStore then
     assert array_[s].valid "update from the line store to an empty way";
@@ -638,12 +678,20 @@ begin
   if array_[s].valid then hit := array_[s].id = id; end;
 
   if !hit then
-    if a.request.op = WBINV then
+    for m2: MissIndex do
+      if miss[m2].state != M_FREE & a.kind != REPLAY then
+        if miss[m2].id = id then found := true; m := m2; end;
+      end;
+    end;
+    if found then
+      wait(a, m);
+    elsif a.request.op = WBINV then
       respond(a, MISS, l);
     elsif a.kind = REPLAY then
       reopen(a);
+      reopened := true;
     else
-      allocate(a);
+      allocate(a, false);
     end;
     return;
   end;
@@ -677,32 +725,20 @@ var c: Access; ok: boolean; p: Port; m: MissIndex; replaying: boolean;
 begin
   clearAccess(a);
 
-  if replayCount > 0 then
-    c := replay[0];
-    prepare(c, true, ok);
-    if ok then
-      a := c;
-      for i: 0..1 do
-        if i + 1 < replayCount then replay[i] := replay[i + 1]; else clearAccess(replay[i]); end;
-      end;
-      clearAccess(replay[2]);
-      replayCount := replayCount - 1;
-      return;
-    end;
-  end;
-
   replaying := false;
   for m2: MissIndex do
-    if miss[m2].state = M_REPLAY & miss[m2].count > 0 then
+    if (miss[m2].state = M_REPLAY | miss[m2].state = M_READY) & miss[m2].count > 0 then
       replaying := true;
       undefine c;
       c.kind := REPLAY;
       c.entry := m2;
+      c.fetched := miss[m2].state = M_REPLAY;
       c.request := pool[miss[m2].waiting[0]].request;
-      prepare(c, false, ok);
+      prepare(c, ok);
       if ok & !a.valid then
         a := c;
         a.slot := miss[m2].waiting[0];
+        miss[m2].returned := 0;
         for i: 0..1 do
           if i + 1 < miss[m2].count then miss[m2].waiting[i] := miss[m2].waiting[i + 1]; end;
         end;
@@ -713,21 +749,16 @@ begin
   end;
   if a.valid then return; end;
 
-  if !replaying & fillCount > 0 then
+  -- the fill queue keeps its head until the fill leaves P3 uncancelled
+  if !replaying & fillCount > 0 & !fillInFlight then
     undefine c;
     c.kind := FILL;
     c.entry := fillQueue[0];
-    prepare(c, false, ok);
+    prepare(c, ok);
     if ok then
       a := c;
       miss[fillQueue[0]].state := M_FILLING;
-      if fillCount = 2 then
-        fillQueue[0] := fillQueue[1];
-        undefine fillQueue[1];
-      else
-        undefine fillQueue[0];
-      end;
-      fillCount := fillCount - 1;
+      fillInFlight := true;
       return;
     end;
   end;
@@ -736,7 +767,7 @@ begin
     undefine c;
     c.kind := STEP;
     c.set := step;
-    prepare(c, false, ok);
+    prepare(c, ok);
     if ok then
       a := c;
       step := step + 1;
@@ -751,7 +782,7 @@ begin
       undefine c;
       c.kind := PORT;
       c.request := skid[p].entry[0];
-      prepare(c, false, ok);
+      prepare(c, ok);
       if ok then
         a := c;
         if skid[p].count = 2 then skid[p].entry[0] := skid[p].entry[1]; end;
@@ -774,16 +805,13 @@ begin
       if pipe[i].kind = PORT | pipe[i].kind = REPLAY then return true; end;
     end;
   end;
-  return replayCount > 0;
+  return false;
 end;
 
 function stepInFlight(): boolean;
 begin
   for i: Stage do
     if pipe[i].valid then if pipe[i].kind = STEP then return true; end; end;
-  end;
-  for r: ReplaySlot do
-    if r < replayCount then if replay[r].kind = STEP then return true; end; end;
   end;
   return false;
 end;
@@ -826,12 +854,15 @@ begin
     end;
   end;
   for m: MissIndex do
-    if miss[m].state = M_REPLAY & miss[m].count = 0 & !missPinned(m) then clearMiss(m); end;
+    if (miss[m].state = M_REPLAY | miss[m].state = M_READY) & miss[m].count = 0 & !missPinned(m) then
+      clearMiss(m);
+    end;
   end;
 end;
 
 procedure clock();
 var next: Access; start: boolean; drained: boolean; fresh: boolean;
+    cancelled: boolean; cancelSet: Set; reopened: boolean; reopenedEntry: MissIndex;
 begin
   -- flush conditions are judged on this cycle's state
   start := false;
@@ -847,8 +878,14 @@ begin
     assert !(pipe[3].cancel & pipe[3].tagRead != TAG_GOOD) "array read and tag correction on one edge";
   end;
 
+  cancelled := false;
+  undefine cancelSet;
+  reopened := false;
+  undefine reopenedEntry;
   if pipe[3].valid then
-    retire(pipe[3]);
+    if pipe[3].cancel then cancelled := true; cancelSet := pipe[3].set; end;
+    retire(pipe[3], reopened);
+    if reopened then reopenedEntry := pipe[3].entry; end;
     if pipe[3].kind = REPLAY & !pipe[3].cancel then
       if !listed(pipe[3].entry, pipe[3].slot) then clearPool(pipe[3].slot); end;
     end;
@@ -876,11 +913,37 @@ begin
     end;
   end;
 
+  -- a replay that reopened its entry discards the later replays of its list
+  -- in flight, which go back to the list in their order
+  if reopened then
+    for j: 0..2 do
+      if pipe[3 - j].valid then
+        if pipe[3 - j].kind = REPLAY & pipe[3 - j].entry = reopenedEntry then
+          putBack(pipe[3 - j]);
+          clearAccess(pipe[3 - j]);
+        end;
+      end;
+    end;
+  end;
+
+  for s: Set do
+    if hold[s] > 0 then hold[s] := hold[s] - 1; end;
+  end;
+  if cancelled then hold[cancelSet] := 2; end;
+
   freeEntries();
   for p: Port do skid[p].taken := false; end;
 
-  if start then flush := F_WALK; step := 0; end;
-  if flush = F_WALK & step = 2 then flush := F_DRAIN; end;
+  -- a cancelled step is covered by walking all sets again
+  if start then flush := F_WALK; step := 0; walkAgain := false; end;
+  if flush = F_WALK & step = 2 & !stepInFlight() then
+    if walkAgain then
+      step := 0;
+      walkAgain := false;
+    else
+      flush := F_DRAIN;
+    end;
+  end;
   if drained then flushDone(); flush := F_IDLE; step := 0; end;
 end;
 
@@ -910,11 +973,11 @@ begin
   for m: MissIndex do clearMiss(m); end;
   undefine fillQueue;
   fillCount := 0;
+  fillInFlight := false;
   for p: PoolIndex do clearPool(p); end;
   for b: BufferIndex do clearBuffer(b); end;
   for i: Stage do clearAccess(pipe[i]); end;
-  for r: ReplaySlot do clearAccess(replay[r]); end;
-  replayCount := 0;
+  for s: Set do hold[s] := 0; end;
   for p: Port do
     undefine skid[p];
     skid[p].count := 0;
@@ -925,6 +988,7 @@ begin
   left := REQUESTS;
   flush := F_IDLE;
   step := 0;
+  walkAgain := false;
   flushesLeft := FLUSHES;
   errorsLeft := ERRORS;
 end;
@@ -943,7 +1007,7 @@ end;
 -- so that a lost update shows in the data
 ruleset p: Port; id: Id; op: Op; w: Word do
   rule "request"
-    skid[p].count < 2 & !skid[p].taken & left > 0 & flush = F_IDLE & (op = UPDATE | w = 0)
+    skid[p].count < 2 & !skid[p].taken & left > 0 & flush = F_IDLE & (op = UPDATE & w < UPDATE_WORDS | w = 0)
   ==>
   var n: SkidIndex;
   begin
@@ -1057,13 +1121,15 @@ invariant "one home per context"
   forall id: Id do
     (array_[setOf(id)].valid & array_[setOf(id)].id = id) ->
       !(exists b: BufferIndex do buffer[b].state != B_FREE & buffer[b].id = id end) &
-      !(exists m: MissIndex do miss[m].state != M_FREE & miss[m].state != M_REPLAY & miss[m].id = id end)
+      !(exists m: MissIndex do
+          miss[m].state != M_FREE & miss[m].state != M_REPLAY & miss[m].state != M_READY & miss[m].id = id end)
   end
   &
   forall id: Id do
     !(exists b: BufferIndex do buffer[b].state != B_FREE & buffer[b].id = id &
         exists m: MissIndex do
-          miss[m].state != M_FREE & miss[m].state != M_REPLAY & miss[m].id = id end end)
+          miss[m].state != M_FREE & miss[m].state != M_REPLAY & miss[m].state != M_READY & miss[m].id = id
+        end end)
   end;
 
 invariant "home holds the latest update"
