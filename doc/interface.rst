@@ -487,7 +487,8 @@ All registers are 32 bits, reset by ``rst_n`` and read 0 in unused bits.
    * - 0x01C
      - CORRECTED_COUNT
      - RW
-     - accesses that corrected a single-bit error (data or tag)
+     - accesses that corrected a single-bit error (data or tag), or met a
+       double-bit tag error in a word that a write in flight replaces
    * - 0x020
      - UNCORRECTED_COUNT
      - RW
@@ -714,7 +715,14 @@ for which the order is free must match one of the allowed serial orders.
        answered later with its normal status. Younger accesses to that set
        already in the pipeline are cancelled with it. Requests to one ID keep
        their order, and a request to another ID may be answered first (free).
-   * - Access to a set with an uncorrectable tag word
+   * - Access that reads a tag word with a two-bit error while a write in
+       flight replaces that word with a clean one
+     - As for a one-bit error: the access is cancelled, the clean word is
+       written again, and the access is answered later with its normal
+       status. CORRECTED_COUNT counts one. UNCORRECTED_COUNT and TAGERR_LOG
+       do not change, because the bad word is already being replaced.
+   * - Access to a set with an uncorrectable tag word (after the bypass of
+       writes in flight)
      - ERROR, until TAG_CLEAR of that set and way.
    * - Any access to a poisoned context in the victim buffer
      - ERROR, until POISON_RELEASE.

@@ -320,11 +320,14 @@ Protocol model gives what the two Murphi models check of them.
    for another write-back send theirs first, and the others send their
    write address and data in the order of allocation.
 
-#. A single-bit error in any of the four tag words of the set, seen on the
-   raw syndromes in P2, cancels the access. The corrected tag word is written
-   at the end of the cancelled access's P3. The younger array accesses to the
-   same set that are in P1 and P2 while it is in P3 are cancelled with it,
-   and no access to that set is picked for three cycles after each cancel. A cancelled port access is
+#. A tag word of the set read from the array with a single-bit error, or
+   with a double-bit error where rule 4 bypasses a clean word of a write that
+   the read missed, cancels the access. The check is made in P2 on the raw
+   syndromes of the four tag words. The corrected word, or the bypassed word,
+   is written at the end of the cancelled access's P3. The younger array
+   accesses to the same set that are in P1 and P2 while it is in P3 are
+   cancelled with it, and no access to that set is picked while a cancelled
+   access is in P3 or in the two cycles after. A cancelled port access is
    placed in a miss-table entry in a ready state, without a fetch, and is
    replayed from there with its normal status. Later accesses to its ID join
    that entry's list, which keeps their order. A cancelled replay stays in
@@ -346,7 +349,7 @@ A single-bit error in a codeword is corrected in the data returned, and
 CORRECTED_COUNT counts one for each access that corrects one or more codewords
 or tags. The array is not scrubbed, so the error stays until the line is next
 written. A single-bit tag error is handled by rule 13 of section Ordering and
-hazards.
+hazards, and the cancelled access counts once in CORRECTED_COUNT.
 
 An uncorrectable data codeword is flagged from P2 on. The access gets the error
 status, an update is not merged, and the codeword keeps its raw bits. A WBINV
@@ -368,6 +371,18 @@ way has an uncorrectable tag leaves that way as it is, so that the flush can
 end. A tag clear is a write-only access that holds its set like an eviction
 read and is never cancelled. A second TAG_CLEAR written before the first is
 executed replaces it.
+
+A double-bit error in a tag word read from the array that the bypass replaces
+with a clean word of a write that the read missed (a tag rewritten or
+corrected by the access in P3, or written in the cycle before) is treated as a
+single-bit error. The access is cancelled and replayed with its normal status,
+the bypassed word is written again at the end of its P3, and CORRECTED_COUNT
+counts one. UNCORRECTED_COUNT and TAGERR_LOG do not change, and the set stays
+in service. This is the right outcome because the bad word is the one that
+the newer write replaces, so no tag is lost, while reporting it as
+uncorrectable would make software clear a way that holds a good, possibly
+dirty, line. The access still cannot go on, because its way hit was taken in
+P1 from the raw word.
 
 UNCORRECTED_COUNT counts once for each access that sees a double-bit error,
 and a victim only when it is dirty. When a poisoned entry is allocated by an
@@ -483,9 +498,10 @@ the logic behind it.
      - One pclk edge while the reset is low returns the pclk side to idle.
      - T\ :sub:`pclk` = 10 ns
 
-A unit testbench of the APB crossing, with the core reset pulsed alone, fails
-at 6 ns and 9 ns and passes at 12 ns and above, which agrees with the
-simulation bound of 11.1 ns. The minimum stated for both resets is 4 pclk
+The unit testbench of the APB crossing, with the core reset pulsed alone at a
+fixed length, fails at 3, 6 and 9 ns and passes at 11.1 ns and above (run
+reset-lengths, three seeds each), which agrees with the simulation bound of
+11.1 ns. The minimum stated for both resets is 4 pclk
 cycles, 40 ns, with both clocks running. It covers the 22.2 ns of ``rst_n`` and
 the 10 ns of ``presetn`` with margin, and with both clocks at 100 MHz the
 ``rst_n`` bound is 40 ns, equal to it.
@@ -717,11 +733,12 @@ cycles, 576 cycles (645 ns).
 The miss table is sized the same way. One packet in eight missing gives a miss
 every 24 cycles, so about 200 / 24 = 8.3, or 9, misses are pending on
 average. Nine pending misses with a lookup and an update each, plus four
-accesses in flight, need 22 waiting-pool entries and 13 data entries. That
-mean was not enough. With a pool of 24 entries, short workload runs of the
-RTL held the packet rate near 315 per 1,000 cycles, below the goal of 333,
-and with 32 entries they gave 338 to 346. The pool has 32 entries, 16 of them
-with data space, and the miss table 16 entries.
+accesses in flight, need 22 waiting-pool entries and 13 data entries. The
+pool has 32 entries, 16 of them with data space, and the miss table 16
+entries, which leaves room above that mean for bursts of misses. With the
+frozen RTL the workload does not depend on the difference: cut to 24 entries
+(16 with data space) the pool gave 362 packets per 1,000 cycles, against 363
+with 32 entries (run pool-trial).
 
 Protocol model
 ==============
@@ -755,8 +772,13 @@ P3, the set compare and bypass, the line store with its P0 rule, the set
 interlock, the entry reservations, the miss table, a waiting pool of three
 entries (two with data space), the fill queue, the victim buffer with pins,
 the flush start condition and a walk of two steps. It also holds the tag and
-data errors with cancel and replay. No stall or bypass is added beyond those
-of this specification.
+data errors with the cancel of rule 13. A cancelled port access joins the
+miss-table entry of its ID, or takes an entry that is ready without a fetch,
+and is replayed from there. A cancelled replay goes back to the head of its
+list, a cancelled fill stays at the head of the fill queue, and a cancelled
+flush step makes the walk run again. The set is held while a cancelled access
+is in P3 and for two cycles after. No stall or bypass is added beyond those of
+this specification.
 
 Both models check the same properties.
 
@@ -789,10 +811,11 @@ Runs
 ----
 
 ``make model`` runs the message model once and the pipeline model at three
-sizes. Each verifier is generated with four threads and compiled with
-``-O2 -mcx16``. The figures are from one run of ``make model``, which took
-3 min 38 s in all, with generation and compilation. Every run reported no
-error.
+sizes. Each verifier is generated with three threads and compiled with
+``-O2 -mcx16``. The flush run updates word 0 only, which keeps the whole of
+``make model`` within five minutes. The figures are from run model-runs, in
+which ``make model`` took 3 min 39 s with generation and compilation. Every
+run reported no error.
 
 .. list-table::
    :header-rows: 1
@@ -804,20 +827,20 @@ error.
      - time
    * - messages
      - 3 requests, one flush, one error
-     - 2,753,756
-     - 54 s
+     - 2,255,030
+     - 52 s
    * - pipeline-traffic
      - 3 requests
-     - 547,331
-     - 13 s
+     - 758,699
+     - 24 s
    * - pipeline-flush
-     - 3 requests, one flush
-     - 3,891,019
-     - 95 s
+     - 3 requests, one flush, updates of word 0
+     - 1,631,884
+     - 71 s
    * - pipeline-errors
      - 2 requests, one flush, one ECC error
-     - 868,702
-     - 24 s
+     - 921,216
+     - 35 s
 
 The requests are spread over both ports in any order and at any time, and host
 memory answers after any delay. An error is an uncorrectable data codeword, a
@@ -825,10 +848,9 @@ one-bit or two-bit tag error, or an AXI error response (message model only),
 at any time.
 
 ``make model-faults`` runs each model with one fix switched off and passes
-only if each variant stops with its expected error. The figures are from one
-run of ``make model-faults``, which took 2 min 36 s. A search stops at its
-first error, so the count of states before it varies with the timing of the
-four threads.
+only if each variant stops with its expected error. In run model-runs it took
+3 min 58 s. A search stops at its first error, so the count of states before
+it varies with the timing of the threads.
 
 .. list-table::
    :header-rows: 1
@@ -841,35 +863,35 @@ four threads.
    * - fault-line-store
      - pipeline-traffic
      - response data is not the latest update
-     - 1,132
+     - 7,679
    * - fault-flush-start
      - pipeline-flush
      - flush done without every update in host memory
-     - 30,376
+     - 49,073
    * - fault-reservations
      - pipeline-traffic
      - update data has no waiting-pool entry
-     - 78,328
+     - 334,777
    * - fault-poison
      - pipeline-errors
      - flush never ends (liveness)
-     - 864,474
+     - 917,246
    * - fault-tag-double
      - pipeline-errors
      - access replayed forever (liveness)
-     - 850,615
+     - 998,557
    * - fault-tag-write
      - pipeline-errors
      - array read and tag correction on one edge
-     - 1,416
+     - 77,493
    * - fault-cancel-order
      - pipeline-errors
      - effect order differs from acceptance
-     - 21,372
+     - 219,710
    * - fault-replay-reopen
      - messages
      - replay missed
-     - 60,191
+     - 290,037
 
 Counterexamples
 ---------------
@@ -908,9 +930,10 @@ The last three variants are faults of the plan that the models found.
 * Cancel order. Lookup L and then update U of context 0, which was in the line
   store, were accepted on one port. L met a one-bit tag error and was
   cancelled in P2. U came from the line store, read no tag and was not
-  cancelled, so it took effect before L's replay, and L returned U's data.
-  Fixed by cancelling the younger accesses to the set with L and replaying
-  them behind it in order (rule 13).
+  cancelled. It was picked before L's miss-table entry existed, so it took
+  effect before L's replay and was answered first. Fixed by cancelling the
+  younger accesses to the set with L, which then join L's entry behind it,
+  and by holding the set until they have (rule 13).
 * Replay that misses. An update, a WBINV and a lookup waited on one miss
   entry. After the fill the WBINV moved or dropped the context, and the
   lookup's replay found it nowhere, for which there was no rule, because a
@@ -948,29 +971,36 @@ of this specification.
   flagged codeword. A line with an uncorrectable codeword, or from a set with
   an uncorrectable tag, is therefore never loaded into the store.
 
-The pipeline model settled two more points in a way that the RTL does not
-follow. It holds off every port pick once a flush is asked, while section
-Flush picks the requests already in the skid buffers before the walk starts.
-It replays a cancelled access from a replay slot of its own, ahead of the
-miss-table replays, and holds its set until that replay, while the RTL places
-a cancelled port access in a miss-table entry and holds the set for three
-cycles (rule 13).
-
 What the models leave out
 -------------------------
 
-* The pipeline model follows the older flush rule, under which no port is
-  picked once a flush is requested, so it does not cover the drain of the
-  skid buffers before the walk. Its skid buffers hold one request.
-* The pipeline model does not have the cancel mechanism of the RTL described
-  above, the update forwarding of rule 5, the three-cycle line bypass by ID of
-  rule 4 (it takes the array content at P3 instead), the hold of write-only
-  picks for a blocked read, or the epoch bit of a reopened entry.
+* The pipeline model does not have the update forwarding of rule 5, the
+  three-cycle line bypass by ID of rule 4 (it takes the array content at P3
+  instead), or the hold of write-only picks for a blocked read.
+* The pipeline model stands in for the epoch bit of rule 10 with a simpler
+  step. When a replay reopens its entry, the later replays of that list are
+  taken out of P0 to P3 at once and put back at the head of the list in their
+  order, where the RTL lets them run on without effect. They therefore stop
+  pinning entries and reserving write cycles two cycles early.
+* A cancel in the pipeline model cancels every younger access of the set in
+  P1 and P2, while the RTL cancels only those that read the array. An access
+  answered from the victim buffer or waiting on a miss entry is not in the
+  array, so this changes no outcome that the model checks.
+* The pipeline model replays the lists of several entries interleaved,
+  while the RTL replays one entry's list before it chooses another. This
+  covers more orders than the RTL allows.
+* Tag errors are a state of the set, which an access sees when it is picked.
+  The bypass of tag words in P2 is not modelled, so a double-bit error under a
+  clean bypassed word (section ECC and error handling) is checked only by the
+  testbench (case ``ecc_tag_bypass``).
 * Both models use one way per set, so victim choice and the round-robin
   counter are not checked.
 * Larger workloads exceed five minutes, so the pipeline model runs with at
   most three requests, and with two when an error is injected. At these sizes
-  it does not reach a WBINV or flush step that finds the buffer full.
+  it does not reach a WBINV or flush step that finds the buffer full. The
+  flush run updates word 0 only, so merges of two words around a flush are
+  checked in the message model and the traffic run, not together with the
+  walk.
 * The message model makes every access atomic, so pins, bypass and
   reservations are checked only in the pipeline model.
 * Neither model has TAG_CLEAR, single-bit data errors (which are corrected
@@ -999,14 +1029,14 @@ goals read. Its host model answers reads and writes after 200 cycles.
    * - ``hit_latency_cycles``
      - edges from request handshake to response sample, uncontended hit
      - at most 5
-     - 5 (run rtl-checks)
+     - 5 (run rtl-checks-3)
    * - ``access_rate_per_kcycle``
      - accepted accesses per 1,000 cycles, all-hit lookups offered on both
        ports every cycle
      - at least 1,000
-     - 1,000 (run rtl-checks)
+     - 1,000 (run rtl-checks-3)
    * - ``packet_rate_per_kcycle``
      - lookup-and-update pairs per 1,000 cycles, both ports saturated, one
        packet in eight missing, half of those with a dirty victim
      - at least 333
-     - 363 (run rtl-checks)
+     - 363 (run rtl-checks-3)

@@ -235,3 +235,16 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - not reached
      - not run
      - not run
+   * - rtl-checks-3
+     - as first-pass (frozen); bench cases for the mutant survivors
+     - 12
+     - RTL checks (lock, design, bench, coverage, mutants): hit latency 5,
+       1,000 accesses and 363 packets per 1,000 cycles, 98.65% of lines and
+       98.55% of branches, mutants 29 of 30 and 20 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -309,6 +309,7 @@ module axi_host (
       // read data handshake
       if (read_presenting && rready) begin
         read_presenting = 0;
+        last_r_cycle = cycle;
         if (!read_current.error)
           filled[read_current.id] = 1;
         read_busy[read_current.axi_id] = 0;

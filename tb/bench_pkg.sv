@@ -27,6 +27,7 @@ package bench_pkg;
     int unsigned gap;
     int expect_status;
     int expect_latency;
+    bit on_time;
     int unsigned accept_cycle;
   } request_t;
 
@@ -76,6 +77,7 @@ package bench_pkg;
   int unsigned reads_pending = 0;
   int unsigned writes_pending = 0;
   int unsigned last_ar_cycle = 0;
+  int unsigned last_r_cycle = 0;
   int unsigned last_aw_cycle = 0;
   int unsigned last_w_cycle = 0;
   int unsigned last_b_cycle = 0;
@@ -147,6 +149,7 @@ package bench_pkg;
     request.gap = 0;
     request.expect_status = ANY_STATUS;
     request.expect_latency = -1;
+    request.on_time = 0;
     request.accept_cycle = 0;
     return request;
   endfunction

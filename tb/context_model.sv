@@ -13,6 +13,44 @@ package context_model;
   byte error_ids[id_t];
   byte error_sets[bit [7:0]];
 
+  // error counts that the specification gives for the cases that place their errors exactly
+  int unsigned corrected_due = 0;
+  int unsigned uncorrected_due = 0;
+
+  localparam int CHECK_CLEAN = 0;
+  localparam int CHECK_REPLAYED = 1;
+  localparam int CHECK_FAILED = 2;
+
+  // One access's tag check, from the flipped bits of the tag word read from the array and of the word
+  // that a write not yet in the macros bypasses to it. The bypassed word decides when there is one, so a
+  // raw error of one or two bits under a clean bypassed word is corrected like a one-bit error.
+  function automatic int tag_check(int unsigned raw_flips, bit bypassed = 0, int unsigned bypass_flips = 0);
+    int unsigned flips;
+    flips = bypassed ? bypass_flips : raw_flips;
+    if (flips >= 2) begin
+      uncorrected_due++;
+      return CHECK_FAILED;
+    end
+    if (raw_flips != 0) begin
+      corrected_due++;
+      return CHECK_REPLAYED;
+    end
+    return CHECK_CLEAN;
+  endfunction
+
+  // one access's data check over the codewords it reads
+  function automatic int data_check(int unsigned worst_flips);
+    if (worst_flips >= 2) begin
+      uncorrected_due++;
+      return CHECK_FAILED;
+    end
+    if (worst_flips == 1) begin
+      corrected_due++;
+      return CHECK_REPLAYED;
+    end
+    return CHECK_CLEAN;
+  endfunction
+
   function automatic context_t initial_value(id_t id);
     context_t value;
     bit [63:0] key;

@@ -335,6 +335,18 @@ module ctx_cache_tb;
     send(port, request);
   endfunction
 
+  // a request that must be accepted at exactly its cycle, so that the case meets the pipeline as planned
+  function automatic void planned(int port, bit [1:0] op, id_t id, int expect_status, int unsigned at,
+                                  int expect_latency = -1);
+    request_t request;
+    request = make_request(op, id, random_context(), op == UPDATE ? random_mask() : 7'(random64()));
+    request.expect_status = expect_status;
+    request.not_before = at;
+    request.expect_latency = expect_latency;
+    request.on_time = 1;
+    send(port, request);
+  endfunction
+
   task automatic wait_idle(int unsigned limit = 20000);
     int unsigned start;
     start = cycle;
@@ -461,6 +473,8 @@ module ctx_cache_tb;
     apb.write(UNCORRECTED_COUNT, 32'd0);
     apb.write(POISON_COUNT, 32'd0);
     apb.write(AXI_ERROR_COUNT, 32'd0);
+    corrected_due = 0;
+    uncorrected_due = 0;
     hits_at_clear = response_count[HIT];
     reads_at_clear = read_total;
     writes_at_clear = write_total;
@@ -1094,6 +1108,42 @@ module ctx_cache_tb;
       fail("buffered id read from host memory");
   endtask
 
+  // Eight lines loaded into the line store, dropped, and loaded again. Updates of all eight, one per cycle
+  // behind a forwarded stream to the first, fall into cycles in which the access in P3 writes, so each keeps
+  // the hit latency only if the store still gives its line. Each trial starts the store's replacement order
+  // one entry later.
+  task automatic review_line_store_reload();
+    id_t lines[$];
+    int unsigned start;
+    for (int trial = 0; trial < 3; trial++) begin
+      lines.delete();
+      for (int i = 0; i < 8; i++)
+        lines.push_back(make_id(30 + trial, 240 + i));
+      for (int i = 0; i <= trial; i++) begin
+        lookup(0, make_id(40 + trial, 248 + i), MISS);
+        wait_idle();
+      end
+      foreach (lines[i]) begin
+        lookup(0, lines[i], MISS);
+        wait_idle();
+      end
+      foreach (lines[i])
+        wbinv(1, lines[i], HIT);
+      wait_idle();
+      foreach (lines[i]) begin
+        lookup(0, lines[i], MISS);
+        wait_idle();
+      end
+
+      start = cycle + 4;
+      for (int i = 0; i < 3; i++)
+        planned(0, UPDATE, lines[0], HIT, start + i, 5);
+      for (int i = 1; i < 8; i++)
+        planned(0, UPDATE, lines[i], HIT, start + 2 + i, 5);
+      wait_idle();
+    end
+  endtask
+
   task automatic run_review();
     cycle_limit = 60000;
     bring_up();
@@ -1105,6 +1155,7 @@ module ctx_cache_tb;
     review_way_reuse();
     review_fixed_answers();
     review_line_store_race();
+    review_line_store_reload();
     flush_and_check();
   endtask
 
@@ -1273,11 +1324,54 @@ module ctx_cache_tb;
     wait_idle();
   endtask
 
+  // One miss-table entry free and a fill picked in a known cycle: a hit picked right behind the fill takes
+  // that entry's reservation, since the fill reserves none.
+  task automatic tables_last_entry();
+    id_t hot;
+    id_t waiting[$];
+    int unsigned release_cycle;
+    int unsigned fill_cycle;
+    int latency[4] = '{5, 6, 5, 5};
+    hot = make_id(9, 200);
+    prepare_one(hot, 1'b0);
+    hold_read_data = 1;
+    for (int i = 0; i < 15; i++) begin
+      waiting.push_back(make_id(9, 60 + i));
+      lookup(1, waiting[i], MISS);
+    end
+    for (int offset = -1; offset <= 2; offset++) begin
+      while (reads_pending != 15)
+        @(negedge clk);
+      wait_cycles(4);
+      expect_register(STATUS, 32'd15 << 16, 32'h001F_0000);
+
+      // the host offers one beat at the first edge after the release and the fill queue takes it at the next
+      release_cycle = cycle + 6;
+      fill_cycle = release_cycle + 1;
+      planned(0, LOOKUP, hot, HIT, fill_cycle + offset, latency[offset + 1]);
+      wait_until(release_cycle);
+      hold_read_data = 0;
+      @(negedge clk);
+      hold_read_data = 1;
+      wait_cycles(2);
+      if (last_r_cycle != fill_cycle)
+        fail($sformatf("read beat taken at cycle %0d, planned for %0d", last_r_cycle, fill_cycle));
+      wait_port_idle(0);
+
+      // a new miss brings the table back to one free entry
+      waiting.push_back(make_id(10, 80 + offset + 1));
+      lookup(1, waiting[waiting.size() - 1], MISS);
+    end
+    hold_read_data = 0;
+    wait_idle();
+  endtask
+
   task automatic run_tables();
     cycle_limit = 60000;
     bring_up();
     set_latency(30, 30, 30, 30);
     tables_miss_full();
+    tables_last_entry();
     tables_pool_full();
     tables_buffer_full();
     tables_eviction_burst(measured_depth + 1, 150, 1'b0);
@@ -1347,15 +1441,17 @@ module ctx_cache_tb;
     int unsigned stale;
     id_t target;
     bit seen;
+    realtime begun;
     set_latency(60, 60, 40, 40);
 
     // time from the APB setup phase to the ports going not ready
+    begun = $realtime;
     fork
       start_flush();
       begin
         seen = 0;
         delay = 25;
-        while (!apb.busy || cycle <= apb.setup_cycle)
+        while (!apb.busy || apb.setup_time < begun)
           @(negedge clk);
         while (!seen && cycle - apb.setup_cycle < 300) begin
           @(negedge clk);
@@ -1371,10 +1467,11 @@ module ctx_cache_tb;
 
     for (int offset = -8; offset <= 3; offset++) begin
       target = make_id(8, 60 + offset + 8);
+      begun = $realtime;
       fork
         start_flush();
         begin
-          while (!apb.busy || cycle <= apb.setup_cycle)
+          while (!apb.busy || apb.setup_time < begun)
             @(negedge clk);
           update_random(offset % 2 == 0, target, MISS, apb.setup_cycle + delay + offset);
         end
@@ -1730,7 +1827,9 @@ module ctx_cache_tb;
       end
   endtask
 
-  // a tag error in each way, corrected from the array or from the write in P3
+  // A tag error in each way, corrected from the array, or met by the clean word of a write that the read
+  // missed. Every request of the case is accepted at its planned cycle, and the hits at fixed latency show
+  // that they were picked there.
   task automatic ecc_tag_bypass();
     id_t ahead;
     id_t lines[$];
@@ -1753,19 +1852,25 @@ module ctx_cache_tb;
       // one-bit error, read right behind a hit in another set
       write_with_error(target, 1'b1, 1'b0, 0, 6 * way + 2);
       start = cycle + 4;
-      lookup(way % 2, ahead, HIT, start);
-      lookup(way % 2, target, HIT, start + 1);
+      planned(way % 2, LOOKUP, ahead, HIT, start, 5);
+      planned(way % 2, LOOKUP, target, HIT, start + 1);
+      void'(tag_check(1));
       wait_idle();
 
-      // the second update is picked while the first, which carries a two-bit tag error, is in P3, and writes
-      // without a read, so the lookup right behind it reads the bad word while the good one is in P3
-      inject(1'b1, 1'b1, 0, 4 * way + 1);
-      start = cycle + 4;
-      update_random(way % 2, target, HIT, start);
-      update_random(way % 2, target, HIT, start + 3);
-      lookup(way % 2, target, HIT, start + 4);
-      wait_idle();
-      expect_register(ERRINJ, 32'd0, 32'd1);
+      // The first update writes a two-bit error into the tag word. The second is picked while the first is
+      // in P3 and writes the clean word without a read. The lookup one cycle later reads the bad word while
+      // the clean one is in P3, and one cycle later still while it was written in the cycle before.
+      for (int behind = 0; behind < 2; behind++) begin
+        inject(1'b1, 1'b1, 0, 4 * way + 1 + 2 * behind);
+        start = cycle + 4;
+        planned(way % 2, UPDATE, target, HIT, start, 5);
+        planned(way % 2, UPDATE, target, HIT, start + 3, 5);
+        planned(way % 2, LOOKUP, target, HIT, start + 4 + behind);
+        void'(tag_check(2, 1'b1, 0));
+        wait_idle();
+        expect_register(ERRINJ, 32'd0, 32'd1);
+        expect_register(CORRECTED_COUNT, corrected_due);
+      end
 
       foreach (lines[i])
         lookup(i % 2, lines[i], HIT);
@@ -1773,9 +1878,54 @@ module ctx_cache_tb;
       if (reads_of(target) != reads)
         fail($sformatf("tag error on %06h read host memory", target));
     end
-    expect_at_least(CORRECTED_COUNT, 4);
-    expect_register(UNCORRECTED_COUNT, 32'd0);
+    expect_register(CORRECTED_COUNT, corrected_due);
+    expect_register(UNCORRECTED_COUNT, uncorrected_due);
     expect_register(TAGERR_LOG, 32'd0, 32'h8000_0000);
+  endtask
+
+  // Two-bit data errors written straight into the macros, in pairs that ERRINJ's adjacent flips cannot make.
+  // Each pair's syndrome is one bit away from a data column, so a decoder that took it for that column would
+  // answer a corrected HIT.
+  int unsigned error_pairs[8][3] = '{'{0, 0, 23}, '{1, 9, 27}, '{2, 22, 59}, '{3, 40, 51},
+                                     '{0, 3, 62}, '{1, 12, 33}, '{2, 37, 53}, '{3, 24, 58}};
+
+  task automatic ecc_data_pairs();
+    id_t target;
+    int unsigned codeword;
+    clear_counters();
+    apb.write(ERRLOG, 32'd0);
+    foreach (error_pairs[pair]) begin
+      target = make_id(1, 230 + pair);
+      codeword = error_pairs[pair][0];
+      lookup(0, target, MISS);
+      wait_idle();
+
+      // every way of the set, since only the way that holds the line is read
+      macro_backdoor::key = codeword < 2 ? "].low." : "].high.";
+      macro_backdoor::address = target[7:0];
+      macro_backdoor::flips = ((128'd1 << error_pairs[pair][1]) | (128'd1 << error_pairs[pair][2])) << (64 * (codeword % 2));
+      macro_backdoor::request++;
+      wait_cycles(2);
+
+      error_ids[target] = 2;
+      lookup(1, target, ERROR);
+      void'(data_check(2));
+      wait_idle();
+      if (pair == 0)
+        expect_log(3'd1, target);
+
+      // the clean line is dropped, and host memory has it
+      wbinv(0, target, ERROR);
+      void'(data_check(2));
+      wait_idle();
+      error_ids.delete(target);
+      lookup(1, target, MISS);
+      wait_idle();
+    end
+    expect_register(UNCORRECTED_COUNT, uncorrected_due);
+    expect_register(CORRECTED_COUNT, corrected_due);
+    expect_register(POISON_COUNT, 32'd0);
+    apb.write(ERRLOG, 32'd0);
   endtask
 
   task automatic run_ecc();
@@ -1791,6 +1941,7 @@ module ctx_cache_tb;
     ecc_tag_write_slot();
     ecc_cancel_order();
     ecc_tag_bypass();
+    ecc_data_pairs();
     ecc_tag_double();
     flush_and_check();
   endtask
@@ -2238,16 +2389,19 @@ module ctx_cache_tb;
     int read_result;
     realtime asserted;
     realtime ended;
+    realtime begun;
 
     previous = next_base();
     apb.write(BASE_LO, previous);
     if (extra)
       apb.write(BASE_HI, 32'h0000_0012);
     written = next_base();
+    // setup_cycle names the last transfer until this one reaches its setup phase
+    begun = $realtime;
     fork
       apb.transfer(1'b1, BASE_LO, written, 4'hF, ignored, result);
       begin
-        while (!apb.busy || cycle <= apb.setup_cycle)
+        while (!apb.busy || apb.setup_time < begun)
           @(negedge clk);
         wait_until(apb.setup_cycle + offset);
         pulse_reset(core, peripheral, min_reset());
@@ -2255,6 +2409,11 @@ module ctx_cache_tb;
     join
     asserted = reset_assert_time;
     ended = apb.end_time;
+
+    // a transfer that meets the core in reset ends at once, at the second pclk edge after the reset or the
+    // edge before its setup phase, whichever is later
+    if (core && result == apb.SLVERR && ended - (asserted > apb.setup_time ? asserted : apb.setup_time) > 4 * PCLK_HALF + 0.1)
+      fail($sformatf("PSLVERR %0.1f ns after the core reset (offset %0d)", ended - asserted, offset));
     settle_after_reset();
     wait_pclk(4);
     apb.transfer(1'b0, BASE_LO, 32'd0, 4'h0, value, read_result);

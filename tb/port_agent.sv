@@ -52,6 +52,9 @@ module port_agent (
       // handshake
       if (presenting[port_index] && ready) begin
         current.accept_cycle = cycle;
+        if (current.on_time && cycle != current.not_before)
+          fail($sformatf("port %0d request to %06h accepted at cycle %0d, planned for %0d", port_index, current.id,
+                         cycle, current.not_before));
         if (tracing())
           $display("%0d req%0d op %0d id %06h mask %02h data %056h", cycle, port_index, current.op, current.id,
                    current.mask, current.data);

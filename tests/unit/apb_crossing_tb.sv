@@ -183,6 +183,8 @@ module apb_crossing_tb;
       rst_low_ps = 22500;
       preset_low_ps = 10500;
     end
+    if ($value$plusargs("rst_low_ps=%d", rst_low_ps))
+      $display("core reset low for %0d ps", rst_low_ps);
     fork
       begin
         #($urandom % 20000);
@@ -196,7 +198,7 @@ module apb_crossing_tb;
     while (number < TRANSFERS) begin
       int choice;
       #(1000 + $urandom % 400000);
-      choice = $urandom % 3;
+      choice = $test$plusargs("core_only") ? 0 : $urandom % 3;
       if (choice != 1) begin
         core_resets++;
         rst_n = 1'b0;
@@ -208,7 +210,7 @@ module apb_crossing_tb;
       end
       fork
         if (choice != 1) begin
-          #(rst_low_ps + (($urandom % 3) == 0 ? $urandom % 100000 : 0));
+          #(rst_low_ps + (($urandom % 3) == 0 && !$test$plusargs("exact_length") ? $urandom % 100000 : 0));
           rst_n = 1'b1;
         end
         if (choice != 0) begin
