@@ -27,7 +27,8 @@ of the cancelled lookup at P3, which the RTL does not do. With the P0 rule
 above the variant finds its counterexample again.
 
 At three threads the first ``make model`` took 5 min 20 s, with 181 s in the
-flush run (4,561,889 states). The flush run now updates word 0 only.
+flush run (4,561,889 states). The flush run now updates word 0 only, and
+``MODEL_THREADS`` in ``model/model.mk`` is 3, the thread count of these runs.
 
 ::
 

@@ -191,8 +191,14 @@ fault.
    PASS beat_cycle: BENCH FAIL read beat taken at cycle 1381, planned for 1382 (cycle 1383)
    PASS no_flips: BENCH FAIL status 0 where ERROR is due, port 1 op 0 id 0001e6 (cycle 67492)
    PASS store_pushed: BENCH FAIL port 0 request to 001ef3 accepted at cycle 14498, planned for 14495 (cycle 14498)
+   PASS tag_uncorrected: BENCH FAIL register 020 reads 00000000, 00000008 expected (cycle 66954)
+   PASS data_counts: BENCH FAIL register 020 reads 00000010, 00000008 expected (cycle 68544)
+   PASS error_log: BENCH FAIL ERRLOG reads 810001e6, kind 2 id 0001e6 expected (cycle 67544)
+   PASS data_corrected: BENCH FAIL register 01c reads 00000000, 00000001 expected (cycle 68597)
+   PASS poison_count: BENCH FAIL register 024 reads 00000000, 00000001 expected (cycle 68651)
+   PASS miss_used: BENCH FAIL register 004 reads 000f0000, 000e0000 expected (cycle 1374)
    PASS at_once: BENCH FAIL PSLVERR 18.2 ns after the core reset (offset 0) (cycle 500)
-   10 passed, 0 failed
+   16 passed, 0 failed
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +213,16 @@ fault.
        prints the unshifted plan)
    * - the read beat taken at its planned cycle (``tables_last_entry``)
      - beat_cycle: the plan is one cycle late
-   * - ERROR and counts for two-bit data errors (``ecc_data_pairs``)
+   * - UNCORRECTED_COUNT after the two-bit tag errors (``ecc_tag_bypass``)
+     - tag_uncorrected: the model counts one more
+   * - ERROR for two-bit data errors (``ecc_data_pairs``)
      - no_flips: the flips are not written into the macros; also mutant 1
+   * - UNCORRECTED_COUNT, CORRECTED_COUNT, POISON_COUNT and ERRLOG after the
+       two-bit data errors (``ecc_data_pairs``)
+     - data_counts: the model leaves out the WBINV; data_corrected,
+       poison_count and error_log: a wrong expected value
+   * - STATUS.MISS_USED at 15 before each trial (``tables_last_entry``)
+     - miss_used: 14 expected
    * - latency 5 for the reloaded lines (``review_line_store_reload``)
      - store_pushed: eight other lines push them out before the updates;
        also mutants 94 and 98
