@@ -134,4 +134,4 @@ estimate_parasitics -placement
 
 # port registers near the mean arrival
 set clk_ports {req* rsp* axi_*}
-puts "clock: [move_port_registers clk $clk_ports 20 60] port registers moved to leaves nearer the mean arrival"
+puts "clock: [move_port_registers clk $clk_ports 35 60 3] port registers moved to leaves nearer the mean arrival"

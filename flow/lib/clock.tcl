@@ -342,8 +342,8 @@ proc port_registers {patterns} {
 
 # a port register whose leaf arrives further than the tolerance from the mean moves to the leaf of
 # the same branch within reach that arrives nearest the mean, so that port budgets counted from the
-# mean hold at it
-proc move_port_registers {clock ports tolerance reach} {
+# mean hold at it; each leaf takes a few such registers at most, to keep its own arrival
+proc move_port_registers {clock ports tolerance reach per_leaf} {
     set block [ord::get_db_block]
     set reach [expr {$reach * [$block getDbUnitsPerMicron]}]
     set arrivals {}
@@ -376,6 +376,7 @@ proc move_port_registers {clock ports tolerance reach} {
     }
 
     set moved 0
+    set added {}
     foreach inst [port_registers $ports] {
         set iterm [clock_pin_of $inst]
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
@@ -392,6 +393,9 @@ proc move_port_registers {clock ports tolerance reach} {
         set best_offset [expr {abs($arrival - $mean) - 10.0}]
         foreach leaf [dict get $leaves $branch] {
             lassign $leaf net offset bx by
+            if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $per_leaf} {
+                continue
+            }
             if {abs($bx - $x) + abs($by - $y) <= $reach && $offset < $best_offset} {
                 set best $net
                 set best_offset $offset
@@ -400,6 +404,7 @@ proc move_port_registers {clock ports tolerance reach} {
         if {$best ne "NULL" && $best ne [$iterm getNet]} {
             $iterm disconnect
             $iterm connect $best
+            dict incr added [$best getName]
             incr moved
         }
     }

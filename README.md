@@ -56,9 +56,29 @@ stay open, each with its row in `signoff/pending`:
 
 <!-- end open-items -->
 
-The hand-off views were last built by `make handoff` from the final database of run clean-pass and read back by `make handoff-check` (run handoff-1): the netlist with each corner's parasitics timed within 0.1 ps of sign-off in both modes at every corner. The
-ctx_cache integration notes, section Open items, give every open item in full and what the passing
-checks leave out.
+The hand-off views were last built by `make handoff` from the final database of run clean-pass and
+read back by `make handoff-check` (run handoff-1). The netlist with each corner's parasitics timed
+within 0.1 ps of sign-off in both modes at every corner. The ctx_cache integration notes, section
+Open items, give every open item in full and what the passing checks leave out.
+
+### Since run clean-pass
+
+The flow has changed since run clean-pass, and no full pass has been run on it yet, so the table
+above still holds. The changes and what the partial runs showed:
+
+- Synthesis keeps the RTL's state encoding and maps the arrays to flip-flops first. The `rtl` and
+  `equiv` checks pass on the tree database of run tree-clones (record closure-1), where run
+  clean-pass failed `rtl`.
+- The clock tree is designed in `flow/ctx_cache/clock.tcl`. Clock gates are cloned by location
+  (232 become 325), the free registers are balanced against the gated ones, and hold is repaired
+  with the kit's delay cells at SS and FF after the tree and again at global route. In run
+  tree-clones the register arrivals after the tree fell from 452 to 508 ps (p5 to p95) to 382 to
+  429 ps, the hold buffers from 14,171 to 9,143, and hold at global route before repair from
+  -188.7 to -118.5 ps.
+- Scan stitching no longer stitches a synchronizer's second stage twice (record ci).
+- The bench catches 29 of 30 mutants and 20 of 20 in control logic, with 98.65% of lines and
+  98.55% of branches covered (run rtl-checks-3).
+- CI runs the flow through global placement beside the RTL checks (record ci).
 
 ## Targets
 
