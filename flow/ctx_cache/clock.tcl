@@ -122,11 +122,18 @@ puts "cts: [lower_branch_registers] registers moved from branch nets to leaves"
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
+# registers that the builder left far from their buffer or gate
+puts "clock: [split_long_clock_nets 40 BUFx8_ASAP7_75t_L] clock nets split"
+detailed_placement
+
 # free against gated registers
 # the builder balances the free registers against the gated ones with a chain of delay buffers,
 # but global route slows the free tree's long nets about 15 ps more than the gated branches, so
 # the chain is cut until the free registers arrive about 10 ps ahead of the gated ones
+# the port budgets count from the register nearest the mean arrival, picked when the constraints are
+# read, so the wires are loaded before and again after
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints $func_sdc
 estimate_parasitics -placement
 puts "clock: [balance_free_registers clk -10 27] delay buffers taken out of the free registers' chain"

@@ -466,3 +466,54 @@ proc balance_free_registers {clock target step} {
     }
     return $removed
 }
+
+# registers further than the limit from the buffer or gate that clocks them get a buffer of their own
+# at their middle, so that no clock net runs far to a few registers
+proc split_long_clock_nets {limit cell} {
+    set block [ord::get_db_block]
+    set limit [expr {$limit * [$block getDbUnitsPerMicron]}]
+    set split 0
+    set splits {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set source [$driver getInst]
+        if {![is_buffer $source] && ![string match ICG* [[$source getMaster] getName]]} {
+            continue
+        }
+        lassign [$source getLocation] dx dy
+        set far {}
+        set sx 0
+        set sy 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match *DF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {abs($x - $dx) + abs($y - $dy) > $limit} {
+                lappend far [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                incr sx $x
+                incr sy $y
+            }
+        }
+        if {[llength $far]} {
+            set dbu [$block getDbUnitsPerMicron]
+            set x [expr {double($sx) / [llength $far] / $dbu}]
+            set y [expr {double($sy) / [llength $far] / $dbu}]
+            lappend splits [list $far $x $y]
+        }
+    }
+    foreach entry $splits {
+        lassign $entry far x y
+        incr split
+        insert_buffer -buffer_cell $cell -load_pins $far -location [list $x $y] \
+            -buffer_name clkbuf_split_$split -net_name clknet_split_$split
+    }
+    return $split
+}

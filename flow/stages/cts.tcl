@@ -18,6 +18,7 @@ source [file join $root flow ctx_cache clock.tcl]
 
 # propagated clocks, with the port budgets taken from the built tree
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints $func_sdc
 estimate_parasitics -placement
 

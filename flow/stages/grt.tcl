@@ -16,6 +16,11 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 # global route, which stops on overflow
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file [file join $reports grt_congestion.rpt] -verbose
+
+# the port budgets count from the register nearest the mean arrival, picked when the constraints are
+# read, so they are read again with the routed wires loaded
+estimate_parasitics -global_routing
+read_constraints $func_sdc
 estimate_parasitics -global_routing
 report_clock_arrivals clk [file join $reports grt_arrivals.txt]
 utl::redirectFileBegin [file join $reports grt_before_repair.txt]
