@@ -9,7 +9,7 @@ FLOW_SETUP := design.json flow/ctx_cache/setup.tcl flow/lib/kit.tcl
 FLOW_LIB := flow/lib/database.tcl flow/lib/checks.tcl flow/lib/scan.tcl
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan gpl place cts grt route final handoff flow-clean FORCE
+.PHONY: synth floorplan gpl place cts grt route eco final handoff flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -120,6 +120,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
 final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/4_cts.odb FORCE
@@ -138,7 +139,15 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 		|| { tail -20 $(FLOW_BUILD)/logs/5_route.log; exit 1; }
 	@grep -E "Number of violations|Total wire length" $(FLOW_BUILD)/logs/5_route.log | tail -2
 
-$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_route.odb FORCE
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb FORCE
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/clock.tcl $(FLOW_SDC) $< flow/ctx_cache/eco.tcl flow/stages/eco.tcl,)
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.stamp
+	$(OPENROAD) flow/stages/eco.tcl > $(FLOW_BUILD)/logs/5_3_eco.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/5_3_eco.log; exit 1; }
+	@grep "^eco:" $(FLOW_BUILD)/logs/5_3_eco.log
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_3_eco.odb FORCE
 	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) $< flow/stages/finish.tcl flow/lib/routed_picture.py,)
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.stamp

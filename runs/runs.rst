@@ -248,3 +248,27 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - n/a
      - n/a
      - n/a
+   * - eco-trial
+     - as first-pass (frozen)
+     - 12
+     - ECO stage on the routed layout of run clean-pass, stopped in the
+       incremental detailed route at 20 GB
+     - 106,631
+     - not measured
+     - -0.174 (resizer, new nets unrouted)
+     - -2.67 (resizer, endpoints)
+     - +0.005 (resizer, new nets unrouted)
+     - not run
+     - not run
+   * - eco-swap
+     - as first-pass (frozen)
+     - 12
+     - ECO stage, threshold swap only, on the routed layout of run
+       clean-pass; finish and sign-off slack and electrical
+     - 102,571
+     - 27,308 (footprints kept)
+     - -0.185
+     - -4.27
+     - -0.179
+     - not run (wires unchanged)
+     - not run

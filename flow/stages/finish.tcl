@@ -3,7 +3,7 @@ source [file join $root flow lib database.tcl]
 set_thread_count $threads
 
 read_cells SS
-read_db [file join $build 5_route.odb]
+read_db [file join $build 5_3_eco.odb]
 write_db [file join $build 6_final.odb]
 write_def [file join $build 6_final.def]
 exec klayout -zz -r [file join $root flow lib routed_picture.py] -rd layout=[file join $build 6_final.def] \
