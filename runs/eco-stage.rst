@@ -80,8 +80,8 @@ The stage
 The stage loads SS, TT and FF in one session, extracts the routed layout with
 the kit's rules (its SPEF equals the sign-off run's but for the date line),
 reads it with ``read_spef -corner`` for each corner, and reports timing at
-each corner. It then removes the fillers and runs the block's steps in this
-order:
+each corner. It then removes the fillers, starts the incremental global
+route, and runs the block's steps in this order:
 
 #. Cells on every failing setup path, clock tree cells and clock gates
    excepted, are swapped from LVT to their SLVT twins, which have the same
@@ -91,11 +91,13 @@ order:
 #. ``repair_timing -hold`` with the kit's HB delay cells allowed.
 #. ``repair_design`` for slew and capacitance.
 
-The incremental global route starts after the swap and is ended and started
-again after each repair, for the reasons given under the faults below. Cells that were
+The global route is ended and started again after each step, for the reason
+given under the faults below. Cells that were
 there before and kept their width are locked during ``detailed_placement``,
-every net whose pins changed or moved loses its wires, and the global and
-detailed routes are finished before the fillers go back. The stage writes
+every net whose pins changed or moved loses its wires, and the global route
+is ended. That also takes the wires off every net that it saw change, the
+swapped cells' nets included, so the detailed route runs whenever a net is
+left without wires, before the fillers go back. The stage then writes
 ``5_3_eco.odb``, which finish now reads, extracts it again and reports timing
 at each corner.
 
@@ -132,10 +134,17 @@ process grew by about 2.5 GB a minute. It was stopped at 21.3 GB, under 10%
 into that iteration, because the run was held to 20 GB. No layout came out of
 run eco-trial, so the figures above are the resizer's estimates only.
 
-Run eco-swap ran the same stage with the steps after the threshold swap left
-out, on the same database, in 12 minutes at 10.3 GB. A swap between twins
-keeps every pin, so no net needed routing and the stage skipped the detailed
-route. The finish stage and the sign-off checks slack and electrical followed
+The committed stage was run once more on the same database (run eco-order)
+to confirm its final order up to the detailed route. It repeated the steps of
+run eco-trial figure for figure and counted 15,730 nets without wires
+(``eco: 15730 nets without wires``), the 8,255 above and the swapped cells'
+nets. It was stopped as the detailed route began, since that route had
+already shown that it does not fit in 20 GB.
+
+Run eco-swap ran a copy of the stage with the steps after the threshold swap
+left out and the incremental global route started after the swap, on the same
+database, in 12 minutes at 10.3 GB. A swap between twins keeps every pin, so
+every net kept its wires and the copy skipped the detailed route. The finish stage and the sign-off checks slack and electrical followed
 on its database. Its DEF differs from that of run clean-pass in the masters of
 3,292 instances, 773 of them scan flip-flops and none a clock buffer or clock
 gate.
@@ -220,13 +229,18 @@ stage holds the fix.
   printed no progress after its first iteration for 11 minutes. The swap is
   therefore done by the stage itself, from the failing paths.
 * A swap made while the incremental global route was running cost the
-  swapped cells' nets their wires when the global route ended (the first
+  swapped cells' nets their wires when the global route ended. The first
   attempt of run eco-swap wrote a SPEF of 95,243 nets instead of 103,012, and
-  run eco-trial had the same order). The incremental global route now starts
-  after the swap.
-* ``repair_timing -setup`` stopped with RSZ-0074 on a net that the swap had
-  left dirty in the global route. The global route is brought up to date after
-  each repair.
+  the copy that made run eco-swap starts the incremental global route after
+  the swap. The committed stage keeps the swap inside it, because of the next
+  fault, and routes those nets again.
+* ``repair_timing -setup`` stopped with RSZ-0074 (``found route to 1 pins,
+  expected 2``) on net ``_066306_`` of the ``axi_wready`` path, whose global
+  route as read from the database is incomplete. This happened with the swap
+  inside or outside the incremental global route, and not once the global
+  route had been ended and started again after the swap, which routes that
+  net afresh. The global route is therefore brought up to date after each
+  step.
 * ``repair_timing -hold`` stops with RSZ-0060 when it reaches its buffer limit,
   as it did in a trial with a limit of 1%. The limit is 10%.
 * ``repair_design`` stopped with RSZ-3006 on the enable of a clock gate that
@@ -237,12 +251,11 @@ What failed or was not run
 ==========================
 
 The incremental detailed route did not run to its end, and the stage as
-committed has not run in full. Run eco-swap ran it with the repairs left out,
-and run eco-trial ran it up to the detailed route in an earlier order, with
-the swap inside the incremental global route. The repairs after the swap have
-no routed layout and no sign-off figures. At this size the detailed route needs more memory than 20
-GB, as the full route of run clean-pass (40.5 GB) suggested. The stage has
-no check of its own that every net kept its wires, and the routing, drc and
-lvs checks were not run on the layout of run eco-swap. The other stages still
+committed has not run in full. Run eco-swap ran a copy of it with the repairs
+left out, and runs eco-trial and eco-order ran it up to the detailed route. The repairs after
+the swap have no routed layout and no sign-off figures. At this size the detailed route needs more memory than 20
+GB, as the full route of run clean-pass (40.5 GB) suggested. The stage counts
+the nets left without wires before the detailed route, but not after it, and
+the routing, drc and lvs checks were not run on the layout of run eco-swap. The other stages still
 read the SDC before their parasitics, so their port budgets keep the gap of
 about 18 ps described above.

@@ -260,6 +260,18 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - +0.005 (resizer, new nets unrouted)
      - not run
      - not run
+   * - eco-order
+     - as first-pass (frozen)
+     - 12
+     - ECO stage as committed, stopped at the start of the incremental
+       detailed route
+     - 106,631
+     - not measured
+     - as eco-trial
+     - as eco-trial
+     - as eco-trial
+     - not run
+     - not run
    * - eco-swap
      - as first-pass (frozen)
      - 12

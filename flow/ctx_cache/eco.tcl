@@ -65,12 +65,12 @@ for {set round 1} {$round <= 6 && $room > 0} {incr round} {
 puts "eco: $swapped cells swapped to SLVT"
 report_vt_share [file join $reports eco_vt.txt]
 
-# the incremental global route starts only after the swap, because each net that it sees change
-# loses its wires when it ends, and a swap between twins leaves every pin where it was
+# the global route is brought up to date after each step, because the resizer builds its buffer
+# trees from it and stops where a net's route is incomplete (RSZ-0074)
+global_route -end_incremental
 global_route -start_incremental
 
-# setup repair; the global route is brought up to date after each repair, since the resizer
-# builds its buffer trees from it and stops on a net that the last repair left unrouted (RSZ-0074)
+# setup repair
 repair_timing -setup -skip_vt_swap -setup_margin 0 -max_iterations 200
 global_route -end_incremental
 global_route -start_incremental

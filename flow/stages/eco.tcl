@@ -77,8 +77,9 @@ foreach corner $corners {
 }
 report_corners [file join $reports eco_before.txt]
 
-# edits
+# edits, which the global route follows
 remove_fillers
+global_route -start_incremental
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getWidth]
@@ -115,13 +116,20 @@ dict for {name pins} [net_pins] {
     incr rerouted
 }
 puts "eco: $rerouted nets to route again"
-
-# the incremental global route, which the block's steps started, routes those nets
 global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt]
 
-# the detailed route passes over the whole die however few nets changed, so it runs only when
-# one did; a swap between twins of one footprint keeps every wire
-if {$rerouted} {
+# the end of the incremental global route also takes the wires off every net that it saw change,
+# a threshold swap included, so the nets left without wires are counted after it; the detailed
+# route passes over the whole die however few they are
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+puts "eco: $unrouted nets without wires"
+if {$unrouted} {
     detailed_route -output_drc [file join $reports eco_drc.rpt] -verbose 1
 }
 
