@@ -546,6 +546,39 @@ macros' clock pins are joined to the register tree after it is built, so that
 a macro is not clocked earlier than the flip-flops around it. Gated branches
 are balanced with the free ones. The pclk tree is local to the west end.
 
+The tree is built in these steps, with the sizes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - step
+     - size
+     - reason
+   * - each clock gate moved to the middle of its registers, and cloned by
+       location where they spread
+     - 64 registers or 60 um a clone
+     - a gate with a shallow branch is clocked only about 90 ps ahead of its
+       registers, and no gated branch crosses the die
+   * - a tree buffer every 40 um, leaves of at most 30 um, and gates
+       clustered four to a net within 20 um
+     - 40, 30 and 20 um
+     - no leaf net runs round a macro, so global route changes the estimate
+       little
+   * - registers more than 40 um from their driver get a buffer of their own
+     - 40 um
+     - clock pin slew at TT under 60 ps
+   * - delay buffers ahead of the free registers taken out while those arrive
+       later than the gated ones
+     - 10 ps early
+     - global route slows the free tree's long nets about 15 ps more than the
+       gated branches
+   * - a port register more than 35 ps from the mean arrival moved to a
+       nearer leaf of its branch
+     - 60 um, three to a leaf
+     - port budgets count from the mean arrival, and the port skew limit is
+       56 ps
+
 Floorplan
 =========
 

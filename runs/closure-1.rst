@@ -160,3 +160,91 @@ The guide pulled the write channel away from the victim buffer's state
 reaches, and spread the registers of many gates, which then needed more
 clones. The run was stopped during the tree's repair, and the guide was
 dropped.
+
+Run tree-balance
+================
+
+The flow of run tree-clones with the fixes that its figures called for, from
+global placement on, at eight threads:
+
+- scan stitching takes a synchronizer's second stage with its first (record
+  ci), which leaves the placement unchanged (-25.1 ps);
+- one delay buffer is taken out of the chain ahead of the free registers'
+  tree when they arrive later than the gated ones, so that global route does
+  not leave them late;
+- a port register whose leaf arrives more than 35 ps from the mean moves to
+  a leaf of the same branch within 60 um that arrives nearer, at most three
+  to a leaf. A first version with 20 ps and no limit moved 580 registers and
+  slowed the leaves that took them (free registers' p95 from 407 to 516 ps),
+  so that run was stopped and started again at the tree with these bounds,
+  which moved none;
+- the tree builder's clusters of clock gates were bounded to four gates
+  within 20 um, since the gate of ``axi.write_words[1]`` had a leaf of four
+  gates with 159 ps of slew in run tree-clones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean-pass
+     - tree-clones
+     - tree-balance
+   * - register arrivals after the tree, mean / p5 / p95 / max (ps)
+     - 482 / 452 / 508 / 558
+     - 407 / 382 / 429 / 486
+     - 408 / 379 / 444 / 461
+   * - free / gated registers after the tree, mean (ps)
+     - 481 / 483
+     - 419 / 403
+     - 394 / 413
+   * - setup after the tree, before / after its repair (ps)
+     - -152.5 / -144.7
+     - -181.3 / -142.0
+     - -144.7 / -122.1 (TNS -7.6 ns)
+   * - hold before the tree's repair (ps)
+     - -119.4, TNS -105.3 ns
+     - -108.6, TNS -69.3 ns
+     - -74.8, TNS -32.6 ns
+   * - hold buffers, and hold after them (ps)
+     - 14,171, -81.7
+     - 9,143, -50.6
+     - 9,083, -26.0 (TNS -0.17 ns)
+   * - register arrivals at global route, mean / p5 / p95 / max (ps)
+     - p5 467, p95 597, max 668 (probe v0)
+     - 433 / 390 / 469 / 549
+     - 437 / 395 / 480 / 532
+   * - free / gated registers at global route, mean (ps)
+     - not measured
+     - 456 / 425
+     - 427 / 440
+   * - setup at global route before repair (ps)
+     - -537.7 (TNS -388.8 ns)
+     - -403.6 (TNS -286.6 ns)
+     - -308.1 (TNS -155.2 ns)
+   * - hold at global route before repair (ps)
+     - -188.7 (TNS -55.7 ns)
+     - -118.5 (TNS -11.1 ns)
+     - -69.2 (TNS -5.3 ns)
+
+Taking one delay buffer out brought the free registers from 31 ps late to
+13 ps early against the gated ones at global route. The bounded gate clusters
+widened the gated registers' spread (p5 to p95 from 49 to 78 ps after the
+tree) without bringing any gate later: the gates stay 79 to 146 ps ahead of
+their registers. Both changes were made in one run, so their effects on the
+spread are not separated. The worst hold after the tree's repair is again
+``axi.axi_wvalid_reg/D`` from ``axi_wready``, a port path whose setup is
+also short.
+
+The worst clock pin slew after the tree was 90.8 ps at SS, at
+``pipe.p2_control[14]_reg``, which sits at x = 18.5 um on a branch net driven
+from x = 97 um. On the tree database of this run, a buffer of its own for
+each group of registers more than 40 um from their driver (32 nets) brought
+the worst clock pin slew at SS and FF from 90.8 to 58.7 ps with the arrivals
+unchanged. That step is now in the clock file, after this run.
+
+The sign-off run picks the register that the port budgets count from when it
+reads the constraints, with the parasitics already loaded (record
+eco-stage). The flow's stages read the constraints before any parasitics and
+so counted from another register, 18 ps later at the final layout of run
+clean-pass. The tree and global-route stages now load the wires first. This
+run was made before that change.

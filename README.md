@@ -70,11 +70,17 @@ above still holds. The changes and what the partial runs showed:
   `equiv` checks pass on the tree database of run tree-clones (record closure-1), where run
   clean-pass failed `rtl`.
 - The clock tree is designed in `flow/ctx_cache/clock.tcl`. Clock gates are cloned by location
-  (232 become 325), the free registers are balanced against the gated ones, and hold is repaired
-  with the kit's delay cells at SS and FF after the tree and again at global route. In run
-  tree-clones the register arrivals after the tree fell from 452 to 508 ps (p5 to p95) to 382 to
-  429 ps, the hold buffers from 14,171 to 9,143, and hold at global route before repair from
-  -188.7 to -118.5 ps.
+  (232 become 325), the free registers are balanced against the gated ones, long clock nets are
+  split, and hold is repaired with the kit's delay cells at SS and FF after the tree and again at
+  global route. In run tree-balance (record closure-1), made before long nets were split, the
+  register arrivals after the tree span 379 to 444 ps (p5 to p95) against 452 to 508 ps in run clean-pass, the hold buffers fell from
+  14,171 to 9,083 and left -26.0 ps in place of -81.7 ps, and at global route before repair setup
+  reads -308.1 ps against -537.7 ps and hold -69.2 ps against -188.7 ps.
+- An ECO stage (`flow/ctx_cache/eco.tcl`) runs between detailed route and finish, with parasitics
+  extracted as sign-off extracts them and read before the constraints. On the routed database of
+  run clean-pass its own timing agreed with sign-off within 0.6 ps, and the threshold swap alone
+  took setup TNS at SS from -23.0 to -4.3 ns with the worst path unchanged (record eco-stage). Its
+  incremental detailed route has not completed on this design yet.
 - Scan stitching no longer stitches a synchronizer's second stage twice (record ci).
 - The bench catches 29 of 30 mutants and 20 of 20 in control logic, with 98.65% of lines and
   98.55% of branches covered (run rtl-checks-3).
@@ -113,7 +119,7 @@ estimates.
 | `make test` | the landing test that CI runs, in two groups side by side: unit benches, `signoff run signoff/ctx_cache.toml --only lock,design,bench,coverage,mutants`, and the four-state simulation and its fault; and synthesis, floorplan, global placement with scan stitching, the flow's fault cases, the floorplan and scan check and its fault, and `signoff run --early` on the globally placed database |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | one flow stage each, saved under `build/ctx_cache/` and redone only when the hash of its inputs changes (`FLOW_THREADS=8`, `DEPTH=12` by default) |
 | `make check-floorplan` | holds the floorplan and the globally placed design (`CHECK_PLACED_DB` for another) to the floorplan and scan targets |
-| `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with filler, and the final database, netlist, parasitics and GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, detailed route with filler, the ECO repairs on the routed database, and the final database, netlist, parasitics and GDS |
 | `make handoff` | the hand-off views under `build/ctx_cache/handoff/`: the GDS, the final netlist, the abstract LEF, a timing model and a SPEF for each corner (one OpenROAD session a corner) and the SDC of each mode |
 | `make handoff-check` | reads the views back: the GDS, the abstract with each timing model as a macro in a wrapper under the port budgets, and the netlist with each corner's SPEF, whose worst setup and hold in each mode must come within 5 ps of `build/signoff/ctx_cache/report.json`; `make handoff-check-fault` shows it failing on bad views |
 | `make signoff` | the whole `signoff run` on the final layout, then the scan shift simulation, the four-state simulation and the layout check, each also on a planted fault; every miss is listed in `signoff/pending` |
