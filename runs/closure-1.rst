@@ -225,6 +225,14 @@ global placement on, at eight threads:
      - -188.7 (TNS -55.7 ns)
      - -118.5 (TNS -11.1 ns)
      - -69.2 (TNS -5.3 ns)
+   * - setup at global route after repair and the incremental route (ps)
+     - -248.3
+     - not reached
+     - -137.0 (TNS -20.9 ns)
+   * - hold at global route after repair and the incremental route (ps)
+     - -185.5
+     - not reached
+     - -58.6 (TNS -0.10 ns)
 
 Taking one delay buffer out brought the free registers from 31 ps late to
 13 ps early against the gated ones at global route. The bounded gate clusters
@@ -248,3 +256,32 @@ eco-stage). The flow's stages read the constraints before any parasitics and
 so counted from another register, 18 ps later at the final layout of run
 clean-pass. The tree and global-route stages now load the wires first. This
 run was made before that change.
+
+At global route the setup repair took the worst slack from -177.8 to -106.0 ps
+and the hold repair, with the routed clock nets, found 474 endpoints and left
+one, ``axi.axi_wvalid_reg/D`` at -78.8 ps, with 7 buffers. The stage took about 39
+minutes at eight threads, so the slowness of run tree-clones's repair came
+from its four threads beside other runs. After the incremental route the worst
+paths at SS were:
+
+.. code-block:: text
+
+   -137.0  pipe.p3_select_history0_reg -> data.ways[0].high.macro/wd_in[45]
+   -129.3  pipe.p3_select_history0_reg -> data.ways[1].high.macro
+   -107.2  axi_wready -> axi.write_words[5].gate.gate (gating check)
+    -58.6  axi_wready -> axi.axi_wvalid_reg/D (hold)
+
+The worst setup path carries a hold buffer, ``hold30298`` (HB4xp67), that the
+tree's hold repair put on it with placement estimates. At global route it
+drives 19 fF with 371 ps of slew and 211 ps of delay, which also breaks the
+slew limit of 320 ps. The tree and global-route stages now run
+``repair_design`` after their hold repairs. That change has not been run.
+
+The two AXI write paths are port paths. ``axi_wready`` and ``axi_awready``
+reach the write address and valid registers, which the placer puts at the
+west end beside the register file, and come back to the word gates at the
+east end. Neither the tree's changes nor run write-guide's guide closed them.
+The next step for this class is the one that the floorplan leaves open: an
+output skid buffer on the write channel, so that the handshake inputs load
+only registers, with its change to the specification, the interface document
+and the testbench and a review of the plan change. Not started.

@@ -284,3 +284,15 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.179
      - not run (wires unchanged)
      - not run
+   * - tree-balance
+     - as tree-clones; free registers balanced, port registers bounded, gate
+       clusters bounded (record closure-1)
+     - 12
+     - global route, with repairs and the incremental route
+     - 97,220
+     - 27,202
+     - -0.137 (global route)
+     - -20.9 (global route)
+     - -0.059 (global route)
+     - 0
+     - not run

@@ -50,6 +50,9 @@ unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 
+# a delay cell that lands on a long net drives it slowly (HB4xp67 at 371 ps in run tree-balance)
+repair_design
+
 detailed_placement
 global_connect
 check_placement -verbose

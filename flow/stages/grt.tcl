@@ -41,6 +41,7 @@ repair_timing -setup -setup_margin 10 -max_passes 10
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+repair_design
 report_vt_share [file join $reports grt_vt.txt]
 
 # leaves that the routed wire slowed

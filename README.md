@@ -75,7 +75,10 @@ above still holds. The changes and what the partial runs showed:
   global route. In run tree-balance (record closure-1), made before long nets were split, the
   register arrivals after the tree span 379 to 444 ps (p5 to p95) against 452 to 508 ps in run clean-pass, the hold buffers fell from
   14,171 to 9,083 and left -26.0 ps in place of -81.7 ps, and at global route before repair setup
-  reads -308.1 ps against -537.7 ps and hold -69.2 ps against -188.7 ps.
+  reads -308.1 ps against -537.7 ps and hold -69.2 ps against -188.7 ps. After the global-route
+  repairs it reads -137.0 ps of setup and -58.6 ps of hold, against -248.3 and -185.5 ps. The
+  worst setup paths are now the write data into the data macros and the AXI write channel's
+  handshake, which the next step is to register.
 - An ECO stage (`flow/ctx_cache/eco.tcl`) runs between detailed route and finish, with parasitics
   extracted as sign-off extracts them and read before the constraints. On the routed database of
   run clean-pass its own timing agreed with sign-off within 0.6 ps, and the threshold swap alone
