@@ -182,6 +182,16 @@ taken before the units are formed in ``scan_units`` (``flow/lib/scan.tcl``).
 With it, run ci-1 stitched 87 flip-flops into chain 15 and the check passed
 12 of 12 verdicts.
 
+Runs ci-4 and ci-5
+==================
+
+After the scan fix, the clock tree work and the hand-off checks were merged,
+``.ci/run`` ran twice more in the same way (five CPUs, empty HOME, other runs on
+the machine): run ci-4 on commit 7961f70 passed in 1,713 s, and run ci-5 on
+commit 36ea3b0 passed in 1,755 s. In ci-5 the RTL checks took 406 s. Later
+commits change only the tree and global-route stages and the documents,
+which CI does not run.
+
 What was not measured
 =====================
 
