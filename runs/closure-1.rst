@@ -285,3 +285,39 @@ The next step for this class is the one that the floorplan leaves open: an
 output skid buffer on the write channel, so that the handshake inputs load
 only registers, with its change to the specification, the interface document
 and the testbench and a review of the plan change. Not started.
+
+Run tree-split
+==============
+
+The tree stage of commit 36ea3b0, which splits long clock nets and loads the
+wires before the constraints are read, ran on the placed database of run
+tree-balance at four threads, to check the committed clock file as a stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree-balance
+     - tree-split
+   * - clock nets split
+     - none
+     - 32
+   * - register arrivals after the tree, mean / p5 / p95 / max (ps)
+     - 408 / 379 / 444 / 461
+     - 409 / 380 / 445 / 466
+   * - worst clock pin slew at SS and FF (ps)
+     - 90.8
+     - 58.7
+   * - setup after the tree's repair (ps)
+     - -122.1 (TNS -7.6 ns)
+     - -122.2 (TNS -7.7 ns)
+   * - hold before / after the tree's repair (ps)
+     - -74.8 / -26.0
+     - -83.9 / -25.9
+   * - hold buffers
+     - 9,083
+     - 9,069
+
+The worst clock pin slew is within the specification's 60 ps at SS, where it
+is bound at TT. Its global route was started and stopped unfinished when
+this pass ended.

@@ -296,3 +296,14 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.059 (global route)
      - 0
      - not run
+   * - tree-split
+     - as tree-balance, with long clock nets split (record closure-1)
+     - 12
+     - clock tree
+     - 97,220 (placement)
+     - 27,108
+     - -0.124 (tree)
+     - -7.7 (tree)
+     - -0.026 (tree, 9,069 hold buffers)
+     - 0
+     - not run
