@@ -300,7 +300,7 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - as tree-balance, with long clock nets split (record closure-1)
      - 12
      - clock tree
-     - 97,220 (placement)
+     - not counted
      - 27,108
      - -0.124 (tree)
      - -7.7 (tree)
