@@ -65,14 +65,18 @@ for {set round 1} {$round <= 6 && $room > 0} {incr round} {
 puts "eco: $swapped cells swapped to SLVT"
 report_vt_share [file join $reports eco_vt.txt]
 
-# the global route is brought up to date after each step, because the resizer builds its buffer
-# trees from it and stops where a net's route is incomplete (RSZ-0074)
-global_route -end_incremental
+# the swap keeps every pin in place, so it is made before the incremental global route starts,
+# which would take the wires off each swapped cell's nets; the route is brought up to date after each
+# later step, because the resizer builds its buffer trees from it, and congestion is let through,
+# since the routes read back from the wires fill some cells past the global router's capacity
+# (GRT-0116) and the detailed route holds them
 global_route -start_incremental
 
-# setup repair
-repair_timing -setup -skip_vt_swap -setup_margin 0 -max_iterations 200
-global_route -end_incremental
+# setup repair by sizing and pin swaps; the moves that add or take out buffers build buffer trees
+# from the routes read back from the wires, which miss pins on some nets (RSZ-0074)
+repair_timing -setup -skip_vt_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning -setup_margin 0 \
+    -max_iterations 200
+global_route -end_incremental -allow_congestion
 global_route -start_incremental
 
 # hold repair, with the kit's delay cells let in; the repair stops with an error where it reaches
@@ -81,7 +85,7 @@ set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set_dont_use $delay_cells
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 global_route -start_incremental
 
 # slew and capacitance, with the clock gates released, since the slowest edges are on their enables;

@@ -77,9 +77,8 @@ foreach corner $corners {
 }
 report_corners [file join $reports eco_before.txt]
 
-# edits, which the global route follows
+# edits, which the global route follows from the block's ECO file on
 remove_fillers
-global_route -start_incremental
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getWidth]
@@ -116,11 +115,11 @@ dict for {name pins} [net_pins] {
     incr rerouted
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports eco_congestion.rpt]
 
 # the end of the incremental global route also takes the wires off every net that it saw change,
-# a threshold swap included, so the nets left without wires are counted after it; the detailed
-# route passes over the whole die however few they are
+# so the nets left without wires are counted after it; the detailed route passes over the whole
+# die however few they are
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL"
