@@ -50,8 +50,6 @@ module axi_master (
 );
 
   logic         address_free;
-  logic         write_free;
-  logic [223:0] write_data;
   logic [34:0]  fetch_line;
   logic [34:0]  writeback_line;
 
@@ -94,62 +92,124 @@ module axi_master (
     end
   end
 
-  // write address and data leave together, one entry at a time
-  assign write_free = (~axi_awvalid | axi_awready) & (~axi_wvalid | axi_wready);
-  assign writeback_load = writeback_valid & write_free;
+  // Write-backs wait in a two-entry queue, and AW and W leave from it on their own handshakes. The
+  // queue's state is registered and the load depends on it alone, so that axi_awready and axi_wready
+  // reach only register inputs and no clock gate enable.
+  logic [1:0]         address_pending;
+  logic [1:0]         data_pending;
+  logic               load_slot;
+  logic               address_slot;
+  logic               data_slot;
+  logic [1:0][4:0]    entry_awid;
+  logic [1:0][34:0]   entry_line;
+  logic [1:0][223:0]  entry_data;
+  logic               address_accept;
+  logic               data_accept;
+
+  assign writeback_load = writeback_valid & ~(address_pending[load_slot] | data_pending[load_slot]);
+  assign axi_awvalid = address_pending[address_slot];
+  assign axi_wvalid = data_pending[data_slot];
+  assign address_accept = axi_awvalid & axi_awready;
+  assign data_accept = axi_wvalid & axi_wready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_awvalid <= 1'b0;
-      axi_wvalid <= 1'b0;
-      axi_awid <= '0;
-      axi_awaddr <= '0;
+      address_pending <= '0;
+      data_pending <= '0;
+      load_slot <= 1'b0;
+      address_slot <= 1'b0;
+      data_slot <= 1'b0;
       axi_bready <= 1'b0;
     end else begin
       axi_bready <= 1'b1;
+      for (int e = 0; e < 2; e++) begin
+        if (writeback_load && load_slot == 1'(e)) begin
+          address_pending[e] <= 1'b1;
+          data_pending[e] <= 1'b1;
+        end else begin
+          if (address_accept && address_slot == 1'(e)) begin
+            address_pending[e] <= 1'b0;
+          end
+          if (data_accept && data_slot == 1'(e)) begin
+            data_pending[e] <= 1'b0;
+          end
+        end
+      end
       if (writeback_load) begin
-        axi_awvalid <= 1'b1;
-        axi_wvalid <= 1'b1;
-        axi_awid <= writeback_index;
-        axi_awaddr <= {writeback_line, 5'd0};
-      end else begin
-        if (axi_awready) begin
-          axi_awvalid <= 1'b0;
-        end
-        if (axi_wready) begin
-          axi_wvalid <= 1'b0;
-        end
+        load_slot <= ~load_slot;
+      end
+      if (address_accept) begin
+        address_slot <= ~address_slot;
+      end
+      if (data_accept) begin
+        data_slot <= ~data_slot;
       end
     end
   end
 
-  // one clock gate per word, so that each gated tree stays shallow
-  for (genvar w = 0; w < 7; w++) begin : write_words
-    logic gated_clk;
+  // queue entries
+  for (genvar e = 0; e < 2; e++) begin : write_entries
+    logic         entry_load;
+    logic [4:0]   awid;
+    logic [34:0]  line;
+    logic [223:0] data;
 
-    clock_gate gate (
-      .clk         (clk),
-      .enable      (writeback_load | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
+    assign entry_load = writeback_load & (load_slot == 1'(e));
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_data[32*w +: 32] <= '0;
-      end else begin
-        write_data[32*w +: 32] <= writeback_data[32*w +: 32];
+        awid <= '0;
+        line <= '0;
+      end else if (entry_load) begin
+        awid <= writeback_index;
+        line <= writeback_line;
       end
+    end
+
+    // one clock gate per word, so that each gated tree stays shallow
+    for (genvar w = 0; w < 7; w++) begin : words
+      logic gated_clk;
+
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (entry_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        if (!rst_n) begin
+          data[32*w +: 32] <= '0;
+        end else begin
+          data[32*w +: 32] <= writeback_data[32*w +: 32];
+        end
+      end
+    end
+
+    assign entry_awid[e] = awid;
+    assign entry_line[e] = line;
+    assign entry_data[e] = data;
+  end
+
+  assign axi_awid = entry_awid[address_slot];
+  assign axi_awaddr = {entry_line[address_slot], 5'd0};
+  assign axi_wdata = {32'd0, entry_data[data_slot]};
+
+  assign count_writeback = address_accept;
+
+  // The write response is registered before it reaches the victim buffer, so that axi_bvalid, axi_bid and
+  // axi_bresp load only registers. An entry is then freed a cycle later, which the buffer's rules allow.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= axi_bvalid & axi_bready;
     end
   end
 
-  assign axi_wdata = {32'd0, write_data};
-
-  assign count_writeback = axi_awvalid & axi_awready;
-
-  // write responses
-  assign response_valid = axi_bvalid & axi_bready;
-  assign response_index = axi_bid;
-  assign response_error = |axi_bresp;
+  always_ff @(posedge clk) begin
+    response_index <= axi_bid;
+    response_error <= |axi_bresp;
+  end
 
 endmodule

@@ -66,6 +66,8 @@ module axi_host (
   job_t writes[$];
   address_t write_addresses[$];
   context_t write_data[$];
+  int unsigned write_data_cycle[$];
+  int unsigned written_rank[id_t];
   bit read_busy[32];
   bit write_busy[32];
   int unsigned id_reads[id_t];
@@ -83,6 +85,12 @@ module axi_host (
   logic [69:0] ar_saved;
   logic [69:0] aw_saved;
   logic [288:0] w_saved;
+  int unsigned address_stall_left = 0;
+  int unsigned data_stall_left = 0;
+  int unsigned address_streak = 0;
+  int unsigned data_streak = 0;
+  int unsigned last_address_accept = 0;
+  int unsigned last_data_accept = 0;
 
   initial begin
     awready = 1'b0;
@@ -130,6 +138,11 @@ module axi_host (
     writes.delete();
     write_addresses.delete();
     write_data.delete();
+    write_data_cycle.delete();
+    unpaired_addresses = 0;
+    unpaired_data = 0;
+    address_stall_left = 0;
+    data_stall_left = 0;
     id_reads.delete();
     id_writes.delete();
     foreach (read_busy[i]) read_busy[i] = 0;
@@ -207,9 +220,31 @@ module axi_host (
     if (wstrb != 32'h0FFF_FFFF || wlast != 1'b1 || wdata[255:224] != 32'd0)
       fail($sformatf("W beat strobe %08h last %0d upper %08h", wstrb, wlast, wdata[255:224]));
     write_data.push_back(wdata[223:0]);
-    if (write_addresses.size() == 0)
-      write_data_first++;
+    write_data_cycle.push_back(cycle);
     last_w_cycle = cycle;
+  endfunction
+
+  // the two-entry write queue lets one channel run at most two beats ahead of the other
+  function automatic void check_write_queue();
+    unpaired_addresses = write_addresses.size();
+    unpaired_data = write_data.size();
+    if (unpaired_addresses > 2)
+      fail($sformatf("%0d write addresses ahead of their data", unpaired_addresses));
+    if (unpaired_data > 2)
+      fail($sformatf("%0d write data beats ahead of their address", unpaired_data));
+  endfunction
+
+  // the data of each write must be a value that its context has taken, never older than its last write
+  function automatic void check_write_data(address_t address, context_t data);
+    int rank;
+    if (error_mode(address.id) != 0)
+      return;
+    rank = rank_of(address.id, data);
+    if (rank < 0)
+      fail($sformatf("W data of AWID %0d is no value that id %06h has taken", address.axi_id, address.id));
+    if (written_rank.exists(address.id) && rank < int'(written_rank[address.id]))
+      fail($sformatf("write-back of id %06h older than its last one", address.id));
+    written_rank[address.id] = rank;
   endfunction
 
   // a W beat may come before its AW; they pair in order
@@ -222,6 +257,14 @@ module axi_host (
     job.axi_id = address.axi_id;
     job.id = address.id;
     job.data = write_data.pop_front();
+    check_write_data(address, job.data);
+    if (address.cycle < write_data_cycle[0])
+      write_address_first++;
+    else if (address.cycle > write_data_cycle[0])
+      write_data_first++;
+    else
+      write_pairs_together++;
+    void'(write_data_cycle.pop_front());
     job.due = cycle + latency(write_latency_min, write_latency_max);
     job.error = 0;
     if (write_error_count.exists(job.id) && write_error_count[job.id] > 0) begin
@@ -300,11 +343,22 @@ module axi_host (
       end
       if (arvalid && arready)
         accept_read();
-      if (awvalid && awready)
+      if (awvalid && awready) begin
         accept_write_address();
-      if (wvalid && wready)
+        address_streak = last_address_accept + 1 == cycle ? address_streak + 1 : 1;
+        last_address_accept = cycle;
+        if (address_streak > address_streak_best)
+          address_streak_best = address_streak;
+      end
+      if (wvalid && wready) begin
         accept_write_data();
+        data_streak = last_data_accept + 1 == cycle ? data_streak + 1 : 1;
+        last_data_accept = cycle;
+        if (data_streak > data_streak_best)
+          data_streak_best = data_streak;
+      end
       pair_writes();
+      check_write_queue();
 
       // read data handshake
       if (read_presenting && rready) begin
@@ -322,6 +376,8 @@ module axi_host (
       // write response handshake; an error response still keeps the data
       if (write_presenting && bready) begin
         write_presenting = 0;
+        if (unpaired_data == 2 || unpaired_addresses == 2)
+          responses_while_full++;
         write_busy[write_current.axi_id] = 0;
         host_store[write_current.id] = write_current.data;
         id_writes.delete(write_current.id);
@@ -360,8 +416,17 @@ module axi_host (
       bvalid <= #(DRIVE_DELAY) write_presenting;
 
       arready <= #(DRIVE_DELAY) !chance(ar_stall);
-      awready <= #(DRIVE_DELAY) !chance(aw_stall);
-      wready <= #(DRIVE_DELAY) !hold_write_data && !chance(w_stall);
+      // long stalls start at random on each channel and last 16 to 96 cycles
+      if (address_stall_left > 0)
+        address_stall_left--;
+      else if (long_stall > 0 && chance(long_stall))
+        address_stall_left = random_range(16, 96);
+      if (data_stall_left > 0)
+        data_stall_left--;
+      else if (long_stall > 0 && chance(long_stall))
+        data_stall_left = random_range(16, 96);
+      awready <= #(DRIVE_DELAY) !hold_write_address && address_stall_left == 0 && !chance(aw_stall);
+      wready <= #(DRIVE_DELAY) !hold_write_data && data_stall_left == 0 && !chance(w_stall);
     end
   end
 

@@ -6,6 +6,10 @@ package context_model;
   context_t context_value[id_t];
   int unsigned last_update_cycle[id_t];
 
+  // every value that a context has taken, ranked in order per context; rank 0 is the initial value
+  int unsigned value_rank[bit [247:0]];
+  int unsigned value_count[id_t];
+
   // set by a fill from host memory, cleared by a HIT: every MISS needs one
   bit filled[id_t];
 
@@ -60,6 +64,22 @@ package context_model;
     value[191:128] = mix64(key + 64'd2);
     value[223:192] = 32'(mix64(key + 64'd3) >> 32);
     return value;
+  endfunction
+
+  function automatic void note_value(id_t id, context_t value);
+    if (!value_count.exists(id))
+      value_count[id] = 0;
+    value_count[id]++;
+    value_rank[{id, value}] = value_count[id];
+  endfunction
+
+  // rank of a value that the context has taken, or -1
+  function automatic int rank_of(id_t id, context_t value);
+    if (value_rank.exists({id, value}))
+      return int'(value_rank[{id, value}]);
+    if (value == initial_value(id))
+      return 0;
+    return -1;
   endfunction
 
   function automatic context_t host_value(id_t id);
@@ -160,6 +180,8 @@ package context_model;
           expected = merge(expected, request.data, request.mask);
           if (data != expected)
             fail($sformatf("data mismatch, %s status %0d", describe(port, op, id), status));
+          if (expected != model_value(id))
+            note_value(id, expected);
           context_value[id] = expected;
           last_update_cycle[id] = cycle;
         end

@@ -455,6 +455,9 @@ module ctx_cache_tb;
     flush(done_cycle, limit);
     if (writes_pending != 0 || reads_pending != 0)
       fail($sformatf("flush ended with %0d writes and %0d reads outstanding", writes_pending, reads_pending));
+    if (unpaired_addresses != 0 || unpaired_data != 0)
+      fail($sformatf("flush ended with %0d write addresses and %0d data beats unpaired", unpaired_addresses,
+                     unpaired_data));
     stale = stale_in_host(done_cycle);
     if (stale != 0)
       fail($sformatf("%0d contexts not written back by the flush", stale));
@@ -1954,11 +1957,77 @@ module ctx_cache_tb;
     expect_register(UNCORRECTED_COUNT, 32'd0);
   endtask
 
+  // One channel held while write-backs queue up: the other channel's two beats go ahead and fill the
+  // write queue, and the responses to the early writes arrive while it is full. After the release the
+  // queued write-backs leave on consecutive cycles.
+  task automatic write_channel_held(bit hold_address, int unsigned first_set);
+    id_t early[$];
+    id_t late[$];
+    int unsigned start;
+    int unsigned released;
+    int unsigned held;
+    string channel;
+    channel = "data";
+    if (hold_address)
+      channel = "address";
+    for (int i = 0; i < 4; i++)
+      early.push_back(make_id(40, first_set + i));
+    for (int i = 0; i < 8; i++)
+      late.push_back(make_id(40, first_set + 4 + i));
+    prepare(early, 1'b1);
+    prepare(late, 1'b1);
+    wait_quiet();
+    clear_counters();
+
+    start = write_total;
+    foreach (early[i])
+      wbinv(i % 2, early[i], HIT);
+    while (write_total < start + early.size())
+      wait_cycles(1);
+    hold_write_address = hold_address;
+    hold_write_data = !hold_address;
+    responses_while_full = 0;
+    foreach (late[i])
+      wbinv(i % 2, late[i], HIT);
+    wait_idle();
+    wait_cycles(80);
+    held = hold_address ? unpaired_data : unpaired_addresses;
+    if (held != 2)
+      fail($sformatf("%0d beats went ahead of a held write %s channel", held, channel));
+    if (responses_while_full == 0)
+      fail("no write response while the write queue was full");
+
+    address_streak_best = 0;
+    data_streak_best = 0;
+    released = write_total;
+    hold_write_address = 0;
+    hold_write_data = 0;
+    wait_quiet();
+    if (write_total - released != late.size() - (hold_address ? 0 : 2))
+      fail($sformatf("%0d write addresses after the release", write_total - released));
+    if ((hold_address ? address_streak_best : data_streak_best) < late.size()
+        || (hold_address ? data_streak_best : address_streak_best) < late.size() - 2)
+      fail($sformatf("write-backs not back to back after the release, AW %0d W %0d in a row", address_streak_best,
+                     data_streak_best));
+    $display("write %s held: %0d responses while the queue was full, then AW %0d and W %0d in a row", channel,
+             responses_while_full, address_streak_best, data_streak_best);
+    check_traffic_counters();
+    foreach (late[i])
+      lookup(i % 2, late[i], MISS);
+    wait_idle();
+  endtask
+
   task automatic run_axi_errors();
     id_t target;
     int unsigned errors_at_clear;
     cycle_limit = 40000;
     bring_up();
+
+    // write channel handshakes
+    set_latency(30, 30, 40, 40);
+    write_channel_held(1'b1, 60);
+    write_channel_held(1'b0, 80);
+
     set_latency(30, 30, 30, 30);
     clear_counters();
     apb.write(ERRLOG, 32'd0);
@@ -2005,13 +2074,18 @@ module ctx_cache_tb;
     end
     set_latency(10, 150, 10, 150);
     set_stalls(20);
+    long_stall = 2;
     clear_counters();
     errors_at_clear = read_errors_delivered + write_errors_delivered;
     traffic_on = 1;
     random_traffic(1600);
     wait_idle();
     set_stalls(0);
+    long_stall = 0;
     flush_and_check();
+    if (write_address_first == 0 || write_data_first == 0 || write_pairs_together == 0)
+      fail($sformatf("write pairs: %0d address first, %0d data first, %0d together", write_address_first,
+                     write_data_first, write_pairs_together));
     expect_register(AXI_ERROR_COUNT, read_errors_delivered + write_errors_delivered - errors_at_clear);
     expect_no_tag_error();
     check_traffic_counters();
@@ -2503,8 +2577,8 @@ module ctx_cache_tb;
       $display("cycles %0d responses %0d hit %0d miss %0d error %0d badop %0d reads %0d writes %0d",
                cycle, responses_total, response_count[HIT], response_count[MISS], response_count[ERROR],
                response_count[BADOP], read_total, write_total);
-      if (write_data_first != 0)
-        $display("%0d write data beats came ahead of their write address", write_data_first);
+      $display("write pairs: %0d address first, %0d data first, %0d together", write_address_first,
+               write_data_first, write_pairs_together);
       $display("BENCH PASS");
     end
     $finish;
