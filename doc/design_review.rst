@@ -7,7 +7,8 @@ started, by working concrete cases through it and recomputing its budgets.
 Rows DR-1 to DR-14 are the findings of that review. Rows SR-1 to SR-4 are
 cases from a second reading of the plan, and rows MC-1 to MC-3 are the
 counterexamples that the protocol models found (the ctx_cache specification,
-section Protocol model). Each row gives the failing case, its severity, the
+section Protocol model). Row PC-1 is a later change of the plan, in the same
+form and not yet reviewed. Each row gives the failing case, its severity, the
 fix now in the specification or the reason for none, and the test or run that
 covers it. A ``+test=`` name is a run of the top-level testbench. A name that
 begins with ``fault-`` is a variant of ``make model-faults``, which shows the
@@ -219,3 +220,28 @@ case in a protocol model with its fix switched off.
      - +test=review (lookup and update of a missing ID on one port with a
        WBINV on the other in the update's cycle, at most two reads),
        fault-replay-reopen
+   * - PC-1
+     - At sign-off, paths from the input ``axi_wready`` (560 ps of the
+       1,120 ps period taken by the input budget) ran through the write
+       handshake of the AXI master into the victim buffer's pick and into
+       the enable pins of the clock gates of the write data, which are
+       clocked about 140 ps ahead of the free registers. They missed setup
+       by about 107 ps (107.2 ps at global route in run tree-balance). Paths
+       from ``axi_bvalid`` through the write response into the buffer's
+       rewrite logic missed by 73 ps (73.1 ps after placement in run
+       write-guide).
+     - high
+     - Changed. A two-entry write queue in the AXI master takes each
+       write-back, and AW and W leave it on their own handshakes. The send
+       decision, the valids and the gate enables come from registers only,
+       and the write response is registered before the victim buffer sees
+       it, which the buffer's pin, merge and rewrite rules allow (the
+       ctx_cache specification, section AXI write channel). Latency to the
+       valids and one write-back a cycle are kept.
+     - +test=axi_errors (each channel held with the queue full and write
+       responses arriving, back-to-back write-backs after the release,
+       random long stalls on either channel, every write paired with a value
+       of its context and never older than the last, WRITEBACK_COUNT),
+       +test=review (updates around the write-data handshake and the write
+       response), +test=tables. Setup slack waits for the next run of the
+       flow.

@@ -359,11 +359,9 @@ BASE_LO or BASE_HI never changes an address being presented.
 Reads carry the miss-table index as ARID, so up to 16 reads are outstanding and
 the slave may return them in any order. Writes carry the victim-buffer index as
 AWID, so up to ``DEPTH`` writes are outstanding and their responses may come in
-any order. Each write raises ``axi_awvalid`` and ``axi_wvalid`` together, and
-the two handshakes may complete in either order. The next write is presented
-when both handshakes of the last one are done. Entries marked for another
-write-back are sent first, and the others in the order in which their victims
-entered the buffer. A context has at most one write outstanding. A context
+any order. Entries marked for another write-back are sent first, and the
+others in the order in which their victims entered the buffer. A context has
+at most one write outstanding. A context
 that is in the victim buffer is not read until its write response is in, so a
 read of a context returns its last write. ``axi_rready`` and
 ``axi_bready`` can be low for any number of cycles.
@@ -377,6 +375,42 @@ older copy. Both are counted in AXI_ERROR_COUNT and logged in ERRLOG.
 
 All AXI outputs, the valids included, are 0 while ``rst_n``'s logic is in
 reset. The NoC bridge's port must be reset with ``rst_n``.
+
+Write channel timing
+--------------------
+
+A write-back enters a write queue of two entries, and ``axi_awvalid`` and
+``axi_wvalid`` rise together in the cycle after it is taken from the victim
+buffer. AW and W then leave in queue order, each on its own handshake, in
+either order and in the same or different cycles. Up to two write addresses
+can be accepted ahead of their data, or two data beats ahead of their
+address, and the beats pair in order. While either channel has run two beats
+ahead, the queue is full and no further write-back is presented until the
+held channel takes a beat. With ``axi_awready`` and ``axi_wready`` held high,
+one write address and one data beat are accepted in every cycle for as long
+as the victim buffer has write-backs to send.
+
+A write response is registered on its handshake, and the buffer entry is
+freed or sent again in the following cycle. ``axi_bready`` is 1 from the
+first cycle after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - input
+     - what it reaches inside the block
+   * - ``axi_awready``
+     - flip-flops of the write queue and of the write-back counter
+   * - ``axi_wready``
+     - flip-flops of the write queue
+   * - ``axi_bvalid``, ``axi_bid``, ``axi_bresp``
+     - the write-response register
+
+Of the 560 ps that the budget leaves inside the period, these inputs use only
+a few gates and a register's setup time, and none reaches a clock gate's
+enable. The read channel is unchanged, and ``axi_arready`` still decides in
+its own cycle whether the next read address is taken.
 
 APB4 slave
 ==========

@@ -17,7 +17,10 @@ specified in the ctx_cache interface.
 
 The RTL is frozen at the netlist of run first-pass, with ``DEPTH`` = 12. A
 later change to the RTL must name its reason, a sign-off report, a review row
-or a failing test, and reruns the flow from synthesis.
+or a failing test, and reruns the flow from synthesis. The write queue of the
+AXI master (section AXI write channel) is such a change, for the setup paths
+that runs first-pass, clean-pass and tree-balance reported and review row
+PC-1. The flow has not been run on it yet.
 
 Function
 ========
@@ -318,7 +321,8 @@ Protocol model gives what the two Murphi models check of them.
    after its write response is in. The entry is freed when its write
    response is in, it is not so marked and nothing pins it. Entries marked
    for another write-back send theirs first, and the others send their
-   write address and data in the order of allocation.
+   write address and data in the order of allocation. The write data leaves
+   the entry when it is loaded into the AXI write queue.
 
 #. A tag word of the set read from the array with a single-bit error, or
    with a double-bit error where rule 4 bypasses a clean word of a write that
@@ -423,6 +427,70 @@ then takes about
 
 cycles, an estimate of 17,100 cycles (19.1 us) for ``DEPTH`` = 12 and
 :math:`T_{rt}` = 200.
+
+AXI write channel
+=================
+
+A write-back leaves the victim buffer into a write queue of two entries in the
+AXI master. Each entry holds AWID, the line address (``ctx_base + id * 32``)
+and the 224 context bits. The queue has a load pointer and two read pointers,
+one for AW and one for W. An entry is loaded at the edge at which the buffer's
+send is taken (``writeback_load``), and ``axi_awvalid`` and ``axi_wvalid``
+rise in the next cycle, which is the same latency as with the single output
+register that the queue replaces. AW and W each leave in queue order on their
+own handshake, so either may be accepted first, and one channel can run at
+most two beats ahead of the other. AXI4 allows both orders, and it pairs the
+beats in order because W carries no ID. An entry is free again once both of
+its beats are accepted.
+
+A send is taken while the entry under the load pointer is free. That decision
+and ``axi_awvalid`` and ``axi_wvalid`` are made from the queue's registers
+alone. With ``axi_awready`` and ``axi_wready`` high, a write-back leaves on
+every cycle, because the entry whose beats are accepted at one edge is free at
+the next, and the other entry takes the next write-back in the meantime. The
+queue's order is the order of the sends, so rule 12 of section Ordering and
+hazards holds at the ports.
+
+The write response is registered in the AXI master before the victim buffer
+sees it. An entry is therefore freed, or queued for its second write-back,
+one cycle later than the handshake on ``axi_bvalid``. This is safe under the
+buffer's rules. The entry is still in flight in that cycle, so an update
+merged into it marks it for another write-back, as one merged just after the
+response would. An entry stays pinned and answers refetches for one more
+cycle, which only delays its release. A buffer index is reused only after the
+registered response has freed it, so no response can meet a reused AWID.
+
+Each input of the write channels loads registers only, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - input
+     - registers it loads
+   * - ``axi_awready``
+     - AW read pointer, the entries' address-pending bits, the write-back
+       event of WRITEBACK_COUNT
+   * - ``axi_wready``
+     - W read pointer, the entries' data-pending bits
+   * - ``axi_bvalid``, ``axi_bid``, ``axi_bresp``
+     - the response register (valid, index, error)
+
+Before this queue, ``axi_wready`` and ``axi_awready`` decided the send in the
+same cycle. Their paths ran from the 560 ps input budget through the send
+decision into the victim buffer's pick and into the enable pins of the clock
+gates of the write data, which are clocked about 140 ps ahead of the free
+registers. The worst of them missed setup by 107.2 ps at global route in run
+tree-balance (record closure-1). A second class, from ``axi_bvalid`` through
+the response into the buffer's rewrite logic, missed by 73.1 ps after
+placement in run write-guide. With the queue, none of these inputs reaches a
+clock gate's enable, and the gates of the two entries are enabled by the send
+decision and the load pointer only.
+
+The queue adds 275 flip-flops and 7 clock gates. Yosys (``read_slang``,
+``synth -flatten``, generic cells) counts 79,263 cells with 15,292 flip-flops
+and 232 clock gates before it and 79,625 cells with 15,567 flip-flops and 239
+clock gates with it (run write-queue-count).
 
 Resets
 ======
@@ -535,10 +603,10 @@ data that they qualify. They are bounded by a maximum delay rather than cut.
 
 Registers that load under a common enable are clocked through clock gates
 (ICGx1 behind the ``clock_gate`` wrapper), whose test enable is ``scan_en``.
-The wide registers (miss-table data slots, victim-buffer entries and the AXI
-write data) have one gate for each 32-bit word, 232 gates in all. A gate that
-drives a few hundred flip-flops needs several buffer levels below it, so it is
-clocked that much earlier than the registers that launch its enable, and the
+The wide registers (miss-table data slots, victim-buffer entries and the two
+entries of the AXI write queue) have one gate for each 32-bit word, 239 gates
+in all. A gate that drives a few hundred flip-flops needs several buffer
+levels below it, so it is clocked that much earlier than the registers that launch its enable, and the
 gating check loses the difference (run clock-tree-1).
 
 The clk tree is built from the clock pin at the centre of the north edge. The
@@ -1040,10 +1108,14 @@ What the models leave out
   without any effect on the protocol), the error-injection register, APB
   timing or resets. Errors appear in the array at any time rather than
   through a write.
-* AW and W form one handshake in both models. The pipeline model has no AXI
-  error responses. A write-back may be issued from any waiting buffer entry,
-  not only in the order of rule 12, which covers more cases than the RTL
-  allows.
+* AW and W form one message in both models. In the RTL they are loaded into
+  the write queue together and leave on their own handshakes, but both carry
+  what the entry held at the load, and host memory takes the write only when
+  both have arrived, so the one message stands for the pair. The one-cycle
+  register of the write response is a longer host delay, which the message
+  model allows. The pipeline model has no AXI error responses. A write-back
+  may be issued from any waiting buffer entry, not only in the order of rule
+  12, which covers more cases than the RTL allows.
 
 Measured figures
 ================
@@ -1062,14 +1134,14 @@ goals read. Its host model answers reads and writes after 200 cycles.
    * - ``hit_latency_cycles``
      - edges from request handshake to response sample, uncontended hit
      - at most 5
-     - 5 (run rtl-checks-3)
+     - 5 (runs rtl-checks-3 and rtl-checks-4)
    * - ``access_rate_per_kcycle``
      - accepted accesses per 1,000 cycles, all-hit lookups offered on both
        ports every cycle
      - at least 1,000
-     - 1,000 (run rtl-checks-3)
+     - 1,000 (runs rtl-checks-3 and rtl-checks-4)
    * - ``packet_rate_per_kcycle``
      - lookup-and-update pairs per 1,000 cycles, both ports saturated, one
        packet in eight missing, half of those with a dirty victim
      - at least 333
-     - 363 (run rtl-checks-3)
+     - 363 (runs rtl-checks-3 and rtl-checks-4)

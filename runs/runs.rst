@@ -307,3 +307,17 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.026 (tree, 9,069 hold buffers)
      - 0
      - not run
+   * - rtl-checks-4
+     - as first-pass, with the AXI write queue and the registered write
+       response (record write-queue)
+     - 12
+     - RTL checks (lock, design, bench, coverage, mutants): hit latency 5,
+       1,000 accesses and 363 packets per 1,000 cycles, 98.67% of lines and
+       98.58% of branches, mutants 29 of 30 and 20 of 20
+     - 79,625 (generic cells, run write-queue-count)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -85,8 +85,13 @@ above still holds. The changes and what the partial runs showed:
   took setup TNS at SS from -23.0 to -4.3 ns with the worst path unchanged (record eco-stage). Its
   incremental detailed route has not completed on this design yet.
 - Scan stitching no longer stitches a synchronizer's second stage twice (record ci).
-- The bench catches 29 of 30 mutants and 20 of 20 in control logic, with 98.65% of lines and
-  98.55% of branches covered (run rtl-checks-3).
+- The AXI master's write handshake is registered. Write-backs enter a two-entry write queue whose
+  AW and W beats leave on their own handshakes, and the write response is registered before the
+  victim buffer sees it, so `axi_awready`, `axi_wready` and the B inputs load only registers and
+  reach no clock gate's enable. This adds 275 flip-flops and 7 clock gates, and keeps the latency
+  to the valids and one write-back a cycle (record write-queue). The flow has not been run on it.
+- The bench catches 29 of 30 mutants and 20 of 20 in control logic, with 98.67% of lines and
+  98.58% of branches covered (run rtl-checks-4).
 - CI runs the flow through global placement beside the RTL checks (record ci).
 
 ## Targets
