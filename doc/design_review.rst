@@ -7,10 +7,13 @@ started, by working concrete cases through it and recomputing its budgets.
 Rows DR-1 to DR-14 are the findings of that review. Rows SR-1 to SR-4 are
 cases from a second reading of the plan, and rows MC-1 to MC-3 are the
 counterexamples that the protocol models found (the ctx_cache specification,
-section Protocol model). Row PC-1 is a later change of the plan, in the same
-form and not yet reviewed. Each row gives the failing case, its severity, the
-fix now in the specification or the reason for none, and the test or run that
-covers it. A ``+test=`` name is a run of the top-level testbench. A name that
+section Protocol model). Row PC-1 is a later change of the plan, and rows PC-2
+and PC-3 are the findings of a separate review of that change. It covered the
+RTL of the AXI master, the victim buffer's rules against the registered write
+response, the input cones of the write channels, the documents and the
+testbench, and not the change's timing. Each row gives the failing case, its
+severity, the fix now in the specification or the reason for none, and the
+test or run that covers it. A ``+test=`` name is a run of the top-level testbench. A name that
 begins with ``fault-`` is a variant of ``make model-faults``, which shows the
 case in a protocol model with its fix switched off.
 
@@ -221,12 +224,12 @@ case in a protocol model with its fix switched off.
        WBINV on the other in the update's cycle, at most two reads),
        fault-replay-reopen
    * - PC-1
-     - At sign-off, paths from the input ``axi_wready`` (560 ps of the
-       1,120 ps period taken by the input budget) ran through the write
-       handshake of the AXI master into the victim buffer's pick and into
-       the enable pins of the clock gates of the write data, which are
-       clocked about 140 ps ahead of the free registers. They missed setup
-       by about 107 ps (107.2 ps at global route in run tree-balance). Paths
+     - Paths from the input ``axi_wready`` (560 ps of the 1,120 ps period
+       taken by the input budget) ran through the write handshake of the AXI
+       master into the victim buffer's pick and into the enable pins of the
+       clock gates of the write data, which are clocked about 140 ps ahead of
+       the free registers. They missed setup at SS by 185.4 ps in sign-off run
+       first-pass and by 107.2 ps at global route in run tree-balance. Paths
        from ``axi_bvalid`` through the write response into the buffer's
        rewrite logic missed by 73 ps (73.1 ps after placement in run
        write-guide).
@@ -242,6 +245,45 @@ case in a protocol model with its fix switched off.
        responses arriving, back-to-back write-backs after the release,
        random long stalls on either channel, every write paired with a value
        of its context and never older than the last, WRITEBACK_COUNT),
-       +test=review (updates around the write-data handshake and the write
-       response), +test=tables. Setup slack waits for the next run of the
-       flow.
+       +test=review (updates around the write-data handshake, the write
+       response and the load into a full queue), +test=tables. The input
+       cones of ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bid``
+       and ``axi_bresp`` end at register inputs only, and reach no clock
+       gate and no output (run write-queue-review). Setup slack waits for the
+       next run of the flow, and so do the outputs, which now pass a two-way
+       multiplexer on the queue's read pointers.
+   * - PC-2
+     - A write-back's data leaves its buffer entry when the entry is loaded
+       into the write queue, which behind a full queue can be many cycles
+       before its W beat. An update merged at that load must mark the entry
+       for another write-back. With that marking taken out of a scratch copy
+       of the victim buffer, all twelve runs of the bench passed, so the
+       change's own argument had no test at that edge.
+     - medium
+     - RTL unchanged, the marking is in place. A bench case fills the queue
+       with two write-backs whose data is held, lets a third wait, accepts
+       the first W beat at a planned cycle and sends an update of the third
+       at each of 13 offsets around its load. Five updates went out with the
+       first write and eight caused a second one, and the flush left host
+       memory current (run write-queue-review). On the scratch copy it fails
+       with 1 context not written back by the flush.
+     - +test=review (queue load sweep, which also fails unless the sweep
+       crosses the load)
+   * - PC-3
+     - The documents of the change stated timing that holds only for an
+       empty queue or did not match the RTL. A write address was said to be
+       formed from the base in the cycle its valid rises, but it is formed
+       at the load, so with ``axi_awready`` low a second queued write-back
+       goes out under the base of its load after BASE_LO is written. The
+       valids were said to rise in the cycle after the send, which behind
+       another entry they do not. An entry was said to be freed in the cycle
+       after the write response, but the buffer only sees the response in
+       that cycle and frees the entry at the end of the next one at the
+       earliest. Row PC-1 gave the 107.2 ps of global route as the sign-off
+       figure.
+     - low
+     - The interface document, the specification and row PC-1 now state
+       these cases and figures.
+     - +test=axi_errors (held channels, pairing in order). The freeing edge
+       is not visible at the ports, and software changes the base only while
+       the block is idle, so neither has a bench case.

@@ -352,9 +352,10 @@ All AXI ports are in clk.
 
 Each transaction is a single beat of 32 bytes at ``ctx_base + id * 32``, taken
 modulo 2\ :sup:`40`. ``ctx_base`` is 32-byte aligned, so a burst stays within
-one 32-byte block. The address is captured when the valid is raised and is held
-with the other payload until the handshake, as AXI4 requires, so a write of
-BASE_LO or BASE_HI never changes an address being presented.
+one 32-byte block. A read address is captured when its valid is raised, and a
+write address when its write-back enters the write queue. Each is held with
+the other payload until the handshake, as AXI4 requires, so a write of BASE_LO
+or BASE_HI never changes an address being presented.
 
 Reads carry the miss-table index as ARID, so up to 16 reads are outstanding and
 the slave may return them in any order. Writes carry the victim-buffer index as
@@ -379,9 +380,11 @@ reset. The NoC bridge's port must be reset with ``rst_n``.
 Write channel timing
 --------------------
 
-A write-back enters a write queue of two entries, and ``axi_awvalid`` and
-``axi_wvalid`` rise together in the cycle after it is taken from the victim
-buffer. AW and W then leave in queue order, each on its own handshake, in
+A write-back enters a write queue of two entries. When the queue is empty,
+``axi_awvalid`` and ``axi_wvalid`` rise together in the cycle after the
+write-back is taken from the victim buffer. Behind another entry, each of its
+beats is presented once that entry's beat on the same channel has been
+accepted. AW and W leave in queue order, each on its own handshake, in
 either order and in the same or different cycles. Up to two write addresses
 can be accepted ahead of their data, or two data beats ahead of their
 address, and the beats pair in order. While either channel has run two beats
@@ -390,9 +393,12 @@ held channel takes a beat. With ``axi_awready`` and ``axi_wready`` held high,
 one write address and one data beat are accepted in every cycle for as long
 as the victim buffer has write-backs to send.
 
-A write response is registered on its handshake, and the buffer entry is
-freed or sent again in the following cycle. ``axi_bready`` is 1 from the
-first cycle after reset.
+A write response is registered on its handshake, and the victim buffer acts
+on it in the following cycle. An entry marked for another write-back is
+queued again at the end of that cycle, and any other entry is freed one edge
+later at the earliest, in both cases one edge later than without the
+register. ``axi_bready`` is set by the first clk edge after ``rst_n``'s logic
+leaves reset and stays 1.
 
 .. list-table::
    :header-rows: 1
@@ -769,8 +775,10 @@ for which the order is free must match one of the allowed serial orders.
        accepted until then are executed and answered. Fills,
        write-backs and a running flush go on.
    * - BASE_LO or BASE_HI written during traffic
-     - Each read or write address is formed from the base in the cycle in
-       which its valid is raised. Contexts held in the block are not moved,
+     - A read address is formed from the base in the cycle in which its
+       valid is raised. A write address is formed when its write-back enters
+       the write queue, which can be many cycles before its valid is raised
+       while the queue is full. Contexts held in the block are not moved,
        so a context read under the old base is written back under the new
        one. Software changes the base only while the block is idle and empty.
    * - CTRL.FLUSH written during traffic

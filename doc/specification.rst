@@ -435,13 +435,13 @@ A write-back leaves the victim buffer into a write queue of two entries in the
 AXI master. Each entry holds AWID, the line address (``ctx_base + id * 32``)
 and the 224 context bits. The queue has a load pointer and two read pointers,
 one for AW and one for W. An entry is loaded at the edge at which the buffer's
-send is taken (``writeback_load``), and ``axi_awvalid`` and ``axi_wvalid``
-rise in the next cycle, which is the same latency as with the single output
-register that the queue replaces. AW and W each leave in queue order on their
-own handshake, so either may be accepted first, and one channel can run at
-most two beats ahead of the other. AXI4 allows both orders, and it pairs the
-beats in order because W carries no ID. An entry is free again once both of
-its beats are accepted.
+send is taken (``writeback_load``). Into an empty queue, ``axi_awvalid`` and
+``axi_wvalid`` rise in the next cycle, which is the same latency as with the
+single output register that the queue replaces. AW and W each leave in queue
+order on their own handshake, so either may be accepted first, and one channel
+can run at most two beats ahead of the other. AXI4 allows both orders, and it
+pairs the beats in order because W carries no ID. An entry is free again once
+both of its beats are accepted.
 
 A send is taken while the entry under the load pointer is free. That decision
 and ``axi_awvalid`` and ``axi_wvalid`` are made from the queue's registers
@@ -452,11 +452,11 @@ queue's order is the order of the sends, so rule 12 of section Ordering and
 hazards holds at the ports.
 
 The write response is registered in the AXI master before the victim buffer
-sees it. An entry is therefore freed, or queued for its second write-back,
-one cycle later than the handshake on ``axi_bvalid``. This is safe under the
-buffer's rules. The entry is still in flight in that cycle, so an update
-merged into it marks it for another write-back, as one merged just after the
-response would. An entry stays pinned and answers refetches for one more
+sees it, in the cycle after the handshake on ``axi_bvalid``. An entry is
+therefore queued for its second write-back, or freed, one edge later than
+without the register. This is safe under the buffer's rules. The entry is
+still in flight in that cycle, so an update merged into it marks it for another
+write-back, as one merged just after the response would. An entry stays pinned and answers refetches for one more
 cycle, which only delays its release. A buffer index is reused only after the
 registered response has freed it, so no response can meet a reused AWID.
 

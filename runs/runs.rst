@@ -321,3 +321,16 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - n/a
      - n/a
      - n/a
+   * - write-queue-review
+     - as rtl-checks-4, with the queue load case in the bench (record
+       write-queue-review)
+     - 12
+     - bench and input cones: hit latency 5, 1,000 accesses and 363 packets
+       per 1,000 cycles, write channel inputs end at registers only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

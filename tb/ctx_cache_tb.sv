@@ -1022,6 +1022,71 @@ module ctx_cache_tb;
     wait_idle();
   endtask
 
+  // Two write-backs fill the write queue with their data held, and a third waits in the buffer. The
+  // first W beat is accepted at a planned cycle, the third is loaded in the cycle after, and an update
+  // of the third lands at each cycle around that load.
+  task automatic queue_load_trial(id_t first, id_t second, id_t target, int offset, output int unsigned written);
+    int unsigned start;
+    int unsigned handshake;
+    int unsigned writes;
+    writes = writes_of(target);
+    hold_write_data = 1;
+    wbinv(0, first, HIT);
+    wbinv(1, second, HIT);
+    wbinv(0, target, HIT);
+    start = cycle;
+    while (unpaired_addresses < 2) begin
+      @(negedge clk);
+      if (cycle - start > 500)
+        fail("write queue not filled");
+    end
+    wait_cycles(4);
+    if (writes_of(target) != writes)
+      fail($sformatf("write address of %06h accepted while the write queue was full", target));
+    handshake = cycle + 10;
+    update_random(1, target, HIT, handshake + offset);
+    wait_until(handshake - 1);
+    hold_write_data = 0;
+    wait_until(handshake + 1);
+    if (last_w_cycle != handshake)
+      fail($sformatf("W handshake at %0d, planned %0d", last_w_cycle, handshake));
+    wait_quiet();
+    written = writes_of(target) - writes;
+  endtask
+
+  task automatic review_queue_load();
+    id_t contexts[$];
+    int unsigned written;
+    int unsigned once;
+    int unsigned twice;
+    once = 0;
+    twice = 0;
+    for (int offset = -8; offset <= 4; offset++)
+      for (int i = 0; i < 3; i++)
+        contexts.push_back(make_id(7, 40 + 3 * (offset + 8) + i));
+    prepare(contexts, 1'b1);
+    set_latency(40, 40, 2, 2);
+    for (int offset = -8; offset <= 4; offset++) begin
+      queue_load_trial(contexts[3 * (offset + 8)], contexts[3 * (offset + 8) + 1], contexts[3 * (offset + 8) + 2],
+                       offset, written);
+      if (written == 1)
+        once++;
+      else if (written == 2)
+        twice++;
+      else
+        fail($sformatf("%0d write-backs of one context around its queue load", written));
+    end
+    // the sweep must cross the load, so that some updates go with the first write and some need another
+    if (once == 0 || twice == 0)
+      fail($sformatf("queue load sweep: %0d updates went with the write, %0d wrote again", once, twice));
+    $display("queue load sweep: %0d updates went with the write, %0d wrote again", once, twice);
+    set_latency(40, 40, 60, 60);
+    flush_and_check();
+    foreach (contexts[i])
+      lookup(i % 2, contexts[i], MISS);
+    wait_idle();
+  endtask
+
   // a fill into a way that held another id; both read back
   task automatic review_way_reuse();
     id_t lines[$];
@@ -1155,6 +1220,7 @@ module ctx_cache_tb;
     review_line_store_fallback();
     review_eviction_window();
     review_buffer_updates();
+    review_queue_load();
     review_way_reuse();
     review_fixed_answers();
     review_line_store_race();

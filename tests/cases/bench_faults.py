@@ -89,6 +89,14 @@ faults = [
      "write_pairs_together == 0)",
      'write_pairs_together < ($test$plusargs("bench_fault=pair_orders") ? 100000 : 1))',
      "axi_errors", "write pairs"),
+    ("queue_load_sweep", "tb/ctx_cache_tb.sv",
+     "if (once == 0 || twice == 0)",
+     'if (once == 0 || twice < ($test$plusargs("bench_fault=queue_load_sweep") ? 100 : 1))',
+     "review", "queue load sweep"),
+    ("queue_load_full", "tb/ctx_cache_tb.sv",
+     "if (writes_of(target) != writes)",
+     'if (writes_of(target) != writes + ($test$plusargs("bench_fault=queue_load_full") ? 1 : 0))',
+     "review", "while the write queue was full"),
 ]
 
 
