@@ -141,9 +141,8 @@ module victim_buffer #(
   end
 
   // Entries marked for another write-back go ahead of the queue. The next entry to send is chosen a
-  // cycle ahead and held in a register, to keep the pick off the data mux. The write handshake and the
-  // write response come late from the ports, so the pick is worked out from the registers for both
-  // outcomes of the handshake, and the responded entry is put in last.
+  // cycle ahead and held in a register, to keep the pick off the data mux. The pick is worked out from
+  // the registers for both outcomes of the write handshake, and the responded entry is put in last.
   function automatic logic [INDEX_WIDTH:0] lowest(input logic [DEPTH-1:0] marks);
     lowest = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
@@ -174,7 +173,7 @@ module victim_buffer #(
   end
 
   // One candidate for each outcome of this cycle's write handshake and write response, registered
-  // with a one-hot selection made from those late inputs.
+  // with a one-hot selection made from those two signals.
   localparam int CHOICES = 2 * (DEPTH + 1);
   localparam int CHOICE_WIDTH = INDEX_WIDTH + 2;
 
