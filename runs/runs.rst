@@ -334,3 +334,15 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - n/a
      - n/a
      - n/a
+   * - write-queue-tree
+     - as write-queue-review, on the flow of tree-split (record
+       write-queue-tree)
+     - 12
+     - clock tree
+     - 83,695 (synthesis)
+     - 27,483
+     - -0.041 (tree)
+     - -0.2 (tree)
+     - +0.006 (tree, 8,133 hold buffers)
+     - 0
+     - not run

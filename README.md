@@ -89,7 +89,10 @@ above still holds. The changes and what the partial runs showed:
   AW and W beats leave on their own handshakes, and the write response is registered before the
   victim buffer sees it, so `axi_awready`, `axi_wready` and the B inputs load only registers and
   reach no clock gate's enable. This adds 275 flip-flops and 7 clock gates, and keeps the latency
-  to the valids and one write-back a cycle (record write-queue). The flow has not been run on it.
+  to the valids and one write-back a cycle (record write-queue). Taken through the flow up to the
+  clock tree (record write-queue-tree), setup after the tree's repair reads -40.5 ps and TNS
+  -0.21 ns against -123.5 ps and -7.69 ns without the queue, and hold +5.5 ps against -25.9 ps.
+  Its global route, detailed route and sign-off have not been run.
 - The bench catches 29 of 30 mutants and 20 of 20 in control logic, with 98.67% of lines and
   98.58% of branches covered (run rtl-checks-4).
 - CI runs the flow through global placement beside the RTL checks (record ci).
