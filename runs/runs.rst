@@ -346,3 +346,16 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - +0.006 (tree, 8,133 hold buffers)
      - 0
      - not run
+   * - rtl-checks-5
+     - as write-queue-review, at commit 18a1d4d
+     - 12
+     - RTL checks (lock, design, bench, coverage, mutants): hit latency 5,
+       1,000 accesses and 363 packets per 1,000 cycles, 98.67% of lines and
+       98.58% of branches, mutants 29 of 30 and 20 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
