@@ -85,13 +85,10 @@ set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set_dont_use $delay_cells
-global_route -end_incremental -allow_congestion
-global_route -start_incremental
 
-# slew and capacitance, with the clock gates released, since the slowest edges are on their enables;
-# the repair leaves the clock nets alone
+# the clock tree is released again; slew and capacitance are left to the repairs at global route,
+# since repair_design here stops on nets whose routes, read back from the wires, miss pins (RSZ-0074)
 foreach object $held {
     $object setDoNotTouch 0
 }
-repair_design
 report_vt_share [file join $reports eco_vt.txt]
