@@ -359,3 +359,14 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - n/a
      - n/a
      - n/a
+   * - tree-pass
+     - as tree-split, on the flow of commit 90c2c7e (record tree-pass)
+     - 12
+     - detailed route, ECO stage stopped twice and mended
+     - 97,095 (routed)
+     - 27,192 (global route)
+     - -0.085 (routed, flow's extraction)
+     - -30.8 (routed, flow's extraction)
+     - -0.047 (routed, 2 endpoints)
+     - 0
+     - 0 (detailed route)

@@ -1,0 +1,122 @@
+=========
+tree-pass
+=========
+
+Run tree-pass is the full flow from a clean checkout with the clock tree of
+``flow/ctx_cache/clock.tcl``, on the RTL of commit b953d6e (before the AXI
+write queue) and the flow files of commit 90c2c7e, at eleven threads
+(``make signoff FLOW_THREADS=11 SIGNOFF_CORES=11``). Every stage up to the
+detailed route ran unchanged from b953d6e. The ECO stage failed twice and was
+mended in between (commits 2a18794 and 90c2c7e), and make restarted from it
+each time, because the inputs of the earlier stages had not changed. The
+third try of the ECO stage was still running when this record was written, so
+there is no sign-off run of tree-pass.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - synthesis
+     - 3 min
+     - 81,498 cells
+   * - floorplan
+     - 1 min
+     - 52% utilization in the fixed outline
+   * - global placement and scan
+     - 16 min
+     -
+   * - placement
+     - 5 min
+     - setup -25.1 ps, TNS -1.36 ns (ideal clocks)
+   * - clock tree
+     - 42 min
+     - 232 gates become 325, 32 clock nets split, worst clock pin slew
+       58.7 ps at SS and FF, 9,069 hold buffers
+   * - global route
+     - 29 min
+     - overflow 0, 97,036 cells
+   * - detailed route
+     - 2 h 20 min
+     - 0 violations after six passes, 926,650 um of wire, peak 39.8 GB
+
+Timing
+======
+
+Func, with the flow's parasitics up to global route and the kit's extraction
+rules after the detailed route. The routed figures are the ECO stage's own
+report before its edits (``reports/eco_before.txt``), which reads the wires
+before the constraints as sign-off does. On clean-pass's layout that report
+agreed with sign-off within 0.6 ps (record eco-stage). Here no sign-off run
+has checked it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup at SS, worst / TNS
+     - hold at SS, worst / endpoints
+   * - after the clock tree's repairs
+     - -123.5 ps / -7.69 ns
+     - -25.9 ps
+   * - global route, before repair
+     - -299.4 ps / -259.3 ns
+     - -64.9 ps
+   * - global route, after repair
+     - -91.9 ps / -32.4 ns
+     - -40.3 ps
+   * - routed and extracted
+     - -85.1 ps / -30.8 ns, 1,221 endpoints
+     - -46.5 ps, 2 endpoints
+   * - clean-pass, sign-off
+     - -185.4 ps / -23.0 ns, 900 endpoints
+     - -192.4 ps, 1,492 endpoints
+
+At TT the routed setup slack is +46.0 ps and at FF +103.7 ps. Hold at TT is
+-41.6 ps (2 endpoints) and at FF -42.3 ps (3 endpoints). The worst routed
+paths were:
+
+::
+
+   setup SS  -85.1  pipe.p3_control[40]_reg -> misses.pointer[3]_reg
+   hold  SS  -46.5  axi_wready -> axi.axi_wvalid_reg/D
+
+Register arrivals at global route span 394.2 to 479.5 ps (p5 to p95), with the
+latest at 533.0 ps. The setup TNS has grown from the tree to global route,
+and the classes behind it were not sorted in this run.
+
+ECO stage
+=========
+
+The first try stopped in ``repair_design``:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer20701/Y'
+   and net 'net20700' at grid (241965, 111435): found route to 1 pins, expected 3
+
+The routes that the incremental global route reads back from the wires miss
+pins on some nets. The setup repair had already been kept to sizing and pin
+swaps for the same reason (commit dfccf88), and ``repair_design`` was taken
+out of the stage (commit 2a18794), so slew and capacitance rest on the repairs
+at global route. Before it stopped, the stage swapped 3,569 cells to SLVT
+(6.0% of 97,095 cells), which took the worst setup path at SS from -85.1 to
+-74.0 ps, resized 7 cells, swapped pins on 98, and added one hold buffer. It
+could not repair the hold miss at ``axi.axi_wvalid_reg/D`` within its margin.
+
+In the second try, the 382 nets left without wires went to the detailed
+route in the same session as the timer and three corners' parasitics. The
+session grew to 46.5 GB within five minutes of the route's first pass and was
+stopped before the machine ran out of memory. The stage now runs its edits,
+its detailed route and its timing in three sessions (commit 90c2c7e).
+
+Not run
+=======
+
+The final stage, the sign-off run and the project's own checks on the final
+layout, so every figure above is the flow's own. The write queue (record
+write-queue-tree) is not in this run.

@@ -82,8 +82,16 @@ above still holds. The changes and what the partial runs showed:
 - An ECO stage (`flow/ctx_cache/eco.tcl`) runs between detailed route and finish, with parasitics
   extracted as sign-off extracts them and read before the constraints. On the routed database of
   run clean-pass its own timing agreed with sign-off within 0.6 ps, and the threshold swap alone
-  took setup TNS at SS from -23.0 to -4.3 ns with the worst path unchanged (record eco-stage). Its
-  incremental detailed route has not completed on this design yet.
+  took setup TNS at SS from -23.0 to -4.3 ns with the worst path unchanged (record eco-stage). The
+  swap is made before the incremental global route, setup is repaired by sizing and pin swaps only,
+  and the stage's detailed route and timing run in sessions of their own, since buffering moves
+  stopped on routes read back from the wires (RSZ-0074) and the route beside the timer outgrew the
+  machine's memory (record tree-pass). Its incremental detailed route has not completed on this
+  design yet.
+- Run tree-pass took the designed clock tree through detailed route with no DRC marker left. The
+  flow's own extraction of that layout reads setup -85.1 ps at SS and +46.0 ps at TT, and hold
+  -46.5 ps at SS on two endpoints, against sign-off's -185.4 ps and -192.4 ps on run clean-pass.
+  Its final stage and sign-off have not run yet (record tree-pass).
 - Scan stitching no longer stitches a synchronizer's second stage twice (record ci).
 - The AXI master's write handshake is registered. Write-backs enter a two-entry write queue whose
   AW and W beats leave on their own handshakes, and the write response is registered before the
