@@ -141,18 +141,12 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb FORCE
 	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/clock.tcl flow/lib/extracted.tcl $(FLOW_SDC) $< \
-		flow/ctx_cache/eco.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl flow/stages/eco_timing.tcl,)
+		flow/ctx_cache/eco.tcl flow/stages/eco.tcl,)
 
-# edits, detailed route and timing, each in a session of its own
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(OPENROAD) flow/stages/eco.tcl > $(FLOW_BUILD)/logs/5_3_eco.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/5_3_eco.log; exit 1; }
-	$(OPENROAD) flow/stages/eco_route.tcl > $(FLOW_BUILD)/logs/5_3_eco_route.log 2>&1 \
-		|| { tail -20 $(FLOW_BUILD)/logs/5_3_eco_route.log; exit 1; }
-	$(OPENROAD) flow/stages/eco_timing.tcl > $(FLOW_BUILD)/logs/5_3_eco_timing.log 2>&1 \
-		|| { rm -f $@; tail -20 $(FLOW_BUILD)/logs/5_3_eco_timing.log; exit 1; }
-	@grep -h "^eco:" $(FLOW_BUILD)/logs/5_3_eco.log $(FLOW_BUILD)/logs/5_3_eco_route.log \
-		$(FLOW_BUILD)/logs/5_3_eco_timing.log
+	@grep "^eco:" $(FLOW_BUILD)/logs/5_3_eco.log
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_3_eco.odb FORCE
 	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) $< flow/stages/finish.tcl flow/lib/routed_picture.py,)

@@ -63,31 +63,12 @@ for {set round 1} {$round <= 6 && $room > 0} {incr round} {
     puts [format "eco: swap round %d, %d cells to SLVT, setup %.1f ps" $round [dict size $twins] [sta::worst_slack -max]]
 }
 puts "eco: $swapped cells swapped to SLVT"
-report_vt_share [file join $reports eco_vt.txt]
 
-# the swap keeps every pin in place, so it is made before the incremental global route starts,
-# which would take the wires off each swapped cell's nets; the route is brought up to date after each
-# later step, because the resizer builds its buffer trees from it, and congestion is let through,
-# since the routes read back from the wires fill some cells past the global router's capacity
-# (GRT-0116) and the detailed route holds them
-global_route -start_incremental
+# sizing and hold buffers are not made here, because the detailed route of the nets that they change
+# did not complete on this design: an incremental route broke the connectivity of 3,087 routed nets
+# (checkConnectivity), and within the timer's session it outgrew the machine's memory
 
-# setup repair by sizing and pin swaps; the moves that add or take out buffers build buffer trees
-# from the routes read back from the wires, which miss pins on some nets (RSZ-0074)
-repair_timing -setup -skip_vt_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning -setup_margin 0 \
-    -max_iterations 200
-global_route -end_incremental -allow_congestion
-global_route -start_incremental
-
-# hold repair, with the kit's delay cells let in; the repair stops with an error where it reaches
-# its buffer limit, so the limit is well above the few thousand buffers that it needs here
-set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-set_dont_use $delay_cells
-
-# the clock tree is released again; slew and capacitance are left to the repairs at global route,
-# since repair_design here stops on nets whose routes, read back from the wires, miss pins (RSZ-0074)
+# the clock tree is released again
 foreach object $held {
     $object setDoNotTouch 0
 }
