@@ -360,9 +360,10 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - n/a
      - n/a
    * - tree-pass
-     - as tree-split, on the flow of commit 90c2c7e (record tree-pass)
+     - as tree-split, with the ECO stage of the commits named in record
+       tree-pass
      - 12
-     - detailed route, ECO stage stopped twice and mended
+     - detailed route, ECO stage stopped three times and mended
      - 97,095 (routed)
      - 27,192 (global route)
      - -0.085 (routed, flow's extraction)

@@ -4,13 +4,14 @@ tree-pass
 
 Run tree-pass is the full flow from a clean checkout with the clock tree of
 ``flow/ctx_cache/clock.tcl``, on the RTL of commit b953d6e (before the AXI
-write queue) and the flow files of commit 90c2c7e, at eleven threads
+write queue) and, from the ECO stage on, the flow files of the commits named
+below, at eleven threads
 (``make signoff FLOW_THREADS=11 SIGNOFF_CORES=11``). Every stage up to the
-detailed route ran unchanged from b953d6e. The ECO stage failed twice and was
-mended in between (commits 2a18794 and 90c2c7e), and make restarted from it
-each time, because the inputs of the earlier stages had not changed. The
-third try of the ECO stage was still running when this record was written, so
-there is no sign-off run of tree-pass.
+detailed route ran unchanged from b953d6e. The ECO stage failed three times
+and was mended after each (commits 2a18794, 90c2c7e and 52ba6fc), and make
+restarted from it each time, because the inputs of the earlier stages had not
+changed. The fourth try, with the flow of 52ba6fc, was still running when this
+record was written, so there is no sign-off run of tree-pass.
 
 Stages
 ======
@@ -111,8 +112,23 @@ could not repair the hold miss at ``axi.axi_wvalid_reg/D`` within its margin.
 In the second try, the 382 nets left without wires went to the detailed
 route in the same session as the timer and three corners' parasitics. The
 session grew to 46.5 GB within five minutes of the route's first pass and was
-stopped before the machine ran out of memory. The stage now runs its edits,
-its detailed route and its timing in three sessions (commit 90c2c7e).
+stopped before the machine ran out of memory, and the detailed route moved
+to a session of its own (commit 90c2c7e).
+
+In the third try that session alone grew to 45.3 GB. Its first pass ended
+after 27 minutes with the wires of 3,087 nets that the ECO had not touched
+reported broken, and the route stopped:
+
+::
+
+   Error2: bp.y() >= ep.y()( 14625 66303 ) ( 14625 66303 )
+   Error: checkConnectivity break, net axi_rdata[115]
+
+The incremental detailed route of this OpenROAD does not serve this layout,
+so the ECO stage now makes only changes that keep every pin in place, the
+threshold swap, and stops if an edit has moved a pin (commit 52ba6fc). Sizing
+and hold buffers after the detailed route would need the whole layout routed
+again from its guides, about 2 h 15 min here.
 
 Not run
 =======

@@ -83,11 +83,10 @@ above still holds. The changes and what the partial runs showed:
   extracted as sign-off extracts them and read before the constraints. On the routed database of
   run clean-pass its own timing agreed with sign-off within 0.6 ps, and the threshold swap alone
   took setup TNS at SS from -23.0 to -4.3 ns with the worst path unchanged (record eco-stage). The
-  swap is made before the incremental global route, setup is repaired by sizing and pin swaps only,
-  and the stage's detailed route and timing run in sessions of their own, since buffering moves
-  stopped on routes read back from the wires (RSZ-0074) and the route beside the timer outgrew the
-  machine's memory (record tree-pass). Its incremental detailed route has not completed on this
-  design yet.
+  stage makes only changes that keep every pin in place, so far the threshold swap, and stops if
+  an edit moves a pin. On run tree-pass's layout the incremental detailed route that sizing and
+  hold buffers need broke the wires of 3,087 untouched nets, and buffering moves stopped on routes
+  read back from the wires (record tree-pass).
 - Run tree-pass took the designed clock tree through detailed route with no DRC marker left. The
   flow's own extraction of that layout reads setup -85.1 ps at SS and +46.0 ps at TT, and hold
   -46.5 ps at SS on two endpoints, against sign-off's -185.4 ps and -192.4 ps on run clean-pass.
