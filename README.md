@@ -87,10 +87,12 @@ above still holds. The changes and what the partial runs showed:
   an edit moves a pin. On run tree-pass's layout the incremental detailed route that sizing and
   hold buffers need broke the wires of 3,087 untouched nets, and buffering moves stopped on routes
   read back from the wires (record tree-pass).
-- Run tree-pass took the designed clock tree through detailed route with no DRC marker left. The
-  flow's own extraction of that layout reads setup -85.1 ps at SS and +46.0 ps at TT, and hold
-  -46.5 ps at SS on two endpoints, against sign-off's -185.4 ps and -192.4 ps on run clean-pass.
-  Its final stage and sign-off have not run yet (record tree-pass).
+- Run tree-pass took the designed clock tree to a final layout. Its sign-off run, which had not
+  finished all checks when it was recorded, reads setup -75.0 ps at SS (145 endpoints, TNS
+  -5.0 ns) and hold -51.6 ps at SS on two endpoints, against -185.4 ps and -192.4 ps in run
+  clean-pass. rtl and equiv pass on it. DRC and LVS find 18 shapes of the database missing from
+  the GDS and corner-spacing and via-enclosure markers that clean-pass did not have, whose cause
+  is not traced yet (record tree-pass). The design is not signed off.
 - Scan stitching no longer stitches a synchronizer's second stage twice (record ci).
 - The AXI master's write handshake is registered. Write-backs enter a two-entry write queue whose
   AW and W beats leave on their own handshakes, and the write response is registered before the
