@@ -132,7 +132,7 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/grt.stamp
 	@head -6 $(FLOW_BUILD)/reports/grt_timing.txt
 
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/5_1_grt.odb FORCE
-	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) $< flow/stages/route.tcl,)
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/wires.tcl $< flow/stages/route.tcl,)
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 	$(OPENROAD) flow/stages/route.tcl > $(FLOW_BUILD)/logs/5_route.log 2>&1 \
@@ -140,16 +140,21 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 	@grep -E "Number of violations|Total wire length" $(FLOW_BUILD)/logs/5_route.log | tail -2
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb FORCE
-	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/clock.tcl flow/lib/extracted.tcl $(FLOW_SDC) $< \
-		flow/ctx_cache/eco.tcl flow/stages/eco.tcl,)
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/clock.tcl flow/lib/extracted.tcl flow/lib/wires.tcl \
+		$(FLOW_SDC) $< flow/ctx_cache/eco.tcl flow/stages/eco.tcl flow/stages/eco_apply.tcl,)
 
+# the edits are decided on extracted wires in one session and made on the routed database in another
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(OPENROAD) flow/stages/eco.tcl > $(FLOW_BUILD)/logs/5_3_eco.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/5_3_eco.log; exit 1; }
 	@grep "^eco:" $(FLOW_BUILD)/logs/5_3_eco.log
+	$(OPENROAD) flow/stages/eco_apply.tcl > $(FLOW_BUILD)/logs/5_3_eco_apply.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/5_3_eco_apply.log; exit 1; }
+	@grep -E "^(eco_apply|wires):" $(FLOW_BUILD)/logs/5_3_eco_apply.log
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_3_eco.odb FORCE
-	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) $< flow/stages/finish.tcl flow/lib/routed_picture.py,)
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/wires.tcl $(FLOW_BUILD)/5_route.wires $< \
+		flow/stages/finish.tcl flow/lib/routed_picture.py,)
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.stamp
 	$(OPENROAD) flow/stages/finish.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1 \

@@ -5,6 +5,9 @@ source [file join $root flow lib clock.tcl]
 source [file join $root flow lib extracted.tcl]
 set_thread_count $threads
 
+# This session times the routed layout on extracted wires and decides the edits. The extraction
+# re-encodes the wires of the database that it runs on, so this session writes no database: it writes
+# the edits, which a session of its own (eco_apply.tcl) makes on the routed database as it is.
 read_corners $corners
 read_db [file join $build 5_route.odb]
 set_dont_use [get_lib_cells $dont_use]
@@ -33,6 +36,10 @@ proc net_pins {} {
 
 # the edits keep every pin and every wire in place, which is checked after them
 set pins_before [net_pins]
+set masters_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 source [file join $root flow ctx_cache eco.tcl]
 set moved 0
 dict for {name pins} [net_pins] {
@@ -43,7 +50,28 @@ dict for {name pins} [net_pins] {
 if {$moved} {
     error "eco: the edits moved the pins of $moved nets, which this stage does not route again"
 }
-write_db [file join $build 5_3_eco.odb]
+
+# the edits, as the cells whose master changed
+set edits {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters_before $name]} {
+        error "eco: the edits added $name, which this stage does not place or route"
+    }
+    if {[dict get $masters_before $name] ne $master} {
+        lappend edits [list $name $master]
+    }
+}
+if {[llength [[ord::get_db_block] getInsts]] != [dict size $masters_before]} {
+    error "eco: the edits removed cells, which this stage does not route again"
+}
+set channel [open [file join $build 5_3_eco_edits.txt] w]
+foreach edit $edits {
+    puts $channel $edit
+}
+close $channel
+puts "eco: [llength $edits] cells change master"
 
 # timing at each corner on the unchanged wires
 report_corners [file join $reports eco_timing.txt]

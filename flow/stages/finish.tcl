@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] .. ctx_cache setup.tcl]
 source [file join $root flow lib database.tcl]
+source [file join $root flow lib wires.tcl]
 set_thread_count $threads
 
 read_cells SS
 read_db [file join $build 5_3_eco.odb]
+require_routed_shapes [file join $build 5_route.wires] "the final database"
 write_db [file join $build 6_final.odb]
 write_def [file join $build 6_final.def]
 exec klayout -zz -r [file join $root flow lib routed_picture.py] -rd layout=[file join $build 6_final.def] \
@@ -12,7 +14,8 @@ exec klayout -zz -r [file join $root flow lib routed_picture.py] -rd layout=[fil
 write_verilog [file join $build 6_final.v]
 write_verilog -include_pwr_gnd [file join $build 6_final_power.v]
 
-# parasitics with the kit's extraction rules
+# parasitics with the kit's extraction rules, after the database, the DEF and the netlists are
+# written, since the extraction re-encodes the wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
 write_spef [file join $build 6_final.spef]

@@ -51,6 +51,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports grt_congestion_repair.rpt]
 
+# the incremental route moves the wires of the nets whose cells the legaliser moved, and a net that
+# runs far to several loads can then break the slew limit at its far loads (537 ps at the enables of
+# a victim buffer entry's word gates in run tree-pass, against 58 ps at the driver); repair_design
+# sees them on the new routes, with a margin for the detailed route, and the buffers are routed in
+# a second incremental round
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $reports grt_congestion_slew.rpt]
+
 # the kit has no antenna rules, so this confirms that there is nothing to repair
 repair_antennas
 check_antennas -report_file [file join $reports grt_antennas.txt]

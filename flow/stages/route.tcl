@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. ctx_cache setup.tcl]
 source [file join $root flow lib database.tcl]
 source [file join $root flow lib checks.tcl]
+source [file join $root flow lib wires.tcl]
 set_thread_count $threads
 
 read_cells SS
@@ -17,3 +18,4 @@ global_connect
 check_placement -verbose
 check_antennas -report_file [file join $reports route_antennas.txt]
 write_db [file join $build 5_route.odb]
+record_routed_shapes [file join $build 5_route.wires]
