@@ -371,3 +371,15 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.047 (routed, 2 endpoints)
      - 0
      - 0 (detailed route)
+   * - tree-pass-eco2
+     - as tree-pass; the ECO and final stages of commit b59d941 on its
+       routed database (record eco-extraction)
+     - 12
+     - final layout; ``drc`` and ``lvs`` only
+     - 97,095 (routed)
+     - n/a
+     - -0.074 (flow's extraction, after the SLVT swap)
+     - -4.9 (flow's extraction)
+     - -0.050 (flow's extraction, 2 endpoints)
+     - n/a
+     - drc and lvs pass at sign-off (112 of 560 windows)

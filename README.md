@@ -90,9 +90,13 @@ above still holds. The changes and what the partial runs showed:
 - Run tree-pass took the designed clock tree to a final layout. Its sign-off run, which had not
   finished all checks when it was recorded, reads setup -75.0 ps at SS (145 endpoints, TNS
   -5.0 ns) and hold -51.6 ps at SS on two endpoints, against -185.4 ps and -192.4 ps in run
-  clean-pass. rtl and equiv pass on it. DRC and LVS find 18 shapes of the database missing from
-  the GDS and corner-spacing and via-enclosure markers that clean-pass did not have, whose cause
-  is not traced yet (record tree-pass). The design is not signed off.
+  clean-pass. rtl and equiv pass on it. DRC and LVS found 18 shapes of the database missing from
+  the GDS and corner-spacing and via-enclosure markers that clean-pass did not have. The cause was
+  the ECO stage, which wrote the database of the session that it had extracted, and the extraction
+  had dropped the router's 170,976 patch shapes. The stage now extracts in one session and edits
+  the untouched routed database in another, and the routed shapes are checked up to the final
+  stage. On the same routed database drc and lvs then pass (run tree-pass-eco2, record
+  eco-extraction). The design is not signed off.
 - Scan stitching no longer stitches a synchronizer's second stage twice (record ci).
 - The AXI master's write handshake is registered. Write-backs enter a two-entry write queue whose
   AW and W beats leave on their own handshakes, and the write response is registered before the
