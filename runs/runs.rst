@@ -383,3 +383,14 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.050 (flow's extraction, 2 endpoints)
      - n/a
      - drc and lvs pass at sign-off (112 of 560 windows)
+   * - queue-pass
+     - the AXI write queue, at commit b59d941 (record queue-pass)
+     - 12
+     - final layout and the whole sign-off (SIGNOFF OPEN)
+     - 83,695 (synthesis), 99,930 before detailed route
+     - 27,612 (global route)
+     - -0.110 (sign-off, SS)
+     - -2.42 (sign-off, SS)
+     - -0.021 (sign-off, SS), -0.016 at FF
+     - 0
+     - 0 (detailed route); drc and lvs pass at sign-off
