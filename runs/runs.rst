@@ -394,3 +394,15 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.021 (sign-off, SS), -0.016 at FF
      - 0
      - 0 (detailed route); drc and lvs pass at sign-off
+   * - release-1.0
+     - as queue-pass (record release-1.0)
+     - 12
+     - ``signoff run --release`` (SIGNOFF FAIL: slack, clocks, electrical)
+       and the hand-off views built and read back
+     - as queue-pass
+     - as queue-pass
+     - -0.110 (release run, SS)
+     - -2.42 (release run, SS)
+     - -0.021 (release run, SS)
+     - n/a
+     - drc and lvs pass in the release run
