@@ -184,8 +184,6 @@ Next steps
 
 These follow from the paths above and were not tried in this run:
 
-- Keep the ECO stage's swap off cells whose other paths have little hold
-  slack, such as registers that drive a scan path.
 - Place the hold buffers that the repair after the tree adds at the
   hold-critical load, not at a driver shared with a long setup path.
 - Put the branch buffer of ``clknet_3_5_0_clk`` among its loads, or split the
@@ -194,3 +192,44 @@ These follow from the paths above and were not tried in this run:
 - Give the P2 registers behind ``pipe.p2_gate`` a tap nearer the free
   registers' arrival, or move the tag compare's first stage ahead of the
   register.
+
+Probe queue-pass-eco3
+=====================
+
+After the release, the ECO stage's swap was made to keep a cell at its
+threshold when any of its outputs has less than 25 ps of hold slack at any
+corner (``flow/ctx_cache/eco.tcl``). It also counts the SLVT share without the
+filler cells, which the routed database holds and which had made the stage's
+own count 761,334 cells. The ECO and final stages and ``signoff run --only
+slack,electrical`` were run again on run queue-pass's routed database, at four
+threads, in a separate build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - queue-pass (release 1.0)
+     - queue-pass-eco3
+   * - cells swapped to SLVT
+     - 2,232
+     - 1,777 (663 picks kept for their hold slack)
+   * - setup at SS, func
+     - -110.3 ps, 73 endpoints, TNS -2.42 ns
+     - -114.6 ps, 81 endpoints, TNS -2.83 ns
+   * - hold at SS
+     - -20.7 ps, 6 endpoints
+     - -7.1 ps, 5 endpoints
+   * - hold at TT
+     - -13.2 ps, 7 endpoints
+     - -8.2 ps, 6 endpoints
+   * - hold at FF
+     - -16.4 ps, 40 endpoints
+     - -16.4 ps, 37 endpoints
+
+The figures are the ECO stage's own report on the extracted wires. The
+sign-off run on the probe's final layout (``--only slack,electrical``) read
+the same within 0.1 ps: setup -114.58 ps, hold -7.09, -8.19 and -16.43 ps,
+and the same 46, 34 and 57 slew pins. The guard gives back
+4.3 ps of setup for 13.6 ps of hold at SS; the hold left at SS and TT is the
+repair's before any swap, and at FF the macro write data and scan paths that
+need hold buffers after route.

@@ -406,3 +406,15 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.021 (release run, SS)
      - n/a
      - drc and lvs pass in the release run
+   * - queue-pass-eco3
+     - as queue-pass; the ECO stage with the hold guard on its swap, on
+       run queue-pass's routed database (record queue-pass)
+     - 12
+     - final layout; ``slack`` and ``electrical`` only
+     - as queue-pass
+     - n/a
+     - -0.115 (sign-off, SS)
+     - -2.83 (sign-off, SS)
+     - -0.007 (sign-off, SS), -0.016 at FF
+     - n/a
+     - not run

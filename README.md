@@ -77,6 +77,11 @@ notes, section Open items, give every open item in full and what the passing che
   macro. Slew fails at the inputs of 16 clock leaf buffers on one clock net whose driver stands at
   one end of its loads. The next steps are named in record queue-pass. The ECO stage makes no
   sizing or hold buffers after route (record tree-pass).
+- After the release, the ECO stage's swap keeps a cell at its threshold when its outputs have less
+  than 25 ps of hold slack. On the routed database of run queue-pass (probe queue-pass-eco3, record
+  queue-pass) sign-off then reads hold -7.1 ps at SS and -8.2 ps at TT in place of -20.7 and
+  -13.2 ps, and setup -114.6 ps in place of -110.3 ps; FF hold stays at -16.4 ps. A `make signoff`
+  from this checkout therefore differs from release 1.0 in the ECO stage's swap.
 
 ## Targets
 
