@@ -157,6 +157,14 @@ Every failing item is on the pending list. The open items:
        ``fills.slots[1].data[181]_reg`` at 307.4 ps against a mean of
        376.3 ps; TT passes
 
+The worst setup path in sign-off, ``pipe.p2_read[228]_reg`` to
+``pipe.p3_line_load_reg``, is launched through ``clknet_3_5_0_clk``: the
+leaf buffer ``clkbuf_leaf_90_clk`` takes 197.2 ps behind that net's slow
+edge, and the launch register behind ``pipe.p2_gate.gate_9`` is clocked at
+472.4 ps against 307.3 ps at the capturing free register, 165 ps against
+the path. It carries no hold buffer; the hold buffer of section Global route
+is on the global route's worst path only.
+
 The flow's own routed timing agreed with sign-off: setup -110.3 ps and hold
 -20.7 ps at SS, -13.2 ps at TT and -16.4 ps at FF in both. ``drc`` (112 of 560
 windows) and ``lvs`` pass, and so do ``rtl`` and ``equiv``. The figures that
@@ -188,7 +196,7 @@ These follow from the paths above and were not tried in this run:
   hold-critical load, not at a driver shared with a long setup path.
 - Put the branch buffer of ``clknet_3_5_0_clk`` among its loads, or split the
   net, and bound the length of the tree's branch nets as the leaves are
-  bounded.
+  bounded. This net also sets the worst setup path's launch.
 - Give the P2 registers behind ``pipe.p2_gate`` a tap nearer the free
   registers' arrival, or move the tag compare's first stage ahead of the
   register.

@@ -71,8 +71,9 @@ notes, section Open items, give every open item in full and what the passing che
 - Slew is repaired once more after the last incremental global route, which cleared the clock-gate
   enables (537 ps in run tree-pass).
 - Setup (-110.3 ps at SS, 73 endpoints) fails on the tag compare from `pipe.p2_read` to
-  `pipe.p3_line_load_reg`, launched behind a clock gate about 100 ps after the capturing register
-  and slowed by a hold buffer that the repair after the tree put at the driver. Hold fails on a
+  `pipe.p3_line_load_reg`. Its launch clock passes the clock net `clknet_3_5_0_clk`, whose slow
+  input slew gives a leaf buffer 197 ps, and a clock gate, so it launches 165 ps after the capturing
+  register's clock. Hold fails on a
   scan path whose launch register the ECO swap made SLVT, and at FF on the write data of one data
   macro. Slew fails at the inputs of 16 clock leaf buffers on one clock net whose driver stands at
   one end of its loads. The next steps are named in record queue-pass. The ECO stage makes no
