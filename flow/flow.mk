@@ -110,7 +110,8 @@ check-flow-faults: $(FLOW_BUILD)/2_floorplan.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/3_place.odb FORCE
-	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/clock.tcl $(FLOW_SDC) $< flow/stages/cts.tcl,)
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/clock.tcl $(FLOW_SDC) $< flow/ctx_cache/clock.tcl \
+		flow/stages/cts.tcl,)
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp
 	$(OPENROAD) flow/stages/cts.tcl > $(FLOW_BUILD)/logs/4_cts.log 2>&1 \

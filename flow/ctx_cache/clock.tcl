@@ -136,6 +136,12 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints $func_sdc
 estimate_parasitics -placement
+
+# tree buffers left at one end of their loads, whose leaf buffers then see slow inputs
+lassign [relocate_branch_drivers 100 80 BUFx12_ASAP7_75t_L] moved relays
+puts "clock: $moved tree buffers moved to their loads, $relays relay buffers added"
+detailed_placement
+estimate_parasitics -placement
 puts "clock: [balance_free_registers clk -10 27] delay buffers taken out of the free registers' chain"
 estimate_parasitics -placement
 

@@ -517,3 +517,70 @@ proc split_long_clock_nets {limit cell} {
     }
     return $split
 }
+
+# a tree buffer that the builder placed on a macro is legalized to the macro's edge, which can leave
+# it at one end of its loads (clkbuf_3_5_0_clk of run queue-pass drove 15 leaf buffers from 100 um
+# away, at 172 ps of input slew at SS on placement's wire estimate); each driver whose loads see more
+# than the slew given moves to the middle of its loads, and where its own input wire then grows longer
+# than the relay length, a buffer is put half-way along it
+proc relocate_branch_drivers {slew relay cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set relay [expr {$relay * $dbu}]
+    set moved {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            continue
+        }
+        set sx 0
+        set sy 0
+        set count 0
+        set worst 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set inst [$iterm getInst]
+                lassign [$inst getLocation] x y
+                incr sx $x
+                incr sy $y
+                incr count
+                set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+                if {[llength $pin]} {
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+        }
+        if {$count < 2 || $worst <= $slew} {
+            continue
+        }
+        set source [$driver getInst]
+        lassign [$source getLocation] dx dy
+        set cx [expr {$sx / $count}]
+        set cy [expr {$sy / $count}]
+        $source setLocation $cx $cy
+        $source setPlacementStatus PLACED
+        lappend moved $source
+        puts [format "clock: %s moved from %.1f %.1f to %.1f %.1f, %d loads, input slew %.1f ps" [$source getName] \
+            [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] \
+            $count $worst]
+    }
+    set relays 0
+    foreach inst $moved {
+        set parent [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$parent eq "NULL"} {
+            continue
+        }
+        lassign [[$parent getInst] getLocation] px py
+        lassign [$inst getLocation] x y
+        if {abs($px - $x) + abs($py - $y) > $relay} {
+            incr relays
+            insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/A] \
+                -location [list [expr {($px + $x) / 2.0 / $dbu}] [expr {($py + $y) / 2.0 / $dbu}]] \
+                -buffer_name clkbuf_relay_$relays -net_name clknet_relay_$relays
+        }
+    }
+    return [list [llength $moved] $relays]
+}
