@@ -418,3 +418,41 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.007 (sign-off, SS), -0.016 at FF
      - n/a
      - not run
+   * - relay-pass
+     - as queue-pass; the clock tree buffers left at one end of their loads
+       moved to them, at commit 99a4ab8, restarted from run queue-pass's
+       placement (record relay-pass)
+     - 12
+     - final layout and the whole sign-off (SIGNOFF OPEN)
+     - 99,349 in the final layout
+     - 27,550 (global route)
+     - -0.103 (sign-off, SS)
+     - -1.41 (sign-off, SS)
+     - -0.007 (sign-off, func, FF), -0.019 in shift at FF
+     - 0
+     - 0 (detailed route); drc and lvs pass at sign-off
+   * - queue-pass-eco-insert
+     - as queue-pass; hold delay cells placed and routed by the ECO stage on
+       run queue-pass's routed database (record relay-pass)
+     - 12
+     - ECO stage, stopped in its detailed route, which routed the whole block
+       again
+     - as queue-pass
+     - n/a
+     - -0.115 (flow's extraction, SS)
+     - -2.83 (flow's extraction, SS)
+     - +0.005 (flow's extraction, before the route)
+     - n/a
+     - not run
+   * - relay-pass-grt-skew
+     - as relay-pass; useful skew and hold last at global route, from run
+       relay-pass's tree database (record relay-pass)
+     - 12
+     - global route, three forms, each stopped at a repair with EST-0104
+     - as relay-pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run

@@ -374,7 +374,11 @@ def targets(run, kind):
         gates = netlist_text(netlist.get(name, ()))
         return f"{number(figure('bench_' + name))} on the RTL, {gates} on the final netlist"
 
-    hold = ", ".join(f"{figure(f'hold_slack_func_{corner}_ns') * 1000:.1f} ps at {corner}" for corner in ("SS", "TT", "FF"))
+    # each mode's hold, since the scan paths that only shift times can set the worst figure
+    hold = "; ".join(
+        f"{mode} " + ", ".join(f"{figure(f'hold_slack_{mode}_{corner}_ns') * 1000:.1f} ps at {corner}"
+                               for corner in ("SS", "TT", "FF"))
+        for mode in ("func", "shift"))
     layers = [name[12:-3] for name, value in run.report["figures"].items()
               if name.startswith("wire_length_M") and value > 0]
     ir = {rail: run.item("ir", f"drop/{rail}")["text"].split()[0] for rail in ("VDD", "VSS")}
