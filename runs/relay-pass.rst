@@ -102,6 +102,23 @@ repair and the step. The cause in the tool was not found, and the step is not
 in the flow. The figures of the step after its own incremental round were not
 reached in the stage.
 
+Hold repair under the shift constraints
+---------------------------------------
+
+After the sign-off run had shown the shift misses, the global route stage was
+given a second hold repair under the shift constraints (``scan_en`` and
+``scan_mode`` at 1, which opens the scan inputs' gates), with the same 5 ps
+margin, and a report of hold under them at the end. From this run's tree
+database, at six threads beside a CI run, it found nothing to repair::
+
+   [INFO RSZ-0033] No hold violations found.
+
+and the stage's figures equalled this run's (setup -123.2 ps, hold +2.8 ps in
+func), with hold under the shift constraints at +4.2 ps. On the global
+route's wires the scan inputs' paths pass; they lose more than 20 ps from
+there to sign-off's extracted wires (-19.4 ps at FF). The repair with its 5 ps
+margin changes nothing, and it is not in the flow.
+
 Stages
 ======
 
@@ -274,8 +291,10 @@ The step that moves port registers to leaves near the mean moved 11 of them.
 Next steps
 ==========
 
-- Repair hold with ``scan_en`` at 1 as well as at 0, so that the scan inputs'
-  paths to their chains are repaired.
+- Give the scan inputs' paths to their chains the hold that the route and
+  the extraction take from them (over 20 ps, above), for example a larger
+  margin in a hold repair under the shift constraints, whose setup slack is a
+  whole shift cycle.
 - Find why the global route stage's next repair stops with EST-0104 after
   the useful-skew step (above), or make the step at the tree stage.
 - Move the fill queue's data registers later and the write queue's line

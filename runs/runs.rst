@@ -456,3 +456,15 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - n/a
      - n/a
      - not run
+   * - relay-pass-grt-shift-hold
+     - as relay-pass; a second hold repair under the shift constraints at
+       global route, from run relay-pass's tree database (record relay-pass)
+     - 12
+     - global route; nothing to repair
+     - as relay-pass
+     - 27,550 (global route)
+     - -0.123 (global route, SS)
+     - -3.28 (global route, SS)
+     - +0.003 in func, +0.004 in shift (global route)
+     - 0
+     - not run
