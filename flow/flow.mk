@@ -154,7 +154,7 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.stamp
 	@grep -E "^(eco_apply|wires):" $(FLOW_BUILD)/logs/5_3_eco_apply.log
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_3_eco.odb FORCE
-	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/wires.tcl $(FLOW_BUILD)/5_route.wires $< \
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/wires.tcl $(FLOW_BUILD)/5_3_eco.wires $< \
 		flow/stages/finish.tcl flow/lib/routed_picture.py,)
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.stamp

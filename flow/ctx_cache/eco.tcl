@@ -1,3 +1,62 @@
+# The registers on paths from and to the ports of clk, whose clock must stay near the mean arrival.
+# Their clock latencies are read first, as the port budgets count them, before any edit: once the
+# constraints had been read with the extracted wires loaded, the timer's latencies of the free
+# registers read 16 ps early (a mean of 354.1 ps against 370.4 ps at sign-off on run relay-pass's
+# layout). The threshold swaps below do not move them.
+proc clock_port_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+set port_clock_pins {}
+set port_pin_names [dict create]
+foreach inst [port_registers {req* rsp* axi_*}] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [clock_port_of $iterm] eq "clk"} {
+        set pin [get_pins [$inst getName]/CLK]
+        lappend port_clock_pins $pin
+        dict set port_pin_names [get_full_name $pin] 1
+    }
+}
+# each port register's clock latency at SS as the port budgets count it (midway between early and
+# late, from the helper that the constraints source), and their mean
+proc port_latencies {} {
+    global port_pin_names
+    set found [dict create]
+    lassign [::clock_arrival::measure clk] name pins means
+    dict for {pin corners} $pins {
+        set full [get_full_name $pin]
+        if {[dict exists $port_pin_names $full]} {
+            dict set found $full [expr {[dict get $corners SS] * 1e12}]
+        }
+    }
+    if {[dict size $found] != [dict size $port_pin_names]} {
+        error "eco: [dict size $found] of [dict size $port_pin_names] port registers have a clock latency"
+    }
+    return $found
+}
+set port_names [lmap pin $port_clock_pins {get_full_name [get_cells -of_objects $pin]}]
+set latencies [port_latencies]
+set mean [mean [dict values $latencies]]
+puts [format "eco: %d port registers of clk, mean latency %.1f ps at SS" [llength $port_clock_pins] $mean]
+
 # clock tree cells, clock gates and clock nets stay as built
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -91,12 +150,357 @@ for {set round 1} {$round <= 6 && $room > 0} {incr round} {
 }
 puts "eco: $swapped cells swapped to SLVT, $kept_for_hold picks kept for their hold slack"
 
-# sizing and hold buffers are not made here, because the detailed route of the nets that they change
-# did not complete on this design: an incremental route broke the connectivity of 3,087 routed nets
-# (checkConnectivity), and within the timer's session it outgrew the machine's memory
+# the timer is brought up to date with the cells inserted so far by reading the mode's constraints
+# again, which finds the clock network anew (without it, registers behind a newly inserted clock
+# cell read far off, -525 ps of setup after the first round on run relay-pass's layout). In shift the
+# scan enable also holds the clock gates' test enable at 1, and the timer then passes no clock edge
+# through them (sign-off times them): their test enable pins are held at 0 instead, which keeps the
+# clock through them as in func and leaves the scan inputs' gates and the flip-flops' scan select
+# as in shift.
+set gate_test_held 0
+proc time_mode {mode} {
+    global func_sdc shift_sdc gate_test_held
+    set test_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
+    if {$gate_test_held} {
+        unset_case_analysis $test_pins
+        set gate_test_held 0
+    }
+    read_constraints [dict get [list func $func_sdc shift $shift_sdc] $mode]
+    if {$mode eq "shift"} {
+        # (the timer warns that the value differs from the one propagated from the scan enable)
+        set_case_analysis 0 $test_pins
+        set gate_test_held 1
+    }
+}
 
-# the clock tree is released again
+# The clock tree is released for the cells that follow, which the apply session places and routes.
+# Each is written with the pins that it takes, and the apply session puts it in front of those pins
+# again, in the same order, so that a chain is rebuilt as decided. Nets that a cell splits lose their
+# extracted wires here, so what follows each insertion reads those nets without wire until the
+# sign-off run extracts them again; every cell is therefore placed beside the pins that it drives.
 foreach object $held {
     $object setDoNotTouch 0
 }
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+proc pin_place {pin} {
+    global dbu
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+proc insert_before {pins cell name {location {}}} {
+    global inserted inserted_nets
+    set sx 0.0
+    set sy 0.0
+    set loads {}
+    foreach pin $pins {
+        lassign [pin_place $pin] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    set x [expr {$sx / [llength $pins]}]
+    set y [expr {$sy / [llength $pins]}]
+    if {[llength $location]} {
+        lassign $location x y
+    }
+    set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+    set old [$iterm getNet]
+    lappend inserted_nets [$old getName]
+    set number [expr {[llength $inserted] + 1}]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name ${name}_$number \
+        -net_name ${name}_net_$number
+    # the command appends a number of its own to both names
+    set net [$iterm getNet]
+    if {[$old getSigType] eq "CLOCK"} {
+        $net setSigType CLOCK
+    }
+    lappend inserted [list [[[$net getFirstOutput] getInst] getName] $cell $x $y [$net getName] {*}$loads]
+}
+set inserted {}
+set inserted_nets {}
+
+# the room that a register leaves for its clock to come later: the setup slack of the paths that it
+# launches and the hold slack of its data pins (the scan input's hold is left to the hold cells
+# below, since its setup slack is a whole shift cycle)
+proc clock_room {name} {
+    set room 1e9
+    foreach output [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set value [get_property $output slack_max]
+        if {$value ne ""} {
+            set room [expr {min($room, $value)}]
+        }
+    }
+    foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        if {[get_property $input lib_pin_name] in {CLK SI SE}} {
+            continue
+        }
+        set value [get_property $input slack_min]
+        if {$value ne ""} {
+            set room [expr {min($room, $value)}]
+        }
+    }
+    return $room
+}
+
+# Delay cells at clock pins, with their delay at SS measured on the first register that takes each.
+# A cell serves only while its clock pin slew stays within the slew allowed here at SS (the
+# specification's 60 ps clock pin slew holds at TT, about 1.4 times faster).
+set clock_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+set clock_cell_slew 75.0
+# (first figures measured at global route in run relay-pass's probe, replaced by each cell's first use)
+set clock_cell_delay [dict create BUFx2_ASAP7_75t_L 27.3 HB1xp67_ASAP7_75t_L 29.3 HB2xp67_ASAP7_75t_L 42.5 \
+    HB3xp67_ASAP7_75t_L 56.4]
+set clock_cell_measured [dict create]
+proc pick_clock_cell {need room} {
+    global clock_cells clock_cell_delay
+    # the shortest delay that meets the need within the room, else the longest within the room
+    set pick ""
+    foreach cell $clock_cells {
+        set delay [dict get $clock_cell_delay $cell]
+        if {$delay > $room} {
+            break
+        }
+        set pick $cell
+        if {$delay >= $need} {
+            break
+        }
+    }
+    return $pick
+}
+proc delay_clock_pin {clock cell name} {
+    global clock_cell_delay clock_cell_slew clock_cell_measured
+    set before [get_property $clock arrival_max_rise]
+    insert_before [list $clock] $cell $name
+    set delay [expr {[get_property $clock arrival_max_rise] - $before}]
+    set slew [get_property $clock slew_max]
+    if {![dict exists $clock_cell_measured $cell]} {
+        dict set clock_cell_measured $cell 1
+        dict set clock_cell_delay $cell $delay
+        puts [format "eco: %s delays a clock pin by %.1f ps at SS" $cell $delay]
+    }
+    if {$slew > $clock_cell_slew} {
+        error [format "eco: %s gives %s a clock pin slew of %.1f ps" $cell [get_full_name $clock] $slew]
+    }
+    return $delay
+}
+
+# Slew: a net whose far loads see more than the limit, less a margin for the new route, drives them
+# through a buffer of their own at their middle. In run relay-pass these were the clock gates'
+# scan-enable pins at the far end of a 170 um enable net (362 ps against 320 ps). The clock pins
+# alike, against the clock pin slew: three registers 30 um from their leaf buffer read 106.6 ps at
+# TT there, where the leaf's other loads read under 21 ps.
+set slew_margin 20.0
+set slew_split 0.5
+set clock_slew_bar 70.0
+proc split_slow_loads {limit split cell name clock_only} {
+    set clock_pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+        dict set clock_pins [get_full_name $pin] 1
+    }
+    set nets [dict create]
+    foreach pin [expr {$clock_only ? [all_registers -clock_pins] : [get_pins -hierarchical *]}] {
+        if {!$clock_only && ([get_property $pin direction] ne "input"
+                || [dict exists $clock_pins [get_full_name $pin]])} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit} {
+            continue
+        }
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    set count 0
+    foreach net_name [dict keys $nets] {
+        # every load of the net that reads over the split share of the limit goes behind the buffer
+        set far {}
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $split * $limit} {
+                lappend far $pin
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+        # the buffer stands halfway from the nearest of those loads to their middle, so that the
+        # wire to it stays short of the old far end
+        set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            error "eco: $net_name has no single driving pin"
+        }
+        lassign [pin_place $driver] dx dy
+        set cx 0.0
+        set cy 0.0
+        set nearest {}
+        foreach pin $far {
+            lassign [pin_place $pin] x y
+            set cx [expr {$cx + $x / [llength $far]}]
+            set cy [expr {$cy + $y / [llength $far]}]
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $x $y]
+            }
+        }
+        lassign $nearest distance nx ny
+        insert_before $far $cell $name [list [expr {($nx + $cx) / 2}] [expr {($ny + $cy) / 2}]]
+        incr count
+        puts [format "eco: %s: %d loads over %.0f ps, worst %.1f ps, behind a %s" $net_name [llength $far] \
+            [expr {$split * $limit}] $worst $cell]
+    }
+    return $count
+}
+
+# 1. slew on the far loads of data nets, and at clock pins
+set slew_limit 320.0
+set split [split_slow_loads [expr {$slew_limit - $slew_margin}] $slew_split BUFx4_ASAP7_75t_L eco_slew 0]
+set split_clock [split_slow_loads $clock_slew_bar 0.8 BUFx4f_ASAP7_75t_L eco_clock_slew 1]
+time_mode func
+puts [format "eco: %d nets and %d clock nets split for slew, setup %.1f ps, hold %.1f ps" $split $split_clock \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# 2. port registers clocked further before the mean than the bar less a margin take a delay cell at
+# their clock pin, where their own paths leave room (in run relay-pass the fill queue's gated data
+# registers, 58.2 ps before the mean against 56 ps); none can be clocked earlier here, so the late
+# ones are only counted
+set port_bar 56.0
+set port_margin 8.0
+set port_moved 0
+set port_kept 0
+set port_late 0
+dict for {pin_name arrival} $latencies {
+    set pin [get_pins $pin_name]
+    if {$arrival > $mean + $port_bar - $port_margin} {
+        incr port_late
+    }
+    set need [expr {$mean - ($port_bar - $port_margin) - $arrival}]
+    if {$need <= 0} {
+        continue
+    }
+    set room [expr {[clock_room [get_full_name [get_cells -of_objects $pin]]] - 5.0}]
+    set cell [pick_clock_cell $need $room]
+    if {$cell eq ""} {
+        incr port_kept
+        continue
+    }
+    delay_clock_pin $pin $cell eco_port
+    incr port_moved
+}
+time_mode func
+puts [format "eco: %d early port registers take a delay cell, %d lack room, %d late" $port_moved $port_kept \
+    $port_late]
+
+# 3. useful skew: a register that misses setup at its data pin gets its clock later by a delay cell
+# at its clock pin, three at most, where its own paths leave room; port registers keep their clock
+set skew_margin 10.0
+set skewed 0
+set skew_kept 0
+set skew_count [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+    set late {}
+    foreach path [find_timing_paths -path_delay max -slack_max $skew_margin -group_path_count 100000 \
+            -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {![llength $cell]} {
+            continue
+        }
+        lappend late [list [get_full_name $cell] [get_property $path slack]]
+    }
+    set done [dict create]
+    set added 0
+    foreach entry $late {
+        lassign $entry name slack
+        set clock [get_pins -quiet $name/CLK]
+        if {![llength $clock] || [dict exists $done $name] || $name in $port_names
+                || ([dict exists $skew_count $name] && [dict get $skew_count $name] >= 3)} {
+            continue
+        }
+        dict set done $name 1
+        set room [expr {[clock_room $name] - $skew_margin}]
+        set cell [pick_clock_cell [expr {$skew_margin - $slack}] $room]
+        if {$cell eq ""} {
+            incr skew_kept
+            continue
+        }
+        delay_clock_pin $clock $cell eco_skew
+        dict incr skew_count $name
+        incr added
+    }
+    incr skewed $added
+    time_mode func
+    puts [format "eco: useful skew round %d, %d delay cells, setup %.1f ps, hold %.1f ps" $round $added \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {!$added} {
+        break
+    }
+}
+puts "eco: useful skew on [dict size $skew_count] registers with $skewed cells, $skew_kept picks without room"
+
+# 4. hold, in each mode: each endpoint under the goal at any corner gets one of the kit's delay cells
+# in front of its pin, where the setup slack of the pin in both modes leaves room (the functional
+# slack as read before the rounds, less the delay cells added since), in rounds. The
+# shift mode opens the scan inputs' gates to the first register of each chain, which the functional
+# constraints never time (-19.4 ps at FF in run relay-pass).
+set hold_goal 10.0
+set setup_room 30.0
+set func_setup [dict create]
+foreach pin [all_registers -data_pins] {
+    dict set func_setup [get_full_name $pin] [get_property $pin slack_max]
+}
+proc repair_hold {mode} {
+    time_mode $mode
+    global hold_goal setup_room func_setup
+    set skipped 0
+    set total 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set picks {}
+        foreach path [find_timing_paths -path_delay min -slack_max $hold_goal -group_path_count 100000 \
+                -endpoint_path_count 1] {
+            lappend picks [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+        }
+        set added 0
+        foreach pick $picks {
+            lassign $pick name slack
+            set pin [get_pins $name]
+            set setup [get_property $pin slack_max]
+            if {[dict exists $func_setup $name] && [dict get $func_setup $name] ne ""} {
+                set setup [expr {$setup eq "" ? [dict get $func_setup $name] : min($setup, [dict get $func_setup $name])}]
+            }
+            # the longer cell where the miss is large and the setup slack allows it
+            set cell HB1xp67_ASAP7_75t_L
+            if {$hold_goal - $slack > 12.0 && $setup ne "" && $setup >= $setup_room + 10.0} {
+                set cell HB2xp67_ASAP7_75t_L
+            }
+            if {$setup eq "" || $setup < $setup_room} {
+                incr skipped
+                continue
+            }
+            insert_before [list $pin] $cell eco_hold_$mode
+            if {[dict exists $func_setup $name] && [dict get $func_setup $name] ne ""} {
+                dict set func_setup $name [expr {[dict get $func_setup $name] - ($cell eq "HB1xp67_ASAP7_75t_L" ? 25.0 : 36.0)}]
+            }
+            incr added
+        }
+        incr total $added
+        time_mode $mode
+        puts [format "eco: %s hold round %d, %d delay cells, hold %.1f ps, setup %.1f ps" $mode $round $added \
+            [sta::worst_slack -min] [sta::worst_slack -max]]
+        if {!$added} {
+            break
+        }
+    }
+    puts "eco: $mode hold: $total delay cells, $skipped picks left for their setup slack"
+}
+repair_hold func
+time_mode shift
+set probe [lindex [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"] 0]
+puts [format "eco: shift: clock gate test enable %s at %s, scan input gate output %s, hold %.1f ps" \
+    [get_full_name $probe] [sta::pin_sim_logic_value $probe] [sta::pin_sim_logic_value [get_pins scan_in_gate_0/Y]] \
+    [sta::worst_slack -min]]
+repair_hold shift
+time_mode func
 report_vt_share [file join $reports eco_vt.txt]

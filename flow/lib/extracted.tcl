@@ -1,11 +1,8 @@
 # the kit's extraction rules, one set for every corner, as at sign-off
-proc extract_corners {spef} {
-    global kit corners
+proc extract_wires {spef} {
+    global kit
     extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
     write_spef $spef
-    foreach corner $corners {
-        read_spef -corner $corner $spef
-    }
 }
 
 proc report_corners {path} {
@@ -33,12 +30,12 @@ proc report_corners {path} {
     }
 }
 
-# the port budgets count from the register nearest the mean clock arrival, which is chosen when the
-# constraints are read, so the extracted wires are loaded first; they are read again afterwards
-# because the timer keeps the reduced models of the nets that the constraints measured
+# the constraints first and then the extracted wires of each corner, in the order of the sign-off
+# run: read the other way round, the timer's clock latencies of the free registers came out 16 ps
+# early (the port registers' mean at SS 354.1 ps against 370.4 ps at sign-off on run relay-pass's
+# layout)
 proc time_extracted {spef path} {
     global corners func_sdc
-    extract_corners $spef
     set ::clock_tree_built 1
     read_constraints $func_sdc
     foreach corner $corners {

@@ -14,6 +14,7 @@ set_dont_use [get_lib_cells $dont_use]
 set_parasitics
 define_process_corner -ext_model_index 0 X
 
+extract_wires [file join $build 5_3_eco_routed.spef]
 time_extracted [file join $build 5_3_eco_routed.spef] [file join $reports eco_before.txt]
 
 # each net by its pins and their cells' places and widths
@@ -40,15 +41,32 @@ set masters_before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+set inserted {}
+set inserted_nets {}
 source [file join $root flow ctx_cache eco.tcl]
+
+# only the nets that the inserted cells split may change their pins; the apply session routes them again
+set held_nets [dict create]
+foreach name [concat $inserted_nets [lmap cell $inserted {lindex $cell 4}]] {
+    dict set held_nets $name 1
+}
 set moved 0
 dict for {name pins} [net_pins] {
+    if {[dict exists $held_nets $name]} {
+        continue
+    }
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        incr moved
+        if {[incr moved] <= 5} {
+            puts "eco: net $name moved its pins"
+        }
     }
 }
 if {$moved} {
     error "eco: the edits moved the pins of $moved nets, which this stage does not route again"
+}
+set inserted_names [dict create]
+foreach cell $inserted {
+    dict set inserted_names [lindex $cell 0] 1
 }
 
 # the edits, as the cells whose master changed
@@ -57,21 +75,27 @@ foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {![dict exists $masters_before $name]} {
-        error "eco: the edits added $name, which this stage does not place or route"
+        if {![dict exists $inserted_names $name]} {
+            error "eco: the edits added $name, which this stage does not place or route"
+        }
+        continue
     }
     if {[dict get $masters_before $name] ne $master} {
         lappend edits [list $name $master]
     }
 }
-if {[llength [[ord::get_db_block] getInsts]] != [dict size $masters_before]} {
+if {[llength [[ord::get_db_block] getInsts]] != [dict size $masters_before] + [llength $inserted]} {
     error "eco: the edits removed cells, which this stage does not route again"
 }
 set channel [open [file join $build 5_3_eco_edits.txt] w]
 foreach edit $edits {
     puts $channel $edit
 }
+foreach cell $inserted {
+    puts $channel [concat insert $cell]
+}
 close $channel
-puts "eco: [llength $edits] cells change master"
+puts "eco: [llength $edits] cells change master, [llength $inserted] cells inserted"
 
 # timing at each corner on the unchanged wires
 report_corners [file join $reports eco_timing.txt]

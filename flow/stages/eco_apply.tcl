@@ -1,5 +1,8 @@
 # Makes the ECO stage's edits on the routed database, which no extraction has touched, and writes
-# the database of the stage. The edits change masters of the same footprint and pins only.
+# the database of the stage. Threshold swaps keep their footprint and pins, so their wires stay as
+# routed; inserted cells (hold delay cells, and delay cells at clock pins for useful skew) are placed
+# beside the pins that they take, and the nets that they split
+# are routed again, globally and in detail, while every other wire stays as routed.
 source [file join [file dirname [info script]] .. ctx_cache setup.tcl]
 source [file join $root flow lib database.tcl]
 source [file join $root flow lib wires.tcl]
@@ -12,9 +15,20 @@ require_routed_shapes [file join $build 5_route.wires] "the routed database"
 set block [ord::get_db_block]
 set channel [open [file join $build 5_3_eco_edits.txt]]
 set edits 0
+set inserts {}
 foreach line [split [string trim [read $channel]] \n] {
     if {$line eq ""} {
         continue
+    }
+    if {[lindex $line 0] eq "insert"} {
+        if {[llength $line] < 7} {
+            error "eco_apply: unreadable insert line '$line'"
+        }
+        lappend inserts [lrange $line 1 end]
+        continue
+    }
+    if {[llength $line] != 2} {
+        error "eco_apply: unreadable edit line '$line'"
     }
     lassign $line name master_name
     set inst [$block findInst $name]
@@ -33,8 +47,97 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 puts "eco_apply: $edits cells changed master"
-
 require_routed_shapes [file join $build 5_route.wires] "the edited database"
+
+if {[llength $inserts]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers 0.25
+    remove_fillers
+    global_route -start_incremental
+
+    # each cell in front of its pins, in the order decided, so that a chain is rebuilt as decided
+    set touched {}
+    set new {}
+    foreach insert $inserts {
+        set loads [lassign $insert name cell x y net_name]
+        set pins {}
+        set old ""
+        foreach load $loads {
+            lassign $load inst_name pin_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+                error "eco_apply: no pin $pin_name on $inst_name for $name"
+            }
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net eq "NULL" || ($old ne "" && $net ne $old)} {
+                error "eco_apply: the loads of $name are not on one net"
+            }
+            set old $net
+            lappend pins [get_pins $inst_name/$pin_name]
+        }
+        dict set touched [$old getName] 1
+        insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $net_name
+        # the command appends a number of its own to the names given
+        set net [[$inst findITerm $pin_name] getNet]
+        set buffer [[$net getFirstOutput] getInst]
+        if {[[$buffer getMaster] getName] ne $cell || $net eq $old} {
+            error "eco_apply: $inst_name/$pin_name is not driven by a new $cell"
+        }
+        if {[$old getSigType] eq "CLOCK"} {
+            $net setSigType CLOCK
+        }
+        dict set touched [$net getName] 1
+        lappend new [$buffer getName]
+    }
+
+    # only the new cells move into place
+    set locked {}
+    set new_names [dict create]
+    foreach name $new {
+        dict set new_names $name 1
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Every net loses its wires and is routed again in detail, on the route stage's guides and, for
+    # the nets that the new cells split, on guides of their own. A detailed route that kept the other
+    # wires still took up every net in its first pass and then stopped on a scan-enable pin that no
+    # inserted cell had touched (DRT-1231, no access point), and one that routed only the split nets
+    # left the others without guides when it took them up.
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt]
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+    }
+    puts "eco_apply: wires taken off $unrouted nets"
+    set drc_report [file join $reports eco_route_drc.rpt]
+    # as at the route stage, the markers that remain are reported and judged at sign-off
+    detailed_route -output_drc $drc_report -verbose 1
+    filler_placement [concat {*}[lmap vt $vt_flavours {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+    puts "eco_apply: [llength $inserts] cells inserted, [dict size $touched] nets routed again"
+}
+
 global_connect
 check_placement -verbose
+if {[llength $inserts]} {
+    check_antennas -report_file [file join $reports eco_antennas.txt]
+}
 write_db [file join $build 5_3_eco.odb]
+record_routed_shapes [file join $build 5_3_eco.wires]

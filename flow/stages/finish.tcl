@@ -5,7 +5,7 @@ set_thread_count $threads
 
 read_cells SS
 read_db [file join $build 5_3_eco.odb]
-require_routed_shapes [file join $build 5_route.wires] "the final database"
+require_routed_shapes [file join $build 5_3_eco.wires] "the final database"
 write_db [file join $build 6_final.odb]
 write_def [file join $build 6_final.def]
 exec klayout -zz -r [file join $root flow lib routed_picture.py] -rd layout=[file join $build 6_final.def] \
