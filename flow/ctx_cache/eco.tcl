@@ -1,8 +1,6 @@
 # The registers on paths from and to the ports of clk, whose clock must stay near the mean arrival.
-# Their clock latencies are read first, as the port budgets count them, before any edit: once the
-# constraints had been read with the extracted wires loaded, the timer's latencies of the free
-# registers read 16 ps early (a mean of 354.1 ps against 370.4 ps at sign-off on run relay-pass's
-# layout). The threshold swaps below do not move them.
+# Their clock latencies are read first, as the port budgets count them, before any edit (the
+# threshold swaps below do not move them).
 proc clock_port_of {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -36,11 +34,13 @@ foreach inst [port_registers {req* rsp* axi_*}] {
     }
 }
 # each port register's clock latency at SS as the port budgets count it (midway between early and
-# late, from the helper that the constraints source), and their mean
+# late, from the helper that the constraints source), and the mean over every register of clk, from
+# which the budgets count and against which the port registers are held
 proc port_latencies {} {
     global port_pin_names
     set found [dict create]
     lassign [::clock_arrival::measure clk] name pins means
+    set ::clock_mean [expr {[dict get $means SS] * 1e12}]
     dict for {pin corners} $pins {
         set full [get_full_name $pin]
         if {[dict exists $port_pin_names $full]} {
@@ -54,8 +54,9 @@ proc port_latencies {} {
 }
 set port_names [lmap pin $port_clock_pins {get_full_name [get_cells -of_objects $pin]}]
 set latencies [port_latencies]
-set mean [mean [dict values $latencies]]
-puts [format "eco: %d port registers of clk, mean latency %.1f ps at SS" [llength $port_clock_pins] $mean]
+set mean $clock_mean
+puts [format "eco: %d port registers of clk, their mean latency %.1f ps at SS, mean over the registers of clk %.1f ps" \
+    [llength $port_clock_pins] [mean [dict values $latencies]] $mean]
 
 # clock tree cells, clock gates and clock nets stay as built
 set held {}

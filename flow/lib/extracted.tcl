@@ -30,10 +30,7 @@ proc report_corners {path} {
     }
 }
 
-# the constraints first and then the extracted wires of each corner, in the order of the sign-off
-# run: read the other way round, the timer's clock latencies of the free registers came out 16 ps
-# early (the port registers' mean at SS 354.1 ps against 370.4 ps at sign-off on run relay-pass's
-# layout)
+# the constraints first and then the extracted wires of each corner, in the order of the sign-off run
 proc time_extracted {spef path} {
     global corners func_sdc
     set ::clock_tree_built 1

@@ -5,16 +5,14 @@ source [file join $root flow lib clock.tcl]
 source [file join $root flow lib extracted.tcl]
 set_thread_count $threads
 
-# This session times the routed layout on extracted wires and decides the edits. The extraction
-# re-encodes the wires of the database that it runs on, so this session writes no database: it writes
-# the edits, which a session of its own (eco_apply.tcl) makes on the routed database as it is.
+# This session times the routed layout on the wires that eco_extract.tcl extracted and decides the
+# edits. It writes no database: it writes the edits, which a session of its own (eco_apply.tcl)
+# makes on the routed database as it is.
 read_corners $corners
 read_db [file join $build 5_route.odb]
 set_dont_use [get_lib_cells $dont_use]
 set_parasitics
-define_process_corner -ext_model_index 0 X
 
-extract_wires [file join $build 5_3_eco_routed.spef]
 time_extracted [file join $build 5_3_eco_routed.spef] [file join $reports eco_before.txt]
 
 # each net by its pins and their cells' places and widths
