@@ -104,51 +104,67 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
-set room [expr {$cells / 4 - $slvt}]
+set slvt_room [expr {$cells / 4 - $slvt}]
 set swapped 0
-for {set round 1} {$round <= 6 && $room > 0} {incr round} {
-    set twins {}
-    set candidates {}
-    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || [catch {$iterm getInst} inst]
-                || [$inst isDoNotTouch]} {
-                continue
-            }
-            set name [[$inst getMaster] getName]
-            if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin]} {
-                continue
-            }
-            if {![dict exists $candidates [$inst getName]]} {
-                dict set candidates [$inst getName] [list $inst $twin $pin]
-            }
+# a cell that drives the clock, or one that this stage inserts, keeps its threshold
+proc is_clock_cell {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
         }
     }
-    # the hold slack is read after the paths are walked, since reading it retimes the design and
-    # the paths found before are then gone
-    dict for {name entry} $candidates {
-        lassign $entry inst twin pin
-        if {[hold_slack_of $pin] < $hold_margin} {
-            incr kept_for_hold
-            continue
+    return 0
+}
+proc swap_rounds {label target} {
+    global slvt_room hold_margin kept_for_hold swapped
+    for {set round 1} {$round <= 6 && $slvt_room > 0} {incr round} {
+        set twins {}
+        set candidates {}
+        foreach path [find_timing_paths -path_delay max -slack_max $target -group_path_count 100000 \
+                -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || [catch {$iterm getInst} inst]
+                    || [$inst isDoNotTouch] || [string match eco_* [$inst getName]] || [is_clock_cell $inst]} {
+                    continue
+                }
+                set name [[$inst getMaster] getName]
+                if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin]} {
+                    continue
+                }
+                if {![dict exists $candidates [$inst getName]]} {
+                    dict set candidates [$inst getName] [list $inst $twin $pin]
+                }
+            }
         }
-        dict set twins $name [list $inst $twin]
-    }
-    if {![dict size $twins]} {
-        break
-    }
-    dict for {name entry} $twins {
-        if {$room <= 0} {
+        # the hold slack is read after the paths are walked, since reading it retimes the design and
+        # the paths found before are then gone
+        dict for {name entry} $candidates {
+            lassign $entry inst twin pin
+            if {[hold_slack_of $pin] < $hold_margin} {
+                incr kept_for_hold
+                continue
+            }
+            dict set twins $name [list $inst $twin]
+        }
+        if {![dict size $twins]} {
             break
         }
-        lassign $entry inst twin
-        $inst swapMaster [[ord::get_db] findMaster $twin]
-        incr swapped
-        incr room -1
+        dict for {name entry} $twins {
+            if {$slvt_room <= 0} {
+                break
+            }
+            lassign $entry inst twin
+            $inst swapMaster [[ord::get_db] findMaster $twin]
+            incr swapped
+            incr slvt_room -1
+        }
+        puts [format "eco: %s swap round %d, %d cells to SLVT, setup %.1f ps" $label $round [dict size $twins] \
+            [sta::worst_slack -max]]
     }
-    puts [format "eco: swap round %d, %d cells to SLVT, setup %.1f ps" $round [dict size $twins] [sta::worst_slack -max]]
 }
+swap_rounds first 0
 puts "eco: $swapped cells swapped to SLVT, $kept_for_hold picks kept for their hold slack"
 
 # the timer is brought up to date with the cells inserted so far by reading the mode's constraints
@@ -441,6 +457,14 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "eco: useful skew on [dict size $skew_count] registers with $skewed cells, $skew_kept picks without room"
 
+# the threshold swap again, on the paths that the clock cells left under the margin: their launching
+# logic was not on a failing path in the first pass (in a trial on run relay-pass's layout the last
+# -19.5 ps ran from pipe.p2_control[25]_reg through LVT buffers and an OA211x2 of 110 ps)
+swap_rounds second $skew_margin
+time_mode func
+puts [format "eco: %d cells swapped to SLVT in all, setup %.1f ps, hold %.1f ps" $swapped [sta::worst_slack -max] \
+    [sta::worst_slack -min]]
+
 # 4. hold, in each mode: each endpoint under the goal at any corner gets one of the kit's delay cells
 # in front of its pin, where the setup slack of the pin in both modes leaves room (the functional
 # slack as read before the rounds, less the delay cells added since), in rounds. The
@@ -466,7 +490,12 @@ proc repair_hold {mode} {
         set added 0
         foreach pick $picks {
             lassign $pick name slack
-            set pin [get_pins $name]
+            # an output port's hold is the port budget's, which no cell here serves
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} {
+                incr skipped
+                continue
+            }
             set setup [get_property $pin slack_max]
             if {[dict exists $func_setup $name] && [dict get $func_setup $name] ne ""} {
                 set setup [expr {$setup eq "" ? [dict get $func_setup $name] : min($setup, [dict get $func_setup $name])}]
