@@ -468,3 +468,46 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - +0.003 in func, +0.004 in shift (global route)
      - 0
      - not run
+   * - relay-pass-eco-incremental
+     - as relay-pass; two hold delay cells at the scan inputs of chains 9 and
+       14, with a detailed route that kept every other wire and took the
+       route stage's guides off the nets that no cell split, on run
+       relay-pass's routed database (record eco-pass)
+     - 12
+     - ECO stage's detailed route, stopped by DRT-1231 half-way through its
+       first pass
+     - as relay-pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 924 at half of the first pass
+   * - eco-pass-trials
+     - as relay-pass; the ECO stage's decision session alone, in five trial
+       forms on run relay-pass's routed database (record eco-pass)
+     - 12
+     - ECO decision session; no route
+     - as relay-pass
+     - n/a
+     - -0.019 to -0.026 (flow's extraction, SS, before the route)
+     - n/a
+     - +0.0004 in func at FF (flow's extraction, before the route)
+     - n/a
+     - not run
+   * - eco-pass
+     - as relay-pass; the ECO stage with slew buffers, clock delay cells for
+       port registers and useful skew, a second threshold swap, hold cells in
+       func and shift and a second detailed route, at commit cf37ac8,
+       restarted from run relay-pass's routed database (record eco-pass)
+     - 12
+     - final layout and the whole sign-off (SIGNOFF FAIL on two pending rows
+       whose clock items now pass; slack and electrical open)
+     - 100,655 in the final layout
+     - 27,442 (final layout, cells and macros)
+     - -0.015 (sign-off, SS)
+     - -0.021 (sign-off, SS)
+     - -0.003 at FF in func and in shift, 1 endpoint each (sign-off)
+     - n/a
+     - 0 (ECO stage's detailed route); drc and lvs pass at sign-off
+

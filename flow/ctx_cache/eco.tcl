@@ -34,8 +34,8 @@ foreach inst [port_registers {req* rsp* axi_*}] {
     }
 }
 # each port register's clock latency at SS as the port budgets count it (midway between early and
-# late, from the helper that the constraints source), and the mean over every register of clk, from
-# which the budgets count and against which the port registers are held
+# late, from the sign-off procedures that the constraints source), and the mean over every register
+# of clk, from which the budgets count and against which the port registers are held
 proc port_latencies {} {
     global port_pin_names
     set found [dict create]
