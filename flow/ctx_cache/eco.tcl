@@ -236,10 +236,46 @@ proc insert_before {pins cell name {location {}}} {
     if {[$old getSigType] eq "CLOCK"} {
         $net setSigType CLOCK
     }
+    estimate_wire $old
+    estimate_wire $net
     lappend inserted [list [[[$net getFirstOutput] getInst] getName] $cell $x $y [$net getName] {*}$loads]
 }
 set inserted {}
 set inserted_nets {}
+
+# A net that a cell splits, and the net that the cell drives, have no extracted wire until the
+# sign-off run; each is given the wire capacitance of its pins' half perimeter at the mean
+# capacitance per length of run eco-pass's extraction (172.6 pF on 959,046 um of wire). Without it,
+# the clock of registers behind a new slew buffer read early, and a scan input's hold that read over
+# the goal here came to -3.1 ps at FF after the new route.
+set wire_cap_per_um 0.18
+proc estimate_wire {net} {
+    global dbu wire_cap_per_um
+    set xs {}
+    set ys {}
+    set pin ""
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$pin eq "" || [llength $xs] < 2} {
+        return
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set length [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+    set_load [expr {$length * $wire_cap_per_um}] [get_nets -of_objects $pin]
+}
 
 # the room that a register leaves for its clock to come later: the setup slack of the paths that it
 # launches and the hold slack of its data pins (the scan input's hold is left to the hold cells
@@ -308,10 +344,11 @@ proc delay_clock_pin {clock cell name} {
 
 # Slew: a net whose far loads see more than the limit, less a margin for the new route, drives them
 # through a buffer of their own at their middle. In run relay-pass these were the clock gates'
-# scan-enable pins at the far end of a 170 um enable net (362 ps against 320 ps). The clock pins
+# scan-enable pins at the far end of a 170 um enable net (362 ps against 320 ps). The margin is 40 ps:
+# in run eco-pass a 70-load net that read under 300 ps here came to 338.7 ps at FF after the new route. The clock pins
 # alike, against the clock pin slew: three registers 30 um from their leaf buffer read 106.6 ps at
 # TT there, where the leaf's other loads read under 21 ps.
-set slew_margin 20.0
+set slew_margin 40.0
 set slew_split 0.5
 set clock_slew_bar 70.0
 proc split_slow_loads {limit split cell name clock_only} {
@@ -465,6 +502,134 @@ time_mode func
 puts [format "eco: %d cells swapped to SLVT in all, setup %.1f ps, hold %.1f ps" $swapped [sta::worst_slack -max] \
     [sta::worst_slack -min]]
 
+# 3b. sizing: the cells on the paths still under the margin try the stronger cells of their function
+# and threshold, and keep the one that gives the path's endpoint the most slack without lowering the
+# worst slack. In run eco-pass the last -14.6 ps ran from misses.replay_epoch_reg through about
+# 1,050 ps of SLVT logic whose gates drive up to 21 fF at 100 ps of slew, where the capture register's
+# own paths left no room for more skew. The resizer's own sizing (repair_timing -sequence sizeup)
+# stopped with signal 11 in the global router's callback on this database. The apply session places
+# each cell of another width anew.
+# (a trial takes about 0.6 s on this block: two rounds of the 40 worst paths, and only the stages
+# of 30 ps and more, keep the step near 20 minutes)
+set size_stage 30.0
+set size_verbose 1
+proc stronger_cells {master_name} {
+    global dont_use
+    if {![regexp {^([A-Z0-9]+?)x(\d+)(p\d+)?(f?)_ASAP7_75t_([A-Z]+)$} $master_name -> base whole frac f vt]} {
+        return {}
+    }
+    set drive [expr {double($whole) + ($frac eq "" ? 0.0 : double("0.[string range $frac 1 end]"))}]
+    set found {}
+    foreach lib_cell [get_lib_cells *x*_ASAP7_75t_$vt] {
+        set name [get_name $lib_cell]
+        if {![regexp {^([A-Z0-9]+?)x(\d+)(p\d+)?(f?)_ASAP7_75t_([A-Z]+)$} $name -> b w p g v] || $b ne $base
+                || $name eq $master_name} {
+            continue
+        }
+        set d [expr {double($w) + ($p eq "" ? 0.0 : double("0.[string range $p 1 end]"))}]
+        if {$d <= $drive} {
+            continue
+        }
+        set barred 0
+        foreach pattern $dont_use {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred && [[ord::get_db] findMaster $name] ne "NULL"} {
+            lappend found [list $d $name]
+        }
+    }
+    return [lsort -unique [lmap entry [lsort -real -index 0 $found] {lindex $entry 1}]]
+}
+proc size_rounds {margin max_paths} {
+    set kept 0
+    set tried 0
+    for {set round 1} {$round <= 2} {incr round} {
+        set start [clock seconds]
+        set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count $max_paths -endpoint_path_count 1]
+        set sized 0
+        # the paths are read in full before any trial, since a trial retimes the design and the paths
+        # found before are then gone
+        set work {}
+        foreach path $paths {
+            set endpoint [get_property $path endpoint]
+            # (a path to an output port, whose slack the timer does not give, is left to its budget)
+            if {[catch {get_property $endpoint slack_max}]} {
+                continue
+            }
+            set insts {}
+            set previous ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                set stage [expr {$previous eq "" ? 0.0 : $arrival - $previous}]
+                set previous $arrival
+                # only the slow stages (input pin to output pin and the wire before it) are tried
+                if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || ![$iterm isOutputSignal]
+                        || $stage < $::size_stage} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[$inst isDoNotTouch] || [string match eco_* [$inst getName]] || [is_clock_cell $inst]} {
+                    continue
+                }
+                lappend insts $inst
+            }
+            lappend work [list $endpoint $insts]
+        }
+        foreach entry $work {
+            lassign $entry endpoint insts
+            set path_start [clock milliseconds]
+            set path_tried $tried
+            foreach inst $insts {
+                set original [$inst getMaster]
+                set best $original
+                set worst [sta::worst_slack -max]
+                set best_slack [get_property $endpoint slack_max]
+                foreach name [stronger_cells [$original getName]] {
+                    incr tried
+                    if {![$inst swapMaster [[ord::get_db] findMaster $name]]} {
+                        continue
+                    }
+                    set slack [get_property $endpoint slack_max]
+                    if {$slack > $best_slack + 0.3} {
+                        set best [$inst getMaster]
+                        set best_slack $slack
+                    }
+                }
+                if {[$inst getMaster] ne $best} {
+                    $inst swapMaster $best
+                }
+                # a stronger cell loads its driver more: it is kept only where the worst slack holds
+                if {$best ne $original && [sta::worst_slack -max] < $worst - 0.1} {
+                    $inst swapMaster $original
+                    set best $original
+                }
+                if {$best ne $original} {
+                    incr sized
+                }
+            }
+            if {$::size_verbose} {
+                puts [format "eco: sizing %s: %d cells, %d trials, %d ms" [get_full_name $endpoint] [llength $insts] \
+                    [expr {$tried - $path_tried}] [expr {[clock milliseconds] - $path_start}]]
+            }
+        }
+        incr kept $sized
+        puts [format "eco: sizing round %d, %d paths, %d cells take a stronger cell, setup %.1f ps, %d s" $round \
+            [llength $paths] $sized [sta::worst_slack -max] [expr {[clock seconds] - $start}]]
+        if {!$sized} {
+            break
+        }
+    }
+    return [list $kept $tried]
+}
+set sized_before [sta::worst_slack -max]
+lassign [size_rounds $skew_margin 40] sized size_trials
+time_mode func
+puts [format "eco: sizing, %d cells from %d trials, setup %.1f ps before, %.1f ps after, hold %.1f ps" $sized \
+    $size_trials $sized_before [sta::worst_slack -max] [sta::worst_slack -min]]
+
 # 4. hold, in each mode: each endpoint under the goal at any corner gets one of the kit's delay cells
 # in front of its pin, where the setup slack of the pin in both modes leaves room (the functional
 # slack as read before the rounds, less the delay cells added since), in rounds. The
@@ -472,19 +637,31 @@ puts [format "eco: %d cells swapped to SLVT in all, setup %.1f ps, hold %.1f ps"
 # constraints never time (-19.4 ps at FF in run relay-pass).
 set hold_goal 10.0
 set setup_room 30.0
+# the registers behind the clock slew buffers of step 1 are held to a goal 10 ps higher: their clock
+# net is new, and the estimate of its wire is the roughest here (in run eco-pass the scan input of
+# pipe.tag_history_double[0]_reg, behind such a buffer, came to -3.1 ps at FF after the new route)
+set split_hold_extra 10.0
+set behind_split [dict create]
+foreach cell $inserted {
+    if {[string match eco_clock_slew* [lindex $cell 0]]} {
+        foreach load [lrange $cell 5 end] {
+            dict set behind_split [lindex $load 0] 1
+        }
+    }
+}
 set func_setup [dict create]
 foreach pin [all_registers -data_pins] {
     dict set func_setup [get_full_name $pin] [get_property $pin slack_max]
 }
 proc repair_hold {mode} {
     time_mode $mode
-    global hold_goal setup_room func_setup
+    global hold_goal setup_room func_setup split_hold_extra behind_split
     set skipped 0
     set total 0
     for {set round 1} {$round <= 4} {incr round} {
         set picks {}
-        foreach path [find_timing_paths -path_delay min -slack_max $hold_goal -group_path_count 100000 \
-                -endpoint_path_count 1] {
+        foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_goal + $split_hold_extra}] \
+                -group_path_count 100000 -endpoint_path_count 1] {
             lappend picks [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
         }
         set added 0
@@ -493,7 +670,16 @@ proc repair_hold {mode} {
             # an output port's hold is the port budget's, which no cell here serves
             set pin [get_pins -quiet $name]
             if {![llength $pin]} {
-                incr skipped
+                if {$slack < $hold_goal} {
+                    incr skipped
+                }
+                continue
+            }
+            set goal $hold_goal
+            if {[dict exists $behind_split [get_full_name [get_cells -of_objects $pin]]]} {
+                set goal [expr {$hold_goal + $split_hold_extra}]
+            }
+            if {$slack >= $goal} {
                 continue
             }
             set setup [get_property $pin slack_max]
@@ -502,7 +688,7 @@ proc repair_hold {mode} {
             }
             # the longer cell where the miss is large and the setup slack allows it
             set cell HB1xp67_ASAP7_75t_L
-            if {$hold_goal - $slack > 12.0 && $setup ne "" && $setup >= $setup_room + 10.0} {
+            if {$goal - $slack > 12.0 && $setup ne "" && $setup >= $setup_room + 10.0} {
                 set cell HB2xp67_ASAP7_75t_L
             }
             if {$setup eq "" || $setup < $setup_room} {

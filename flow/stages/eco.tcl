@@ -43,11 +43,26 @@ set inserted {}
 set inserted_nets {}
 source [file join $root flow ctx_cache eco.tcl]
 
-# only the nets that the inserted cells split may change their pins; the apply session routes them again
+# only the nets that the inserted cells split, and the nets of cells that the sizing step gave a
+# wider or narrower cell, may change their pins; the apply session places and routes them again
 set held_nets [dict create]
 foreach name [concat $inserted_nets [lmap cell $inserted {lindex $cell 4}]] {
     dict set held_nets $name 1
 }
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]
+            && [[[ord::get_db] findMaster [dict get $masters_before $name]] getWidth] != [[$inst getMaster] getWidth]} {
+        incr resized
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set held_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
+puts "eco: $resized cells take a cell of another width"
 set moved 0
 dict for {name pins} [net_pins] {
     if {[dict exists $held_nets $name]} {

@@ -1,8 +1,8 @@
 # Makes the ECO stage's edits on the routed database, which no extraction has touched, and writes
-# the database of the stage. Threshold swaps keep their footprint and pins, so their wires stay as
-# routed; inserted cells (hold delay cells, and delay cells at clock pins for useful skew) are placed
-# beside the pins that they take, and the nets that they split
-# are routed again, globally and in detail, while every other wire stays as routed.
+# the database of the stage. Threshold swaps keep their footprint and pins; inserted cells (slew
+# buffers, delay cells at clock pins and hold delay cells) are placed beside the pins that they take,
+# and cells that the sizing step gave a cell of another width are placed anew, with every other cell
+# locked; the nets that changed are routed again globally, and every net in detail.
 source [file join [file dirname [info script]] .. ctx_cache setup.tcl]
 source [file join $root flow lib database.tcl]
 source [file join $root flow lib wires.tcl]
@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 set channel [open [file join $build 5_3_eco_edits.txt]]
 set edits 0
 set inserts {}
+set resizes {}
 foreach line [split [string trim [read $channel]] \n] {
     if {$line eq ""} {
         continue
@@ -37,8 +38,13 @@ foreach line [split [string trim [read $channel]] \n] {
         error "eco_apply: no cell $name or master $master_name"
     }
     set old [$inst getMaster]
-    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
-        error "eco_apply: $master_name does not have the footprint of [$old getName] at $name"
+    if {[$old getHeight] != [$master getHeight]} {
+        error "eco_apply: $master_name does not have the height of [$old getName] at $name"
+    }
+    # a cell of another width is swapped once the incremental global route watches, and placed anew
+    if {[$old getWidth] != [$master getWidth]} {
+        lappend resizes [list $inst $master]
+        continue
     }
     if {![$inst swapMaster $master]} {
         error "eco_apply: $name could not take $master_name"
@@ -46,18 +52,33 @@ foreach line [split [string trim [read $channel]] \n] {
     incr edits
 }
 close $channel
-puts "eco_apply: $edits cells changed master"
+puts "eco_apply: $edits cells changed master in place, [llength $resizes] take a cell of another width"
 require_routed_shapes [file join $build 5_route.wires] "the edited database"
+if {[llength $resizes] && ![llength $inserts]} {
+    error "eco_apply: cells of another width need the inserted cells' route"
+}
 
 if {[llength $inserts]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers 0.25
     remove_fillers
     global_route -start_incremental
+    set touched [dict create]
+    set new {}
+    foreach resize $resizes {
+        lassign $resize inst master
+        if {![$inst swapMaster $master]} {
+            error "eco_apply: [$inst getName] could not take [$master getName]"
+        }
+        lappend new [$inst getName]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+    }
 
     # each cell in front of its pins, in the order decided, so that a chain is rebuilt as decided
-    set touched {}
-    set new {}
     foreach insert $inserts {
         set loads [lassign $insert name cell x y net_name]
         set pins {}
@@ -90,7 +111,7 @@ if {[llength $inserts]} {
         lappend new [$buffer getName]
     }
 
-    # only the new cells move into place
+    # only the new cells and the cells of another width move into place
     set locked {}
     set new_names [dict create]
     foreach name $new {
