@@ -554,8 +554,9 @@ proc size_rounds {margin max_paths} {
         set work {}
         foreach path $paths {
             set endpoint [get_property $path endpoint]
-            # (a path to an output port, whose slack the timer does not give, is left to its budget)
-            if {[catch {get_property $endpoint slack_max}]} {
+            # (a path to an output port is left to its budget; no slack is read here, since reading
+            # one retimes the design and the paths found before are then gone)
+            if {[catch {sta::sta_to_db_pin $endpoint} endpoint_iterm] || $endpoint_iterm eq "NULL"} {
                 continue
             }
             set insts {}
