@@ -494,6 +494,86 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "eco: useful skew on [dict size $skew_count] registers with $skewed cells, $skew_kept picks without room"
 
+# 3a. early clock: a register that still launches a path under the margin is clocked from the net
+# ahead of its leaf buffer, which takes the leaf's delay (about 55 ps at SS) off its clock, where the
+# setup slack of its data pin and the hold slack of the paths that it launches (scan inputs aside,
+# which the hold step serves) leave room for it. Only a leaf buffer is passed, never a clock gate or
+# a cell of this stage, so every register keeps its gate. In run sizing-pass the last -13.4 ps here ran
+# from misses.replay_epoch_reg, whose data pin had 422 ps of setup slack, to pipe.p3_line_drop_reg,
+# whose data pin's hold slack had stopped its skew.
+proc early_room {name} {
+    set room 1e9
+    foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        if {[get_property $input lib_pin_name] in {CLK SI SE}} {
+            continue
+        }
+        set value [get_property $input slack_max]
+        if {$value ne ""} {
+            set room [expr {min($room, $value)}]
+        }
+    }
+    foreach path [find_timing_paths -path_delay min -from [get_pins $name/CLK] -group_path_count 1000 \
+            -endpoint_path_count 1] {
+        set endpoint [get_property $path endpoint]
+        if {[catch {sta::sta_to_db_pin $endpoint} iterm] || $iterm eq "NULL" || [[$iterm getMTerm] getName] ne "SI"} {
+            set room [expr {min($room, [get_property $path slack])}]
+        }
+    }
+    return $room
+}
+set early_margin 10.0
+set connects {}
+set early_done [dict create]
+set early_kept 0
+for {set round 1} {$round <= 2} {incr round} {
+    set starts {}
+    foreach path [find_timing_paths -path_delay max -slack_max $skew_margin -group_path_count 100000 \
+            -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        if {![catch {sta::sta_to_db_pin $start} iterm] && $iterm ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+            dict set starts [[$iterm getInst] getName] 1
+        }
+    }
+    set moved 0
+    foreach name [dict keys $starts] {
+        if {[dict exists $early_done $name] || $name in $port_names} {
+            continue
+        }
+        dict set early_done $name 1
+        set iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
+        set leaf [$iterm getNet]
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]
+                || [string match eco_* [[$driver getInst] getName]]} {
+            incr early_kept
+            continue
+        }
+        set parent [[[$driver getInst] findITerm A] getNet]
+        set clock [get_pins $name/CLK]
+        set gain [expr {[get_property $clock arrival_max_rise] - [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]}]
+        if {[early_room $name] - $early_margin < $gain} {
+            incr early_kept
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $parent
+        estimate_wire $leaf
+        estimate_wire $parent
+        lappend inserted_nets [$leaf getName] [$parent getName]
+        lappend connects [list $name CLK [$parent getName]]
+        puts [format "eco: %s clocked ahead of its leaf buffer %s, %.1f ps earlier at SS" $name \
+            [[$driver getInst] getName] $gain]
+        incr moved
+    }
+    time_mode func
+    puts [format "eco: early clock round %d, %d registers, setup %.1f ps, hold %.1f ps" $round $moved \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {!$moved} {
+        break
+    }
+}
+puts "eco: [llength $connects] registers clocked ahead of their leaf buffer, $early_kept picks without room"
+
 # the threshold swap again, on the paths that the clock cells left under the margin: their launching
 # logic was not on a failing path in the first pass (in a trial on run relay-pass's layout the last
 # -19.5 ps ran from pipe.p2_control[25]_reg through LVT buffers and an OA211x2 of 110 ps)
@@ -638,6 +718,10 @@ puts [format "eco: sizing, %d cells from %d trials, setup %.1f ps before, %.1f p
 # constraints never time (-19.4 ps at FF in run relay-pass).
 set hold_goal 10.0
 set setup_room 30.0
+# (a BUFx2 adds about 15 ps at SS where a delay cell adds 25: in run sizing-pass 25 picks were left
+# for their setup slack, and the worst hold at FF stayed at +0.4 ps)
+set buffer_room 20.0
+set hold_cell_cost [dict create HB1xp67_ASAP7_75t_L 25.0 HB2xp67_ASAP7_75t_L 36.0 BUFx2_ASAP7_75t_L 15.0]
 # the registers behind the clock slew buffers of step 1 are held to a goal 10 ps higher: their clock
 # net is new, and the estimate of its wire is the roughest here (in run eco-pass the scan input of
 # pipe.tag_history_double[0]_reg, behind such a buffer, came to -3.1 ps at FF after the new route)
@@ -656,7 +740,7 @@ foreach pin [all_registers -data_pins] {
 }
 proc repair_hold {mode} {
     time_mode $mode
-    global hold_goal setup_room func_setup split_hold_extra behind_split
+    global hold_goal setup_room buffer_room hold_cell_cost func_setup split_hold_extra behind_split
     set skipped 0
     set total 0
     for {set round 1} {$round <= 4} {incr round} {
@@ -687,18 +771,22 @@ proc repair_hold {mode} {
             if {[dict exists $func_setup $name] && [dict get $func_setup $name] ne ""} {
                 set setup [expr {$setup eq "" ? [dict get $func_setup $name] : min($setup, [dict get $func_setup $name])}]
             }
-            # the longer cell where the miss is large and the setup slack allows it
+            # the longer cell where the miss is large and the setup slack allows it, a buffer where the
+            # setup slack is short of a delay cell's
             set cell HB1xp67_ASAP7_75t_L
             if {$goal - $slack > 12.0 && $setup ne "" && $setup >= $setup_room + 10.0} {
                 set cell HB2xp67_ASAP7_75t_L
             }
-            if {$setup eq "" || $setup < $setup_room} {
+            if {$setup ne "" && $setup < $setup_room && $setup >= $buffer_room} {
+                set cell BUFx2_ASAP7_75t_L
+            }
+            if {$setup eq "" || $setup < $buffer_room} {
                 incr skipped
                 continue
             }
             insert_before [list $pin] $cell eco_hold_$mode
             if {[dict exists $func_setup $name] && [dict get $func_setup $name] ne ""} {
-                dict set func_setup $name [expr {[dict get $func_setup $name] - ($cell eq "HB1xp67_ASAP7_75t_L" ? 25.0 : 36.0)}]
+                dict set func_setup $name [expr {[dict get $func_setup $name] - [dict get $hold_cell_cost $cell]}]
             }
             incr added
         }

@@ -41,6 +41,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set inserted {}
 set inserted_nets {}
+set connects {}
 source [file join $root flow ctx_cache eco.tcl]
 
 # only the nets that the inserted cells split, and the nets of cells that the sizing step gave a
@@ -104,11 +105,15 @@ set channel [open [file join $build 5_3_eco_edits.txt] w]
 foreach edit $edits {
     puts $channel $edit
 }
+foreach connect $connects {
+    puts $channel [concat connect $connect]
+}
 foreach cell $inserted {
     puts $channel [concat insert $cell]
 }
 close $channel
-puts "eco: [llength $edits] cells change master, [llength $inserted] cells inserted"
+puts "eco: [llength $edits] cells change master, [llength $connects] clock pins move to another net,\
+    [llength $inserted] cells inserted"
 
 # timing at each corner on the unchanged wires
 report_corners [file join $reports eco_timing.txt]

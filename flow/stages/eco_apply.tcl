@@ -17,8 +17,16 @@ set channel [open [file join $build 5_3_eco_edits.txt]]
 set edits 0
 set inserts {}
 set resizes {}
+set connects {}
 foreach line [split [string trim [read $channel]] \n] {
     if {$line eq ""} {
+        continue
+    }
+    if {[lindex $line 0] eq "connect"} {
+        if {[llength $line] != 4} {
+            error "eco_apply: unreadable connect line '$line'"
+        }
+        lappend connects [lrange $line 1 end]
         continue
     }
     if {[lindex $line 0] eq "insert"} {
@@ -54,8 +62,8 @@ foreach line [split [string trim [read $channel]] \n] {
 close $channel
 puts "eco_apply: $edits cells changed master in place, [llength $resizes] take a cell of another width"
 require_routed_shapes [file join $build 5_route.wires] "the edited database"
-if {[llength $resizes] && ![llength $inserts]} {
-    error "eco_apply: cells of another width need the inserted cells' route"
+if {([llength $resizes] || [llength $connects]) && ![llength $inserts]} {
+    error "eco_apply: cells of another width and moved clock pins need the inserted cells' route"
 }
 
 if {[llength $inserts]} {
@@ -77,6 +85,22 @@ if {[llength $inserts]} {
             }
         }
     }
+
+    # clock pins moved to the net ahead of their leaf buffer (a clock net of the tree)
+    foreach connect $connects {
+        lassign $connect inst_name pin_name net_name
+        set inst [$block findInst $inst_name]
+        set net [$block findNet $net_name]
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            error "eco_apply: no pin $pin_name on $inst_name or clock net $net_name"
+        }
+        set iterm [$inst findITerm $pin_name]
+        dict set touched [[$iterm getNet] getName] 1
+        $iterm disconnect
+        $iterm connect $net
+        dict set touched $net_name 1
+    }
+    puts "eco_apply: [llength $connects] clock pins moved"
 
     # each cell in front of its pins, in the order decided, so that a chain is rebuilt as decided
     foreach insert $inserts {
