@@ -498,9 +498,10 @@ puts "eco: useful skew on [dict size $skew_count] registers with $skewed cells, 
 # ahead of its leaf buffer, which takes the leaf's delay (about 55 ps at SS) off its clock, where the
 # setup slack of its data pin and the hold slack of the paths that it launches (scan inputs aside,
 # which the hold step serves) leave room for it. Only a leaf buffer is passed, never a clock gate or
-# a cell of this stage, so every register keeps its gate. In run sizing-pass the last -13.4 ps here ran
-# from misses.replay_epoch_reg, whose data pin had 422 ps of setup slack, to pipe.p3_line_drop_reg,
-# whose data pin's hold slack had stopped its skew.
+# a cell of this stage, so every register keeps its gate. On run eco-pass's final layout the worst
+# path ran from misses.replay_epoch_reg, whose data pin had 422 ps of setup slack, to
+# pipe.p3_line_drop_reg, whose paths out had 681 ps of setup slack: the hold slack of its data pin
+# had stopped its skew, and sizing (decision trial sizing-trial) left it at -13.4 ps.
 proc early_room {name} {
     set room 1e9
     foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
@@ -585,8 +586,8 @@ puts [format "eco: %d cells swapped to SLVT in all, setup %.1f ps, hold %.1f ps"
 # 3b. sizing: the cells on the paths still under the margin try the stronger cells of their function
 # and threshold, and keep the one that gives the path's endpoint the most slack without lowering the
 # worst slack. In run eco-pass the last -14.6 ps ran from misses.replay_epoch_reg through about
-# 1,050 ps of SLVT logic whose gates drive up to 21 fF at 100 ps of slew, where the capture register's
-# own paths left no room for more skew. The resizer's own sizing (repair_timing -sequence sizeup)
+# 1,050 ps of SLVT logic whose gates drive up to 21 fF at 100 ps of slew, where the capture register
+# had no room for more skew. The resizer's own sizing (repair_timing -sequence sizeup)
 # stopped with signal 11 in the global router's callback on this database. The apply session places
 # each cell of another width anew.
 # (a trial takes about 0.6 s on this block: two rounds of the 40 worst paths, and only the stages
@@ -718,8 +719,8 @@ puts [format "eco: sizing, %d cells from %d trials, setup %.1f ps before, %.1f p
 # constraints never time (-19.4 ps at FF in run relay-pass).
 set hold_goal 10.0
 set setup_room 30.0
-# (a BUFx2 adds about 15 ps at SS where a delay cell adds 25: in run sizing-pass 25 picks were left
-# for their setup slack, and the worst hold at FF stayed at +0.4 ps)
+# (a BUFx2 adds about 15 ps at SS where a delay cell adds 25: in decision trial sizing-trial 25 picks
+# were left for their setup slack, and the worst hold at FF stayed at +0.4 ps)
 set buffer_room 20.0
 set hold_cell_cost [dict create HB1xp67_ASAP7_75t_L 25.0 HB2xp67_ASAP7_75t_L 36.0 BUFx2_ASAP7_75t_L 15.0]
 # the registers behind the clock slew buffers of step 1 are held to a goal 10 ps higher: their clock
