@@ -502,26 +502,31 @@ puts "eco: useful skew on [dict size $skew_count] registers with $skewed cells, 
 # path ran from misses.replay_epoch_reg, whose data pin had 422 ps of setup slack, to
 # pipe.p3_line_drop_reg, whose paths out had 681 ps of setup slack: the hold slack of its data pin
 # had stopped its skew, and sizing (decision trial sizing-trial) left it at -13.4 ps.
+# (the setup slack of the data pin binds at SS, where the gain is read; the hold slack mostly at FF,
+# where the tree's delays are 0.61 of those at SS in run eco-pass, 225.7 ps against 372.0 ps of mean
+# latency, so the hold room is held against 0.65 of the gain)
 proc early_room {name} {
-    set room 1e9
+    set setup 1e9
     foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
         if {[get_property $input lib_pin_name] in {CLK SI SE}} {
             continue
         }
         set value [get_property $input slack_max]
         if {$value ne ""} {
-            set room [expr {min($room, $value)}]
+            set setup [expr {min($setup, $value)}]
         }
     }
+    set hold 1e9
     foreach path [find_timing_paths -path_delay min -from [get_pins $name/CLK] -group_path_count 1000 \
             -endpoint_path_count 1] {
         set endpoint [get_property $path endpoint]
         if {[catch {sta::sta_to_db_pin $endpoint} iterm] || $iterm eq "NULL" || [[$iterm getMTerm] getName] ne "SI"} {
-            set room [expr {min($room, [get_property $path slack])}]
+            set hold [expr {min($hold, [get_property $path slack])}]
         }
     }
-    return $room
+    return [list $setup $hold]
 }
+set early_hold_share 0.65
 set early_margin 10.0
 set connects {}
 set early_done [dict create]
@@ -552,7 +557,8 @@ for {set round 1} {$round <= 2} {incr round} {
         set parent [[[$driver getInst] findITerm A] getNet]
         set clock [get_pins $name/CLK]
         set gain [expr {[get_property $clock arrival_max_rise] - [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]}]
-        if {[early_room $name] - $early_margin < $gain} {
+        lassign [early_room $name] setup_room_d hold_room_q
+        if {$setup_room_d - $early_margin < $gain || $hold_room_q - $early_margin < $early_hold_share * $gain} {
             incr early_kept
             continue
         }
