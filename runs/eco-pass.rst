@@ -211,9 +211,14 @@ drc and lvs pass; the detailed route of the ECO stage left no violation.
 The worst setup path runs from ``misses.replay_epoch_reg`` to
 ``pipe.p3_line_drop_reg`` through about 1,050 ps of logic, every cell of it
 SLVT; the capturing register's clock passes the stage's ``HB1xp67`` and
-``BUFx2`` (43.7 ps at sign-off), and the paths that it launches left no room
-for a third cell. The ECO stage had read -14.8 ps on this path before its
-second route.
+``BUFx2`` (43.7 ps at sign-off), and the stage found no room for a third
+cell. The ECO stage had read -14.8 ps on this path before its second route.
+(This record first put the limit on the paths that the register launches; a
+later timing session on this run's final layout and its flow SPEF, func at
+SS, read 681.1 ps of setup slack on those paths and 42.6 ps of hold slack at
+the register's data pin, from ``pipe.p2_control[16]_reg``, so the limit was
+the data pin's hold slack, which the stage reads at every corner (record
+early-pass).)
 
 The hold miss is a scan path, ``pipe.p2_tag_raw[1]_reg`` to the SI pin of
 ``pipe.tag_history_double[0]_reg``, at FF in both modes; the stage's worst

@@ -533,13 +533,18 @@ set early_done [dict create]
 set early_kept 0
 for {set round 1} {$round <= 2} {incr round} {
     set starts {}
+    set late_paths 0
     foreach path [find_timing_paths -path_delay max -slack_max $skew_margin -group_path_count 100000 \
             -endpoint_path_count 1] {
+        incr late_paths
+        # (the start point is the register's clock pin or its output, as the timer gives it)
         set start [get_property $path startpoint]
-        if {![catch {sta::sta_to_db_pin $start} iterm] && $iterm ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        if {![catch {sta::sta_to_db_pin $start} iterm] && $iterm ne "NULL"
+                && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
             dict set starts [[$iterm getInst] getName] 1
         }
     }
+    puts "eco: early clock round $round, $late_paths paths under the margin from [dict size $starts] registers"
     set moved 0
     foreach name [dict keys $starts] {
         if {[dict exists $early_done $name] || $name in $port_names} {
