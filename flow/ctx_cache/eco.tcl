@@ -494,7 +494,89 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "eco: useful skew on [dict size $skew_count] registers with $skewed cells, $skew_kept picks without room"
 
-# 3a. early clock: a register that still launches a path under the margin is clocked from the net
+# 3a. rows of buffers: on the paths still under the margin, a row of buffers that each drive only the
+# next buffer of the row keeps its first buffer, which still parts the row's end from the first
+# buffer's other loads, and loses the rest. In the early-pass decision the worst path (-8.9 ps) passed
+# seven BUFx6f in such a row, 129 ps together, left by the setup repair of the earlier stages.
+proc row_buffer {inst next} {
+    if {![string match BUFx* [[$inst getMaster] getName]] || [string match eco_* [$inst getName]]
+            || [$inst isDoNotTouch] || [is_clock_cell $inst]} {
+        return 0
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $next} {
+            return 0
+        }
+    }
+    return 1
+}
+set row_removed {}
+set rows 0
+set row_cells [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max $skew_margin -group_path_count 100 -endpoint_path_count 1] {
+    set insts {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![catch {sta::sta_to_db_pin $pin} iterm] && $iterm ne "NULL" && [$iterm isOutputSignal]} {
+            lappend insts [$iterm getInst]
+        }
+    }
+    lappend insts NULL
+    set row {}
+    for {set i 0} {$i < [llength $insts] - 1} {incr i} {
+        set inst [lindex $insts $i]
+        set next [lindex $insts [expr {$i + 1}]]
+        if {$next ne "NULL" && [row_buffer $inst $next]} {
+            lappend row $inst
+            continue
+        }
+        if {[llength $row] >= 3} {
+            incr rows
+            foreach cell [lrange $row 1 end] {
+                dict set row_cells [$cell getName] $cell
+            }
+        }
+        set row {}
+    }
+}
+if {[dict size $row_cells]} {
+    set row_before [sta::worst_slack -max]
+    set row_drivers {}
+    foreach {name inst} $row_cells {
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        lappend inserted_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+        if {$driver ne "NULL" && ![dict exists $row_cells [[$driver getInst] getName]]} {
+            lappend row_drivers $driver
+        }
+    }
+    # (the command takes names; given objects, or nothing, it takes out every buffer of the block)
+    set count [llength [[ord::get_db_block] getInsts]]
+    remove_buffers {*}[dict keys $row_cells]
+    if {$count - [llength [[ord::get_db_block] getInsts]] != [dict size $row_cells]} {
+        error "eco: [expr {$count - [llength [[ord::get_db_block] getInsts]]}] buffers taken out for [dict size $row_cells]"
+    }
+    foreach name [dict keys $row_cells] {
+        if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+            error "eco: the buffer $name of a row was not taken out"
+        }
+    }
+    set row_removed [dict keys $row_cells]
+    foreach driver $row_drivers {
+        estimate_wire [$driver getNet]
+        lappend inserted_nets [[$driver getNet] getName]
+    }
+    time_mode func
+    puts [format "eco: %d buffers taken out of %d rows, setup %.1f ps before, %.1f ps after, hold %.1f ps" \
+        [llength $row_removed] $rows $row_before [sta::worst_slack -max] [sta::worst_slack -min]]
+} else {
+    puts "eco: no row of buffers on the paths under the margin"
+}
+
+# 3b. early clock: a register that still launches a path under the margin is clocked from the net
 # ahead of its leaf buffer, which takes the leaf's delay (about 55 ps at SS) off its clock, where the
 # setup slack of its data pin and the hold slack of the paths that it launches (scan inputs aside,
 # which the hold step serves) leave room for it. Only a leaf buffer is passed, never a clock gate or
@@ -594,7 +676,7 @@ time_mode func
 puts [format "eco: %d cells swapped to SLVT in all, setup %.1f ps, hold %.1f ps" $swapped [sta::worst_slack -max] \
     [sta::worst_slack -min]]
 
-# 3b. sizing: the cells on the paths still under the margin try the stronger cells of their function
+# 3c. sizing: the cells on the paths still under the margin try the stronger cells of their function
 # and threshold, and keep the one that gives the path's endpoint the most slack without lowering the
 # worst slack. In run eco-pass the last -14.6 ps ran from misses.replay_epoch_reg through about
 # 1,050 ps of SLVT logic whose gates drive up to 21 fF at 100 ps of slew, where the capture register

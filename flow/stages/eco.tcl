@@ -42,6 +42,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set inserted {}
 set inserted_nets {}
 set connects {}
+set row_removed {}
 source [file join $root flow ctx_cache eco.tcl]
 
 # only the nets that the inserted cells split, and the nets of cells that the sizing step gave a
@@ -98,12 +99,15 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend edits [list $name $master]
     }
 }
-if {[llength [[ord::get_db_block] getInsts]] != [dict size $masters_before] + [llength $inserted]} {
-    error "eco: the edits removed cells, which this stage does not route again"
+if {[llength [[ord::get_db_block] getInsts]] != [dict size $masters_before] + [llength $inserted] - [llength $row_removed]} {
+    error "eco: the edits removed cells that the stage did not record"
 }
 set channel [open [file join $build 5_3_eco_edits.txt] w]
 foreach edit $edits {
     puts $channel $edit
+}
+foreach name $row_removed {
+    puts $channel [list remove $name]
 }
 foreach connect $connects {
     puts $channel [concat connect $connect]
@@ -112,8 +116,8 @@ foreach cell $inserted {
     puts $channel [concat insert $cell]
 }
 close $channel
-puts "eco: [llength $edits] cells change master, [llength $connects] clock pins move to another net,\
-    [llength $inserted] cells inserted"
+puts "eco: [llength $edits] cells change master, [llength $row_removed] buffers taken out,\
+    [llength $connects] clock pins move to another net, [llength $inserted] cells inserted"
 
 # timing at each corner on the unchanged wires
 report_corners [file join $reports eco_timing.txt]

@@ -18,8 +18,16 @@ set edits 0
 set inserts {}
 set resizes {}
 set connects {}
+set removes {}
 foreach line [split [string trim [read $channel]] \n] {
     if {$line eq ""} {
+        continue
+    }
+    if {[lindex $line 0] eq "remove"} {
+        if {[llength $line] != 2} {
+            error "eco_apply: unreadable remove line '$line'"
+        }
+        lappend removes [lindex $line 1]
         continue
     }
     if {[lindex $line 0] eq "connect"} {
@@ -62,7 +70,7 @@ foreach line [split [string trim [read $channel]] \n] {
 close $channel
 puts "eco_apply: $edits cells changed master in place, [llength $resizes] take a cell of another width"
 require_routed_shapes [file join $build 5_route.wires] "the edited database"
-if {([llength $resizes] || [llength $connects]) && ![llength $inserts]} {
+if {([llength $resizes] || [llength $connects] || [llength $removes]) && ![llength $inserts]} {
     error "eco_apply: cells of another width and moved clock pins need the inserted cells' route"
 }
 
@@ -84,6 +92,40 @@ if {[llength $inserts]} {
                 dict set touched [[$iterm getNet] getName] 1
             }
         }
+    }
+
+    # buffers taken out of rows; the net of the buffer or cell ahead of each row is routed again
+    if {[llength $removes]} {
+        set drivers {}
+        set removed_names [dict create]
+        foreach name $removes {
+            dict set removed_names $name 1
+        }
+        foreach name $removes {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "eco_apply: no buffer $name to take out"
+            }
+            set driver [[[$inst findITerm A] getNet] getFirstOutput]
+            if {$driver ne "NULL" && ![dict exists $removed_names [[$driver getInst] getName]]} {
+                lappend drivers $driver
+            }
+        }
+        # (the command takes names; given objects, or nothing, it takes out every buffer of the block)
+        set count [llength [$block getInsts]]
+        remove_buffers {*}$removes
+        if {$count - [llength [$block getInsts]] != [llength $removes]} {
+            error "eco_apply: [expr {$count - [llength [$block getInsts]]}] buffers taken out for [llength $removes]"
+        }
+        foreach name $removes {
+            if {[$block findInst $name] ne "NULL"} {
+                error "eco_apply: the buffer $name was not taken out"
+            }
+        }
+        foreach driver $drivers {
+            dict set touched [[$driver getNet] getName] 1
+        }
+        puts "eco_apply: [llength $removes] buffers taken out"
     }
 
     # clock pins moved to the net ahead of their leaf buffer (a clock net of the tree)
@@ -158,8 +200,9 @@ if {[llength $inserts]} {
     # inserted cell had touched (DRT-1231, no access point), and one that routed only the split nets
     # left the others without guides when it took them up.
     foreach name [dict keys $touched] {
+        # (a net that a later edit merged into another is gone)
         set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
