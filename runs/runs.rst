@@ -510,4 +510,57 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.003 at FF in func and in shift, 1 endpoint each (sign-off)
      - n/a
      - 0 (ECO stage's detailed route); drc and lvs pass at sign-off
-
+   * - sizing-trial
+     - as relay-pass; the ECO stage's decision session with the sizing step,
+       the wire estimates and the 280 ps slew bar, at commit 502374e, on run
+       relay-pass's routed database, stopped after its func hold step
+       (record early-pass)
+     - 12
+     - ECO decision session; no route
+     - as relay-pass
+     - n/a
+     - -0.013 (flow's extraction, SS, before the route)
+     - n/a
+     - +0.0004 in func at FF (flow's extraction, before the route)
+     - n/a
+     - not run
+   * - early-clock-probe
+     - as eco-pass; the early clock step alone in a timing session on run
+       eco-pass's final layout with the flow's SPEF (record early-pass)
+     - 12
+     - timing session; no edit kept
+     - as eco-pass
+     - n/a
+     - -0.002 (flow's SPEF, SS)
+     - n/a
+     - -0.005 at the scan inputs that the hold step serves (flow's SPEF)
+     - n/a
+     - not run
+   * - early-pass
+     - as relay-pass; the ECO stage with wire estimates, a 280 ps slew bar,
+       early clocks for launching registers, sizing and a ``BUFx2`` hold
+       pick, at commit 1a96864, restarted from run relay-pass's routed
+       database (record early-pass)
+     - 12
+     - final layout and the whole sign-off (SIGNOFF FAIL on the hold row
+       whose items now pass; setup and slew open)
+     - 100,706 in the final layout
+     - 27,446 (final layout, cells and macros)
+     - -0.014 (sign-off, SS)
+     - -0.041 (sign-off, SS)
+     - passes at every corner in both modes, worst +0.003 at FF (sign-off)
+     - n/a
+     - 0 (ECO stage's detailed route); drc and lvs pass at sign-off
+   * - rows-trial
+     - as early-pass, with rows of buffers taken out, at commit 33a7322; the
+       ECO stage's decision session alone on run relay-pass's routed
+       database (record early-pass)
+     - 12
+     - ECO decision session; no route
+     - as relay-pass
+     - n/a
+     - -0.001 (flow's extraction, SS, before the route)
+     - -0.001 (flow's extraction, SS, before the route)
+     - +0.009 at FF (flow's extraction, before the route)
+     - n/a
+     - not run
