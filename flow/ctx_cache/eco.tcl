@@ -244,37 +244,74 @@ set inserted {}
 set inserted_nets {}
 
 # A net that a cell splits, and the net that the cell drives, have no extracted wire until the
-# sign-off run; each is given the wire capacitance of its pins' half perimeter at the mean
-# capacitance per length of run eco-pass's extraction (172.6 pF on 959,046 um of wire). Without it,
-# the clock of registers behind a new slew buffer read early, and a scan input's hold that read over
-# the goal here came to -3.1 ps at FF after the new route.
+# sign-off run; each is given the wire capacitance of a rectilinear spanning tree over its pins at
+# the mean capacitance per length of run eco-pass's extraction (172.6 pF on 959,046 um of wire).
+# Without it, the clock of registers behind a new slew buffer read early, and a scan input's hold
+# that read over the goal here came to -3.1 ps at FF after the new route. The early-pass decision
+# took the half perimeter instead, which is the tree's length for two or three pins but a fraction
+# of it for many: a BUFx4 that it put before 116 loads read under the bar here and drove them at
+# 370.0 ps after the new route.
 set wire_cap_per_um 0.18
+proc tree_length {points} {
+    # Prim's spanning tree in Manhattan distance (at most 1.5 times the Steiner tree, never shorter)
+    set count [llength $points]
+    if {$count < 2} {
+        return 0.0
+    }
+    set best {}
+    lassign [lindex $points 0] x0 y0
+    foreach point $points {
+        lassign $point x y
+        lappend best [expr {abs($x - $x0) + abs($y - $y0)}]
+    }
+    set done [lrepeat $count 0]
+    lset done 0 1
+    set length 0.0
+    for {set added 1} {$added < $count} {incr added} {
+        set pick -1
+        set pick_distance 0.0
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $done $i] && ($pick < 0 || [lindex $best $i] < $pick_distance)} {
+                set pick $i
+                set pick_distance [lindex $best $i]
+            }
+        }
+        lset done $pick 1
+        set length [expr {$length + $pick_distance}]
+        lassign [lindex $points $pick] px py
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $done $i]} {
+                lassign [lindex $points $i] x y
+                set distance [expr {abs($x - $px) + abs($y - $py)}]
+                if {$distance < [lindex $best $i]} {
+                    lset best $i $distance
+                }
+            }
+        }
+    }
+    return $length
+}
 proc estimate_wire {net} {
     global dbu wire_cap_per_um
-    set xs {}
-    set ys {}
+    set points {}
     set pin ""
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found x y
         if {!$found} {
             lassign [[$iterm getInst] getLocation] x y
         }
-        lappend xs $x
-        lappend ys $y
+        lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
     foreach bterm [$net getBTerms] {
         set box [$bterm getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     }
-    if {$pin eq "" || [llength $xs] < 2} {
+    if {$pin eq "" || [llength $points] < 2} {
         return
     }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set length [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
-    set_load [expr {$length * $wire_cap_per_um}] [get_nets -of_objects $pin]
+    set_load [expr {[tree_length $points] * $wire_cap_per_um}] [get_nets -of_objects $pin]
 }
 
 # the room that a register leaves for its clock to come later: the setup slack of the paths that it
@@ -343,14 +380,71 @@ proc delay_clock_pin {clock cell name} {
 }
 
 # Slew: a net whose far loads see more than the limit, less a margin for the new route, drives them
-# through a buffer of their own at their middle. In run relay-pass these were the clock gates'
-# scan-enable pins at the far end of a 170 um enable net (362 ps against 320 ps). The margin is 40 ps:
-# in run eco-pass a 70-load net that read under 300 ps here came to 338.7 ps at FF after the new route. The clock pins
+# through buffers of their own. In run relay-pass these were the clock gates' scan-enable pins at the
+# far end of a 170 um enable net (362 ps against 320 ps). The margin is 40 ps: in run eco-pass a
+# 70-load net that read under 300 ps here came to 338.7 ps at FF after the new route. The clock pins
 # alike, against the clock pin slew: three registers 30 um from their leaf buffer read 106.6 ps at
 # TT there, where the leaf's other loads read under 21 ps.
+# The far loads of a data net are parted into groups of at most 24 loads within 60 um of half
+# perimeter, each behind a buffer of its own, and each buffer takes the weakest drive that brings its
+# loads within the split share of the limit. In run early-pass one BUFx4 took all far loads of a net
+# whatever their number: 116 loads read 370.0 ps at SS after the new route, and a BUFx4 before 59
+# loads stood on the worst setup path with 84.2 ps.
 set slew_margin 40.0
 set slew_split 0.5
 set clock_slew_bar 70.0
+set slew_group 24
+set slew_span 60.0
+set slew_cells {}
+foreach drive {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f} {
+    lappend slew_cells ${drive}_ASAP7_75t_L
+}
+proc group_loads {pins} {
+    global slew_group slew_span
+    set placed {}
+    foreach pin $pins {
+        lappend placed [list $pin {*}[pin_place $pin]]
+    }
+    set xs [lsort -real [lmap entry $placed {lindex $entry 1}]]
+    set ys [lsort -real [lmap entry $placed {lindex $entry 2}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $pins] <= $slew_group && $width + $height <= $slew_span} {
+        return [list $pins]
+    }
+    # halves by count along the longer side
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $placed]
+    set half [expr {[llength $sorted] / 2}]
+    set groups {}
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        lappend groups {*}[group_loads [lmap entry $part {lindex $entry 0}]]
+    }
+    return $groups
+}
+# the last inserted buffer takes the next drive while its loads read over the target
+proc size_slew_buffer {target} {
+    global inserted slew_cells
+    set name [lindex $inserted end 0]
+    set inst [[ord::get_db_block] findInst $name]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"]
+    set index [lsearch -exact $slew_cells [[$inst getMaster] getName]]
+    while 1 {
+        set worst 0.0
+        foreach pin $loads {
+            set slew [get_property $pin slew_max]
+            if {$slew ne ""} {
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+        if {$worst <= $target || $index < 0 || $index + 1 >= [llength $slew_cells]} {
+            break
+        }
+        incr index
+        $inst swapMaster [[ord::get_db] findMaster [lindex $slew_cells $index]]
+    }
+    lset inserted end 1 [[$inst getMaster] getName]
+    return $worst
+}
 proc split_slow_loads {limit split cell name clock_only} {
     set clock_pins [dict create]
     foreach pin [all_registers -clock_pins] {
@@ -380,37 +474,78 @@ proc split_slow_loads {limit split cell name clock_only} {
                 set worst [expr {max($worst, $slew)}]
             }
         }
-        # the buffer stands halfway from the nearest of those loads to their middle, so that the
-        # wire to it stays short of the old far end
+        # each buffer stands halfway from the nearest of its loads to their middle, so that the wire
+        # to it stays short of the old far end
         set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
         if {[llength $driver] != 1} {
             error "eco: $net_name has no single driving pin"
         }
         lassign [pin_place $driver] dx dy
-        set cx 0.0
-        set cy 0.0
-        set nearest {}
-        foreach pin $far {
-            lassign [pin_place $pin] x y
-            set cx [expr {$cx + $x / [llength $far]}]
-            set cy [expr {$cy + $y / [llength $far]}]
-            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-            if {![llength $nearest] || $distance < [lindex $nearest 0]} {
-                set nearest [list $distance $x $y]
+        set groups [expr {$clock_only ? [list $far] : [group_loads $far]}]
+        set cells {}
+        set after 0.0
+        foreach group $groups {
+            set cx 0.0
+            set cy 0.0
+            set nearest {}
+            foreach pin $group {
+                lassign [pin_place $pin] x y
+                set cx [expr {$cx + $x / [llength $group]}]
+                set cy [expr {$cy + $y / [llength $group]}]
+                set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+                if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance $x $y]
+                }
             }
+            lassign $nearest distance nx ny
+            insert_before $group $cell $name [list [expr {($nx + $cx) / 2}] [expr {($ny + $cy) / 2}]]
+            if {!$clock_only} {
+                set after [expr {max($after, [size_slew_buffer [expr {$split * $limit}]])}]
+            }
+            lappend cells [format "%d %s" [llength $group] [regsub {_ASAP7_75t_L$} [lindex $::inserted end 1] ""]]
         }
-        lassign $nearest distance nx ny
-        insert_before $far $cell $name [list [expr {($nx + $cx) / 2}] [expr {($ny + $cy) / 2}]]
         incr count
-        puts [format "eco: %s: %d loads over %.0f ps, worst %.1f ps, behind a %s" $net_name [llength $far] \
-            [expr {$split * $limit}] $worst $cell]
+        puts [format "eco: %s: %d loads over %.0f ps, worst %.1f ps, behind %s; %.1f ps after" $net_name \
+            [llength $far] [expr {$split * $limit}] $worst [join $cells ", "] $after]
     }
     return $count
 }
 
-# 1. slew on the far loads of data nets, and at clock pins
+# 1. slew on the far loads of data nets, in rounds until none reads over the limit less the margin
+# (with the wire estimates of the new nets), and at clock pins
 set slew_limit 320.0
-set split [split_slow_loads [expr {$slew_limit - $slew_margin}] $slew_split BUFx4_ASAP7_75t_L eco_slew 0]
+proc worst_data_slew {} {
+    set clock_pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+        dict set clock_pins [get_full_name $pin] 1
+    }
+    set worst 0.0
+    set over 0
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input" || [dict exists $clock_pins [get_full_name $pin]]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew ne ""} {
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > $::slew_limit - $::slew_margin} {
+                incr over
+            }
+        }
+    }
+    return [list $worst $over]
+}
+set split 0
+for {set round 1} {$round <= 3} {incr round} {
+    set added [split_slow_loads [expr {$slew_limit - $slew_margin}] $slew_split BUFx4_ASAP7_75t_L eco_slew 0]
+    incr split $added
+    lassign [worst_data_slew] slew_worst slew_over
+    puts [format "eco: slew round %d, %d nets split, data pins over %.0f ps: %d, worst %.1f ps" $round $added \
+        [expr {$slew_limit - $slew_margin}] $slew_over $slew_worst]
+    if {!$added || !$slew_over} {
+        break
+    }
+}
 set split_clock [split_slow_loads $clock_slew_bar 0.8 BUFx4f_ASAP7_75t_L eco_clock_slew 1]
 time_mode func
 puts [format "eco: %d nets and %d clock nets split for slew, setup %.1f ps, hold %.1f ps" $split $split_clock \
