@@ -715,7 +715,11 @@ if {[dict size $row_cells]} {
 # ahead of its leaf buffer, which takes the leaf's delay (about 55 ps at SS) off its clock, where the
 # setup slack of its data pin and the hold slack of the paths that it launches (scan inputs aside,
 # which the hold step serves) leave room for it. Only a leaf buffer is passed, never a clock gate or
-# a cell of this stage, so every register keeps its gate. On run eco-pass's final layout the worst
+# a cell of this stage, so every register keeps its gate; a register moved in one round may pass one
+# more buffer of its branch in a later round, three rounds in all (in the first decision at commit
+# edb1a77 the worst path, -12.7 ps, was launched by pipe.p2_read[11]_reg on a gated branch, clocked
+# 53 ps after the capture register, and the step had left that register on its leaf buffer; a
+# register left for want of room is named with its rooms). On run eco-pass's final layout the worst
 # path ran from misses.replay_epoch_reg, whose data pin had 422 ps of setup slack, to
 # pipe.p3_line_drop_reg, whose paths out had 681 ps of setup slack: the hold slack of its data pin
 # had stopped its skew, and sizing (decision trial sizing-trial) left it at -13.4 ps.
@@ -748,7 +752,8 @@ set early_margin 10.0
 set connects {}
 set early_done [dict create]
 set early_kept 0
-for {set round 1} {$round <= 2} {incr round} {
+set early_levels 2
+for {set round 1} {$round <= 3} {incr round} {
     set starts {}
     set late_paths 0
     foreach path [find_timing_paths -path_delay max -slack_max $skew_margin -group_path_count 100000 \
@@ -764,10 +769,12 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "eco: early clock round $round, $late_paths paths under the margin from [dict size $starts] registers"
     set moved 0
     foreach name [dict keys $starts] {
-        if {[dict exists $early_done $name] || $name in $port_names} {
+        # a register moved in an earlier round may pass one more buffer of its branch (never its gate)
+        if {([dict exists $early_done $name] && [dict get $early_done $name] >= $early_levels)
+                || $name in $port_names} {
             continue
         }
-        dict set early_done $name 1
+        dict incr early_done $name
         set iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
         set leaf [$iterm getNet]
         set driver [$leaf getFirstOutput]
@@ -781,6 +788,8 @@ for {set round 1} {$round <= 2} {incr round} {
         set gain [expr {[get_property $clock arrival_max_rise] - [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]}]
         lassign [early_room $name] setup_room_d hold_room_q
         if {$setup_room_d - $early_margin < $gain || $hold_room_q - $early_margin < $early_hold_share * $gain} {
+            puts [format "eco: %s kept: %.1f ps to gain, setup room %.1f ps at its data pins, hold room %.1f ps\
+                on its paths" $name $gain $setup_room_d $hold_room_q]
             incr early_kept
             continue
         }
@@ -790,7 +799,7 @@ for {set round 1} {$round <= 2} {incr round} {
         estimate_wire $parent
         lappend inserted_nets [$leaf getName] [$parent getName]
         lappend connects [list $name CLK [$parent getName]]
-        puts [format "eco: %s clocked ahead of its leaf buffer %s, %.1f ps earlier at SS" $name \
+        puts [format "eco: %s clocked ahead of the buffer %s, %.1f ps earlier at SS" $name \
             [[$driver getInst] getName] $gain]
         incr moved
     }
@@ -801,7 +810,9 @@ for {set round 1} {$round <= 2} {incr round} {
         break
     }
 }
-puts "eco: [llength $connects] registers clocked ahead of their leaf buffer, $early_kept picks without room"
+set early_moved [lsort -unique [lmap connect $connects {lindex $connect 0}]]
+puts "eco: [llength $early_moved] registers clocked ahead of a buffer of their branch ([llength $connects] moves),\
+    $early_kept picks without room"
 
 # the threshold swap again, on the paths that the clock cells left under the margin: their launching
 # logic was not on a failing path in the first pass (in a trial on run relay-pass's layout the last
@@ -818,9 +829,10 @@ puts [format "eco: %d cells swapped to SLVT in all, setup %.1f ps, hold %.1f ps"
 # had no room for more skew. The resizer's own sizing (repair_timing -sequence sizeup)
 # stopped with signal 11 in the global router's callback on this database. The apply session places
 # each cell of another width anew.
-# (a trial takes about 0.6 s on this block: two rounds of the 40 worst paths, and only the stages
-# of 30 ps and more, keep the step near 20 minutes)
-set size_stage 30.0
+# (a trial takes about 0.6 s on this block: three rounds of the 40 worst paths, and only the stages
+# of 20 ps and more, keep the step within minutes; at 30 ps and two rounds the first decision at
+# commit edb1a77 sized 3 cells in 71 trials, 33 s)
+set size_stage 20.0
 set size_verbose 1
 proc stronger_cells {master_name} {
     global dont_use
@@ -854,7 +866,7 @@ proc stronger_cells {master_name} {
 proc size_rounds {margin max_paths} {
     set kept 0
     set tried 0
-    for {set round 1} {$round <= 2} {incr round} {
+    for {set round 1} {$round <= 3} {incr round} {
         set start [clock seconds]
         set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count $max_paths -endpoint_path_count 1]
         set sized 0
