@@ -92,7 +92,7 @@ check-floorplan-fault: $(FLOW_BUILD)/3_1_gpl.odb
 	echo "PASS check-floorplan-fault: $$fails"
 
 # the flow must stop on each of these, with the message named
-FLOW_FAULTS := unmatched:rsp2_valid unconstrained:unconstrained overlap:overlaps outside:outside supply:unconnected
+FLOW_FAULTS := unmatched:rsp2_valid unconstrained:unconstrained overlap:overlaps outside:outside supply:unconnected guides:reaches
 
 .PHONY: check-flow-faults
 check-flow-faults: $(FLOW_BUILD)/2_floorplan.odb

@@ -78,25 +78,13 @@ if {[llength $inserts]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers 0.25
     remove_fillers
-    global_route -start_incremental
-    set touched [dict create]
-    set new {}
-    foreach resize $resizes {
-        lassign $resize inst master
-        if {![$inst swapMaster $master]} {
-            error "eco_apply: [$inst getName] could not take [$master getName]"
-        }
-        lappend new [$inst getName]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-                dict set touched [[$iterm getNet] getName] 1
-            }
-        }
-    }
-
-    # buffers taken out of rows; the net of the buffer or cell ahead of each row is routed again
+    # Buffers taken out of rows, before the incremental global route watches: taken out while it
+    # watched, the router stopped with GRT-0703 (no segment of the routing at the pin's place), with
+    # the wires of the row's nets destroyed first too. The net of the buffer or cell ahead of each
+    # row, which now reaches the row's end, is marked for the incremental route below by taking its
+    # loads off and on again.
+    set drivers {}
     if {[llength $removes]} {
-        set drivers {}
         set removed_names [dict create]
         foreach name $removes {
             dict set removed_names $name 1
@@ -122,13 +110,39 @@ if {[llength $inserts]} {
                 error "eco_apply: the buffer $name was not taken out"
             }
         }
-        foreach driver $drivers {
-            dict set touched [[$driver getNet] getName] 1
-        }
         puts "eco_apply: [llength $removes] buffers taken out"
     }
 
-    # clock pins moved to the net ahead of their leaf buffer (a clock net of the tree)
+    global_route -start_incremental
+    set touched [dict create]
+    foreach driver $drivers {
+        set net [$driver getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        dict set touched [$net getName] 1
+    }
+    set new {}
+    foreach resize $resizes {
+        lassign $resize inst master
+        if {![$inst swapMaster $master]} {
+            error "eco_apply: [$inst getName] could not take [$master getName]"
+        }
+        lappend new [$inst getName]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+    }
+
+    # clock pins moved to the net ahead of a buffer of their branch (a clock net of the tree)
     foreach connect $connects {
         lassign $connect inst_name pin_name net_name
         set inst [$block findInst $inst_name]
@@ -207,6 +221,10 @@ if {[llength $inserts]} {
         }
     }
     global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt]
+    # each net that reaches a row's end has guides to all of its pins
+    foreach driver $drivers {
+        require_guides [$driver getNet]
+    }
     set unrouted 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {

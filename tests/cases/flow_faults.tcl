@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. .. flow ctx_cache setup.tcl]
 source [file join $root flow lib database.tcl]
 source [file join $root flow lib checks.tcl]
+source [file join $root flow lib wires.tcl]
 
 read_cells SS
 read_db [file join $build 2_floorplan.odb]
@@ -61,6 +62,21 @@ switch $fault {
             }
         }
         set step {check_supply}
+    }
+    guides {
+        # a net whose only guide lies in the die's corner, away from its pins (the ECO stage checks
+        # the guides of each net that it joins across a row of buffers taken out)
+        read_constraints $func_sdc
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [llength [$net getITerms]] >= 2} {
+                break
+            }
+        }
+        set layer [[[ord::get_db] getTech] findLayer M2]
+        set die [$block getDieArea]
+        odb::dbGuide_create $net $layer $layer \
+            [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + 600}] [expr {[$die yMin] + 600}]] 0
+        set step [list require_guides $net]
     }
 }
 set_parasitics
