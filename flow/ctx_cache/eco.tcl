@@ -583,12 +583,89 @@ puts [format "eco: %d early port registers take a delay cell, %d lack room, %d l
     $port_late]
 
 # 3. useful skew: a register that misses setup at its data pin gets its clock later by a delay cell
-# at its clock pin, three at most, where its own paths leave room; port registers keep their clock
+# at its clock pin, three at most, where its own paths leave room; port registers keep their clock.
+# Where the hold slack of its data pin leaves no room, and the paths that it launches do, the short
+# paths to that pin take a delay cell where they leave the long one: at the input pin nearest the
+# data pin on each short path whose setup slack covers the cell and the margin. The next round then
+# finds the room. In the decisions at commits edb1a77 and 0c75732 the last endpoint under the margin
+# was pipe.p3_line_drop_reg/D (-12.7 and -8.9 ps at SS), whose clock had one cell of 24.7 ps and whose
+# data pin's hold slack had bound its room since run eco-pass (42.6 ps at SS there).
 set skew_margin 10.0
 set skewed 0
 set skew_kept 0
 set skew_count [dict create]
-for {set round 1} {$round <= 3} {incr round} {
+set room_cell HB2xp67_ASAP7_75t_L
+set room_cells 0
+set room_tried [dict create]
+proc make_hold_room {name} {
+    global skew_margin room_cell clock_cell_delay room_tried
+    set launched 1e9
+    foreach output [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set value [get_property $output slack_max]
+        if {$value ne ""} {
+            set launched [expr {min($launched, $value)}]
+        }
+    }
+    set data ""
+    set hold 1e9
+    foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        if {[get_property $input lib_pin_name] in {CLK SI SE}} {
+            continue
+        }
+        set value [get_property $input slack_min]
+        if {$value ne "" && $value < $hold} {
+            set hold $value
+            set data $input
+        }
+    }
+    # (each register once: a second try finds the same paths)
+    if {$data eq "" || $hold >= $launched || [dict exists $room_tried $name]} {
+        return 0
+    }
+    dict set room_tried $name 1
+    # the short paths within 20 ps of the worst, read in full before any slack is read
+    set walks {}
+    foreach path [find_timing_paths -path_delay min -to $data -group_path_count 10 -endpoint_path_count 10] {
+        set slack [get_property $path slack]
+        set pins {}
+        foreach point [get_property $path points] {
+            lappend pins [get_full_name [get_property $point pin]]
+        }
+        lappend walks [list $slack $pins]
+    }
+    set need [expr {[dict get $clock_cell_delay $room_cell] + $skew_margin}]
+    set picks [dict create]
+    foreach walk $walks {
+        lassign $walk slack pins
+        if {$slack > $hold + 20.0} {
+            continue
+        }
+        # (the walk ends at the launching register, macro or port)
+        foreach pin_name [lreverse [lrange $pins 0 end-1]] {
+            if {[catch {get_pins $pin_name} pin] || ![llength $pin]
+                    || [regexp {^(SDF|DFF|ICG|fakeram)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+                break
+            }
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            if {$setup ne "" && $setup >= $need} {
+                dict set picks $pin_name 1
+                break
+            }
+        }
+    }
+    foreach pin_name [dict keys $picks] {
+        insert_before [list [get_pins $pin_name]] $room_cell eco_room
+    }
+    if {[dict size $picks]} {
+        puts [format "eco: %s: hold %.1f ps at %s, %d short paths take a %s" $name $hold [get_full_name $data] \
+            [dict size $picks] $room_cell]
+    }
+    return [dict size $picks]
+}
+for {set round 1} {$round <= 5} {incr round} {
     set late {}
     foreach path [find_timing_paths -path_delay max -slack_max $skew_margin -group_path_count 100000 \
             -endpoint_path_count 1] {
@@ -612,7 +689,13 @@ for {set round 1} {$round <= 3} {incr round} {
         set room [expr {[clock_room $name] - $skew_margin}]
         set cell [pick_clock_cell [expr {$skew_margin - $slack}] $room]
         if {$cell eq ""} {
-            incr skew_kept
+            set made [make_hold_room $name]
+            if {$made} {
+                incr room_cells $made
+                incr added $made
+            } else {
+                incr skew_kept
+            }
             continue
         }
         delay_clock_pin $clock $cell eco_skew
@@ -627,7 +710,8 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
 }
-puts "eco: useful skew on [dict size $skew_count] registers with $skewed cells, $skew_kept picks without room"
+puts "eco: useful skew on [dict size $skew_count] registers with $skewed cells ($room_cells of them on short paths\
+    for room), $skew_kept picks without room"
 
 # 3a. rows of buffers: on the paths still under the margin, a row of buffers that each drive only the
 # next buffer of the row keeps its first buffer, which still parts the row's end from the first
