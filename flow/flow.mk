@@ -142,7 +142,8 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb FORCE
 	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/clock.tcl flow/lib/extracted.tcl flow/lib/wires.tcl \
-		$(FLOW_SDC) $< flow/ctx_cache/eco.tcl flow/stages/eco_extract.tcl flow/stages/eco.tcl flow/stages/eco_apply.tcl,)
+		$(FLOW_SDC) $< flow/ctx_cache/eco.tcl flow/stages/eco_extract.tcl flow/stages/eco.tcl flow/stages/eco_apply.tcl \
+		flow/lib/guides.tcl,)
 
 # the edits are decided on extracted wires in one session and made on the routed database in another
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.stamp

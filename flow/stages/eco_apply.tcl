@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] .. ctx_cache setup.tcl]
 source [file join $root flow lib database.tcl]
 source [file join $root flow lib wires.tcl]
+source [file join $root flow lib guides.tcl]
 set_thread_count $threads
 
 read_cells SS

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] .. .. flow ctx_cache setup.tcl]
 source [file join $root flow lib database.tcl]
 source [file join $root flow lib checks.tcl]
-source [file join $root flow lib wires.tcl]
+source [file join $root flow lib guides.tcl]
 
 read_cells SS
 read_db [file join $build 2_floorplan.odb]
