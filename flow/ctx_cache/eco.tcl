@@ -1126,18 +1126,6 @@ proc repair_hold {mode} {
     puts "eco: $mode hold: $total delay cells, $skipped picks left for their setup slack"
 }
 repair_hold func
-
-# 3d. sizing again, on the paths that the hold cells took under the margin, then hold again on the
-# paths that the stronger cells made faster. In the decision at commit c1fe150 a BUFx2 hold cell
-# (27.2 ps at SS, against the 15 ps allowed for it) took pipe.p1_data[144]_reg/D to -2.1 ps, on a
-# path through BUFx2 buffers of 104.8 and 151.6 ps that sizing had not tried, since the path was
-# over the margin before the hold cells.
-time_mode func
-set sized_before [sta::worst_slack -max]
-lassign [size_rounds $skew_margin 40] resized resize_trials
-puts [format "eco: sizing after hold, %d cells from %d trials, setup %.1f ps before, %.1f ps after, hold %.1f ps" \
-    $resized $resize_trials $sized_before [sta::worst_slack -max] [sta::worst_slack -min]]
-repair_hold func
 time_mode shift
 set probe [lindex [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"] 0]
 puts [format "eco: shift: clock gate test enable %s at %s, scan input gate output %s, hold %.1f ps" \
