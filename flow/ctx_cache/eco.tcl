@@ -597,6 +597,43 @@ set skew_count [dict create]
 set room_cell HB2xp67_ASAP7_75t_L
 set room_cells 0
 set room_tried [dict create]
+# the input pins where the short paths to a data pin leave the long one: on each path within the
+# window of the worst hold slack, the input pin nearest the data pin (the data pin aside) whose setup
+# slack covers the need; the walk ends at the launching register, macro or port
+proc side_pins {data hold window need} {
+    # (the paths are read in full before any slack is read)
+    set walks {}
+    foreach path [find_timing_paths -path_delay min -to $data -group_path_count 10 -endpoint_path_count 10] {
+        set slack [get_property $path slack]
+        set pins {}
+        foreach point [get_property $path points] {
+            lappend pins [get_full_name [get_property $point pin]]
+        }
+        lappend walks [list $slack $pins]
+    }
+    set picks [dict create]
+    foreach walk $walks {
+        lassign $walk slack pins
+        if {$slack > $hold + $window} {
+            continue
+        }
+        foreach pin_name [lreverse [lrange $pins 0 end-1]] {
+            if {[catch {get_pins $pin_name} pin] || ![llength $pin]
+                    || [regexp {^(SDF|DFF|ICG|fakeram)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+                break
+            }
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            if {$setup ne "" && $setup >= $need} {
+                dict set picks $pin_name 1
+                break
+            }
+        }
+    }
+    return [dict keys $picks]
+}
 proc make_hold_room {name} {
     global skew_margin room_cell clock_cell_delay room_tried
     set launched 1e9
@@ -623,47 +660,15 @@ proc make_hold_room {name} {
         return 0
     }
     dict set room_tried $name 1
-    # the short paths within 20 ps of the worst, read in full before any slack is read
-    set walks {}
-    foreach path [find_timing_paths -path_delay min -to $data -group_path_count 10 -endpoint_path_count 10] {
-        set slack [get_property $path slack]
-        set pins {}
-        foreach point [get_property $path points] {
-            lappend pins [get_full_name [get_property $point pin]]
-        }
-        lappend walks [list $slack $pins]
-    }
-    set need [expr {[dict get $clock_cell_delay $room_cell] + $skew_margin}]
-    set picks [dict create]
-    foreach walk $walks {
-        lassign $walk slack pins
-        if {$slack > $hold + 20.0} {
-            continue
-        }
-        # (the walk ends at the launching register, macro or port)
-        foreach pin_name [lreverse [lrange $pins 0 end-1]] {
-            if {[catch {get_pins $pin_name} pin] || ![llength $pin]
-                    || [regexp {^(SDF|DFF|ICG|fakeram)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-                break
-            }
-            if {[get_property $pin direction] ne "input"} {
-                continue
-            }
-            set setup [get_property $pin slack_max]
-            if {$setup ne "" && $setup >= $need} {
-                dict set picks $pin_name 1
-                break
-            }
-        }
-    }
-    foreach pin_name [dict keys $picks] {
+    set picks [side_pins $data $hold 20.0 [expr {[dict get $clock_cell_delay $room_cell] + $skew_margin}]]
+    foreach pin_name $picks {
         insert_before [list [get_pins $pin_name]] $room_cell eco_room
     }
-    if {[dict size $picks]} {
+    if {[llength $picks]} {
         puts [format "eco: %s: hold %.1f ps at %s, %d short paths take a %s" $name $hold [get_full_name $data] \
-            [dict size $picks] $room_cell]
+            [llength $picks] $room_cell]
     }
-    return [dict size $picks]
+    return [llength $picks]
 }
 for {set round 1} {$round <= 5} {incr round} {
     set late {}
@@ -1068,6 +1073,7 @@ proc repair_hold {mode} {
     global hold_goal setup_room buffer_room hold_cell_cost func_setup split_hold_extra behind_split
     set skipped 0
     set total 0
+    set side_cells 0
     for {set round 1} {$round <= 4} {incr round} {
         set picks {}
         foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_goal + $split_hold_extra}] \
@@ -1106,7 +1112,26 @@ proc repair_hold {mode} {
                 set cell BUFx2_ASAP7_75t_L
             }
             if {$setup eq "" || $setup < $buffer_room} {
-                incr skipped
+                # where the data pin's setup slack is short of a cell, the short paths take the cell
+                # where they leave the long one, four at most (func only: a scan path in shift runs
+                # from one register's output to the next one's scan input). In the decisions of run
+                # drive-pass pipe.p1_data[147]_reg/D stayed at +0.4 ps at FF against the goal; with this
+                # step a decision session (side-hold-probe, stopped after the func hold cells) met the
+                # goal, +10.0 ps, with 4 such cells and setup unchanged.
+                set sides {}
+                if {$mode eq "func"} {
+                    set sides [side_pins $pin $slack [expr {$goal - $slack}] \
+                        [expr {[dict get $hold_cell_cost HB1xp67_ASAP7_75t_L] + $setup_room}]]
+                }
+                if {![llength $sides] || [llength $sides] > 4} {
+                    incr skipped
+                    continue
+                }
+                foreach side $sides {
+                    insert_before [list [get_pins $side]] HB1xp67_ASAP7_75t_L eco_hold_$mode
+                }
+                incr added [llength $sides]
+                incr side_cells [llength $sides]
                 continue
             }
             insert_before [list $pin] $cell eco_hold_$mode
@@ -1123,7 +1148,8 @@ proc repair_hold {mode} {
             break
         }
     }
-    puts "eco: $mode hold: $total delay cells, $skipped picks left for their setup slack"
+    puts "eco: $mode hold: $total delay cells ($side_cells on short paths away from the data pin),\
+        $skipped picks left for their setup slack"
 }
 repair_hold func
 time_mode shift
