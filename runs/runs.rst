@@ -564,3 +564,73 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - +0.009 at FF (flow's extraction, before the route)
      - n/a
      - not run
+   * - drive-first
+     - as early-pass, with slew buffers by load and spanning-tree wire
+       estimates, at commit edb1a77, restarted from run relay-pass's routed
+       database (record drive-pass)
+     - 12
+     - ECO decision, then the apply session stopped with GRT-0703 when it
+       took rows of buffers out; no route
+     - as relay-pass
+     - n/a
+     - -0.013 (flow's extraction, SS, before the route)
+     - -0.015 (flow's extraction, SS, before the route)
+     - +0.000 at FF (+0.4 ps; flow's extraction, before the route)
+     - n/a
+     - not run
+   * - levels-trial
+     - as drive-first, with the early clock over two buffers of a branch and
+       sizing of 20 ps stages, at commit 0c75732; the ECO stage's decision
+       session alone on run relay-pass's routed database (record drive-pass)
+     - 12
+     - ECO decision session; no route
+     - as relay-pass
+     - n/a
+     - -0.009 (flow's extraction, SS, before the route)
+     - -0.011 (flow's extraction, SS, before the route)
+     - +0.000 at FF (+0.4 ps; flow's extraction, before the route)
+     - n/a
+     - not run
+   * - room-trial
+     - as levels-trial, with hold room made for useful skew, at commit
+       c1fe150; the ECO stage's decision session alone on run relay-pass's
+       routed database (record drive-pass)
+     - 12
+     - ECO decision session; no route
+     - as relay-pass
+     - n/a
+     - -0.002 (flow's extraction, SS, before the route; +0.011 before the
+       hold cells)
+     - -0.002 (flow's extraction, SS, before the route)
+     - +0.000 at FF (+0.4 ps; flow's extraction, before the route)
+     - n/a
+     - not run
+   * - side-hold-probe
+     - as room-trial, with func hold cells where the short paths leave the
+       long one (the step of commit 9d1ba3c on commit b44b568); the ECO
+       stage's decision session alone on run relay-pass's routed database,
+       stopped after the func hold cells (record drive-pass)
+     - 12
+     - ECO decision session up to the func hold cells; no route
+     - as relay-pass
+     - n/a
+     - -0.002 (flow's extraction, SS, before the route)
+     - n/a
+     - +0.010 (the goal; flow's extraction, before the route)
+     - n/a
+     - not run
+   * - drive-pass
+     - as room-trial (commit 0388ec8, whose ECO stage file is commit
+       c1fe150's; room-trial's decision, then the apply session and the
+       rest), restarted from run relay-pass's routed database (record
+       drive-pass)
+     - 12
+     - final layout and the whole sign-off (SIGNOFF FAIL: setup, hold and
+       one clock pin's slew open; slew passes)
+     - 100,701 in the final layout
+     - 27,447 (final layout, cells and macros)
+     - -0.0075 (sign-off, SS)
+     - -0.018 (sign-off, SS)
+     - -0.003 at FF in both modes, 2 endpoints; SS and TT pass (sign-off)
+     - n/a
+     - 0 (ECO stage's detailed route); drc and lvs pass at sign-off
