@@ -92,7 +92,7 @@ check-floorplan-fault: $(FLOW_BUILD)/3_1_gpl.odb
 	echo "PASS check-floorplan-fault: $$fails"
 
 # the flow must stop on each of these, with the message named
-FLOW_FAULTS := unmatched:rsp2_valid unconstrained:unconstrained overlap:overlaps outside:outside supply:unconnected guides:reaches
+FLOW_FAULTS := unmatched:rsp2_valid unconstrained:unconstrained overlap:overlaps outside:outside supply:unconnected guides:reaches pass:ECO_PASS
 
 .PHONY: check-flow-faults
 check-flow-faults: $(FLOW_BUILD)/2_floorplan.odb
@@ -121,7 +121,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_3_eco.odb
+eco: $(FLOW_BUILD)/5_4_eco.odb
 final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/4_cts.odb FORCE
@@ -140,25 +140,31 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 		|| { tail -20 $(FLOW_BUILD)/logs/5_route.log; exit 1; }
 	@grep -E "Number of violations|Total wire length" $(FLOW_BUILD)/logs/5_route.log | tail -2
 
-$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb FORCE
-	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/clock.tcl flow/lib/extracted.tcl flow/lib/wires.tcl \
-		$(FLOW_SDC) $< flow/ctx_cache/eco.tcl flow/stages/eco_extract.tcl flow/stages/eco.tcl flow/stages/eco_apply.tcl \
-		flow/lib/guides.tcl,)
+# The ECO stage runs in two passes (flow/lib/eco_pass.tcl), the second on the first one's routed
+# database; in each, the edits are decided on extracted wires in one session and made on the routed
+# database in another. Arguments: stamp, input database, output database, pass.
+define eco_stage
+$(FLOW_BUILD)/$(1).stamp: $(FLOW_BUILD)/$(2).odb FORCE
+	$$(call flow_stamp,$$(FLOW_SETUP) $$(FLOW_LIB) flow/lib/clock.tcl flow/lib/extracted.tcl flow/lib/wires.tcl \
+		$$(FLOW_SDC) $$< flow/ctx_cache/eco.tcl flow/stages/eco_extract.tcl flow/stages/eco.tcl flow/stages/eco_apply.tcl \
+		flow/lib/guides.tcl flow/lib/eco_pass.tcl,ECO_PASS=$(4))
 
-# the edits are decided on extracted wires in one session and made on the routed database in another
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.stamp
-	$(OPENROAD) flow/stages/eco_extract.tcl > $(FLOW_BUILD)/logs/5_3_eco_extract.log 2>&1 \
-		|| { tail -20 $(FLOW_BUILD)/logs/5_3_eco_extract.log; exit 1; }
-	$(OPENROAD) flow/stages/eco.tcl > $(FLOW_BUILD)/logs/5_3_eco.log 2>&1 \
-		|| { tail -20 $(FLOW_BUILD)/logs/5_3_eco.log; exit 1; }
-	@grep "^eco:" $(FLOW_BUILD)/logs/5_3_eco.log
-	$(OPENROAD) flow/stages/eco_apply.tcl > $(FLOW_BUILD)/logs/5_3_eco_apply.log 2>&1 \
-		|| { tail -20 $(FLOW_BUILD)/logs/5_3_eco_apply.log; exit 1; }
-	@grep -E "^(eco_apply|wires):" $(FLOW_BUILD)/logs/5_3_eco_apply.log
+$(FLOW_BUILD)/$(3).odb: $(FLOW_BUILD)/$(1).stamp
+	ECO_PASS=$(4) $$(OPENROAD) flow/stages/eco_extract.tcl > $$(FLOW_BUILD)/logs/$(3)_extract.log 2>&1 \
+		|| { tail -20 $$(FLOW_BUILD)/logs/$(3)_extract.log; exit 1; }
+	ECO_PASS=$(4) $$(OPENROAD) flow/stages/eco.tcl > $$(FLOW_BUILD)/logs/$(3).log 2>&1 \
+		|| { tail -20 $$(FLOW_BUILD)/logs/$(3).log; exit 1; }
+	@grep "^eco:" $$(FLOW_BUILD)/logs/$(3).log
+	ECO_PASS=$(4) $$(OPENROAD) flow/stages/eco_apply.tcl > $$(FLOW_BUILD)/logs/$(3)_apply.log 2>&1 \
+		|| { tail -20 $$(FLOW_BUILD)/logs/$(3)_apply.log; exit 1; }
+	@grep -E "^(eco_apply|wires):" $$(FLOW_BUILD)/logs/$(3)_apply.log
+endef
+$(eval $(call eco_stage,eco,5_route,5_3_eco,1))
+$(eval $(call eco_stage,eco2,5_3_eco,5_4_eco,2))
 
-$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_3_eco.odb FORCE
-	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/wires.tcl $(FLOW_BUILD)/5_3_eco.wires $< \
-		flow/stages/finish.tcl flow/lib/routed_picture.py,)
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_4_eco.odb FORCE
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/wires.tcl $(FLOW_BUILD)/5_4_eco.wires $< \
+		flow/lib/eco_pass.tcl flow/stages/finish.tcl flow/lib/routed_picture.py,)
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.stamp
 	$(OPENROAD) flow/stages/finish.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1 \

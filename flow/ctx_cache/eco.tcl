@@ -229,8 +229,8 @@ proc insert_before {pins cell name {location {}}} {
     set old [$iterm getNet]
     lappend inserted_nets [$old getName]
     set number [expr {[llength $inserted] + 1}]
-    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name ${name}_$number \
-        -net_name ${name}_net_$number
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name ${name}${::eco_tag}_$number \
+        -net_name ${name}${::eco_tag}_net_$number
     # the command appends a number of its own to both names
     set net [$iterm getNet]
     if {[$old getSigType] eq "CLOCK"} {
@@ -391,8 +391,17 @@ proc delay_clock_pin {clock cell name} {
 # whatever their number: 116 loads read 370.0 ps at SS after the new route, and a BUFx4 before 59
 # loads stood on the worst setup path with 84.2 ps.
 set slew_margin 40.0
+# (the second pass reads the wires of a route that holds the first pass's edits, and only its own
+# new nets stand on estimates: its margin is 10 ps. In a decision of the second pass on run
+# drive-pass's layout with the first pass's margin, nine nets that read 280 to 311 ps split, for
+# 43 ps of setup at SS)
+if {$eco_pass > 1} {
+    set slew_margin 10.0
+}
 set slew_split 0.5
-set clock_slew_bar 70.0
+# (the clock pin slew of 60 ps holds at TT; in run drive-pass the worst clock pin read 70.3 ps at SS for
+# 60.8 ps at TT, so the bar here at SS is 66 ps, and 60 ps at a pin that the early clock moves below)
+set clock_slew_bar 66.0
 set slew_group 24
 set slew_span 60.0
 set slew_cells {}
@@ -468,6 +477,11 @@ proc split_slow_loads {limit split cell name clock_only} {
         set far {}
         set worst 0.0
         foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+            # (on a clock net only the registers' clock pins: a clock buffer behind the new buffer
+            # would take its whole branch later)
+            if {$clock_only && ![dict exists $clock_pins [get_full_name $pin]]} {
+                continue
+            }
             set slew [get_property $pin slew_max]
             if {$slew ne "" && $slew > $split * $limit} {
                 lappend far $pin
@@ -838,6 +852,7 @@ proc early_room {name} {
 }
 set early_hold_share 0.65
 set early_margin 10.0
+set early_slew_bar 60.0
 set connects {}
 set early_done [dict create]
 set early_kept 0
@@ -886,10 +901,23 @@ for {set round 1} {$round <= 3} {incr round} {
         $iterm connect $parent
         estimate_wire $leaf
         estimate_wire $parent
+        # the moved clock pin must keep its slew within the bar: in run drive-pass the early clock moved
+        # pipe.p3_valid_reg onto a net of 14 loads, whose clock pin then read 60.8 ps at TT
+        set slew [get_property $clock slew_max]
+        if {$slew > $early_slew_bar} {
+            $iterm disconnect
+            $iterm connect $leaf
+            estimate_wire $leaf
+            estimate_wire $parent
+            puts [format "eco: %s kept: its clock pin would read %.1f ps of slew at SS on %s" $name $slew \
+                [$parent getName]]
+            incr early_kept
+            continue
+        }
         lappend inserted_nets [$leaf getName] [$parent getName]
         lappend connects [list $name CLK [$parent getName]]
-        puts [format "eco: %s clocked ahead of the buffer %s, %.1f ps earlier at SS" $name \
-            [[$driver getInst] getName] $gain]
+        puts [format "eco: %s clocked ahead of the buffer %s, %.1f ps earlier at SS, clock pin slew %.1f ps" $name \
+            [[$driver getInst] getName] $gain $slew]
         incr moved
     }
     time_mode func
@@ -952,10 +980,14 @@ proc stronger_cells {master_name} {
     }
     return [lsort -unique [lmap entry [lsort -real -index 0 $found] {lindex $entry 1}]]
 }
-proc size_rounds {margin max_paths} {
+proc size_rounds {margin max_paths {rounds 3} {min_stage ""} {budget 0}} {
+    set begun [clock seconds]
+    if {$min_stage eq ""} {
+        set min_stage $::size_stage
+    }
     set kept 0
     set tried 0
-    for {set round 1} {$round <= 3} {incr round} {
+    for {set round 1} {$round <= $rounds} {incr round} {
         set start [clock seconds]
         set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count $max_paths -endpoint_path_count 1]
         set sized 0
@@ -978,7 +1010,7 @@ proc size_rounds {margin max_paths} {
                 set previous $arrival
                 # only the slow stages (input pin to output pin and the wire before it) are tried
                 if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || ![$iterm isOutputSignal]
-                        || $stage < $::size_stage} {
+                        || $stage < $min_stage} {
                     continue
                 }
                 set inst [$iterm getInst]
@@ -990,6 +1022,11 @@ proc size_rounds {margin max_paths} {
             lappend work [list $endpoint $insts]
         }
         foreach entry $work {
+            # (a step with a time budget leaves the paths that remain when it is spent, and says so)
+            if {$budget > 0 && [clock seconds] - $begun > $budget} {
+                puts "eco: sizing: the budget of $budget s is spent, paths left in round $round"
+                break
+            }
             lassign $entry endpoint insts
             set path_start [clock milliseconds]
             set path_tried $tried
@@ -1047,30 +1084,73 @@ puts [format "eco: sizing, %d cells from %d trials, setup %.1f ps before, %.1f p
 # shift mode opens the scan inputs' gates to the first register of each chain, which the functional
 # constraints never time (-19.4 ps at FF in run relay-pass).
 set hold_goal 10.0
-set setup_room 30.0
-# (a BUFx2 adds about 15 ps at SS where a delay cell adds 25: in decision trial sizing-trial 25 picks
-# were left for their setup slack, and the worst hold at FF stayed at +0.4 ps)
-set buffer_room 20.0
-set hold_cell_cost [dict create HB1xp67_ASAP7_75t_L 25.0 HB2xp67_ASAP7_75t_L 36.0 BUFx2_ASAP7_75t_L 15.0]
-# the registers behind the clock slew buffers of step 1 are held to a goal 10 ps higher: their clock
-# net is new, and the estimate of its wire is the roughest here (in run eco-pass the scan input of
-# pipe.tag_history_double[0]_reg, behind such a buffer, came to -3.1 ps at FF after the new route)
+# (in the second pass 5 ps: the first pass's goal covers the estimates of a new route, and the second
+# pass reads the wires of that route)
+if {$eco_pass > 1} {
+    set hold_goal 5.0
+}
+# Each hold cell's setup cost at SS, as the routed layouts gave it: in run drive-pass an HB1 at
+# pipe.p1_data[152]_reg/D took 33.7 ps and a BUFx2 at pipe.p1_data[144]_reg/D 27.2 ps (against 25 and
+# 15 ps taken before); an HB2 delays a clock pin 1.46 times as much as an HB1 here. A cell is put at
+# the data pin only where the pin's setup slack keeps the floor after its cost: in run drive-pass
+# setup after the new route came 5.4 ps under the decision's figure.
+set hold_cell_cost [dict create HB1xp67_ASAP7_75t_L 34.0 HB2xp67_ASAP7_75t_L 48.0 BUFx2_ASAP7_75t_L 27.0]
+set setup_floor 10.0
+# the registers whose clock this stage changes are held to a goal 10 ps higher, since the estimate of
+# their clock's new wire is the roughest here: those behind the clock slew buffers of step 1 (in run
+# eco-pass the scan input of pipe.tag_history_double[0]_reg came to -3.1 ps at FF after the new
+# route), those behind the delay cells of steps 2 and 3 and those that the early clock moved (in run
+# drive-pass pipe.p3_data_log_reg/SI, behind three delay cells, came to -3.2 ps at FF), and those on
+# the leaves below a net that the early clock loaded (pipe.p3_status[0]_reg/D, on the leaf below the
+# net that took pipe.p3_valid_reg, came to -2.6 ps at FF)
 set split_hold_extra 10.0
 set behind_split [dict create]
 foreach cell $inserted {
-    if {[string match eco_clock_slew* [lindex $cell 0]]} {
+    if {[regexp {^eco_(clock_slew|skew|port)} [lindex $cell 0]]} {
         foreach load [lrange $cell 5 end] {
             dict set behind_split [lindex $load 0] 1
         }
     }
 }
+proc registers_below {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            lappend found [$inst getName]
+        } elseif {$depth > 1 && [regexp {^(BUF|INV|ICG)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[registers_below [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+foreach connect $connects {
+    lassign $connect name pin net_name
+    dict set behind_split $name 1
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net ne "NULL"} {
+        foreach register [registers_below $net 3] {
+            dict set behind_split $register 1
+        }
+    }
+}
+puts "eco: [dict size $behind_split] registers whose clock this stage changed take a hold goal of\
+    [expr {$hold_goal + $split_hold_extra}] ps"
 set func_setup [dict create]
 foreach pin [all_registers -data_pins] {
     dict set func_setup [get_full_name $pin] [get_property $pin slack_max]
 }
 proc repair_hold {mode} {
     time_mode $mode
-    global hold_goal setup_room buffer_room hold_cell_cost func_setup split_hold_extra behind_split
+    global hold_goal setup_floor hold_cell_cost func_setup split_hold_extra behind_split
     set skipped 0
     set total 0
     set side_cells 0
@@ -1104,14 +1184,18 @@ proc repair_hold {mode} {
             }
             # the longer cell where the miss is large and the setup slack allows it, a buffer where the
             # setup slack is short of a delay cell's
-            set cell HB1xp67_ASAP7_75t_L
-            if {$goal - $slack > 12.0 && $setup ne "" && $setup >= $setup_room + 10.0} {
+            set cell ""
+            foreach candidate {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
+                if {$setup ne "" && $setup - [dict get $hold_cell_cost $candidate] >= $setup_floor} {
+                    set cell $candidate
+                    break
+                }
+            }
+            if {$goal - $slack > 12.0 && $setup ne ""
+                    && $setup - [dict get $hold_cell_cost HB2xp67_ASAP7_75t_L] >= $setup_floor} {
                 set cell HB2xp67_ASAP7_75t_L
             }
-            if {$setup ne "" && $setup < $setup_room && $setup >= $buffer_room} {
-                set cell BUFx2_ASAP7_75t_L
-            }
-            if {$setup eq "" || $setup < $buffer_room} {
+            if {$cell eq ""} {
                 # where the data pin's setup slack is short of a cell, the short paths take the cell
                 # where they leave the long one, four at most (func only: a scan path in shift runs
                 # from one register's output to the next one's scan input). In the decisions of run
@@ -1121,7 +1205,7 @@ proc repair_hold {mode} {
                 set sides {}
                 if {$mode eq "func"} {
                     set sides [side_pins $pin $slack [expr {$goal - $slack}] \
-                        [expr {[dict get $hold_cell_cost HB1xp67_ASAP7_75t_L] + $setup_room}]]
+                        [expr {[dict get $hold_cell_cost HB1xp67_ASAP7_75t_L] + $setup_floor}]]
                 }
                 if {![llength $sides] || [llength $sides] > 4} {
                     incr skipped
@@ -1159,4 +1243,20 @@ puts [format "eco: shift: clock gate test enable %s at %s, scan input gate outpu
     [sta::worst_slack -min]]
 repair_hold shift
 time_mode func
-report_vt_share [file join $reports eco_vt.txt]
+
+# 5. the paths that the hold cells took under the margin: their slow stages (40 ps and more) try the
+# stronger cells, in two rounds of the 20 worst paths within 15 minutes, and hold is repaired again
+# behind the stronger cells. In run drive-pass the worst path after the new route (-7.5 ps at SS) passed a BUFx2 of
+# 156.9 ps before 38 loads and an HB1 hold cell at its data pin; a sizing of every stage of 20 ps and
+# more took 32 to 116 s a path here (commit 7af5cc3).
+set sized_before [sta::worst_slack -max]
+lassign [size_rounds $skew_margin 20 2 40.0 900] sized_late size_trials
+time_mode func
+puts [format "eco: sizing after hold, %d cells from %d trials, setup %.1f ps before, %.1f ps after, hold %.1f ps" \
+    $sized_late $size_trials $sized_before [sta::worst_slack -max] [sta::worst_slack -min]]
+if {$sized_late} {
+    repair_hold func
+    repair_hold shift
+    time_mode func
+}
+report_vt_share [file join $reports eco_vt$eco_suffix.txt]

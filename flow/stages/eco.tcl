@@ -3,17 +3,18 @@ source [file join $root flow lib database.tcl]
 source [file join $root flow lib checks.tcl]
 source [file join $root flow lib clock.tcl]
 source [file join $root flow lib extracted.tcl]
+source [file join $root flow lib eco_pass.tcl]
 set_thread_count $threads
 
 # This session times the routed layout on the wires that eco_extract.tcl extracted and decides the
 # edits. It writes no database: it writes the edits, which a session of its own (eco_apply.tcl)
 # makes on the routed database as it is.
 read_corners $corners
-read_db [file join $build 5_route.odb]
+read_db [file join $build $eco_in.odb]
 set_dont_use [get_lib_cells $dont_use]
 set_parasitics
 
-time_extracted [file join $build 5_3_eco_routed.spef] [file join $reports eco_before.txt]
+time_extracted [file join $build ${eco_out}_routed.spef] [file join $reports eco_before$eco_suffix.txt]
 
 # each net by its pins and their cells' places and widths
 proc net_pins {} {
@@ -102,7 +103,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength [[ord::get_db_block] getInsts]] != [dict size $masters_before] + [llength $inserted] - [llength $row_removed]} {
     error "eco: the edits removed cells that the stage did not record"
 }
-set channel [open [file join $build 5_3_eco_edits.txt] w]
+set channel [open [file join $build ${eco_out}_edits.txt] w]
 foreach edit $edits {
     puts $channel $edit
 }
@@ -120,4 +121,4 @@ puts "eco: [llength $edits] cells change master, [llength $row_removed] buffers 
     [llength $connects] clock pins move to another net, [llength $inserted] cells inserted"
 
 # timing at each corner on the unchanged wires
-report_corners [file join $reports eco_timing.txt]
+report_corners [file join $reports eco_timing$eco_suffix.txt]

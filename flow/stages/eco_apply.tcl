@@ -7,14 +7,15 @@ source [file join [file dirname [info script]] .. ctx_cache setup.tcl]
 source [file join $root flow lib database.tcl]
 source [file join $root flow lib wires.tcl]
 source [file join $root flow lib guides.tcl]
+source [file join $root flow lib eco_pass.tcl]
 set_thread_count $threads
 
 read_cells SS
-read_db [file join $build 5_route.odb]
-require_routed_shapes [file join $build 5_route.wires] "the routed database"
+read_db [file join $build $eco_in.odb]
+require_routed_shapes [file join $build $eco_in.wires] "the routed database"
 
 set block [ord::get_db_block]
-set channel [open [file join $build 5_3_eco_edits.txt]]
+set channel [open [file join $build ${eco_out}_edits.txt]]
 set edits 0
 set inserts {}
 set resizes {}
@@ -70,7 +71,7 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 puts "eco_apply: $edits cells changed master in place, [llength $resizes] take a cell of another width"
-require_routed_shapes [file join $build 5_route.wires] "the edited database"
+require_routed_shapes [file join $build $eco_in.wires] "the edited database"
 if {([llength $resizes] || [llength $connects] || [llength $removes]) && ![llength $inserts]} {
     error "eco_apply: cells of another width and moved clock pins need the inserted cells' route"
 }
@@ -221,7 +222,7 @@ if {[llength $inserts]} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt]
+    global_route -end_incremental -congestion_report_file [file join $reports eco_congestion$eco_suffix.rpt]
     # each net that reaches a row's end has guides to all of its pins
     foreach driver $drivers {
         require_guides [$driver getNet]
@@ -234,7 +235,7 @@ if {[llength $inserts]} {
         }
     }
     puts "eco_apply: wires taken off $unrouted nets"
-    set drc_report [file join $reports eco_route_drc.rpt]
+    set drc_report [file join $reports eco_route_drc$eco_suffix.rpt]
     # as at the route stage, the markers that remain are reported and judged at sign-off
     detailed_route -output_drc $drc_report -verbose 1
     filler_placement [concat {*}[lmap vt $vt_flavours {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
@@ -244,7 +245,7 @@ if {[llength $inserts]} {
 global_connect
 check_placement -verbose
 if {[llength $inserts]} {
-    check_antennas -report_file [file join $reports eco_antennas.txt]
+    check_antennas -report_file [file join $reports eco_antennas$eco_suffix.txt]
 }
-write_db [file join $build 5_3_eco.odb]
-record_routed_shapes [file join $build 5_3_eco.wires]
+write_db [file join $build $eco_out.odb]
+record_routed_shapes [file join $build $eco_out.wires]

@@ -5,10 +5,11 @@
 source [file join [file dirname [info script]] .. ctx_cache setup.tcl]
 source [file join $root flow lib database.tcl]
 source [file join $root flow lib extracted.tcl]
+source [file join $root flow lib eco_pass.tcl]
 set_thread_count $threads
 
 read_cells SS
-read_db [file join $build 5_route.odb]
+read_db [file join $build $eco_in.odb]
 set_parasitics
 define_process_corner -ext_model_index 0 X
-extract_wires [file join $build 5_3_eco_routed.spef]
+extract_wires [file join $build ${eco_out}_routed.spef]

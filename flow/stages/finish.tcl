@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] .. ctx_cache setup.tcl]
 source [file join $root flow lib database.tcl]
 source [file join $root flow lib wires.tcl]
+source [file join $root flow lib eco_pass.tcl]
 set_thread_count $threads
 
 read_cells SS
-read_db [file join $build 5_3_eco.odb]
-require_routed_shapes [file join $build 5_3_eco.wires] "the final database"
+read_db [file join $build $eco_last.odb]
+require_routed_shapes [file join $build $eco_last.wires] "the final database"
 write_db [file join $build 6_final.odb]
 write_def [file join $build 6_final.def]
 exec klayout -zz -r [file join $root flow lib routed_picture.py] -rd layout=[file join $build 6_final.def] \

@@ -78,6 +78,11 @@ switch $fault {
             [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + 600}] [expr {[$die yMin] + 600}]] 0
         set step [list require_guides $net]
     }
+    pass {
+        # an ECO pass that the stage does not have
+        set ::env(ECO_PASS) 3
+        set step [list source [file join $root flow lib eco_pass.tcl]]
+    }
 }
 set_parasitics
 {*}$step

@@ -141,7 +141,7 @@ estimates.
 | `make test` | the landing test that CI runs, in two groups side by side: unit benches, `signoff run signoff/ctx_cache.toml --only lock,design,bench,coverage,mutants`, and the four-state simulation and its fault; and synthesis, floorplan, global placement with scan stitching, the flow's fault cases, the floorplan and scan check and its fault, and `signoff run --early` on the globally placed database |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | one flow stage each, saved under `build/ctx_cache/` and redone only when the hash of its inputs changes (`FLOW_THREADS=8`, `DEPTH=12` by default) |
 | `make check-floorplan` | holds the floorplan and the globally placed design (`CHECK_PLACED_DB` for another) to the floorplan and scan targets |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, detailed route with filler, the ECO stage (threshold swaps, slew buffers, clock delay cells for the port registers and for useful skew, rows of buffers taken out, launching registers clocked ahead of their leaf buffer, sizing, and hold delay cells, decided on extracted wires, then a second detailed route of the whole block), and the final database, netlist, parasitics and GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, detailed route with filler, the ECO stage (threshold swaps, slew buffers, clock delay cells for the port registers and for useful skew, rows of buffers taken out, launching registers clocked ahead of their leaf buffer, sizing, and hold delay cells, decided on extracted wires, then a second detailed route of the whole block), run in two passes, the second deciding the last edits on the wires of the first pass's route (`ECO_PASS`), and the final database, netlist, parasitics and GDS |
 | `make handoff` | the hand-off views under `build/ctx_cache/handoff/`: the GDS, the final netlist, the abstract LEF, a timing model and a SPEF for each corner (one OpenROAD session a corner) and the SDC of each mode |
 | `make handoff-check` | reads the views back: the GDS, the abstract with each timing model as a macro in a wrapper under the port budgets, and the netlist with each corner's SPEF, whose worst setup and hold in each mode must come within 5 ps of `build/signoff/ctx_cache/report.json`; `make handoff-check-fault` shows it failing on bad views |
 | `make signoff` | the whole `signoff run` on the final layout, then the scan shift simulation, the four-state simulation and the layout check, each also on a planted fault; every miss is listed in `signoff/pending` |
