@@ -634,3 +634,73 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.003 at FF in both modes, 2 endpoints; SS and TT pass (sign-off)
      - n/a
      - 0 (ECO stage's detailed route); drc and lvs pass at sign-off
+   * - cost-trial
+     - as drive-pass, with hold-cell costs from the routed layouts, a setup
+       floor of 10 ps after each hold cell, a higher hold goal where the
+       stage changes the clock, clock slew bars of 66 and 60 ps and sizing
+       after hold (the first pass of commit d5dacf3, before its clock slew
+       restriction and pass files); the ECO stage's decision session alone
+       on run relay-pass's routed database (record second-pass)
+     - 12
+     - ECO decision session; no route
+     - as relay-pass
+     - n/a
+     - +0.011 (flow's extraction, SS, before the route)
+     - 0 (flow's extraction, SS, before the route)
+     - +0.010 at FF (the goal; flow's extraction, before the route)
+     - n/a
+     - not run
+   * - cost6-trial
+     - as cost-trial, with a setup floor of 6 ps (record second-pass)
+     - 12
+     - ECO decision session; no route
+     - as relay-pass
+     - n/a
+     - +0.011 (flow's extraction, SS, before the route)
+     - 0 (flow's extraction, SS, before the route)
+     - +0.010 at FF (the goal; flow's extraction, before the route)
+     - n/a
+     - not run
+   * - pass2-first
+     - the ECO stage's second pass with the first pass's slew margin and
+       clock slew step, on run drive-pass's routed database (record
+       second-pass)
+     - 12
+     - ECO decision session, stopped in the useful-skew step; no route
+     - as drive-pass
+     - n/a
+     - -0.0508 after the slew step (flow's extraction, SS; -0.0075 before
+       the edits)
+     - n/a
+     - -0.046 after the slew step (flow's extraction; -0.003 at FF before
+       the edits)
+     - n/a
+     - not run
+   * - pass2-decision
+     - the ECO stage's second pass of commit d5dacf3 on run drive-pass's
+       routed database (record second-pass)
+     - 12
+     - ECO decision session; no route
+     - as drive-pass
+     - n/a
+     - +0.010 (flow's extraction, SS, before the route; -0.0075 before the
+       edits)
+     - 0 (flow's extraction, SS, before the route)
+     - +0.005 at FF (the goal; flow's extraction, before the route)
+     - n/a
+     - not run
+   * - second-pass
+     - the ECO stage's second pass of commit d5dacf3 (pass2-decision's
+       decision, then the apply session and the rest) on run drive-pass's
+       routed database, whose first pass is commit 0388ec8's (record
+       second-pass)
+     - 12
+     - final layout and the whole sign-off (SIGNOFF FAIL: setup open, and
+       the stale hold row)
+     - 100,715 in the final layout
+     - 27,448 (final layout, cells and macros)
+     - -0.0065 (sign-off, SS)
+     - -0.015 (sign-off, SS)
+     - passes in both modes at every corner, worst +0.0026 at FF (sign-off)
+     - n/a
+     - 0 (ECO stage's detailed route); drc and lvs pass at sign-off
