@@ -2,8 +2,7 @@
 # the database of the stage. Threshold swaps keep their footprint and pins; inserted cells (slew
 # buffers, delay cells at clock pins and hold delay cells) are placed beside the pins that they take,
 # and cells that the sizing step gave a cell of another width are placed anew, with every other cell
-# locked; the nets that changed are routed again globally and in detail, and every other net keeps
-# its wires.
+# locked; the nets that changed are routed again globally, and every net in detail.
 source [file join [file dirname [info script]] .. ctx_cache setup.tcl]
 source [file join $root flow lib database.tcl]
 source [file join $root flow lib wires.tcl]
@@ -211,12 +210,14 @@ if {[llength $inserts]} {
         $inst setPlacementStatus PLACED
     }
 
-    # Only the nets that the edits changed lose their wires (above, before the incremental global
-    # route closed); every other net keeps its detailed route, so that the edits move no wire that
-    # they did not touch. Routing the whole block again took 3 h 28 min on a second pass with 14
-    # cells and lengthened an untouched wire on the worst setup path from 24.4 to 38.6 ps. The
-    # router can stop on a pin without access point (DRT-1231) of a net that no edit touched: that
-    # net then loses its wires too and the detailed route runs again.
+    # Every net loses its wires and is routed again in detail, on the route stage's guides and, for
+    # the nets that the new cells split, on guides of their own. A detailed route that kept the other
+    # wires still took up every net in its first pass and then stopped on a scan-enable pin that no
+    # inserted cell had touched (DRT-1231, no access point), and one that routed only the split nets
+    # left the others without guides when it took them up. One that kept the other wires and their
+    # guides, and took a net's wires off wherever it stopped so, stopped at two more data pins that no
+    # edit had touched, and then, in its third start, ended its first pass after 35 minutes with 3,776
+    # violations (metal spacing on M1 and M2), of which its second pass had mended 90 after 20 minutes.
     foreach name [dict keys $touched] {
         # (a net that a later edit merged into another is gone)
         set net [$block findNet $name]
@@ -229,40 +230,17 @@ if {[llength $inserts]} {
     foreach driver $drivers {
         require_guides [$driver getNet]
     }
-    set kept 0
+    set unrouted 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            incr kept
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
         }
     }
-    puts "eco_apply: [dict size $touched] nets without wires, $kept nets keep their wires"
+    puts "eco_apply: wires taken off $unrouted nets"
     set drc_report [file join $reports eco_route_drc$eco_suffix.rpt]
-    set attempts 0
-    while 1 {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-        set route_log [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        set pins [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-        if {![llength $pins] || [incr attempts] > 4} {
-            error "eco_apply: the detailed route stopped ($message) after $attempts routes again"
-        }
-        foreach {line pin} $pins {
-            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-            if {$inst eq "NULL" || [$inst findITerm [file tail $pin]] eq "NULL"
-                    || [[$inst findITerm [file tail $pin]] getNet] eq "NULL"} {
-                error "eco_apply: the detailed route stopped at $pin, which the block does not have"
-            }
-            set net [[$inst findITerm [file tail $pin]] getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            dict set touched [$net getName] 1
-            puts "eco_apply: no access point at $pin: [$net getName] loses its wires"
-        }
-    }
+    # as at the route stage, the markers that remain are reported and judged at sign-off
+    detailed_route -output_drc $drc_report -verbose 1
     filler_placement [concat {*}[lmap vt $vt_flavours {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
     puts "eco_apply: [llength $inserts] cells inserted, [dict size $touched] nets routed again"
 }
