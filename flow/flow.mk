@@ -121,7 +121,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_4_eco.odb
+eco: $(FLOW_BUILD)/5_5_eco.odb
 final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/4_cts.odb FORCE
@@ -140,9 +140,9 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 		|| { tail -20 $(FLOW_BUILD)/logs/5_route.log; exit 1; }
 	@grep -E "Number of violations|Total wire length" $(FLOW_BUILD)/logs/5_route.log | tail -2
 
-# The ECO stage runs in two passes (flow/lib/eco_pass.tcl), the second on the first one's routed
-# database; in each, the edits are decided on extracted wires in one session and made on the routed
-# database in another. Arguments: stamp, input database, output database, pass.
+# The ECO stage runs in three passes (flow/lib/eco_pass.tcl), each on the last one's database, the
+# third without a route; in each, the edits are decided on extracted wires in one session and made
+# on the routed database in another. Arguments: stamp, input database, output database, pass.
 define eco_stage
 $(FLOW_BUILD)/$(1).stamp: $(FLOW_BUILD)/$(2).odb FORCE
 	$$(call flow_stamp,$$(FLOW_SETUP) $$(FLOW_LIB) flow/lib/clock.tcl flow/lib/extracted.tcl flow/lib/wires.tcl \
@@ -161,9 +161,10 @@ $(FLOW_BUILD)/$(3).odb: $(FLOW_BUILD)/$(1).stamp
 endef
 $(eval $(call eco_stage,eco,5_route,5_3_eco,1))
 $(eval $(call eco_stage,eco2,5_3_eco,5_4_eco,2))
+$(eval $(call eco_stage,eco3,5_4_eco,5_5_eco,3))
 
-$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_4_eco.odb FORCE
-	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/wires.tcl $(FLOW_BUILD)/5_4_eco.wires $< \
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_5_eco.odb FORCE
+	$(call flow_stamp,$(FLOW_SETUP) $(FLOW_LIB) flow/lib/wires.tcl $(FLOW_BUILD)/5_5_eco.wires $< \
 		flow/lib/eco_pass.tcl flow/stages/finish.tcl flow/lib/routed_picture.py,)
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.stamp

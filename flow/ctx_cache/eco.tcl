@@ -116,8 +116,10 @@ proc is_clock_cell {inst} {
     }
     return 0
 }
+# (registers keep their threshold in the third pass, below)
+set swap_registers [expr {$eco_pass < 3}]
 proc swap_rounds {label target} {
-    global slvt_room hold_margin kept_for_hold swapped
+    global slvt_room hold_margin kept_for_hold swapped swap_registers
     for {set round 1} {$round <= 6 && $slvt_room > 0} {incr round} {
         set twins {}
         set candidates {}
@@ -126,7 +128,8 @@ proc swap_rounds {label target} {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || [catch {$iterm getInst} inst]
-                    || [$inst isDoNotTouch] || [string match eco_* [$inst getName]] || [is_clock_cell $inst]} {
+                    || [$inst isDoNotTouch] || [string match eco_* [$inst getName]] || [is_clock_cell $inst]
+                    || (!$swap_registers && [[$inst getMaster] isSequential])} {
                     continue
                 }
                 set name [[$inst getMaster] getName]
@@ -164,8 +167,10 @@ proc swap_rounds {label target} {
             [sta::worst_slack -max]]
     }
 }
-swap_rounds first 0
-puts "eco: $swapped cells swapped to SLVT, $kept_for_hold picks kept for their hold slack"
+if {$eco_pass < 3} {
+    swap_rounds first 0
+    puts "eco: $swapped cells swapped to SLVT, $kept_for_hold picks kept for their hold slack"
+}
 
 # the timer is brought up to date with the cells inserted so far by reading the mode's constraints
 # again, which finds the clock network anew (without it, registers behind a newly inserted clock
@@ -188,6 +193,47 @@ proc time_mode {mode} {
         set_case_analysis 0 $test_pins
         set gate_test_held 1
     }
+}
+
+# The third pass changes thresholds only, on the wires of the second pass's route, which it keeps: a
+# threshold swap keeps the cell's footprint and pins, so that the apply session routes nothing. In
+# run second-pass the second pass read +10.3 ps at SS before its route, and the detailed route, which
+# routes every net again, lengthened an untouched wire on the worst path and left four data pins at
+# -6.5 ps. The pass takes the cells on the paths under the margin to SLVT, registers excepted (the
+# hold slack read at a register's outputs here is that of func, where its scan path is not timed; in
+# run queue-pass a swapped register's scan path missed hold by 20.7 ps). The swaps may not take the
+# worst hold of either mode at any corner under the lower of 5 ps (the second pass's goal) and its
+# value before them.
+proc worst_holds {} {
+    global corners
+    set holds [dict create]
+    foreach mode {func shift} {
+        time_mode $mode
+        foreach corner $corners {
+            dict set holds "$mode $corner" [sta::worst_slack -scene $corner -min]
+        }
+    }
+    time_mode func
+    return $holds
+}
+if {$eco_pass == 3} {
+    set holds_before [worst_holds]
+    swap_rounds third 10.0
+    puts "eco: $swapped cells swapped to SLVT, $kept_for_hold picks kept for their hold slack"
+    set holds_after [worst_holds]
+    set held_under 0
+    dict for {key before} $holds_before {
+        set after [dict get $holds_after $key]
+        puts [format "eco: hold %s %.1f ps before the swaps, %.1f ps after" $key $before $after]
+        if {$after < min($before, 5.0)} {
+            incr held_under
+        }
+    }
+    if {$held_under} {
+        error "eco: the threshold swaps took the worst hold under its bar in $held_under modes and corners"
+    }
+    report_vt_share [file join $reports eco_vt$eco_suffix.txt]
+    return
 }
 
 # The clock tree is released for the cells that follow, which the apply session places and routes.

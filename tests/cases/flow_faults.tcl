@@ -80,7 +80,7 @@ switch $fault {
     }
     pass {
         # an ECO pass that the stage does not have
-        set ::env(ECO_PASS) 3
+        set ::env(ECO_PASS) 4
         set step [list source [file join $root flow lib eco_pass.tcl]]
     }
 }
