@@ -116,10 +116,9 @@ proc is_clock_cell {inst} {
     }
     return 0
 }
-# (registers keep their threshold in the third pass, below)
-set swap_registers [expr {$eco_pass < 3}]
+set swap_log {}
 proc swap_rounds {label target} {
-    global slvt_room hold_margin kept_for_hold swapped swap_registers
+    global slvt_room hold_margin kept_for_hold swapped swap_log
     for {set round 1} {$round <= 6 && $slvt_room > 0} {incr round} {
         set twins {}
         set candidates {}
@@ -128,8 +127,7 @@ proc swap_rounds {label target} {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || [catch {$iterm getInst} inst]
-                    || [$inst isDoNotTouch] || [string match eco_* [$inst getName]] || [is_clock_cell $inst]
-                    || (!$swap_registers && [[$inst getMaster] isSequential])} {
+                    || [$inst isDoNotTouch] || [string match eco_* [$inst getName]] || [is_clock_cell $inst]} {
                     continue
                 }
                 set name [[$inst getMaster] getName]
@@ -159,6 +157,7 @@ proc swap_rounds {label target} {
                 break
             }
             lassign $entry inst twin
+            lappend swap_log [list $inst [$inst getMaster]]
             $inst swapMaster [[ord::get_db] findMaster $twin]
             incr swapped
             incr slvt_room -1
@@ -199,11 +198,22 @@ proc time_mode {mode} {
 # threshold swap keeps the cell's footprint and pins, so that the apply session routes nothing. In
 # run second-pass the second pass read +10.3 ps at SS before its route, and the detailed route, which
 # routes every net again, lengthened an untouched wire on the worst path and left four data pins at
-# -6.5 ps. The pass takes the cells on the paths under the margin to SLVT, registers excepted (the
-# hold slack read at a register's outputs here is that of func, where its scan path is not timed; in
-# run queue-pass a swapped register's scan path missed hold by 20.7 ps). The swaps may not take the
-# worst hold of either mode at any corner under the lower of 5 ps (the second pass's goal) and its
-# value before them.
+# -6.5 ps, on paths whose every gate was SLVT already. The pass takes the cells on the paths under
+# the margin to SLVT, and the swaps may not take the worst hold of either mode at any corner under the
+# lower of 5 ps (the second pass's goal) and its value before them: the hold slack read at a
+# register's outputs while swapping is that of func, where its scan path is not timed (in run
+# queue-pass a swapped register's scan path missed hold by 20.7 ps), so where the swaps take hold
+# under that bar, the registers among them keep their threshold, and if hold is still under it the
+# pass fails.
+proc holds_under {before after} {
+    set under {}
+    dict for {key value} $before {
+        if {[dict get $after $key] < min($value, 5.0)} {
+            lappend under $key
+        }
+    }
+    return $under
+}
 proc worst_holds {} {
     global corners
     set holds [dict create]
@@ -221,16 +231,28 @@ if {$eco_pass == 3} {
     swap_rounds third 10.0
     puts "eco: $swapped cells swapped to SLVT, $kept_for_hold picks kept for their hold slack"
     set holds_after [worst_holds]
-    set held_under 0
     dict for {key before} $holds_before {
-        set after [dict get $holds_after $key]
-        puts [format "eco: hold %s %.1f ps before the swaps, %.1f ps after" $key $before $after]
-        if {$after < min($before, 5.0)} {
-            incr held_under
-        }
+        puts [format "eco: hold %s %.1f ps before the swaps, %.1f ps after" $key $before [dict get $holds_after $key]]
     }
-    if {$held_under} {
-        error "eco: the threshold swaps took the worst hold under its bar in $held_under modes and corners"
+    if {[llength [holds_under $holds_before $holds_after]]} {
+        set kept 0
+        foreach entry $swap_log {
+            lassign $entry inst master
+            if {[$master isSequential]} {
+                $inst swapMaster $master
+                incr kept
+                incr swapped -1
+            }
+        }
+        set holds_after [worst_holds]
+        puts [format "eco: hold under its bar in %s: %d registers keep their threshold, setup %.1f ps" \
+            [holds_under $holds_before $holds_after] $kept [sta::worst_slack -max]]
+        dict for {key before} $holds_before {
+            puts [format "eco: hold %s %.1f ps before the swaps, %.1f ps after" $key $before [dict get $holds_after $key]]
+        }
+        if {[llength [holds_under $holds_before $holds_after]]} {
+            error "eco: the threshold swaps took the worst hold under its bar in [holds_under $holds_before $holds_after]"
+        }
     }
     report_vt_share [file join $reports eco_vt$eco_suffix.txt]
     return
