@@ -226,7 +226,12 @@ proc worst_holds {} {
     time_mode func
     return $holds
 }
+# Without a route after it, the pass keeps a threshold only where the swap would take hold under 5 ps:
+# a register's hold slack is kept 10 ps, for the SLVT flip-flop's clock to output is 4 to 5 ps faster
+# at FF (SDFHx1 at 8 fF: 29.9 against 26.2 ps rising; 10 to 13 ps at SS). A decision with the margin
+# of 25 ps kept 25 picks for their hold slack, swapped 84 cells and read -6.6 ps.
 if {$eco_pass == 3} {
+    set hold_margin 10.0
     set holds_before [worst_holds]
     swap_rounds third 10.0
     puts "eco: $swapped cells swapped to SLVT, $kept_for_hold picks kept for their hold slack"
