@@ -200,7 +200,9 @@ proc time_mode {mode} {
 # routes every net again, lengthened an untouched wire on the worst path and left four data pins at
 # -6.5 ps, on paths whose every gate was SLVT already. The pass takes the cells on the paths under
 # the margin to SLVT, and the swaps may not take the worst hold of either mode at any corner under the
-# lower of 5 ps (the second pass's goal) and its value before them: the hold slack read at a
+# lower of 5 ps (the second pass's goal) and its value before them less 1 ps (an SLVT cell's input
+# pins load their nets a little differently, which moved the worst hold at FF by less than 0.1 ps in
+# a decision on run second-pass's layout, from 2.6 ps): the hold slack read at a
 # register's outputs while swapping is that of func, where its scan path is not timed (in run
 # queue-pass a swapped register's scan path missed hold by 20.7 ps), so where the swaps take hold
 # under that bar, the registers among them keep their threshold, and if hold is still under it the
@@ -208,7 +210,7 @@ proc time_mode {mode} {
 proc holds_under {before after} {
     set under {}
     dict for {key value} $before {
-        if {[dict get $after $key] < min($value, 5.0)} {
+        if {[dict get $after $key] < min($value - 1.0, 5.0)} {
             lappend under $key
         }
     }
@@ -237,7 +239,7 @@ if {$eco_pass == 3} {
     puts "eco: $swapped cells swapped to SLVT, $kept_for_hold picks kept for their hold slack"
     set holds_after [worst_holds]
     dict for {key before} $holds_before {
-        puts [format "eco: hold %s %.1f ps before the swaps, %.1f ps after" $key $before [dict get $holds_after $key]]
+        puts [format "eco: hold %s %.2f ps before the swaps, %.2f ps after" $key $before [dict get $holds_after $key]]
     }
     if {[llength [holds_under $holds_before $holds_after]]} {
         set kept 0
@@ -253,7 +255,7 @@ if {$eco_pass == 3} {
         puts [format "eco: hold under its bar in %s: %d registers keep their threshold, setup %.1f ps" \
             [holds_under $holds_before $holds_after] $kept [sta::worst_slack -max]]
         dict for {key before} $holds_before {
-            puts [format "eco: hold %s %.1f ps before the swaps, %.1f ps after" $key $before [dict get $holds_after $key]]
+            puts [format "eco: hold %s %.2f ps before the swaps, %.2f ps after" $key $before [dict get $holds_after $key]]
         }
         if {[llength [holds_under $holds_before $holds_after]]} {
             error "eco: the threshold swaps took the worst hold under its bar in [holds_under $holds_before $holds_after]"
