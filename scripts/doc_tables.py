@@ -321,6 +321,10 @@ def open_items(run, kind):
         if runs:
             figure = figure.replace(runs.group(0), "")
         rows.append([item, figure.strip(), runs.group(1) if runs else "no run named"])
+    if not rows:
+        # a table needs a row; an empty list is said in words
+        pending = "``signoff/pending``" if kind == "rst" else "`signoff/pending`"
+        return [f"The pending list ({pending}) is empty in {run.label}: no item is open."]
     if kind == "md":
         return md_table(["item", "figure", "measured in"], rows)
     return rst_table("Open items (signoff/pending)", ["item", "figure and cause"], rows, [20, 80])
