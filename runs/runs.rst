@@ -704,3 +704,83 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - passes in both modes at every corner, worst +0.0026 at FF (sign-off)
      - n/a
      - 0 (ECO stage's detailed route); drc and lvs pass at sign-off
+   * - kept-trial
+     - the ECO stage's apply session of commit 209197f, which keeps the
+       wires of every net that the edits do not touch, with the second
+       pass's decision of run second-pass on run drive-pass's routed
+       database (record third-pass)
+     - 12
+     - ECO apply session, stopped in the detailed route's second pass
+     - as drive-pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,776 after the first pass of the detailed route (metal spacing on
+       M1 and M2), after two stops on DRT-1231
+   * - pass3-noreg
+     - the ECO stage's third pass of commit 843d6fb (threshold swaps only,
+       registers kept) on run second-pass's routed database (record
+       third-pass)
+     - 12
+     - ECO third pass; stopped in the final stage
+     - as second-pass
+     - n/a
+     - -0.0066 (flow's extraction, SS, 81 swaps; -0.0065 before them)
+     - -0.013 (flow's extraction, SS)
+     - +0.0026 at FF, unchanged (flow's extraction)
+     - n/a
+     - no route
+   * - pass3-hold25
+     - as pass3-noreg, with registers swapped too and a hold margin of
+       25 ps at the swapped cells (commit 05e9a83; record third-pass)
+     - 12
+     - ECO third pass's decision session; stopped after the swaps
+     - as second-pass
+     - n/a
+     - -0.0066 (flow's extraction, SS, 84 swaps, 25 picks kept for their
+       hold slack)
+     - n/a
+     - n/a
+     - n/a
+     - no route
+   * - pass3-exactbar
+     - as pass3-hold25, with a hold margin of 10 ps at the swapped cells
+       (commit 3c5d131; record third-pass)
+     - 12
+     - ECO third pass; stopped in the final stage
+     - as second-pass
+     - n/a
+     - +0.0106 after 109 swaps, then -0.0066 once the hold bar had put
+       the 20 registers among them back (flow's extraction, SS)
+     - -0.013 (flow's extraction, SS)
+     - +0.0026 at FF, unchanged to 0.1 ps (flow's extraction)
+     - n/a
+     - no route
+   * - third-pass
+     - the ECO stage's third pass of commit 54afe04 (threshold swaps
+       only, no route) on run second-pass's routed database, whose first
+       two passes it keeps (record third-pass)
+     - 12
+     - final layout, the whole sign-off (SIGNOFF PASS), the release run and
+       the hand-off views
+     - 100,715 in the final layout
+     - 27,448 (final layout, cells and macros)
+     - +0.0106 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - passes in both modes at every corner, worst +0.0026 at FF (sign-off)
+     - n/a
+     - no new route; drc and lvs pass at sign-off
+   * - release-1.1
+     - as third-pass (record release-1.1)
+     - 12
+     - ``signoff run --release`` (SIGNOFF PASS) and the hand-off views built
+       and read back
+     - as third-pass
+     - as third-pass
+     - +0.0106 (release run, SS)
+     - 0 (release run, SS)
+     - passes, worst +0.0026 at FF (release run)
+     - n/a
+     - drc and lvs pass in the release run
