@@ -17,15 +17,15 @@ without its leaf nets, and the M9 supply straps in blue.
 
 ## Status
 
-The design is **signed off** on the layout of run third-pass: the sign-off run gave SIGNOFF PASS
-for ctx_cache in both modes at SS, TT and FF, with 28 checks passing and frozen, antenna, rebuilt,
+The design is **signed off** on the layout of run third-pass: the sign-off run gave SIGNOFF PASS for
+ctx_cache in both modes at SS, TT and FF, with 28 checks passing and frozen, antenna, rebuilt,
 levels, faults and record having nothing to judge, and the project's own checks pass on the same
 layout (record third-pass). Setup at SS is +10.6 ps, hold +2.6 ps at FF, and the pending list is
 empty. Release 1.1 is this layout: `signoff run signoff/ctx_cache.toml --release` on it gave SIGNOFF
-PASS with 29 checks passing, the record check among them, and the hand-off views were built from
-its final database and read back (record release-1.1). The outline is fixed at the RTL freeze: die 393.660 x 131.220 um. The RTL
-has changed since the freeze only by the AXI write queue (interface document, section AXI write
-channel).
+PASS with 29 checks passing, the record check among them, and the hand-off views were built from its
+final database and read back (record release-1.1). The outline is fixed at the RTL freeze: die
+393.660 x 131.220 um. The RTL has changed since the freeze only by the AXI write queue (interface
+document, section AXI write channel).
 
 Run third-pass is the ECO stage's third pass of commit 54afe04 on run second-pass's routed database,
 then the final stage and the whole sign-off. Its first two passes were not run again: they are run
@@ -33,9 +33,9 @@ second-pass's, whose first pass is run drive-pass's (commit 0388ec8) and whose s
 d5dacf3's, and their stamps were brought to commit 54afe04 with their databases kept (record
 third-pass). A `make signoff` from a clean checkout of commit 54afe04 runs all three passes itself,
 the first two each with a detailed route of the whole block (the apply sessions took 2 h 37 min in
-run eco-pass and 3 h 33 min in run second-pass), and has not been run. The third pass changes thresholds only: on the wires of the second pass's route,
-which it keeps, it took 109 cells of the paths under 10 ps to SLVT, and the four endpoints that run
-second-pass had left at -6.5 ps now pass.
+run eco-pass and 3 h 33 min in run second-pass), and has not been run. The third pass changes
+thresholds only: on the wires of the second pass's route, which it keeps, it took 109 cells of the
+paths under 10 ps to SLVT, and the four endpoints that run second-pass had left at -6.5 ps now pass.
 
 Release 1.0 (run queue-pass, commit b59d941) was not signed off (record release-1.0).
 
