@@ -18,8 +18,9 @@ build folder, once the final stage had written the layout:
 
 The layout was not built by one ``make signoff`` from a clean checkout: the
 ECO stage's first two passes are those of run second-pass, which the run's
-build folder kept (record third-pass). Every checked file of the design and
-the flow is commit 54afe04's.
+build folder kept (record third-pass). The RTL, the constraints, the sign-off
+configuration and the files of the third pass and the final stage are commit
+54afe04's.
 
 Release 1.0 (record release-1.0, run queue-pass, commit b59d941) was not
 signed off; release 1.1 replaces it.
