@@ -374,8 +374,9 @@ in error sends the entry again if an update has marked it for another
 write-back. Otherwise it frees the entry and may leave host memory with the
 older copy. Both are counted in AXI_ERROR_COUNT and logged in ERRLOG.
 
-All AXI outputs, the valids included, are 0 while ``rst_n``'s logic is in
-reset. The NoC bridge's port must be reset with ``rst_n``.
+While ``rst_n``'s logic is in reset the valids, ``axi_bready``,
+``axi_rready``, the IDs, addresses and data are 0, and the constant fields
+keep their values. The NoC bridge's port must be reset with ``rst_n``.
 
 Write channel timing
 --------------------
@@ -519,7 +520,7 @@ All registers are 32 bits, reset by ``rst_n`` and read 0 in unused bits.
    * - 0x014
      - MISS_COUNT
      - RW
-     - new miss-table entries, and reopened ones again
+     - reads started for new miss-table entries, and for reopened ones again
    * - 0x018
      - WRITEBACK_COUNT
      - RW
@@ -682,7 +683,9 @@ clk cycle after the one in which the write is executed.
 
 ERRINJ flips the chosen bits in the next array write that holds its target,
 whichever access makes it (fill, update, WBINV or flush invalidation, tag
-correction, tag clear or the initialization pass). A data injection lands in
+correction or tag clear). The initialization pass takes no injection. One
+armed during the pass lands in the first array write that holds its target
+after the pass. A data injection lands in
 the chosen codeword of the way written by the next data write. A tag injection
 lands in the tag word of the lowest-numbered way written by the next tag
 write. The injected write drops the line-store entries of its set. A
@@ -746,10 +749,12 @@ for which the order is free must match one of the allowed serial orders.
      - The WBINV joins that miss's waiting list and takes effect after the
        fill, in its order. It is not answered MISS ahead of the miss.
    * - Update, WBINV and lookup of one context waiting on one fill
-     - They take effect in their order after the fill. If the WBINV moves the
-       context to the victim buffer or drops it, the lookup's replay fetches
-       it again with a new read, MISS_COUNT counts again, and the lookup is
-       answered MISS with the context as written back.
+     - They take effect in their order after the fill. If the WBINV moved the
+       context to the victim buffer, the lookup's replay is answered from the
+       entry with MISS. If it dropped the context, or the entry's write-back
+       completed first, the lookup's replay fetches it again with a new read,
+       MISS_COUNT counts again, and the lookup is answered MISS with the host
+       copy.
    * - Access to a set whose tag word has a one-bit error
      - The access is cancelled, the tag word is corrected, and the access is
        answered later with its normal status. Younger accesses to that set
@@ -851,7 +856,8 @@ evictions from empty and sustains :math:`DEPTH / T_{rt}` dirty evictions per
 cycle (one every 16.7 cycles). Eviction 13 of a back-to-back burst waits for
 the first write response of the burst, about :math:`T_{rt} - DEPTH` = 188
 cycles. Only accesses that need a victim-buffer
-entry wait in that time (fills, WBINV, flush steps), and hits go on. A WBINV
+entry wait in that time (fills, WBINV, flush steps), and hits go on while the
+miss table and the waiting pool have room for them. A WBINV
 that waits holds the later requests of its port behind it.
 
 An update picked 4 to about 27 cycles after its lookup, at the full packet

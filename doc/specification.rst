@@ -300,7 +300,8 @@ Protocol model gives what the two Murphi models check of them.
    to P3 has matched it.
 
 #. A replay that finds its context nowhere (a WBINV earlier in the same list
-   moved or dropped it) reopens its own entry. The entry goes back to the
+   dropped it, or moved it to a victim-buffer entry whose write-back
+   completed first) reopens its own entry. The entry goes back to the
    fetch state and sends a new read, and MISS_COUNT counts it again. The
    replay that missed stays at the head of the list with the requests behind
    it, and an epoch bit of the entry discards the replays of that list
