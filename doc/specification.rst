@@ -20,8 +20,9 @@ later change to the RTL must name its reason, a sign-off report, a review row
 or a failing test, and reruns the flow from synthesis. The write queue of the
 AXI master (section AXI write channel) is such a change, for the setup paths
 that runs first-pass, clean-pass and tree-balance reported and review row
-PC-1. It has been taken through the flow up to the clock tree (record
-write-queue-tree), and not yet through routing and sign-off.
+PC-1. It is in the layout of release 1.1, which gave SIGNOFF PASS in both
+modes at SS, TT and FF in run third-pass (record release-1.1). That layout
+was not built by one ``make signoff`` from a clean checkout.
 
 Function
 ========
