@@ -534,7 +534,9 @@ All registers are 32 bits, reset by ``rst_n`` and read 0 in unused bits.
      - UNCORRECTED_COUNT
      - RW
      - accesses that met an uncorrectable error (data or tag), victims
-       only when dirty
+       only when dirty. Requests answered ERROR because their fill was not
+       installed, and accesses answered ERROR by a poisoned entry, are not
+       counted.
    * - 0x024
      - POISON_COUNT
      - RW
@@ -645,17 +647,20 @@ clk cycle after the one in which the write is executed.
      - 0
      - 1 uncorrectable data, 2 poisoned write-back, 3 read error response,
        4 write error response. When one access gives kinds 1 and 2, kind 1
-       is logged.
+       is logged. A dirty victim with an uncorrectable codeword logs kind 1
+       with the victim's ID, whichever access evicts it.
    * - ERRLOG.VALID
      - 31
      - 0
-     - Set by the first event while 0. Any write clears it. An event in the
-       cycle of the clearing write is recorded.
+     - Set by the first event while 0. Any write clears VALID and leaves the
+       other fields as they were. An event in the cycle of the clearing write
+       is recorded.
    * - POISON_RELEASE
      - 0
      - 
      - Writing 1 frees every poisoned victim-buffer entry once no access pins
-       it. Later accesses to those IDs miss and fetch the host copy.
+       it. Later accesses to those IDs miss and fetch the host copy. Writing
+       0 has no effect.
    * - TAG_CLEAR.SET
      - 7:0
      - 
@@ -678,8 +683,9 @@ clk cycle after the one in which the write is executed.
    * - TAGERR_LOG.VALID
      - 31
      - 0
-     - Set by the first uncorrectable tag while 0. Any write clears it. An
-       uncorrectable tag in the cycle of the clearing write is recorded.
+     - Set by the first uncorrectable tag while 0. Any write clears VALID and
+       leaves the other fields as they were. An uncorrectable tag in the cycle
+       of the clearing write is recorded.
 
 ERRINJ flips the chosen bits in the next array write that holds its target,
 whichever access makes it (fill, update, WBINV or flush invalidation, tag
@@ -691,6 +697,11 @@ lands in the tag word of the lowest-numbered way written by the next tag
 write. The injected write drops the line-store entries of its set. A
 correctable or uncorrectable error is then seen by the next access that reads
 that way.
+
+A read that takes the injected write's tag word from the bypass sees a two-bit
+flip in it and not a one-bit flip. Invalidations, tag corrections and tag
+clears write only tag macros, so a data injection waits for the next fill or
+update.
 
 Where requests meet
 ===================
@@ -709,7 +720,10 @@ for which the order is free must match one of the allowed serial orders.
    * - Same ID on both ports, accepted on the same edge
      - The two take effect one after the other, in either order (free). Each
        is answered on its own port, in different cycles. If both miss, one
-       read is sent and both are answered after the fill with MISS.
+       read is sent and both are answered after the fill with MISS. The order
+       is also free for requests of the two ports accepted on different
+       edges, except that a request accepted after the response of another
+       takes effect after it.
    * - Request to an ID whose fill is pending (lookup, update or WBINV)
      - It waits and is replayed after the fill, in the order of arrival, and
        is answered with MISS. A waiting WBINV then writes back or drops the
@@ -768,7 +782,8 @@ for which the order is free must match one of the allowed serial orders.
        do not change, because the bad word is already being replaced.
    * - Access to a set with an uncorrectable tag word (after the bypass of
        writes in flight)
-     - ERROR, until TAG_CLEAR of that set and way.
+     - ERROR, until TAG_CLEAR of that set and way. An access to a context
+       held in the victim buffer is answered from the entry.
    * - Any access to a poisoned context in the victim buffer
      - ERROR, until POISON_RELEASE.
    * - Requests accepted before a flush starts

@@ -213,7 +213,10 @@ both ports.
 
 A stream of write-only accesses could keep a read out of the array. After a
 read has been blocked by writes for three cycles in a row, the arbiter holds
-the write-only picks so that the read goes.
+the write-only picks so that the read goes. The writes already picked hold
+the array for up to three more cycles. The arbiter picks no write-only access
+until the end of the first cycle that they leave free, in which the read can
+be picked, or until no read waits any more.
 
 Line store
 ==========
@@ -339,7 +342,10 @@ Protocol model gives what the two Murphi models check of them.
    replayed from there with its normal status. Later accesses to its ID join
    that entry's list, which keeps their order. A cancelled replay stays in
    its list, a cancelled fill stays in the fill queue, and a cancelled flush
-   step makes the walk start again when it reaches its end.
+   step makes the walk start again when it reaches its end. An access
+   answered from the victim buffer, or joining a miss entry that it matched
+   at its pick, checks no tag word, so it is neither cancelled nor counted
+   for a tag error.
 
 Replacement
 ===========
