@@ -837,8 +837,9 @@ Resets at the ports
        and until CTRL.ENABLE is written 1.
      - No effect. Traffic continues.
    * - AXI
-     - All outputs are 0. Outstanding transactions are lost on
-       both sides, since the NoC bridge's port is reset with ``rst_n``. IDs
+     - The valids, ``axi_bready``, ``axi_rready``, the IDs, addresses and
+       data are 0, and the constant fields keep their values. Outstanding
+       transactions are lost on both sides, since the NoC bridge's port is reset with ``rst_n``. IDs
        are reused from the start after release.
      - No effect.
    * - APB
