@@ -71,7 +71,6 @@ module access_arbiter (
   output logic         pick_port,
   output logic [23:0]  pick_id,
   output logic [3:0]   pick_source,
-  output logic [23:0]  pick_other_id,
   output logic [1:0]   pick_way,
   output logic [223:0] pick_data,
   output logic [6:0]   pick_wmask,
@@ -244,9 +243,9 @@ module access_arbiter (
     end
   end
 
-  // the candidate picked, for the table compares made ahead of the pick
-  assign pick_source = {fill_pick | pick_clear | flush_pick, replay_pick, take_port1, take_port0};
-  assign pick_other_id = fill_ok ? fill_id : {16'd0, clear_ok ? clear_set : flush_set};
+  // The candidate picked, for the table compares made ahead of the pick. A tag clear or a flush step
+  // has no context ID there, so neither takes part.
+  assign pick_source = {fill_pick, replay_pick, take_port1, take_port0};
 
   assign port0_pop = take_port0;
   assign port1_pop = take_port1;

@@ -317,7 +317,6 @@ module ctx_cache #(
   logic         pick_port;
   logic [23:0]  pick_id;
   logic [3:0]   pick_source;
-  logic [23:0]  pick_other_id;
   logic [3:0][23:0] candidate_ids;
   logic [1:0]   pick_way;
   logic [223:0] pick_data;
@@ -546,7 +545,7 @@ module ctx_cache #(
   logic [1:0]  reserved_data;
   logic [1:0]  reserved_buffer;
 
-  assign candidate_ids = {pick_other_id, replay_id, head1_id, head0_id};
+  assign candidate_ids = {fill_id, replay_id, head1_id, head0_id};
 
   access_arbiter arbiter (
     .clk                 (clk),
@@ -621,7 +620,6 @@ module ctx_cache #(
     .pick_port           (pick_port),
     .pick_id             (pick_id),
     .pick_source         (pick_source),
-    .pick_other_id       (pick_other_id),
     .pick_way            (pick_way),
     .pick_data           (pick_data),
     .pick_wmask          (pick_wmask),

@@ -1212,6 +1212,36 @@ module ctx_cache_tb;
     end
   endtask
 
+  // A tag clear of way 3 of a set meets the fill and replay of the id of tag 0 in that set. The clear
+  // follows a register read whose setup phase times the lookup, which moves one cycle later in each
+  // trial. The clear concerns no id, so an update sent once the lookup has been answered hits.
+  task automatic review_clear_beside_fill();
+    id_t target;
+    bit [31:0] value;
+    realtime begun;
+    flush_and_check();
+    set_latency(30, 30, 30, 30);
+    for (int trial = 0; trial < 16; trial++) begin
+      target = make_id(0, 64 + trial);
+      begun = $realtime;
+      fork
+        begin
+          read_register(STATUS, value);
+          apb.write(TAG_CLEAR, {22'd0, 2'd3, 8'(64 + trial)});
+        end
+        begin
+          while (!apb.busy || apb.setup_time < begun)
+            @(negedge clk);
+          lookup(0, target, MISS, apb.setup_cycle + 14 + trial);
+          wait_port_idle(0);
+          update_random(0, target, HIT);
+        end
+      join
+      wait_idle();
+    end
+    set_latency(40, 40, 60, 60);
+  endtask
+
   task automatic run_review();
     cycle_limit = 60000;
     bring_up();
@@ -1225,6 +1255,7 @@ module ctx_cache_tb;
     review_fixed_answers();
     review_line_store_race();
     review_line_store_reload();
+    review_clear_beside_fill();
     flush_and_check();
   endtask
 
@@ -1581,12 +1612,88 @@ module ctx_cache_tb;
     wait_idle();
   endtask
 
+  // A dirty context of tag 0 waits in the victim buffer for its write response while the walk evicts the
+  // other dirty lines of its set. Each write-back must carry its own context, so host memory ends with
+  // every context's latest line.
+  task automatic flush_beside_buffered();
+    id_t held;
+    id_t lines[$];
+    id_t order[$];
+    int unsigned written[$];
+    int unsigned held_written;
+    int unsigned done_cycle;
+    int unsigned start;
+    bit waiting;
+    set_latency(30, 30, 30, 30);
+    for (int trial = 0; trial < 3; trial++) begin
+      held = make_id(0, 158 + trial);
+      lines.delete();
+      case (trial)
+        0: lines.push_back(make_id(16'hE609, 158));
+        1: begin
+          lines.push_back(make_id(16'h0001, 159));
+          lines.push_back(make_id(16'h8000, 159));
+          lines.push_back(make_id(16'h5A5A, 159));
+        end
+        default: begin
+          lines.push_back(make_id(16'h0100, 160));
+          lines.push_back(make_id(16'hFFFF, 160));
+        end
+      endcase
+
+      // the held context takes way 0, 3 and 1 of its set in turn
+      order = lines;
+      if (trial == 0)
+        order.push_front(held);
+      else if (trial == 1)
+        order.push_back(held);
+      else
+        order.insert(1, held);
+      foreach (order[i])
+        prepare_one(order[i], 1'b1);
+      wait_quiet();
+
+      hold_write_response = 1;
+      written.delete();
+      foreach (lines[i])
+        written.push_back(writes_of(lines[i]));
+      held_written = writes_of(held);
+      wbinv(trial % 2, held, HIT);
+      wait_idle();
+      while (writes_of(held) == held_written)
+        @(negedge clk);
+
+      start_flush();
+      start = cycle;
+      waiting = 1;
+      while (waiting) begin
+        @(negedge clk);
+        waiting = 0;
+        foreach (lines[i])
+          if (writes_of(lines[i]) == written[i])
+            waiting = 1;
+        if (cycle - start > 5000)
+          fail("flush walk never wrote back the lines beside a buffered context");
+      end
+      hold_write_response = 0;
+      wait_flush_done(done_cycle);
+      wait_quiet();
+      foreach (order[i])
+        if (host_value(order[i]) != model_value(order[i]))
+          fail($sformatf("host memory holds another line than the latest of %06h after the flush", order[i]));
+      foreach (order[i])
+        lookup(i % 2, order[i], MISS);
+      wait_idle();
+    end
+  endtask
+
   task automatic run_flush();
     cycle_limit = 60000;
     bring_up();
     flush_with_misses();
     flush_race();
     flush_waits_for_response();
+    flush_beside_buffered();
     set_latency(30, 30, 30, 30);
     dirty_sets(224, 32);
     wait_quiet();
