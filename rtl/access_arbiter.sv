@@ -244,8 +244,8 @@ module access_arbiter (
   end
 
   // The candidate picked, for the table compares made ahead of the pick. A tag clear or a flush step
-  // has no context ID there, so neither takes part.
-  assign pick_source = {fill_pick, replay_pick, take_port1, take_port0};
+  // has no context ID there, and a reserved op has no effect, so none of them takes part.
+  assign pick_source = {fill_pick, replay_pick, take_port1 & (port1_op != BADOP), take_port0 & (port0_op != BADOP)};
 
   assign port0_pop = take_port0;
   assign port1_pop = take_port1;

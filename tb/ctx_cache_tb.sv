@@ -1212,6 +1212,44 @@ module ctx_cache_tb;
     end
   endtask
 
+  // Reserved ops to an id, one per cycle, while its fill retires and while its write response comes in.
+  // They have no effect, so an update after them hits at fixed latency, and a lookup after the write
+  // response misses and reads the context again.
+  task automatic review_reserved_stream();
+    id_t target;
+    int unsigned mark;
+    int unsigned data_cycle;
+    int offsets[3] = '{20, 26, 32};
+    set_latency(30, 30, 30, 30);
+    foreach (offsets[trial]) begin
+      target = make_id(16'h0C30 + trial, 120 + trial);
+      mark = last_r_cycle;
+      lookup(trial % 2, target, MISS);
+      while (last_r_cycle == mark)
+        @(negedge clk);
+      data_cycle = last_r_cycle;
+      for (int i = 2; i < offsets[trial]; i++)
+        reserved(1 - trial % 2, target, data_cycle + i);
+      planned(trial % 2, UPDATE, target, HIT, data_cycle + offsets[trial], 5);
+      wait_idle();
+
+      wait_quiet();
+      mark = last_b_cycle;
+      wbinv(trial % 2, target, HIT);
+      while (last_b_cycle == mark || cycle + 1 < last_b_cycle + offsets[trial]) begin
+        if (send_queue[1 - trial % 2].size() == 0)
+          reserved(1 - trial % 2, target, cycle + 1);
+        @(negedge clk);
+      end
+      mark = reads_of(target);
+      planned(trial % 2, LOOKUP, target, MISS, last_b_cycle + offsets[trial]);
+      wait_idle();
+      if (reads_of(target) != mark + 1)
+        fail($sformatf("lookup of %06h after its write response not read from host memory", target));
+    end
+    set_latency(40, 40, 60, 60);
+  endtask
+
   // A tag clear of way 3 of a set meets the fill and replay of the id of tag 0 in that set. The clear
   // follows a register read whose setup phase times the lookup, which moves one cycle later in each
   // trial. The clear concerns no id, so an update sent once the lookup has been answered hits.
@@ -1255,6 +1293,7 @@ module ctx_cache_tb;
     review_fixed_answers();
     review_line_store_race();
     review_line_store_reload();
+    review_reserved_stream();
     review_clear_beside_fill();
     flush_and_check();
   endtask
