@@ -214,59 +214,61 @@ module miss_table (
   end
 
   // entries and waiting lists
+  // The reset is applied last and only to the registers it clears, so that it is no enable of the
+  // waiting lists and IDs, which keep no reset.
   always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      logic enqueue_here;
+      logic retire_here;
+      enqueue_here = enqueue_valid & (enqueue_entry == 4'(i));
+      retire_here = retire_live & (current == 4'(i));
+
+      if (enqueue_here) begin
+        list_empty[i] <= 1'b0;
+        tail[i] <= slot;
+        if (list_empty[i]) begin
+          head[i] <= slot;
+        end
+      end else if (retire_here & (retire_outcome == RETIRE_POP)) begin
+        if (head[i] == tail[i]) begin
+          list_empty[i] <= 1'b1;
+        end else begin
+          head[i] <= pool_next[head[i]];
+        end
+      end
+
+      if (enqueue_here & enqueue_new) begin
+        state[i] <= enqueue_ready ? READY : FETCH;
+        entry_id[i] <= enqueue_id;
+      end else if (retire_here & (retire_outcome == RETIRE_REARM)) begin
+        state[i] <= FETCH;
+      end else if (fill_done_valid & (fill_done_entry == 4'(i))) begin
+        state[i] <= fill_done_ok ? FILLED : FAILED;
+      end else if (fetch_load & (fetch_entry == 4'(i))) begin
+        state[i] <= WAIT;
+      end else if (replayable[i] & list_empty[i] & ~pinned[i] & ~enqueue_here & ~(current_valid & (current == 4'(i)))) begin
+        state[i] <= FREE;
+      end
+    end
+
+    if (enqueue_valid) begin
+      pool_valid[slot] <= 1'b1;
+      pool_op[slot] <= enqueue_op;
+      pool_port[slot] <= enqueue_port;
+      pool_wmask[slot] <= enqueue_wmask;
+      if (!enqueue_new & !list_empty[enqueue_entry]) begin
+        pool_next[tail[enqueue_entry]] <= slot;
+      end
+    end
+    if (retire_live & (retire_outcome == RETIRE_POP)) begin
+      pool_valid[head[current]] <= 1'b0;
+    end
+
     if (!rst_n) begin
       list_empty <= '1;
       pool_valid <= '0;
       for (int i = 0; i < 16; i++) begin
         state[i] <= FREE;
-      end
-    end else begin
-      for (int i = 0; i < 16; i++) begin
-        logic enqueue_here;
-        logic retire_here;
-        enqueue_here = enqueue_valid & (enqueue_entry == 4'(i));
-        retire_here = retire_live & (current == 4'(i));
-
-        if (enqueue_here) begin
-          list_empty[i] <= 1'b0;
-          tail[i] <= slot;
-          if (list_empty[i]) begin
-            head[i] <= slot;
-          end
-        end else if (retire_here & (retire_outcome == RETIRE_POP)) begin
-          if (head[i] == tail[i]) begin
-            list_empty[i] <= 1'b1;
-          end else begin
-            head[i] <= pool_next[head[i]];
-          end
-        end
-
-        if (enqueue_here & enqueue_new) begin
-          state[i] <= enqueue_ready ? READY : FETCH;
-          entry_id[i] <= enqueue_id;
-        end else if (retire_here & (retire_outcome == RETIRE_REARM)) begin
-          state[i] <= FETCH;
-        end else if (fill_done_valid & (fill_done_entry == 4'(i))) begin
-          state[i] <= fill_done_ok ? FILLED : FAILED;
-        end else if (fetch_load & (fetch_entry == 4'(i))) begin
-          state[i] <= WAIT;
-        end else if (replayable[i] & list_empty[i] & ~pinned[i] & ~enqueue_here & ~(current_valid & (current == 4'(i)))) begin
-          state[i] <= FREE;
-        end
-      end
-
-      if (enqueue_valid) begin
-        pool_valid[slot] <= 1'b1;
-        pool_op[slot] <= enqueue_op;
-        pool_port[slot] <= enqueue_port;
-        pool_wmask[slot] <= enqueue_wmask;
-        if (!enqueue_new & !list_empty[enqueue_entry]) begin
-          pool_next[tail[enqueue_entry]] <= slot;
-        end
-      end
-      if (retire_live & (retire_outcome == RETIRE_POP)) begin
-        pool_valid[head[current]] <= 1'b0;
       end
     end
   end

@@ -125,18 +125,19 @@ module victim_buffer #(
   end
 
   // write-back order queue
+  // The reset is applied last, so that it is no enable of the queue words, which keep no reset.
   always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[queue_tail] <= alloc_index;
+      queue_tail <= (queue_tail == INDEX_WIDTH'(DEPTH - 1)) ? '0 : queue_tail + 1'b1;
+    end
+    queue_head <= queue_head_next;
+    queue_count <= queue_count_next;
+
     if (!rst_n) begin
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
-    end else begin
-      if (queue_push) begin
-        queue[queue_tail] <= alloc_index;
-        queue_tail <= (queue_tail == INDEX_WIDTH'(DEPTH - 1)) ? '0 : queue_tail + 1'b1;
-      end
-      queue_head <= queue_head_next;
-      queue_count <= queue_count_next;
     end
   end
 
@@ -160,9 +161,9 @@ module victim_buffer #(
       logic merged;
       merged = merge_valid & merge_select[i];
       send_select[i] = send_index == INDEX_WIDTH'(i);
-      resend_open[i] = rst_n & valid[i] & ~poison[i] & ~alloc_target[i];
+      resend_open[i] = valid[i] & ~poison[i] & ~alloc_target[i];
       resend_answered[i] = resend[i] | rewrite[i] | (merged & (state[i] == SENDING));
-      if (!rst_n || alloc_target[i]) begin
+      if (alloc_target[i]) begin
         resend_kept[i] = 1'b0;
       end else if (resend_open[i] & (state[i] == DONE)) begin
         resend_kept[i] = resend[i] | merged;
