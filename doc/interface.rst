@@ -822,11 +822,12 @@ Resets at the ports
        are reused from the start after release.
      - No effect.
    * - APB
-     - A transfer in progress, and any transfer while the pclk side sees
-       the clk side in reset, completes at once with ``apb_pslverr``. That
-       lasts until about two pclk cycles after the clk side leaves reset, and
-       such a transfer has no effect. All registers return to their reset
-       values.
+     - A transfer in progress completes by the third pclk edge after the
+       assertion, with ``apb_pslverr`` unless it completes normally before
+       that. Any transfer while the pclk side sees the clk side in reset
+       completes at once with ``apb_pslverr``. That lasts until about three
+       pclk cycles after the clk side leaves reset, and such a transfer has
+       no effect. All registers return to their reset values.
      - ``apb_pready`` is low. A transfer in progress is not completed. It
        takes effect exactly once if its request had crossed to the clk side,
        and not at all otherwise. The registers keep their values. A transfer

@@ -520,22 +520,40 @@ flip-flops have no asynchronous reset. Both clocks must therefore run while a
 reset is low. In the shift mode ``scan_mode`` bypasses the synchronizers and
 the tester drives the resets.
 
+A reset synchronizer's output falls at once with its reset pin, at any point
+of a clock cycle. It reaches only the flip-flops that it resets, whose next
+value it fixes, and never the enable or data input of a flip-flop that it
+leaves alone, because each such flip-flop could take the assertion at its own
+edge. In clk the waiting lists and IDs of the miss table, the write-back queue
+and the held write-back pick of the victim buffer keep no reset, and the core
+reset is not their enable. In pclk both resets are registered once before they
+reach the transfer logic (``apb_released``, ``core_released``), so that the
+request toggle and the 49 held bits of a transfer (write, address, data and
+strobes) take an assertion at one pclk edge. ``make unit`` checks this rule on
+the RTL as Yosys elaborates it.
+
 An APB transfer crosses by a toggle handshake. At the setup phase the pclk
 side captures address, data and strobes and flips its request toggle. The
 toggle passes a two-stage synchronizer into clk, the register access is made
 in one clk cycle, and the acknowledge toggle returns through a two-stage
 synchronizer into pclk, which ends the transfer. The pclk side sees the core's
-reset through a reset synchronizer in pclk. While it sees the core in reset, a
-transfer ends at once with ``pslverr`` and the request toggle is held at 0.
-The clk side resets its toggles to 0, so both sides agree when the core
-leaves reset. For about two pclk cycles after the core's reset is released,
-until that synchronizer has passed the release, a transfer still ends at once
+reset through a reset synchronizer in pclk and the register after it. While it
+sees the core in reset, a transfer ends at once with ``pslverr`` and the
+request toggle is held at 0. The clk side resets its toggles to 0, so both
+sides agree when the core leaves reset. It also sets its error flag, because
+the pclk side sees the reset up to a pclk cycle after the clk side, and a
+transfer that it completes in that cycle must end with ``pslverr``. A transfer
+in progress therefore ends by the third pclk edge after the assertion. For
+about three pclk cycles after the core's reset is released, until the release
+has passed the synchronizer and the register, a transfer still ends at once
 with ``pslverr`` and no effect.
 
 ``presetn`` leaves the request toggle as it is. A transfer whose request was
 sent before ``presetn`` therefore lands exactly once and gets no response, and
 after ``presetn`` the pclk side waits for that transfer's acknowledge before
-it starts a new one.
+it starts a new one. A transfer in its setup phase at the first pclk edge
+after the assertion can still be sent at that edge, as a whole, and then lands
+exactly once.
 
 The minimum length of each reset covers the clearing of the crossing and of
 the logic behind it.
@@ -548,15 +566,16 @@ the logic behind it.
      - what must finish before release
      - time
    * - ``rst_n``
-     - The pclk side sees the core in reset and clears its request toggle at
-       its next edge (up to 1 pclk). The cleared toggle must pass the request
-       synchronizer into clk before the clk side leaves reset, which its own
-       reset synchronizer delays by two clk edges after the release, so that
-       no stale request is seen after the release. In simulation that is one
-       period of each clock. Allowing one more cycle of each clock for a
-       metastable sample doubles it.
-     - T\ :sub:`pclk` + T\ :sub:`clk` = 11.1 ns in simulation,
-       2 T\ :sub:`pclk` + 2 T\ :sub:`clk` = 22.2 ns
+     - The pclk side registers the core's reset at its next edge (up to
+       1 pclk) and clears its request toggle at the edge after (1 pclk). The
+       cleared toggle must pass the request synchronizer into clk before the
+       clk side leaves reset, which its own reset synchronizer delays by two
+       clk edges after the release, so that no stale request is seen after the
+       release. In simulation that is two pclk periods and one clk period.
+       Allowing one more cycle of each clock for a metastable sample adds one
+       period of each.
+     - 2 T\ :sub:`pclk` + T\ :sub:`clk` = 21.1 ns in simulation,
+       3 T\ :sub:`pclk` + 2 T\ :sub:`clk` = 32.2 ns
    * - ``rst_n``
      - Within clk, the first edge after the assertion applies the synchronous
        resets, the skid buffers and P0 to P3 are five stages deep, and the
@@ -568,12 +587,11 @@ the logic behind it.
      - T\ :sub:`pclk` = 10 ns
 
 The unit testbench of the APB crossing, with the core reset pulsed alone at a
-fixed length, fails at 3, 6 and 9 ns and passes at 11.1 ns and above (run
+fixed length, fails at 3 to 18 ns and passes at 21.1 ns and above (run
 reset-lengths, three seeds each), which agrees with the simulation bound of
-11.1 ns. The minimum stated for both resets is 4 pclk
-cycles, 40 ns, with both clocks running. It covers the 22.2 ns of ``rst_n`` and
-the 10 ns of ``presetn`` with margin, and with both clocks at 100 MHz the
-``rst_n`` bound is 40 ns, equal to it.
+21.1 ns. The minimum stated for both resets is 4 pclk cycles, 40 ns, with
+both clocks running and clk at its functional period. It covers the 32.2 ns
+of ``rst_n`` and the 10 ns of ``presetn`` with margin.
 
 Clocking
 ========

@@ -22,8 +22,6 @@ module apb_slave (
   input  logic        reg_error
 );
 
-  // Every state that core reset can interrupt is one bit away from DONE_ERROR, because the core
-  // reset arrives asynchronously to pclk and a flop caught in between must not resolve to DONE_OKAY.
   localparam logic [2:0] IDLE = 3'b011;
   localparam logic [2:0] WAIT = 3'b101;
   localparam logic [2:0] DONE_OKAY = 3'b110;
@@ -31,6 +29,8 @@ module apb_slave (
 
   logic [2:0]  state;
   logic        core_running;
+  logic        core_released;
+  logic        apb_released;
   logic        request_toggle;
   logic        acknowledge_seen;
   logic        pending;
@@ -59,14 +59,21 @@ module apb_slave (
     .q     (acknowledge_seen)
   );
 
+  // The reset synchronizers assert at once, asynchronously to pclk. The transfer logic takes each
+  // reset from a register, so that the toggle and the held transfer see an assertion at one edge.
+  always_ff @(posedge pclk) begin
+    apb_released <= apb_rst_n;
+    core_released <= core_running;
+  end
+
   assign pending = request_toggle ^ acknowledge_seen;
-  assign start = apb_rst_n & (state == IDLE) & apb_psel & core_running & ~pending;
+  assign start = apb_released & (state == IDLE) & apb_psel & core_released & ~pending;
 
   // Core reset clears the acknowledge toggle, so the request toggle is cleared while the core is
   // seen in reset. A transfer cut off there can then never be taken again after the reset.
   // pclk reset leaves the toggle alone, so a transfer already sent is served exactly once.
   always_ff @(posedge pclk) begin
-    if (!core_running) begin
+    if (!core_released) begin
       request_toggle <= 1'b0;
     end else if (start) begin
       request_toggle <= ~request_toggle;
@@ -88,14 +95,14 @@ module apb_slave (
     end else begin
       case (state)
         IDLE: begin
-          if (apb_psel & ~core_running) begin
+          if (apb_psel & ~core_released) begin
             state <= DONE_ERROR;
           end else if (start) begin
             state <= WAIT;
           end
         end
         WAIT: begin
-          if (!core_running) begin
+          if (!core_released) begin
             state <= DONE_ERROR;
           end else if (!pending) begin
             state <= error_hold ? DONE_ERROR : DONE_OKAY;
@@ -131,11 +138,13 @@ module apb_slave (
   assign reg_wdata = wdata_hold;
   assign reg_strobe = strobe_hold;
 
+  // The pclk side sees a core reset up to a pclk cycle after these registers are cleared. The reset
+  // sets the error, so that a transfer completed in that cycle ends with an error.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       acknowledge_toggle <= 1'b0;
       rdata_hold <= '0;
-      error_hold <= 1'b0;
+      error_hold <= 1'b1;
     end else if (reg_request) begin
       acknowledge_toggle <= request_seen;
       rdata_hold <= reg_rdata;

@@ -52,21 +52,21 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["core_reset.first_stage_reg", "core_reset.second_stage_reg"]
 modes = ["func"]
-reason = "The core reset asserts asynchronously and is released through the two stages of core_reset, whose output is the synchronous reset of the clk registers."
+reason = "The core reset asserts asynchronously and is released through the two stages of core_reset, whose output is the synchronous reset of the clk registers. It is no enable or data input of the clk registers that it leaves alone (misses.entry_id, head, tail and pool_*, victims.queue and choice_held), whose enables come from registers."
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["apb_reset.first_stage_reg", "apb_reset.second_stage_reg"]
 modes = ["func"]
-reason = "The APB reset asserts asynchronously and is released through the two stages of apb_reset, whose output resets the slave's pclk state machine synchronously."
+reason = "The APB reset asserts asynchronously and is released through the two stages of apb_reset, whose output resets the slave's pclk state machine synchronously. It leaves alone the request toggle (apb.request_toggle_reg) and the 49 held bits of a transfer (apb.write_hold_reg, apb.address_hold[*]_reg, apb.wdata_hold[*]_reg, apb.strobe_hold[*]_reg), and reaches their enable only through the register apb.apb_released_reg, so that all 50 take an assertion at the same pclk edge and a transfer is sent whole or not at all."
 
 [[crossing]]
 scheme = "reset"
 from = ["core_reset.second_stage_reg"]
 to = ["apb.core_reset_sync.first_stage_reg", "apb.core_reset_sync.second_stage_reg"]
 modes = ["func"]
-reason = "The core reset reaches pclk through apb.core_reset_sync, which asserts at once and releases after two pclk edges. While it is low, a transfer ends with PSLVERR and the request toggle is cleared."
+reason = "The core reset reaches pclk through apb.core_reset_sync, which asserts at once and releases after two pclk edges, and then through the register apb.core_released_reg, which alone samples it, so that the state machine, the request toggle and the held transfer take an assertion at the same pclk edge. While that register is low, a transfer ends with PSLVERR and the request toggle is cleared."
 
 # shift: scan_mode bypasses the reset synchronizers
 [[crossing]]

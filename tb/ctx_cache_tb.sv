@@ -2550,9 +2550,9 @@ module ctx_cache_tb;
     asserted = reset_assert_time;
     ended = apb.end_time;
 
-    // a transfer that meets the core in reset ends at once, at the second pclk edge after the reset or the
-    // edge before its setup phase, whichever is later
-    if (core && result == apb.SLVERR && ended - (asserted > apb.setup_time ? asserted : apb.setup_time) > 4 * PCLK_HALF + 0.1)
+    // a transfer that meets the core in reset ends by the third pclk edge after the reset or the edge
+    // before its setup phase, whichever is later
+    if (core && result == apb.SLVERR && ended - (asserted > apb.setup_time ? asserted : apb.setup_time) > 6 * PCLK_HALF + 0.1)
       fail($sformatf("PSLVERR %0.1f ns after the core reset (offset %0d)", ended - asserted, offset));
     settle_after_reset();
     wait_pclk(4);

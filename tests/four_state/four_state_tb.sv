@@ -403,6 +403,9 @@ module four_state_tb;
   initial begin
     wait (core_live && apb_live);
 
+    // the pclk side answers with pslverr until about three pclk cycles after the core leaves reset
+    repeat (4)
+      @(posedge pclk);
     apb_write(BASE_LO, 32'h5C40_0000);
     apb_write(BASE_HI, 32'h0000_003A);
     apb_write(CTRL, 32'h0000_0001);

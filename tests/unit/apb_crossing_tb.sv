@@ -154,7 +154,7 @@ module apb_crossing_tb;
       end
     end else if (!penable) begin
       penable <= 1'b1;
-      at_once = !bridge.core_running && apb_rst_n;
+      at_once = !bridge.core_released && apb_rst_n;
     end else if (!pready) begin
       waits++;
       if (waits > 50) fail("transfer does not complete");
