@@ -8,7 +8,8 @@ Rows DR-1 to DR-14 are the findings of that review. Rows SR-1 to SR-4 are
 cases from a second reading of the plan, and rows MC-1 to MC-3 are the
 counterexamples that the protocol models found (the ctx_cache specification,
 section Protocol model). Row PC-1 is a later change of the plan, and rows PC-2
-and PC-3 are the findings of a separate review of that change. It covered the
+and PC-3 are the findings of a separate review of that change. Row PC-7 is a
+change of the rules for uncorrectable tags. It covered the
 RTL of the AXI master, the victim buffer's rules against the registered write
 response, the input cones of the write channels, the documents and the
 testbench, and not the change's timing. Each row gives the failing case, its
@@ -287,3 +288,13 @@ case in a protocol model with its fix switched off.
      - +test=axi_errors (held channels, pairing in order). The freeing edge
        is not visible at the ports, and software changes the base only while
        the block is idle, so neither has a bench case.
+   * - PC-7
+     - A set held an uncorrectable tag word in one way. Its flush steps left
+       all four ways as they were, so the dirty lines of the other ways were
+       not written back and a core reset lost them.
+     - high
+     - Changed. A flush step acts on its own way's tag word.
+     - +test=ecc. A flush beside a bad tag in each of the four ways writes
+       back the other three lines with their current data and leaves the bad
+       way. The protocol models have one way per set and do not reach this
+       case.

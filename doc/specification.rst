@@ -371,9 +371,11 @@ A double-bit error in a tag word is judged on the words as bypassed. It
 answers the error status to every access to that set, without replay, until
 software writes TAG_CLEAR for that set and way. The first such tag is logged in
 TAGERR_LOG, with the lowest-numbered bad way. A fill into such a set is not
-installed, and its waiting requests get the error status. A flush step whose
-way has an uncorrectable tag leaves that way as it is, so that the flush can
-end. A tag clear is a write-only access that holds its set like an eviction
+installed, and its waiting requests get the error status. A flush step acts on
+the tag word of its own way alone. It leaves that way as it is when the word is
+uncorrectable, or has a one-bit error while another way of the set is
+uncorrectable, so that the flush can end. A tag clear is a write-only access
+that holds its set like an eviction
 read and is never cancelled. A second TAG_CLEAR written before the first is
 executed replaces it.
 
@@ -414,8 +416,9 @@ starts when the miss table and the waiting pool are empty and P0 to P3 hold no
 port access and no replay. It takes one step for each set and way, 1,024 steps
 way by way with the set counting fastest, and each step is an eviction read
 that reserves a victim-buffer entry. A dirty line goes to the buffer and is
-written back. A valid way is left invalid, except a way with an uncorrectable
-tag, and an invalid way is not written. The flush ends when the walk is done
+written back. A valid way is left invalid, except a way that a tag error
+leaves as it is (section ECC and error handling), and an invalid way is not
+written. The flush ends when the walk is done
 and the victim buffer holds no entry other than poisoned ones.
 
 With all lines dirty, the walk is paced by the victim buffer, which completes
@@ -1060,8 +1063,9 @@ of this specification.
 * A waiting lookup or WBINV takes a pool entry without data space while one is
   free, so that it cannot take the data space that an update has reserved
   (rule 8).
-* A flush step on a set with a two-bit tag error does nothing. The context in
-  that way stays out of the flush's guarantee until the tag is cleared.
+* A flush step whose own way has a two-bit tag error leaves that way as it is,
+  and the steps of the other ways of the set go on. The context in that way
+  stays out of the flush's guarantee until the tag is cleared.
 * POISON_RELEASE frees a poisoned entry once nothing pins it, and the host copy
   is then the context's content.
 * A write response with an error on an entry marked for another write-back
@@ -1095,8 +1099,8 @@ What the models leave out
   The bypass of tag words in P2 is not modelled, so a double-bit error under a
   clean bypassed word (section ECC and error handling) is checked only by the
   testbench (case ``ecc_tag_bypass``).
-* Both models use one way per set, so victim choice and the round-robin
-  counter are not checked.
+* Both models use one way per set, so victim choice, the round-robin counter
+  and a tag error in another way of an access's set are not checked.
 * Larger workloads exceed five minutes, so the pipeline model runs with at
   most three requests, and with two when an error is injected. At these sizes
   it does not reach a WBINV or flush step that finds the buffer full. The

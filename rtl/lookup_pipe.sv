@@ -409,6 +409,7 @@ module lookup_pipe #(
   logic [3:0]  p3_flip_ways;
   logic        p3_flip_double;
   logic [3:0]  tag_history_double;
+  logic [3:0]  tag_word_error;
 
   assign p2_set = p2_id[7:0];
 
@@ -448,6 +449,8 @@ module lookup_pipe #(
         fix_word[way] = {raw_check, raw_data};
       end
     end
+
+    assign tag_word_error[way] = effective_double[way] | (raw_single[way] & ~from_ahead & ~from_behind);
 
     assign effective_valid[way] = effective_data[18*way + 16];
     assign effective_dirty[way] = effective_data[18*way + 17];
@@ -747,11 +750,14 @@ module lookup_pipe #(
       end
     end
 
+    // A step acts on its own way alone. A one-bit error there cannot be corrected while the set holds an
+    // uncorrectable word, so that way is left as well.
     if (p2_flush & ~cancel) begin
       if (tag_uncorrectable) begin
         n_count_uncorrected = 1'b1;
         n_tagerr = 1'b1;
-      end else if (evict_live) begin
+      end
+      if (evict_live & ~tag_word_error[p2_way]) begin
         n_tag_we[p2_way] = 1'b1;
         n_line_drop = 1'b1;
         n_buffer_alloc = evict_dirty;

@@ -1997,8 +1997,60 @@ module ctx_cache_tb;
     apb.write(ERRLOG, 32'd0);
   endtask
 
+  // A flush beside an uncorrectable tag, with the bad word in a different way of each of four sets. The
+  // steps of the other ways write their lines back and invalidate them, and the bad word stays.
+  task automatic ecc_flush_tag_double();
+    id_t lines[4][4];
+    int unsigned writes[4][4];
+    bit [7:0] set;
+    apb.write(TAGERR_LOG, 32'd0);
+    for (int bad = 0; bad < 4; bad++) begin
+      set = 8'(120 + bad);
+      for (int way = 0; way < 4; way++) begin
+        lines[bad][way] = make_id(1 + way, set);
+        update(way % 2, lines[bad][way], random_context(), 7'h7F, MISS);
+        wait_idle();
+      end
+      write_with_error(lines[bad][bad], 1'b1, 1'b1, 0, 3 + 5 * bad);
+      error_sets[set] = 2;
+      lookup(1, lines[bad][(bad + 1) % 4], ERROR);
+      wait_idle();
+      if (bad == 0)
+        expect_register(TAGERR_LOG, {1'b1, 21'd0, 2'd0, set});
+      for (int way = 0; way < 4; way++)
+        writes[bad][way] = writes_of(lines[bad][way]);
+    end
+
+    flush_and_check();
+    for (int bad = 0; bad < 4; bad++)
+      for (int way = 0; way < 4; way++) begin
+        if (writes_of(lines[bad][way]) != writes[bad][way] + (way == bad ? 0 : 1))
+          fail($sformatf("flush wrote back %06h of way %0d %0d times beside a bad tag in way %0d", lines[bad][way], way,
+                         writes_of(lines[bad][way]) - writes[bad][way], bad));
+        if (way != bad && host_value(lines[bad][way]) != context_value[lines[bad][way]])
+          fail($sformatf("flush wrote back %06h with stale data", lines[bad][way]));
+      end
+
+    // the bad word is still there, and once it is cleared every way misses
+    for (int bad = 0; bad < 4; bad++) begin
+      set = 8'(120 + bad);
+      apb.write(TAGERR_LOG, 32'd0);
+      lookup(0, make_id(9, set), ERROR);
+      wait_idle();
+      expect_register(TAGERR_LOG, {1'b1, 21'd0, 2'(bad), set});
+      apb.write(TAG_CLEAR, {22'd0, 2'(bad), set});
+      wait_cycles(20);
+      error_sets.delete(set);
+      context_value.delete(lines[bad][bad]);
+      for (int way = 0; way < 4; way++)
+        lookup(way % 2, lines[bad][way], MISS);
+      wait_idle();
+    end
+    apb.write(TAGERR_LOG, 32'd0);
+  endtask
+
   task automatic run_ecc();
-    cycle_limit = 90000;
+    cycle_limit = 110000;
     bring_up();
     set_latency(30, 30, 30, 30);
     prepare_filler();
@@ -2012,6 +2064,7 @@ module ctx_cache_tb;
     ecc_tag_bypass();
     ecc_data_pairs();
     ecc_tag_double();
+    ecc_flush_tag_double();
     flush_and_check();
   endtask
 
