@@ -291,10 +291,19 @@ case in a protocol model with its fix switched off.
    * - PC-7
      - A set held an uncorrectable tag word in one way. Its flush steps left
        all four ways as they were, so the dirty lines of the other ways were
-       not written back and a core reset lost them.
+       not written back and a core reset lost them. Updates that took their
+       line from the line store or from a lookup in flight read no tag word,
+       were answered HIT and loaded the line into the store again, so later
+       updates of it were merged as well.
      - high
-     - Changed. A flush step acts on its own way's tag word.
+     - Changed. A flush step acts on its own way's tag word. An update
+       without an array read judges the bypassed tag words of the other ways
+       of its set.
      - +test=ecc. A flush beside a bad tag in each of the four ways writes
        back the other three lines with their current data and leaves the bad
-       way. The protocol models have one way per set and do not reach this
-       case.
+       way. Updates of a context zero to four cycles behind an update that
+       writes a two-bit error into another way of the set, and one 10, 40 or
+       70 cycles later, are answered ERROR, not merged and counted, while
+       updates right behind the bad write into their own way are answered
+       HIT. The protocol models have one way per set and do not reach these
+       cases.

@@ -764,6 +764,10 @@ for which the order is free must match one of the allowed serial orders.
    * - Access to a set with an uncorrectable tag word (after the bypass of
        writes in flight)
      - ERROR, until TAG_CLEAR of that set and way.
+   * - Update taken from the line store or from an access in flight, whose own
+       tag word a write in flight has just given a two-bit error
+     - The update writes the clean word over it and is answered with its
+       normal status. UNCORRECTED_COUNT and TAGERR_LOG do not change.
    * - Any access to a poisoned context in the victim buffer
      - ERROR, until POISON_RELEASE.
    * - Requests accepted before a flush starts

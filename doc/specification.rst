@@ -369,13 +369,16 @@ once nothing pins it, and the host copy is then the context's content.
 
 A double-bit error in a tag word is judged on the words as bypassed. It
 answers the error status to every access to that set, without replay, until
-software writes TAG_CLEAR for that set and way. The first such tag is logged in
-TAGERR_LOG, with the lowest-numbered bad way. A fill into such a set is not
-installed, and its waiting requests get the error status. A flush step acts on
-the tag word of its own way alone. It leaves that way as it is when the word is
-uncorrectable, or has a one-bit error while another way of the set is
-uncorrectable, so that the flush can end. A tag clear is a write-only access
-that holds its set like an eviction
+software writes TAG_CLEAR for that set and way. An update that takes its line
+from the line store or from an access in P1 to P3 reads no tag word and judges
+the bypassed words alone, except the word of its own way, which its write
+replaces with a clean one. The first such tag is logged in TAGERR_LOG, with
+the lowest-numbered bad way. A fill into such a set is not installed, and its
+waiting requests get the error status. A flush step acts on the tag word of
+its own way alone. It leaves that way as it is when the word is uncorrectable,
+or has a one-bit error while another way of the set is uncorrectable, so that
+the flush can end. A tag clear is a write-only access that holds its set like
+an eviction
 read and is never cancelled. A second TAG_CLEAR written before the first is
 executed replaces it.
 

@@ -398,6 +398,8 @@ module lookup_pipe #(
   // P2 tag check, with bypass of the writes not yet in the macros.
   // The bypassed words are kept as encoded, and their injected flips are noted beside them. State and
   // tag bits are taken undecoded, which is exact because any raw error cancels the access or fails it.
+  // An update without a read has no word from the array and judges the bypassed words alone. A bad word
+  // in its own way is not an error, because its write replaces that word with a clean one.
   logic [7:0]  p2_set;
   logic [3:0]  raw_single;
   logic [3:0]  raw_double;
@@ -410,6 +412,7 @@ module lookup_pipe #(
   logic        p3_flip_double;
   logic [3:0]  tag_history_double;
   logic [3:0]  tag_word_error;
+  logic [3:0]  tag_own_way;
 
   assign p2_set = p2_id[7:0];
 
@@ -445,7 +448,7 @@ module lookup_pipe #(
         fix_word[way] = tag_history_word[24*way +: 24];
       end else begin
         effective_data[18*way +: 18] = p2_tag_raw[24*way +: 18];
-        effective_double[way] = raw_double[way];
+        effective_double[way] = p2_reads & raw_double[way];
         fix_word[way] = {raw_check, raw_data};
       end
     end
@@ -527,7 +530,7 @@ module lookup_pipe #(
   assign kill = uses_array & ((p3_valid & p3_cancel & p2_set_ahead)
                             | (cancel_history_valid[0] & p2_set_behind));
   assign raw_error = tag_checked & (|(raw_single | raw_double));
-  assign tag_uncorrectable = tag_checked & (|effective_double);
+  assign tag_uncorrectable = uses_array & (|(effective_double & ~tag_own_way));
   assign cancel = kill | forward_fail | (raw_error & ~tag_uncorrectable);
   assign fix = ~kill & raw_error & ~tag_uncorrectable;
 
@@ -554,6 +557,7 @@ module lookup_pipe #(
   end
 
   assign hit_any = p2_line_write | (p2_forward ? forward_hit : (|p2_hit));
+  assign tag_own_way = p2_reads ? 4'b0000 : (4'b0001 << hit_way);
   assign all_valid = &effective_valid;
   assign install_way = all_valid ? p2_way : first_invalid;
   assign evict_way = (p2_fill | p2_flush | p2_clear) ? p2_way : hit_way;

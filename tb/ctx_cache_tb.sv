@@ -2049,6 +2049,66 @@ module ctx_cache_tb;
     apb.write(TAGERR_LOG, 32'd0);
   endtask
 
+  // Updates that take their line from the line store or from an access in flight, picked after the write
+  // that puts a two-bit error into a tag word of their set. Line A is in way 1 and X in way 2. The write is
+  // an update of A, with three updates of X d cycles behind it. Neither they nor a later update of X are
+  // merged, and every ERROR is counted. When the write is an update of X itself, the next update of X
+  // writes the clean word over the bad one and the set stays in service.
+  task automatic ecc_tag_double_no_read();
+    id_t lines[4];
+    int unsigned delays[3] = '{10, 40, 70};
+    int unsigned start;
+    int unsigned errors;
+    bit [31:0] count_start;
+    bit [31:0] count_end;
+    for (int way = 0; way < 4; way++) begin
+      lines[way] = make_id(1 + way, 130);
+      prepare_one(lines[way], 1'b0);
+    end
+    apb.write(TAGERR_LOG, 32'd0);
+    for (int d = 0; d < 5; d++)
+      foreach (delays[later]) begin
+        read_register(UNCORRECTED_COUNT, count_start);
+        errors = response_count[ERROR];
+        inject(1'b1, 1'b1, 0, 7);
+        start = cycle + 4;
+        planned(0, LOOKUP, lines[2], HIT, start);
+        planned(1, UPDATE, lines[1], HIT, start + 1);
+        for (int i = 0; i < 3; i++)
+          update_random(0, lines[2], ERROR, start + 1 + d + i);
+        update_random(0, lines[2], ERROR, start + 3 + d + delays[later]);
+        wait_port_idle(0);
+        lookup(1, lines[3], ERROR);
+        wait_idle();
+        read_register(UNCORRECTED_COUNT, count_end);
+        if (count_end - count_start != response_count[ERROR] - errors)
+          fail($sformatf("UNCORRECTED_COUNT rose by %0d for %0d ERROR answers", count_end - count_start,
+                         response_count[ERROR] - errors));
+        expect_register(TAGERR_LOG, {1'b1, 21'd0, 2'd1, 8'd130});
+        apb.write(TAGERR_LOG, 32'd0);
+
+        // cleared, A is gone and X holds none of the updates
+        apb.write(TAG_CLEAR, {22'd0, 2'd1, 8'd130});
+        wait_cycles(20);
+        context_value.delete(lines[1]);
+        lookup(0, lines[2], HIT);
+        lookup(1, lines[1], MISS);
+        wait_idle();
+      end
+
+    for (int gap = 1; gap <= 3; gap++) begin
+      inject(1'b1, 1'b1, 0, 7);
+      start = cycle + 4;
+      planned(0, UPDATE, lines[2], HIT, start);
+      planned(0, UPDATE, lines[2], HIT, start + gap, 5);
+      update_random(0, lines[2], HIT, start + gap + delays[0]);
+      wait_port_idle(0);
+      lookup(1, lines[3], HIT);
+      wait_idle();
+      expect_register(TAGERR_LOG, 32'd0, 32'h8000_0000);
+    end
+  endtask
+
   task automatic run_ecc();
     cycle_limit = 110000;
     bring_up();
@@ -2065,6 +2125,7 @@ module ctx_cache_tb;
     ecc_data_pairs();
     ecc_tag_double();
     ecc_flush_tag_double();
+    ecc_tag_double_no_read();
     flush_and_check();
   endtask
 
