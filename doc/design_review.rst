@@ -294,16 +294,22 @@ case in a protocol model with its fix switched off.
        not written back and a core reset lost them. Updates that took their
        line from the line store or from a lookup in flight read no tag word,
        were answered HIT and loaded the line into the store again, so later
-       updates of it were merged as well.
+       updates of it were merged as well. A lookup that met the error just
+       after an update of its ID had missed was answered ERROR ahead of that
+       update.
      - high
      - Changed. A flush step acts on its own way's tag word. An update
        without an array read judges the bypassed tag words of the other ways
-       of its set.
+       of its set. An access answered ERROR for an uncorrectable tag takes
+       the second ID compare of rule 9 and joins a miss of its ID allocated
+       just ahead of it.
      - +test=ecc. A flush beside a bad tag in each of the four ways writes
        back the other three lines with their current data and leaves the bad
        way. Updates of a context zero to four cycles behind an update that
        writes a two-bit error into another way of the set, and one 10, 40 or
        70 cycles later, are answered ERROR, not merged and counted, while
        updates right behind the bad write into their own way are answered
-       HIT. The protocol models have one way per set and do not reach these
-       cases.
+       HIT. A lookup one to eight cycles behind an update of its ID that
+       misses is answered after it, with one read. The pipeline model already
+       lets such a lookup join the miss, and with one way per set it does not
+       reach the first two cases.

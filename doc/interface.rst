@@ -763,7 +763,9 @@ for which the order is free must match one of the allowed serial orders.
        do not change, because the bad word is already being replaced.
    * - Access to a set with an uncorrectable tag word (after the bypass of
        writes in flight)
-     - ERROR, until TAG_CLEAR of that set and way.
+     - ERROR, until TAG_CLEAR of that set and way. An access whose ID has a
+       miss allocated just ahead of it joins that miss and is answered after
+       it, in its order.
    * - Update taken from the line store or from an access in flight, whose own
        tag word a write in flight has just given a two-bit error
      - The update writes the clean word over it and is answered with its

@@ -291,8 +291,9 @@ Protocol model gives what the two Murphi models check of them.
 #. A miss is allocated in P3, after a second ID compare, so two misses to one ID
    picked in consecutive cycles share one entry. An access that matches a
    pending entry joins its waiting list in P3. A WBINV that finds its context
-   nowhere compares the miss table again in P3 and joins a miss allocated
-   just ahead of it rather than answering out of order. When the fill has
+   nowhere, and an access that meets an uncorrectable tag, compare the miss
+   table again in P3 and join a miss allocated just ahead of them rather
+   than answering out of order. When the fill has
    been written, the waiting requests are replayed in order, and a replay
    ignores the match with its own entry. A replay keeps its waiting-pool
    entry and pins its miss entry until it leaves P3. An entry is freed when

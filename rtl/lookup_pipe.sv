@@ -608,7 +608,7 @@ module lookup_pipe #(
   logic         n_victim_poison;
   logic         n_enqueue;
   logic         n_enqueue_ready;
-  logic         n_wbinv_miss;
+  logic         n_join_pending;
   logic         n_retire;
   logic [1:0]   n_retire_outcome;
   logic         n_fill_done;
@@ -641,7 +641,7 @@ module lookup_pipe #(
     n_victim_poison = line_uncorrectable;
     n_enqueue = 1'b0;
     n_enqueue_ready = 1'b0;
-    n_wbinv_miss = 1'b0;
+    n_join_pending = 1'b0;
     n_retire = p2_replay;
     n_retire_outcome = RETIRE_POP;
     n_fill_done = 1'b0;
@@ -682,6 +682,8 @@ module lookup_pipe #(
       end else if (tag_uncorrectable) begin
         n_respond = 1'b1;
         n_status = ERROR;
+        n_enqueue = p2_port_access;
+        n_join_pending = 1'b1;
         n_count_uncorrected = 1'b1;
         n_tagerr = 1'b1;
       end else if (hit_any) begin
@@ -718,7 +720,7 @@ module lookup_pipe #(
         n_respond = 1'b1;
         n_status = MISS;
         n_enqueue = p2_port_access;
-        n_wbinv_miss = 1'b1;
+        n_join_pending = 1'b1;
       end else begin
         n_enqueue = p2_port_access;
         n_retire_outcome = RETIRE_REARM;
@@ -840,7 +842,7 @@ module lookup_pipe #(
   logic [23:0]  p3_victim_id;
   logic         p3_enqueue;
   logic         p3_enqueue_ready;
-  logic         p3_wbinv_miss;
+  logic         p3_join_pending;
   logic         p3_retire;
   logic [1:0]   p3_retire_outcome;
   logic         p3_fill_done;
@@ -918,7 +920,7 @@ module lookup_pipe #(
     p3_victim_poison <= n_victim_poison;
     p3_victim_id <= victim_id;
     p3_enqueue_ready <= n_enqueue_ready;
-    p3_wbinv_miss <= n_wbinv_miss;
+    p3_join_pending <= n_join_pending;
     p3_retire_outcome <= n_retire_outcome;
     p3_fill_ok <= n_fill_ok;
     p3_line_way <= n_line_way;
@@ -999,8 +1001,9 @@ module lookup_pipe #(
   logic respond;
   logic response_clk;
 
-  // a write-back-and-invalidate that found nothing still queues behind a miss allocated just ahead of it
-  assign respond = p3_effective & p3_respond & ~(p3_wbinv_miss & p3_enqueue & enqueue_match);
+  // an access answered without a line (a write-back-and-invalidate that found nothing, or an uncorrectable
+  // tag) still queues behind a miss of its id allocated just ahead of it
+  assign respond = p3_effective & p3_respond & ~(p3_join_pending & p3_enqueue & enqueue_match);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1116,7 +1119,7 @@ module lookup_pipe #(
   assign buffer_alloc_poison = p3_victim_poison;
 
   // miss table
-  assign enqueue_valid = p3_effective & p3_enqueue & (~p3_wbinv_miss | enqueue_match);
+  assign enqueue_valid = p3_effective & p3_enqueue & (~p3_join_pending | enqueue_match);
   assign enqueue_ready = p3_enqueue_ready;
   assign enqueue_id = p3_id;
   assign enqueue_op = p3_op;

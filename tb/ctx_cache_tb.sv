@@ -2109,6 +2109,42 @@ module ctx_cache_tb;
     end
   endtask
 
+  // A lookup of X picked one to eight cycles after an update of X that misses, with a write that puts a
+  // two-bit error into a tag word of the set between them. The lookup joins the miss and is answered after
+  // the update.
+  task automatic ecc_tag_double_order();
+    id_t lines[3];
+    id_t target;
+    int unsigned reads;
+    int unsigned start;
+    set_latency(20, 20, 20, 20);
+    for (int gap = 1; gap <= 8; gap++) begin
+      for (int way = 0; way < 3; way++) begin
+        lines[way] = make_id(1 + way, 170 + gap);
+        prepare_one(lines[way], 1'b0);
+      end
+      target = make_id(7, 170 + gap);
+      reads = reads_of(target);
+      inject(1'b1, 1'b1, 0, 4);
+      start = cycle + 4;
+      planned(0, UPDATE, target, ERROR, start);
+      planned(1, UPDATE, lines[1], HIT, start + 1);
+      planned(0, LOOKUP, target, ERROR, start + 1 + gap);
+      wait_idle();
+      if (reads_of(target) != reads + 1)
+        fail($sformatf("%0d reads of %06h where the lookup joins the update's miss", reads_of(target) - reads, target));
+
+      apb.write(TAG_CLEAR, {22'd0, 2'd1, 8'(170 + gap)});
+      wait_cycles(20);
+      context_value.delete(lines[1]);
+      lookup(0, target, MISS);
+      lookup(1, lines[1], MISS);
+      wait_idle();
+    end
+    set_latency(30, 30, 30, 30);
+    apb.write(TAGERR_LOG, 32'd0);
+  endtask
+
   task automatic run_ecc();
     cycle_limit = 110000;
     bring_up();
@@ -2126,6 +2162,7 @@ module ctx_cache_tb;
     ecc_tag_double();
     ecc_flush_tag_double();
     ecc_tag_double_no_read();
+    ecc_tag_double_order();
     flush_and_check();
   endtask
 
