@@ -766,8 +766,8 @@ for which the order is free must match one of the allowed serial orders.
      - ERROR, until TAG_CLEAR of that set and way. An access whose ID has a
        miss allocated just ahead of it joins that miss and is answered after
        it, in its order.
-   * - Update taken from the line store or from an access in flight, whose own
-       tag word a write in flight has just given a two-bit error
+   * - Update that takes its line from an access in flight, while a write in
+       flight gives its own tag word a two-bit error
      - The update writes the clean word over it and is answered with its
        normal status. UNCORRECTED_COUNT and TAGERR_LOG do not change.
    * - Any access to a poisoned context in the victim buffer
