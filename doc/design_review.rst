@@ -8,7 +8,8 @@ Rows DR-1 to DR-14 are the findings of that review. Rows SR-1 to SR-4 are
 cases from a second reading of the plan, and rows MC-1 to MC-3 are the
 counterexamples that the protocol models found (the ctx_cache specification,
 section Protocol model). Row PC-1 is a later change of the plan, and rows PC-2
-and PC-3 are the findings of a separate review of that change. It covered the
+and PC-3 are the findings of a separate review of that change. Row PC-7 is a
+change of the rules for uncorrectable tags. It covered the
 RTL of the AXI master, the victim buffer's rules against the registered write
 response, the input cones of the write channels, the documents and the
 testbench, and not the change's timing. Each row gives the failing case, its
@@ -287,3 +288,28 @@ case in a protocol model with its fix switched off.
      - +test=axi_errors (held channels, pairing in order). The freeing edge
        is not visible at the ports, and software changes the base only while
        the block is idle, so neither has a bench case.
+   * - PC-7
+     - A set held an uncorrectable tag word in one way. Its flush steps left
+       all four ways as they were, so the dirty lines of the other ways were
+       not written back and a core reset lost them. Updates that took their
+       line from the line store or from a lookup in flight read no tag word,
+       were answered HIT and loaded the line into the store again, so later
+       updates of it were merged as well. A lookup that met the error just
+       after an update of its ID had missed was answered ERROR ahead of that
+       update.
+     - high
+     - Changed. A flush step acts on its own way's tag word. An update
+       without an array read judges the bypassed tag words of the other ways
+       of its set. An access answered ERROR for an uncorrectable tag takes
+       the second ID compare of rule 9 and joins a miss of its ID allocated
+       just ahead of it.
+     - +test=ecc. A flush beside a bad tag in each of the four ways writes
+       back the other three lines with their current data and leaves the bad
+       way. Updates of a context zero to four cycles behind an update that
+       writes a two-bit error into another way of the set, and one 10, 40 or
+       70 cycles later, are answered ERROR, not merged and counted, while
+       updates right behind the bad write into their own way are answered
+       HIT. A lookup one to eight cycles behind an update of its ID that
+       misses is answered after it, with one read. The pipeline model already
+       lets such a lookup join the miss, and with one way per set it does not
+       reach the first two cases.

@@ -783,7 +783,13 @@ for which the order is free must match one of the allowed serial orders.
    * - Access to a set with an uncorrectable tag word (after the bypass of
        writes in flight)
      - ERROR, until TAG_CLEAR of that set and way. An access to a context
-       held in the victim buffer is answered from the entry.
+       held in the victim buffer is answered from the entry. An access whose
+       ID has a miss allocated just ahead of it joins that miss and is
+       answered after it, in its order.
+   * - Update that takes its line from an access in flight, while a write in
+       flight gives its own tag word a two-bit error
+     - The update writes the clean word over it and is answered with its
+       normal status. UNCORRECTED_COUNT and TAGERR_LOG do not change.
    * - Any access to a poisoned context in the victim buffer
      - ERROR, until POISON_RELEASE.
    * - Requests accepted before a flush starts
@@ -803,7 +809,9 @@ for which the order is free must match one of the allowed serial orders.
        one. Software changes the base only while the block is idle and empty.
    * - CTRL.FLUSH written during traffic
      - As the case of requests accepted before a flush. When the flush ends
-       the array holds no valid line (except ways with an uncorrectable tag)
+       the array holds no valid line (except a way with an uncorrectable tag,
+       or with a one-bit tag error in a set that also has an uncorrectable
+       one)
        and the victim buffer holds only poisoned entries.
    * - ERRINJ armed during traffic
      - The injection lands in the first array write of the chosen kind at or

@@ -398,6 +398,8 @@ module lookup_pipe #(
   // P2 tag check, with bypass of the writes not yet in the macros.
   // The bypassed words are kept as encoded, and their injected flips are noted beside them. State and
   // tag bits are taken undecoded, which is exact because any raw error cancels the access or fails it.
+  // An update without a read has no word from the array and judges the bypassed words alone. A bad word
+  // in its own way is not an error, because its write replaces that word with a clean one.
   logic [7:0]  p2_set;
   logic [3:0]  raw_single;
   logic [3:0]  raw_double;
@@ -409,6 +411,8 @@ module lookup_pipe #(
   logic [3:0]  p3_flip_ways;
   logic        p3_flip_double;
   logic [3:0]  tag_history_double;
+  logic [3:0]  tag_word_error;
+  logic [3:0]  tag_own_way;
 
   assign p2_set = p2_id[7:0];
 
@@ -444,10 +448,12 @@ module lookup_pipe #(
         fix_word[way] = tag_history_word[24*way +: 24];
       end else begin
         effective_data[18*way +: 18] = p2_tag_raw[24*way +: 18];
-        effective_double[way] = raw_double[way];
+        effective_double[way] = p2_reads & raw_double[way];
         fix_word[way] = {raw_check, raw_data};
       end
     end
+
+    assign tag_word_error[way] = effective_double[way] | (raw_single[way] & ~from_ahead & ~from_behind);
 
     assign effective_valid[way] = effective_data[18*way + 16];
     assign effective_dirty[way] = effective_data[18*way + 17];
@@ -524,7 +530,7 @@ module lookup_pipe #(
   assign kill = uses_array & ((p3_valid & p3_cancel & p2_set_ahead)
                             | (cancel_history_valid[0] & p2_set_behind));
   assign raw_error = tag_checked & (|(raw_single | raw_double));
-  assign tag_uncorrectable = tag_checked & (|effective_double);
+  assign tag_uncorrectable = uses_array & (|(effective_double & ~tag_own_way));
   assign cancel = kill | forward_fail | (raw_error & ~tag_uncorrectable);
   assign fix = ~kill & raw_error & ~tag_uncorrectable;
 
@@ -551,6 +557,7 @@ module lookup_pipe #(
   end
 
   assign hit_any = p2_line_write | (p2_forward ? forward_hit : (|p2_hit));
+  assign tag_own_way = p2_reads ? 4'b0000 : (4'b0001 << hit_way);
   assign all_valid = &effective_valid;
   assign install_way = all_valid ? p2_way : first_invalid;
   assign evict_way = (p2_fill | p2_flush | p2_clear) ? p2_way : hit_way;
@@ -601,7 +608,7 @@ module lookup_pipe #(
   logic         n_victim_poison;
   logic         n_enqueue;
   logic         n_enqueue_ready;
-  logic         n_wbinv_miss;
+  logic         n_join_pending;
   logic         n_retire;
   logic [1:0]   n_retire_outcome;
   logic         n_fill_done;
@@ -634,7 +641,7 @@ module lookup_pipe #(
     n_victim_poison = line_uncorrectable;
     n_enqueue = 1'b0;
     n_enqueue_ready = 1'b0;
-    n_wbinv_miss = 1'b0;
+    n_join_pending = 1'b0;
     n_retire = p2_replay;
     n_retire_outcome = RETIRE_POP;
     n_fill_done = 1'b0;
@@ -675,6 +682,8 @@ module lookup_pipe #(
       end else if (tag_uncorrectable) begin
         n_respond = 1'b1;
         n_status = ERROR;
+        n_enqueue = p2_port_access;
+        n_join_pending = 1'b1;
         n_count_uncorrected = 1'b1;
         n_tagerr = 1'b1;
       end else if (hit_any) begin
@@ -711,7 +720,7 @@ module lookup_pipe #(
         n_respond = 1'b1;
         n_status = MISS;
         n_enqueue = p2_port_access;
-        n_wbinv_miss = 1'b1;
+        n_join_pending = 1'b1;
       end else begin
         n_enqueue = p2_port_access;
         n_retire_outcome = RETIRE_REARM;
@@ -747,11 +756,14 @@ module lookup_pipe #(
       end
     end
 
+    // A step acts on its own way alone. A one-bit error there cannot be corrected while the set holds an
+    // uncorrectable word, so that way is left as well.
     if (p2_flush & ~cancel) begin
       if (tag_uncorrectable) begin
         n_count_uncorrected = 1'b1;
         n_tagerr = 1'b1;
-      end else if (evict_live) begin
+      end
+      if (evict_live & ~tag_word_error[p2_way]) begin
         n_tag_we[p2_way] = 1'b1;
         n_line_drop = 1'b1;
         n_buffer_alloc = evict_dirty;
@@ -830,7 +842,7 @@ module lookup_pipe #(
   logic [23:0]  p3_victim_id;
   logic         p3_enqueue;
   logic         p3_enqueue_ready;
-  logic         p3_wbinv_miss;
+  logic         p3_join_pending;
   logic         p3_retire;
   logic [1:0]   p3_retire_outcome;
   logic         p3_fill_done;
@@ -908,7 +920,7 @@ module lookup_pipe #(
     p3_victim_poison <= n_victim_poison;
     p3_victim_id <= victim_id;
     p3_enqueue_ready <= n_enqueue_ready;
-    p3_wbinv_miss <= n_wbinv_miss;
+    p3_join_pending <= n_join_pending;
     p3_retire_outcome <= n_retire_outcome;
     p3_fill_ok <= n_fill_ok;
     p3_line_way <= n_line_way;
@@ -989,8 +1001,9 @@ module lookup_pipe #(
   logic respond;
   logic response_clk;
 
-  // a write-back-and-invalidate that found nothing still queues behind a miss allocated just ahead of it
-  assign respond = p3_effective & p3_respond & ~(p3_wbinv_miss & p3_enqueue & enqueue_match);
+  // an access answered without a line (a write-back-and-invalidate that found nothing, or an uncorrectable
+  // tag) still queues behind a miss of its id allocated just ahead of it
+  assign respond = p3_effective & p3_respond & ~(p3_join_pending & p3_enqueue & enqueue_match);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1106,7 +1119,7 @@ module lookup_pipe #(
   assign buffer_alloc_poison = p3_victim_poison;
 
   // miss table
-  assign enqueue_valid = p3_effective & p3_enqueue & (~p3_wbinv_miss | enqueue_match);
+  assign enqueue_valid = p3_effective & p3_enqueue & (~p3_join_pending | enqueue_match);
   assign enqueue_ready = p3_enqueue_ready;
   assign enqueue_id = p3_id;
   assign enqueue_op = p3_op;

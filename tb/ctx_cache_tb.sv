@@ -2143,8 +2143,156 @@ module ctx_cache_tb;
     apb.write(ERRLOG, 32'd0);
   endtask
 
+  // A flush beside an uncorrectable tag, with the bad word in a different way of each of four sets. The
+  // steps of the other ways write their lines back and invalidate them, and the bad word stays.
+  task automatic ecc_flush_tag_double();
+    id_t lines[4][4];
+    int unsigned writes[4][4];
+    bit [7:0] set;
+    apb.write(TAGERR_LOG, 32'd0);
+    for (int bad = 0; bad < 4; bad++) begin
+      set = 8'(120 + bad);
+      for (int way = 0; way < 4; way++) begin
+        lines[bad][way] = make_id(1 + way, set);
+        update(way % 2, lines[bad][way], random_context(), 7'h7F, MISS);
+        wait_idle();
+      end
+      write_with_error(lines[bad][bad], 1'b1, 1'b1, 0, 3 + 5 * bad);
+      error_sets[set] = 2;
+      lookup(1, lines[bad][(bad + 1) % 4], ERROR);
+      wait_idle();
+      if (bad == 0)
+        expect_register(TAGERR_LOG, {1'b1, 21'd0, 2'd0, set});
+      for (int way = 0; way < 4; way++)
+        writes[bad][way] = writes_of(lines[bad][way]);
+    end
+
+    flush_and_check();
+    for (int bad = 0; bad < 4; bad++)
+      for (int way = 0; way < 4; way++) begin
+        if (writes_of(lines[bad][way]) != writes[bad][way] + (way == bad ? 0 : 1))
+          fail($sformatf("flush wrote back %06h of way %0d %0d times beside a bad tag in way %0d", lines[bad][way], way,
+                         writes_of(lines[bad][way]) - writes[bad][way], bad));
+        if (way != bad && host_value(lines[bad][way]) != context_value[lines[bad][way]])
+          fail($sformatf("flush wrote back %06h with stale data", lines[bad][way]));
+      end
+
+    // the bad word is still there, and once it is cleared every way misses
+    for (int bad = 0; bad < 4; bad++) begin
+      set = 8'(120 + bad);
+      apb.write(TAGERR_LOG, 32'd0);
+      lookup(0, make_id(9, set), ERROR);
+      wait_idle();
+      expect_register(TAGERR_LOG, {1'b1, 21'd0, 2'(bad), set});
+      apb.write(TAG_CLEAR, {22'd0, 2'(bad), set});
+      wait_cycles(20);
+      error_sets.delete(set);
+      context_value.delete(lines[bad][bad]);
+      for (int way = 0; way < 4; way++)
+        lookup(way % 2, lines[bad][way], MISS);
+      wait_idle();
+    end
+    apb.write(TAGERR_LOG, 32'd0);
+  endtask
+
+  // Updates that take their line from the line store or from an access in flight, picked after the write
+  // that puts a two-bit error into a tag word of their set. Line A is in way 1 and X in way 2. The write is
+  // an update of A, with three updates of X d cycles behind it. Neither they nor a later update of X are
+  // merged, and every ERROR is counted. When the write is an update of X itself, the next update of X
+  // writes the clean word over the bad one and the set stays in service.
+  task automatic ecc_tag_double_no_read();
+    id_t lines[4];
+    int unsigned delays[3] = '{10, 40, 70};
+    int unsigned start;
+    int unsigned errors;
+    bit [31:0] count_start;
+    bit [31:0] count_end;
+    for (int way = 0; way < 4; way++) begin
+      lines[way] = make_id(1 + way, 130);
+      prepare_one(lines[way], 1'b0);
+    end
+    apb.write(TAGERR_LOG, 32'd0);
+    for (int d = 0; d < 5; d++)
+      foreach (delays[later]) begin
+        read_register(UNCORRECTED_COUNT, count_start);
+        errors = response_count[ERROR];
+        inject(1'b1, 1'b1, 0, 7);
+        start = cycle + 4;
+        planned(0, LOOKUP, lines[2], HIT, start);
+        planned(1, UPDATE, lines[1], HIT, start + 1);
+        for (int i = 0; i < 3; i++)
+          update_random(0, lines[2], ERROR, start + 1 + d + i);
+        update_random(0, lines[2], ERROR, start + 3 + d + delays[later]);
+        wait_port_idle(0);
+        lookup(1, lines[3], ERROR);
+        wait_idle();
+        read_register(UNCORRECTED_COUNT, count_end);
+        if (count_end - count_start != response_count[ERROR] - errors)
+          fail($sformatf("UNCORRECTED_COUNT rose by %0d for %0d ERROR answers", count_end - count_start,
+                         response_count[ERROR] - errors));
+        expect_register(TAGERR_LOG, {1'b1, 21'd0, 2'd1, 8'd130});
+        apb.write(TAGERR_LOG, 32'd0);
+
+        // cleared, A is gone and X holds none of the updates
+        apb.write(TAG_CLEAR, {22'd0, 2'd1, 8'd130});
+        wait_cycles(20);
+        context_value.delete(lines[1]);
+        lookup(0, lines[2], HIT);
+        lookup(1, lines[1], MISS);
+        wait_idle();
+      end
+
+    for (int gap = 1; gap <= 3; gap++) begin
+      inject(1'b1, 1'b1, 0, 7);
+      start = cycle + 4;
+      planned(0, UPDATE, lines[2], HIT, start);
+      planned(0, UPDATE, lines[2], HIT, start + gap, 5);
+      update_random(0, lines[2], HIT, start + gap + delays[0]);
+      wait_port_idle(0);
+      lookup(1, lines[3], HIT);
+      wait_idle();
+      expect_register(TAGERR_LOG, 32'd0, 32'h8000_0000);
+    end
+  endtask
+
+  // A lookup of X picked one to eight cycles after an update of X that misses, with a write that puts a
+  // two-bit error into a tag word of the set between them. The lookup joins the miss and is answered after
+  // the update.
+  task automatic ecc_tag_double_order();
+    id_t lines[3];
+    id_t target;
+    int unsigned reads;
+    int unsigned start;
+    set_latency(20, 20, 20, 20);
+    for (int gap = 1; gap <= 8; gap++) begin
+      for (int way = 0; way < 3; way++) begin
+        lines[way] = make_id(1 + way, 170 + gap);
+        prepare_one(lines[way], 1'b0);
+      end
+      target = make_id(7, 170 + gap);
+      reads = reads_of(target);
+      inject(1'b1, 1'b1, 0, 4);
+      start = cycle + 4;
+      planned(0, UPDATE, target, ERROR, start);
+      planned(1, UPDATE, lines[1], HIT, start + 1);
+      planned(0, LOOKUP, target, ERROR, start + 1 + gap);
+      wait_idle();
+      if (reads_of(target) != reads + 1)
+        fail($sformatf("%0d reads of %06h where the lookup joins the update's miss", reads_of(target) - reads, target));
+
+      apb.write(TAG_CLEAR, {22'd0, 2'd1, 8'(170 + gap)});
+      wait_cycles(20);
+      context_value.delete(lines[1]);
+      lookup(0, target, MISS);
+      lookup(1, lines[1], MISS);
+      wait_idle();
+    end
+    set_latency(30, 30, 30, 30);
+    apb.write(TAGERR_LOG, 32'd0);
+  endtask
+
   task automatic run_ecc();
-    cycle_limit = 90000;
+    cycle_limit = 110000;
     bring_up();
     set_latency(30, 30, 30, 30);
     prepare_filler();
@@ -2158,6 +2306,9 @@ module ctx_cache_tb;
     ecc_tag_bypass();
     ecc_data_pairs();
     ecc_tag_double();
+    ecc_flush_tag_double();
+    ecc_tag_double_no_read();
+    ecc_tag_double_order();
     flush_and_check();
   endtask
 
