@@ -11,7 +11,8 @@ section Protocol model). Row PC-1 is a later change of the plan, and rows PC-2
 and PC-3 are the findings of a separate review of that change. It covered the
 RTL of the AXI master, the victim buffer's rules against the registered write
 response, the input cones of the write channels, the documents and the
-testbench, and not the change's timing. Each row gives the failing case, its
+testbench, and not the change's timing. Row PC-4 is a change of the plan for
+a fault of function in the victim buffer. Each row gives the failing case, its
 severity, the fix now in the specification or the reason for none, and the
 test or run that covers it. A ``+test=`` name is a run of the top-level testbench. A name that
 begins with ``fault-`` is a variant of ``make model-faults``, which shows the
@@ -287,3 +288,20 @@ case in a protocol model with its fix switched off.
      - +test=axi_errors (held channels, pairing in order). The freeing edge
        is not visible at the ports, and software changes the base only while
        the block is idle, so neither has a bench case.
+   * - PC-4
+     - ``DEPTH`` contexts were poisoned in turn (an update, a two-bit error
+       injected into the next update's write, then a WBINV answered ERROR),
+       so BUFFER_USED read 12. Every fill, WBINV and flush step reserves a
+       buffer entry whatever its victim, and a poisoned entry stays until
+       POISON_RELEASE. A later miss was not answered and a flush did not end
+       until software released the entries.
+     - high
+     - Changed. The buffer keeps at most ``DEPTH`` - 4 poisoned entries, which
+       leaves an entry for each eviction read that P0 to P3 can hold. A
+       poisoned victim beyond them is counted and logged but not kept, and
+       its context is then the host copy, as after POISON_RELEASE (the
+       ctx_cache specification, section ECC and error handling).
+     - +test=tables (12 poisoned victims, then a miss answered within 40
+       cycles of its read, BUFFER_USED 8 and POISON_COUNT 12, a flush that
+       ends with the 8 entries left, ERROR from the kept contexts and MISS
+       from the dropped ones, then the release)

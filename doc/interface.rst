@@ -537,7 +537,7 @@ All registers are 32 bits, reset by ``rst_n`` and read 0 in unused bits.
    * - 0x024
      - POISON_COUNT
      - RW
-     - poisoned victims entering the buffer, whose write-backs are withheld
+     - poisoned dirty victims, whose write-backs are withheld
    * - 0x028
      - AXI_ERROR_COUNT
      - RW
@@ -595,7 +595,8 @@ clk cycle after the one in which the write is executed.
    * - STATUS.BUFFER_USED
      - 12:8
      - 0
-     - victim-buffer entries in use, poisoned ones included
+     - victim-buffer entries in use, poisoned ones included (at most
+       ``DEPTH`` - 4 = 8 of those)
    * - STATUS.MISS_USED
      - 20:16
      - 0
@@ -766,6 +767,10 @@ for which the order is free must match one of the allowed serial orders.
      - ERROR, until TAG_CLEAR of that set and way.
    * - Any access to a poisoned context in the victim buffer
      - ERROR, until POISON_RELEASE.
+   * - Poisoned victim while the victim buffer holds 8 poisoned entries
+     - Counted in POISON_COUNT and logged in ERRLOG, but not kept. Later
+       accesses to its ID miss and get the host copy, as after
+       POISON_RELEASE.
    * - Requests accepted before a flush starts
      - Executed before the walk, including their misses and replays, so the
        flush writes back their updates. Requests are not accepted during the
@@ -852,7 +857,8 @@ cycle (one every 16.7 cycles). Eviction 13 of a back-to-back burst waits for
 the first write response of the burst, about :math:`T_{rt} - DEPTH` = 188
 cycles. Only accesses that need a victim-buffer
 entry wait in that time (fills, WBINV, flush steps), and hits go on. A WBINV
-that waits holds the later requests of its port behind it.
+that waits holds the later requests of its port behind it. Poisoned entries,
+at most 8, count against the 12 until POISON_RELEASE.
 
 An update picked 4 to about 27 cycles after its lookup, at the full packet
 rate, takes its line from the line store, and one picked 1 to 3 cycles after

@@ -362,10 +362,17 @@ of such a line is answered with the error status. A dirty victim with a
 flagged codeword (of a fill, a flush step or a WBINV) enters the victim buffer
 poisoned, and a clean one is dropped without a count, since the host copy is
 good. A poisoned entry sends no write, because AXI4 cannot mark data as bad.
-It is counted in POISON_COUNT and logged in ERRLOG when it enters the buffer,
-answers the error status to accesses to its ID, and is left out of the flush's
-test for an empty buffer. A write of POISON_RELEASE frees every poisoned entry
-once nothing pins it, and the host copy is then the context's content.
+It is counted in POISON_COUNT and logged in ERRLOG, answers the error status
+to accesses to its ID, and is left out of the flush's test for an empty
+buffer. A write of POISON_RELEASE frees every poisoned entry once nothing pins
+it, and the host copy is then the context's content.
+
+The buffer holds at most ``DEPTH`` - 4 poisoned entries (8 at ``DEPTH`` = 12).
+The other four can always be reserved by the eviction reads that P0 to P3 hold
+at once, so fills, WBINVs and flush steps go on at full rate without software
+action. A poisoned victim that finds ``DEPTH`` - 4 poisoned entries is counted
+and logged like the others but not entered, and the host copy is then the
+context's content, as after a release.
 
 A double-bit error in a tag word is judged on the words as bypassed. It
 answers the error status to every access to that set, without replay, until
@@ -831,6 +838,10 @@ the first write response of the burst, about :math:`T_{rt} - DEPTH` cycles
 every 48 cycles, which needs about 200 / 48 = 4.2 entries. The round trip at
 which ``DEPTH`` entries still sustain that rate is :math:`48 \cdot DEPTH`
 cycles, 576 cycles (645 ns).
+
+Poisoned entries count against ``DEPTH`` until they are released. With the
+``DEPTH`` - 4 that the buffer keeps at most, four entries remain for
+write-backs, which sustain :math:`4 / T_{rt}` dirty evictions per cycle.
 
 The miss table is sized the same way. One packet in eight missing gives a miss
 every 24 cycles, so about 200 / 24 = 8.3, or 9, misses are pending on

@@ -34,6 +34,10 @@ module victim_buffer #(
 
   localparam int INDEX_WIDTH = $clog2(DEPTH);
 
+  // Poisoned entries are never written back, so they leave only on POISON_RELEASE. They are kept to
+  // DEPTH - 4, which leaves an entry for each eviction read that P0 to P3 can hold at once.
+  localparam int POISON_LIMIT = DEPTH - 4;
+
   localparam logic [1:0] QUEUED = 2'd0;
   localparam logic [1:0] SENDING = 2'd1;
   localparam logic [1:0] DONE = 2'd2;
@@ -52,6 +56,8 @@ module victim_buffer #(
   logic [INDEX_WIDTH:0]   queue_count;
   logic [DEPTH-1:0]       alloc_target;
   logic [INDEX_WIDTH-1:0] alloc_index;
+  logic                   alloc_take;
+  logic                   poison_full;
   logic [INDEX_WIDTH-1:0] queue_head_next;
   logic [INDEX_WIDTH:0]   queue_count_next;
   logic                   send_valid;
@@ -87,7 +93,17 @@ module victim_buffer #(
     end
   end
 
-  // lowest free entry takes the next victim
+  // poisoned entries in use
+  always_comb begin
+    logic [4:0] poisoned;
+    poisoned = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      poisoned = poisoned + 5'(valid[i] & poison[i]);
+    end
+    poison_full = poisoned >= 5'(POISON_LIMIT);
+  end
+
+  // lowest free entry takes the next victim, and a poisoned victim beyond the limit is dropped
   always_comb begin
     alloc_index = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
@@ -95,8 +111,9 @@ module victim_buffer #(
         alloc_index = INDEX_WIDTH'(i);
       end
     end
+    alloc_take = alloc_valid & ~(alloc_poison & poison_full);
     for (int i = 0; i < DEPTH; i++) begin
-      alloc_target[i] = alloc_valid & (alloc_index == INDEX_WIDTH'(i));
+      alloc_target[i] = alloc_take & (alloc_index == INDEX_WIDTH'(i));
     end
   end
 
@@ -113,7 +130,7 @@ module victim_buffer #(
 
   assign response_id = entry_id[response_held];
 
-  assign queue_push = alloc_valid & ~alloc_poison;
+  assign queue_push = alloc_take & ~alloc_poison;
   assign queue_pop = writeback_load & ~send_resend;
 
   always_comb begin

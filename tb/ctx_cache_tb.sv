@@ -1435,6 +1435,63 @@ module ctx_cache_tb;
     wait_idle();
   endtask
 
+  // The buffer filled with poisoned victims keeps DEPTH - 4 of them and drops the rest, so that a miss is
+  // answered one read latency after its read and a flush ends. Software then reads and releases them.
+  task automatic tables_poisoned_full();
+    id_t poisoned[$];
+    id_t absent;
+    int unsigned kept;
+    int unsigned read_cycle;
+    set_latency(30, 30, 30, 30);
+    wait_quiet();
+    clear_counters();
+    kept = measured_depth - 4;
+    for (int i = 0; i < measured_depth; i++) begin
+      poisoned.push_back(make_id(50, 236 + i));
+      prepare_one(poisoned[i], 1'b1);
+      write_with_error(poisoned[i], 1'b0, 1'b1, 1, 12);
+      error_ids[poisoned[i]] = 2;
+      wbinv(1, poisoned[i], ERROR);
+      wait_idle();
+      if (i >= kept) begin
+        error_ids.delete(poisoned[i]);
+        context_value.delete(poisoned[i]);
+      end
+    end
+
+    absent = make_id(51, 236);
+    lookup(0, absent, MISS);
+    wait_read_issued(absent, 1);
+    read_cycle = last_ar_cycle;
+    while (send_queue[0].size() != 0 || presenting[0] || outstanding[0].size() != 0) begin
+      @(negedge clk);
+      if (cycle - read_cycle > 30 + 40)
+        fail($sformatf("lookup of an absent context not answered %0d cycles after its read, %0d poisoned victims",
+                       cycle - read_cycle, measured_depth));
+    end
+    expect_buffer_used(kept);
+    expect_register(POISON_COUNT, measured_depth);
+
+    flush_and_check(4000);
+    expect_buffer_used(kept);
+    foreach (poisoned[i])
+      lookup(i % 2, poisoned[i], i < kept ? ERROR : MISS);
+    wait_idle();
+    apb.write(POISON_RELEASE, 32'd1);
+    wait_cycles(20);
+    expect_buffer_used(0);
+    for (int i = 0; i < kept; i++) begin
+      error_ids.delete(poisoned[i]);
+      context_value.delete(poisoned[i]);
+      lookup(i % 2, poisoned[i], MISS);
+    end
+    wait_idle();
+    foreach (poisoned[i])
+      if (writes_of(poisoned[i]) != 0)
+        fail("poisoned context written to host memory");
+    apb.write(ERRLOG, 32'd0);
+  endtask
+
   task automatic run_tables();
     cycle_limit = 60000;
     bring_up();
@@ -1446,6 +1503,7 @@ module ctx_cache_tb;
     tables_eviction_burst(measured_depth + 1, 150, 1'b0);
     tables_eviction_burst(measured_depth + 2, 176, 1'b1);
     tables_flush_buffer_full();
+    tables_poisoned_full();
   endtask
 
   // flush
