@@ -3,20 +3,20 @@ ctx_cache design review
 =======================
 
 The plan of ctx_cache was reviewed against the requirements before design work
-started, by working concrete cases through it and recomputing its budgets.
-Rows DR-1 to DR-14 are the findings of that review. Rows SR-1 to SR-4 are
-cases from a second reading of the plan, and rows MC-1 to MC-3 are the
-counterexamples that the protocol models found (the ctx_cache specification,
-section Protocol model). Row PC-1 is a later change of the plan, and rows PC-2
-and PC-3 are the findings of a separate review of that change. It covered the
-RTL of the AXI master, the victim buffer's rules against the registered write
-response, the input cones of the write channels, the documents and the
-testbench, and not the change's timing. Row PC-4 is a change of the plan for
-a fault of function in the victim buffer. Each row gives the failing case, its
-severity, the fix now in the specification or the reason for none, and the
-test or run that covers it. A ``+test=`` name is a run of the top-level testbench. A name that
-begins with ``fault-`` is a variant of ``make model-faults``, which shows the
-case in a protocol model with its fix switched off.
+started, by working concrete cases through it and recomputing its budgets. Rows
+DR-1 to DR-14 are the findings of that review. Rows SR-1 to SR-4 are cases from
+a second reading of the plan, and rows MC-1 to MC-3 are the counterexamples
+that the protocol models found (the ctx_cache specification, section Protocol
+model). Row PC-1 is a later change of the plan, and rows PC-2 and PC-3 are the
+findings of a separate review of that change. It covered the RTL of the AXI
+master, the victim buffer's rules against the registered write response, the
+input cones of the write channels, the documents and the testbench, and not the
+change's timing. Rows PC-4 and PC-5 are changes of the plan for faults of
+function in the victim buffer. Each row gives the failing case, its severity,
+the fix now in the specification or the reason for none, and the test or run
+that covers it. A ``+test=`` name is a run of the top-level testbench. A name
+that begins with ``fault-`` is a variant of ``make model-faults``, which shows
+the case in a protocol model with its fix switched off.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,8 @@ case in a protocol model with its fix switched off.
        was in flight, and the merge was lost or corrupted a new victim.
      - high
      - Entries are pinned from the P0 match to the end of P3. A late merge
-       marks the entry for another write-back.
+       marks the entry, whose context then goes back to the array (row
+       PC-5).
      - +test=review (updates from 6 cycles before to 6 after the write data
        and the write response), message model
    * - DR-4
@@ -257,9 +258,9 @@ case in a protocol model with its fix switched off.
      - A write-back's data leaves its buffer entry when the entry is loaded
        into the write queue, which behind a full queue can be many cycles
        before its W beat. An update merged at that load must mark the entry
-       for another write-back. With that marking taken out of a scratch copy
-       of the victim buffer, all twelve runs of the bench passed, so the
-       change's own argument had no test at that edge.
+       (now for its return to the array, row PC-5). With that marking taken out
+       of a scratch copy of the victim buffer, all twelve runs of the bench
+       passed, so the change's own argument had no test at that edge.
      - medium
      - RTL unchanged, the marking is in place. A bench case fills the queue
        with two write-backs whose data is held, lets a third wait, accepts
@@ -269,7 +270,9 @@ case in a protocol model with its fix switched off.
        memory current (run write-queue-review). On the scratch copy it fails
        with 1 context not written back by the flush.
      - +test=review (queue load sweep, which also fails unless the sweep
-       crosses the load)
+       crosses the load). Since row PC-5 the sweep checks one write-back of
+       each context, and five updates go with the write while eight return
+       the context to the array, where a lookup hits.
    * - PC-3
      - The documents of the change stated timing that holds only for an
        empty queue or did not match the RTL. A write address was said to be
@@ -305,3 +308,27 @@ case in a protocol model with its fix switched off.
        cycles of its read, BUFFER_USED 8 and POISON_COUNT 12, a flush that
        ends with the 8 entries left, ERROR from the kept contexts and MISS
        from the dropped ones, then the release)
+   * - PC-5
+     - With read and write latency 200, ``DEPTH`` dirty contexts were updated
+       in turn on port 0, each every 120 cycles, and port 1 sent a WBINV of
+       each. An update merged after the write data left marked the entry for
+       another write-back, and the entry was freed only by a response that
+       found it unmarked, so each context held its entry while it was active.
+       BUFFER_USED stayed 12, and a lookup of an absent context was answered
+       only once port 0 stopped, long after its read. Evictions by fills
+       waited as long.
+     - high
+     - Changed. A marked entry whose write response is in goes back to the
+       array dirty, through the fill slot, when no access in P1 to P3 pins
+       it. It needs no reservation, because its victim takes the entry that
+       it leaves, and a second write-back happens only when the context is
+       evicted again. The flush starts its walk only when no context is
+       marked or on its way back. A return cancelled by a tag error is
+       offered again, and one into a set with an uncorrectable tag is written
+       back instead (the ctx_cache specification, section Ordering and
+       hazards, rule 12).
+     - +test=tables (12 contexts updated every 120 cycles around their
+       write-backs, then a miss answered within 260 cycles of its read and
+       fills that evict dirty lines of their sets answered within 460 cycles,
+       then a flush that leaves host memory current; returns that meet a
+       one-bit and a two-bit tag error), +test=review (queue load sweep)

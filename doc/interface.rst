@@ -360,9 +360,8 @@ or BASE_HI never changes an address being presented.
 Reads carry the miss-table index as ARID, so up to 16 reads are outstanding and
 the slave may return them in any order. Writes carry the victim-buffer index as
 AWID, so up to ``DEPTH`` writes are outstanding and their responses may come in
-any order. Entries marked for another write-back are sent first, and the
-others in the order in which their victims entered the buffer. A context has
-at most one write outstanding. A context
+any order. Write-backs are sent in the order in which their victims entered
+the buffer. A context has at most one write outstanding. A context
 that is in the victim buffer is not read until its write response is in, so a
 read of a context returns its last write. ``axi_rready`` and
 ``axi_bready`` can be low for any number of cycles.
@@ -370,9 +369,10 @@ read of a context returns its last write. ``axi_rready`` and
 Any response code other than OKAY, EXOKAY included, is an error. A read
 response in error leaves the context uninstalled and answers its waiting
 requests with ERROR, and it is counted when the fill retires. A write response
-in error sends the entry again if an update has marked it for another
-write-back. Otherwise it frees the entry and may leave host memory with the
-older copy. Both are counted in AXI_ERROR_COUNT and logged in ERRLOG.
+in error returns the context to the array if an update has been merged since
+its write data left, as an OKAY response would. Otherwise it frees the entry
+and may leave host memory with the older copy. Both are counted in
+AXI_ERROR_COUNT and logged in ERRLOG.
 
 All AXI outputs, the valids included, are 0 while ``rst_n``'s logic is in
 reset. The NoC bridge's port must be reset with ``rst_n``.
@@ -393,12 +393,12 @@ held channel takes a beat. With ``axi_awready`` and ``axi_wready`` held high,
 one write address and one data beat are accepted in every cycle for as long
 as the victim buffer has write-backs to send.
 
-A write response is registered on its handshake, and the victim buffer acts
-on it in the following cycle. An entry marked for another write-back is
-queued again at the end of that cycle, and any other entry is freed one edge
-later at the earliest, in both cases one edge later than without the
-register. ``axi_bready`` is set by the first clk edge after ``rst_n``'s logic
-leaves reset and stays 1.
+A write response is registered on its handshake, and the victim buffer acts on
+it in the following cycle. An entry merged into since its write data left is
+offered for its return to the array at the end of that cycle, and any other
+entry is freed one edge later at the earliest, in both cases one edge later
+than without the register. ``axi_bready`` is set by the first clk edge after
+``rst_n``'s logic leaves reset and stays 1.
 
 .. list-table::
    :header-rows: 1
@@ -733,8 +733,13 @@ for which the order is free must match one of the allowed serial orders.
    * - Update of a context whose write-back is in progress
      - The update merges into the buffer entry and is answered HIT. If the
        write data has already left, or the write response is already in while
-       the entry is still held, the entry is written back again, after the
-       first write response, so host memory sees both writes in order.
+       the entry is still held, the context goes back to the array, dirty,
+       after the write response, and a later write-back carries the update.
+       No second write is sent while the first is outstanding.
+   * - Access to a context that is going back to the array
+     - Held for at most three cycles while the return is in the pipeline,
+       then a hit in the array, or in the victim buffer if a tag error
+       cancelled the return.
    * - Lookup or update of a context whose write-back is in progress
        (refetch)
      - Answered from the victim buffer with HIT. No read is sent until the
@@ -858,7 +863,9 @@ the first write response of the burst, about :math:`T_{rt} - DEPTH` = 188
 cycles. Only accesses that need a victim-buffer
 entry wait in that time (fills, WBINV, flush steps), and hits go on. A WBINV
 that waits holds the later requests of its port behind it. Poisoned entries,
-at most 8, count against the 12 until POISON_RELEASE.
+at most 8, count against the 12 until POISON_RELEASE. A context updated after
+its write data left goes back to the array a few cycles after its write
+response, so contexts that stay active hold no entry for longer than that.
 
 An update picked 4 to about 27 cycles after its lookup, at the full packet
 rate, takes its line from the line store, and one picked 1 to 3 cycles after

@@ -38,7 +38,8 @@ context while its fetch is pending wait in a waiting pool of 32 entries, of
 which 16 can hold update data. The fill installs the context in a way of its
 set. A dirty victim of the fill goes to the victim buffer, which writes it back,
 merges later updates into it and answers the accesses to it until its write
-response is in.
+response is in. A context updated after its write data left goes back to the
+array, dirty, once that response is in.
 
 A context lives in one place at a time: a valid way of the array, a
 victim-buffer entry or a pending miss-table entry.
@@ -162,7 +163,7 @@ without reading.
    * - UPDATE that reads the array
      - 1
      - read and write
-   * - WBINV, fill, flush step
+   * - WBINV, fill, return of a buffered context, flush step
      - 1
      - read and write
    * - tag clear
@@ -254,7 +255,9 @@ Protocol model gives what the two Murphi models check of them.
    waits for a fill or that was cancelled by a tag error.
 
 #. The pick goes to a replay, then a fill, a tag clear, a flush step and the
-   ports, in that order. No fill is picked while a miss entry is replaying.
+   ports, in that order. A return of a buffered context (rule 12) takes the
+   place of a fill and goes ahead of the read beats. No fill or return is
+   picked while a miss entry is replaying.
 
 #. No read is picked into an array cycle in which the access in P3 writes
    (section Slot accounting and throughput). An access in P3 that was
@@ -275,18 +278,19 @@ Protocol model gives what the two Murphi models check of them.
    Otherwise it would merge into the line that the store held before that
    write and erase it.
 
-#. While an eviction read (of a fill, a flush step or a WBINV) or a tag clear
-   is in P1 to P3, no access to its set is picked, because the victim is then
-   in neither the array nor the victim buffer.
+#. While an eviction read (of a fill, a return, a flush step or a WBINV) or a
+   tag clear is in P1 to P3, no access to its set is picked, because the victim
+   is then in neither the array nor the victim buffer.
 
 #. Table entries are reserved at the pick, beyond those already reserved by
    accesses in P0 to P3, and returned at P3 when they are not used. Every
-   eviction read reserves a victim-buffer entry. Every update reserves a
-   waiting-pool entry with data space. Every port access reserves a
+   eviction read but a return reserves a victim-buffer entry. A return needs
+   none, because its victim takes the entry that it leaves. Every update
+   reserves a waiting-pool entry with data space. Every port access reserves a
    miss-table entry and a waiting-pool entry, and a lookup or WBINV takes an
    entry without data space while one is free. An access whose reservation
-   cannot be made is not picked. Replays and fills go ahead of the ports, so
-   a full table always drains.
+   cannot be made is not picked. Replays and fills go ahead of the ports, so a
+   full table always drains.
 
 #. A miss is allocated in P3, after a second ID compare, so two misses to one ID
    picked in consecutive cycles share one entry. An access that matches a
@@ -312,18 +316,28 @@ Protocol model gives what the two Murphi models check of them.
    A dirty victim enters its reserved victim-buffer entry on the same edge,
    and a clean victim is dropped.
 
-#. A victim-buffer entry holds ID, line, valid, address-sent, data-sent,
-   rewrite, poison and a pin count. A lookup of a buffered ID is a hit from
-   the entry, an update merges into it, and a WBINV of it is a hit with no
-   effect. A refetch that races the entry's write-back is answered from the
-   entry, not from host memory. An entry is pinned from the P0 match of an
-   access until that access leaves P3. An update merged after the entry's
-   write data has left marks it for another write-back, and so does a merge
-   after its write response is in. The entry is freed when its write
-   response is in, it is not so marked and nothing pins it. Entries marked
-   for another write-back send theirs first, and the others send their
-   write address and data in the order of allocation. The write data leaves
-   the entry when it is loaded into the AXI write queue.
+#. A victim-buffer entry holds ID, line, valid, state, rewrite, poison and a
+   pin count. A lookup of a buffered ID is a hit from the entry, an update
+   merges into it, and a WBINV of it is a hit with no effect. A refetch that
+   races the entry's write-back is answered from the entry, not from host
+   memory. An entry is pinned from the P0 match of an access until that
+   access leaves P3. Entries send their write address and data in the order
+   of allocation. The write data leaves the entry when it is loaded into the
+   AXI write queue. An update merged after that marks the entry, and so does
+   a merge after its write response is in. The entry is freed when its write
+   response is in, it is not so marked and nothing pins it.
+
+   A marked entry whose write response is in goes back to the array (a
+   return), so that a context updated more often than once per write round
+   trip does not hold its entry. One return is offered at a time, to an
+   entry that no access in P1 to P3 pins. It is a fill whose line is read
+   from the entry in P1 and whose tag is written dirty, and it holds its set
+   like a fill, so no access to the context is picked while it is in flight.
+   A dirty victim of the return takes the returning entry on the edge at
+   which the context is written into the array, and otherwise the entry is
+   freed there. A return cancelled by a tag error is offered again. A return
+   into a set with an uncorrectable tag is not installed, and the entry is
+   written back instead, after the entries already waiting.
 
 #. A tag word of the set read from the array with a single-bit error, or
    with a double-bit error where rule 4 bypasses a clean word of a write that
@@ -404,9 +418,9 @@ entry (kind 1).
 A fill whose read response is not OKAY is not installed. Its waiting requests
 get the error status, the miss entry is freed, and the error is counted and
 logged when the fill retires. A write response that is not OKAY is counted and
-logged. An entry marked for another write-back then sends it again, and any
-other entry is freed, so host memory may keep the older copy. Any response
-code other than 0 is an error, EXOKAY included.
+logged. A marked entry then goes back to the array as after an OKAY response,
+and any other entry is freed, so host memory may keep the older copy. Any
+response code other than 0 is an error, EXOKAY included.
 
 The ERRINJ register flips one or two bits of the next array write that holds
 its target, as the ctx_cache interface describes in section Register map.
@@ -417,8 +431,10 @@ Flush
 A flush is started by a write of CTRL.FLUSH. ``ready`` falls on both ports and
 stays low until the flush ends. Requests already in the skid buffers are
 still picked. When both skid buffers are empty, the ports are held. The walk
-starts when the miss table and the waiting pool are empty and P0 to P3 hold no
-port access and no replay. It takes one step for each set and way, 1,024 steps
+starts when the miss table and the waiting pool are empty, P0 to P3 hold no
+port access and no replay, and no context in the victim buffer is marked to go
+back to the array or on its way there, so that none is installed behind the
+walk. It takes one step for each set and way, 1,024 steps
 way by way with the set counting fastest, and each step is an eviction read
 that reserves a victim-buffer entry. A dirty line goes to the buffer and is
 written back. A valid way is left invalid, except a way with an uncorrectable
@@ -461,12 +477,13 @@ hazards holds at the ports.
 
 The write response is registered in the AXI master before the victim buffer
 sees it, in the cycle after the handshake on ``axi_bvalid``. An entry is
-therefore queued for its second write-back, or freed, one edge later than
-without the register. This is safe under the buffer's rules. The entry is
-still in flight in that cycle, so an update merged into it marks it for another
-write-back, as one merged just after the response would. An entry stays pinned and answers refetches for one more
-cycle, which only delays its release. A buffer index is reused only after the
-registered response has freed it, so no response can meet a reused AWID.
+therefore offered for its return to the array, or freed, one edge later than
+without the register. This is safe under the buffer's rules. The entry is still
+in flight in that cycle, so an update merged into it marks it for a return, as
+one merged just after the response would. An entry stays pinned and answers
+refetches for one more cycle, which only delays its release. A buffer index is
+reused only after the registered response has freed it, so no response can meet
+a reused AWID.
 
 Each input of the write channels loads registers only, as the table shows.
 
@@ -823,9 +840,11 @@ allowed depth is far above the estimate, and ``DEPTH`` is 12, the smallest
 allowed. The count stays within the specification's ceiling of 100,000 cells.
 
 A victim-buffer entry is held from the edge at which its victim enters the
-buffer until its write response is in, about one host round trip
-:math:`T_{rt}` (200 cycles in the workload). The buffer therefore absorbs a
-burst of ``DEPTH`` back-to-back dirty evictions from empty, and sustains
+buffer until its write response is in, about one host round trip :math:`T_{rt}`
+(200 cycles in the workload). An entry merged into after its write data left is
+held until its return is picked, a few cycles longer, so a context that stays
+active does not hold an entry for longer. The buffer therefore absorbs a burst
+of ``DEPTH`` back-to-back dirty evictions from empty, and sustains
 
 .. math::
 

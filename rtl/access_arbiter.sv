@@ -33,6 +33,7 @@ module access_arbiter (
   input  logic [3:0]   fill_entry,
   input  logic         fill_error,
   input  logic [1:0]   fill_way,
+  input  logic         fill_return,
   output logic         fill_pick,
   input  logic         tag_clear_request,
   input  logic [7:0]   tag_clear_set,
@@ -182,10 +183,11 @@ module access_arbiter (
                    & ~(~replay_reads & hold_write_only)
                    & ((replay_op != WBINV) | replay_force_error | buffer_room);
 
+  // a return needs no entry, because its victim takes the entry that it leaves
   assign fill_ok = fill_valid
                  & ~replay_active
                  & ~set_blocked(fill_id[7:0])
-                 & (fill_error | (~array_write & buffer_room));
+                 & (fill_error | (~array_write & (buffer_room | fill_return)));
 
   assign clear_ok = clear_pending
                   & ~set_blocked(clear_set)
@@ -307,6 +309,8 @@ module access_arbiter (
       pick_may_write = ~replay_force_error & ((replay_op == UPDATE) | (replay_op == WBINV));
       pick_reserve_buffer = (replay_op == WBINV) & ~replay_force_error;
     end else if (fill_pick) begin
+      // a returned context is installed dirty
+      pick_op = fill_return ? UPDATE : LOOKUP;
       pick_id = fill_id;
       pick_way = fill_way;
       pick_data = fill_data;
@@ -316,7 +320,7 @@ module access_arbiter (
       pick_reads = ~fill_error;
       pick_interlock = ~fill_error;
       pick_may_write = ~fill_error;
-      pick_reserve_buffer = ~fill_error;
+      pick_reserve_buffer = ~fill_error & ~fill_return;
     end else if (pick_clear) begin
       pick_id = {16'd0, clear_set};
       pick_way = clear_way;

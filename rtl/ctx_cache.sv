@@ -266,6 +266,7 @@ module ctx_cache #(
   logic         fill_error;
   logic [223:0] fill_data;
   logic         fill_pick;
+  logic         slot_pick;
   logic         fill_retire_valid;
   logic         fill_retire_done;
   logic [1:0]   fill_way;
@@ -430,6 +431,13 @@ module ctx_cache #(
   logic [23:0]      response_id;
   logic [3:0]       buffer_room;
   logic             buffer_clean_empty;
+  logic [DEPTH-1:0] buffer_held;
+  logic             return_offered;
+  logic             return_valid;
+  logic [23:0]      return_id;
+  logic             return_pick;
+  logic             return_retire;
+  logic             buffer_settled;
 
   victim_buffer #(
     .DEPTH (DEPTH)
@@ -451,6 +459,7 @@ module ctx_cache #(
     .alloc_data      (buffer_alloc_data),
     .alloc_poison    (buffer_alloc_poison),
     .pinned          (buffer_pinned),
+    .held            (buffer_held),
     .poison_release  (poison_release),
     .writeback_valid (writeback_valid),
     .writeback_index (writeback_index),
@@ -460,10 +469,29 @@ module ctx_cache #(
     .response_valid  (response_valid),
     .response_index  (response_index),
     .response_id     (response_id),
+    .return_offered  (return_offered),
+    .return_valid    (return_valid),
+    .return_id       (return_id),
+    .return_pick     (return_pick),
+    .return_retire   (return_retire),
+    .return_done     (fill_retire_done),
+    .return_installed (fill_done_ok),
     .free_room       (buffer_room),
     .used_count      (buffer_used),
-    .clean_empty     (buffer_clean_empty)
+    .clean_empty     (buffer_clean_empty),
+    .settled         (buffer_settled)
   );
+
+  // a context that goes back to the array takes the fill slot ahead of the read beats
+  logic         slot_valid;
+  logic [23:0]  slot_id;
+  logic         slot_error;
+
+  assign slot_valid = return_offered ? return_valid : fill_valid;
+  assign slot_id = return_offered ? return_id : fill_id;
+  assign slot_error = ~return_offered & fill_error;
+  assign return_pick = slot_pick & return_offered;
+  assign fill_pick = slot_pick & ~return_offered;
 
   // line store
   logic [7:0]   line_match0;
@@ -517,7 +545,7 @@ module ctx_cache #(
     .rst_n              (core_rst_n),
     .flush_request      (flush_request),
     .ports_idle         (~req0_ready & ~req1_ready & ~head0_valid & ~head1_valid),
-    .tables_empty       (table_empty & pool_empty),
+    .tables_empty       (table_empty & pool_empty & buffer_settled),
     .requests_in_flight (requests_in_flight | pick_port_access | replay_pick),
     .steps_in_flight    (steps_in_flight),
     .buffer_clean_empty (buffer_clean_empty),
@@ -577,13 +605,14 @@ module ctx_cache #(
     .replay_epoch        (replay_epoch),
     .replay_active       (replay_active),
     .replay_pick         (replay_pick),
-    .fill_valid          (fill_valid),
-    .fill_id             (fill_id),
+    .fill_valid          (slot_valid),
+    .fill_id             (slot_id),
     .fill_data           (fill_data),
     .fill_entry          (fill_entry),
-    .fill_error          (fill_error),
+    .fill_error          (slot_error),
     .fill_way            (fill_way),
-    .fill_pick           (fill_pick),
+    .fill_return         (return_offered),
+    .fill_pick           (slot_pick),
     .tag_clear_request   (tag_clear_request),
     .tag_clear_set       (tag_clear_set),
     .tag_clear_way       (tag_clear_way),
@@ -693,7 +722,7 @@ module ctx_cache #(
     .pick_valid           (pick_valid),
     .pick_port_access     (pick_port_access),
     .pick_replay          (replay_pick),
-    .pick_fill            (fill_pick),
+    .pick_fill            (slot_pick),
     .pick_flush           (flush_pick),
     .pick_clear           (pick_clear),
     .pick_op              (pick_op),
@@ -716,6 +745,7 @@ module ctx_cache #(
     .pick_reserve_pool    (pick_reserve_pool),
     .pick_reserve_data    (pick_reserve_data),
     .pick_reserve_buffer  (pick_reserve_buffer),
+    .pick_return          (return_pick),
     .pick_buffer_match    (buffer_match),
     .pick_miss_match      (miss_match),
     .enqueue_match        (enqueue_found),
@@ -755,6 +785,7 @@ module ctx_cache #(
     .steps_in_flight      (steps_in_flight),
     .miss_pinned          (miss_pinned),
     .buffer_pinned        (buffer_pinned),
+    .buffer_held          (buffer_held),
     .rsp0_valid           (rsp_valid0),
     .rsp1_valid           (rsp_valid1),
     .rsp_op               (rsp_op),
@@ -782,6 +813,7 @@ module ctx_cache #(
     .fill_done_ok         (fill_done_ok),
     .fill_retire_valid    (fill_retire_valid),
     .fill_retire_done     (fill_retire_done),
+    .return_retire        (return_retire),
     .line_load_valid      (line_load_valid),
     .line_load_id         (line_load_id),
     .line_load_way        (line_load_way),

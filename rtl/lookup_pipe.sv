@@ -30,6 +30,7 @@ module lookup_pipe #(
   input  logic             pick_reserve_pool,
   input  logic             pick_reserve_data,
   input  logic             pick_reserve_buffer,
+  input  logic             pick_return,
   input  logic [DEPTH-1:0] pick_buffer_match,
   input  logic [15:0]      pick_miss_match,
   input  logic             enqueue_match,
@@ -69,6 +70,7 @@ module lookup_pipe #(
   output logic             steps_in_flight,
   output logic [15:0]      miss_pinned,
   output logic [DEPTH-1:0] buffer_pinned,
+  output logic [DEPTH-1:0] buffer_held,
   output logic             rsp0_valid,
   output logic             rsp1_valid,
   output logic [1:0]       rsp_op,
@@ -96,6 +98,7 @@ module lookup_pipe #(
   output logic             fill_done_ok,
   output logic             fill_retire_valid,
   output logic             fill_retire_done,
+  output logic             return_retire,
   output logic             line_load_valid,
   output logic [23:0]      line_load_id,
   output logic [1:0]       line_load_way,
@@ -137,7 +140,7 @@ module lookup_pipe #(
   localparam logic [1:0] RESPOND_NEW = 2'd2;
 
   // access fields carried through P1 to P3
-  localparam int CONTROL_WIDTH = 5 + 2 + 1 + 24 + 2 + 7 + 1 + 1 + 4 + 1 + 1 + 1 + 1 + 1 + 1 + 1 + 4;
+  localparam int CONTROL_WIDTH = 5 + 2 + 1 + 24 + 2 + 7 + 1 + 1 + 4 + 1 + 1 + 1 + 1 + 1 + 1 + 1 + 4 + 1;
 
   logic [CONTROL_WIDTH-1:0] pick_control;
   logic [CONTROL_WIDTH-1:0] p1_control;
@@ -148,7 +151,7 @@ module lookup_pipe #(
                          pick_op, pick_port, pick_id, pick_way, pick_wmask, pick_line_write, pick_forward, pick_entry,
                          pick_fetched, pick_force_error, pick_fill_error, pick_epoch, pick_reads,
                          pick_interlock, pick_may_write,
-                         pick_reserve_miss, pick_reserve_pool, pick_reserve_data, pick_reserve_buffer};
+                         pick_reserve_miss, pick_reserve_pool, pick_reserve_data, pick_reserve_buffer, pick_return};
 
   logic             p1_valid;
   logic             p2_valid;
@@ -184,6 +187,7 @@ module lookup_pipe #(
   logic p2_interlock;
   logic p2_may_write;
   logic [3:0] p2_reserve;
+  logic p2_return;
 
   logic p1_port_access;
   logic p1_replay;
@@ -206,6 +210,7 @@ module lookup_pipe #(
   logic p1_interlock;
   logic p1_may_write;
   logic [3:0] p1_reserve;
+  logic p1_return;
 
   logic p3_port_access;
   logic p3_replay;
@@ -228,19 +233,20 @@ module lookup_pipe #(
   logic p3_interlock;
   logic p3_may_write;
   logic [3:0] p3_reserve;
+  logic p3_return;
 
   assign {p1_port_access, p1_replay, p1_fill, p1_flush, p1_clear,
           p1_op, p1_port, p1_id, p1_way, p1_wmask, p1_line_write, p1_forward, p1_entry,
           p1_fetched, p1_force_error, p1_fill_error, p1_epoch, p1_reads,
-          p1_interlock, p1_may_write, p1_reserve} = p1_control;
+          p1_interlock, p1_may_write, p1_reserve, p1_return} = p1_control;
   assign {p2_port_access, p2_replay, p2_fill, p2_flush, p2_clear,
           p2_op, p2_port, p2_id, p2_way, p2_wmask, p2_line_write, p2_forward, p2_entry,
           p2_fetched, p2_force_error, p2_fill_error, p2_epoch, p2_reads,
-          p2_interlock, p2_may_write, p2_reserve} = p2_control;
+          p2_interlock, p2_may_write, p2_reserve, p2_return} = p2_control;
   assign {p3_port_access, p3_replay, p3_fill, p3_flush, p3_clear,
           p3_op, p3_port, p3_id, p3_way, p3_wmask, p3_line_write, p3_forward, p3_entry,
           p3_fetched, p3_force_error, p3_fill_error, p3_epoch, p3_reads,
-          p3_interlock, p3_may_write, p3_reserve} = p3_control;
+          p3_interlock, p3_may_write, p3_reserve, p3_return} = p3_control;
 
   // stage registers
   always_ff @(posedge clk) begin
@@ -295,9 +301,10 @@ module lookup_pipe #(
     p1_data <= pick_data;
   end
 
+  // a return takes its line from its buffer entry, read in P1
   always_ff @(posedge p2_clk) begin
     p2_control <= p1_control;
-    p2_data <= p1_data;
+    p2_data <= p1_return ? buffer_select_data : p1_data;
   end
 
   // P2 compares against the stages ahead of it, made one cycle early from the registers that will hold them
@@ -340,7 +347,7 @@ module lookup_pipe #(
   end
 
   assign buffer_select = p1_buffer_match;
-  assign p1_from_buffer = |p1_buffer_match;
+  assign p1_from_buffer = (|p1_buffer_match) & ~p1_return;
 
   always_comb begin
     p1_read = p1_array_line;
@@ -1115,13 +1122,14 @@ module lookup_pipe #(
   assign enqueue_data = p3_data;
   assign retire_valid = p3_effective & p3_retire;
   assign retire_outcome = p3_retire_outcome;
-  assign fill_done_valid = p3_effective & p3_fill_done;
+  assign fill_done_valid = p3_effective & p3_fill_done & ~p3_return;
   assign fill_done_entry = p3_entry;
   assign fill_done_ok = p3_fill_ok;
 
   // fill queue and flush engine
-  assign fill_retire_valid = p3_valid & p3_fill;
+  assign fill_retire_valid = p3_valid & p3_fill & ~p3_return;
   assign fill_retire_done = ~p3_cancel;
+  assign return_retire = p3_valid & p3_return;
   assign flush_retire = p3_valid & p3_flush;
   assign flush_cancel = p3_cancel;
 
@@ -1196,5 +1204,6 @@ module lookup_pipe #(
   // entries matched by an access in flight are held
   assign miss_pinned = (pick_valid ? pick_miss_match : 16'd0) | p1_miss_match | p2_miss_match | p3_miss_match;
   assign buffer_pinned = (pick_valid ? pick_buffer_match : '0) | p1_buffer_match | p2_buffer_match | p3_buffer_match;
+  assign buffer_held = p1_buffer_match | p2_buffer_match | p3_buffer_match;
 
 endmodule

@@ -18,6 +18,7 @@ module victim_buffer #(
   input  logic [223:0]     alloc_data,
   input  logic             alloc_poison,
   input  logic [DEPTH-1:0] pinned,
+  input  logic [DEPTH-1:0] held,
   input  logic             poison_release,
   output logic             writeback_valid,
   output logic [4:0]       writeback_index,
@@ -27,9 +28,17 @@ module victim_buffer #(
   input  logic             response_valid,
   input  logic [4:0]       response_index,
   output logic [23:0]      response_id,
+  output logic             return_offered,
+  output logic             return_valid,
+  output logic [23:0]      return_id,
+  input  logic             return_pick,
+  input  logic             return_retire,
+  input  logic             return_done,
+  input  logic             return_installed,
   output logic [3:0]       free_room,
   output logic [4:0]       used_count,
-  output logic             clean_empty
+  output logic             clean_empty,
+  output logic             settled
 );
 
   localparam int INDEX_WIDTH = $clog2(DEPTH);
@@ -41,11 +50,11 @@ module victim_buffer #(
   localparam logic [1:0] QUEUED = 2'd0;
   localparam logic [1:0] SENDING = 2'd1;
   localparam logic [1:0] DONE = 2'd2;
+  localparam logic [1:0] TO_ARRAY = 2'd3;
 
   logic [DEPTH-1:0]       valid;
   logic [DEPTH-1:0]       poison;
   logic [DEPTH-1:0]       rewrite;
-  logic [DEPTH-1:0]       resend;
   logic [DEPTH-1:0]       release_pending;
   logic [1:0]             state [DEPTH];
   logic [DEPTH-1:0][23:0]  entry_id;
@@ -55,6 +64,7 @@ module victim_buffer #(
   logic [INDEX_WIDTH-1:0] queue_tail;
   logic [INDEX_WIDTH:0]   queue_count;
   logic [DEPTH-1:0]       alloc_target;
+  logic [INDEX_WIDTH-1:0] free_index;
   logic [INDEX_WIDTH-1:0] alloc_index;
   logic                   alloc_take;
   logic                   poison_full;
@@ -62,24 +72,25 @@ module victim_buffer #(
   logic [INDEX_WIDTH:0]   queue_count_next;
   logic                   send_valid;
   logic [INDEX_WIDTH-1:0] send_index;
-  logic                   send_resend;
   logic                   queue_push;
+  logic [INDEX_WIDTH-1:0] push_index;
   logic                   queue_pop;
   logic [DEPTH-1:0]       load_target;
   logic [DEPTH-1:0]       response_target;
+  logic [DEPTH-1:0]       retire_target;
   logic [DEPTH-1:0]       write_target;
-  logic [DEPTH-1:0]       send_select;
-  logic [DEPTH-1:0]       resend_open;
-  logic [DEPTH-1:0]       resend_kept;
-  logic [DEPTH-1:0]       resend_answered;
-  logic                   response_here;
-  logic [INDEX_WIDTH-1:0] response_entry;
+  logic                   return_busy;
+  logic [INDEX_WIDTH-1:0] return_index;
+  logic [DEPTH-1:0]       offer;
+  logic [INDEX_WIDTH-1:0] offer_index;
+  logic                   requeue;
 
   // id compare for the access in P0, made for every candidate and selected by the pick
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      lookup_match[i] = valid[i] & (|(lookup_select & {entry_id[i] == lookup_ids[3], entry_id[i] == lookup_ids[2],
-                                                       entry_id[i] == lookup_ids[1], entry_id[i] == lookup_ids[0]}));
+      lookup_match[i] = (valid[i] & (|(lookup_select & {entry_id[i] == lookup_ids[3], entry_id[i] == lookup_ids[2],
+                                                        entry_id[i] == lookup_ids[1], entry_id[i] == lookup_ids[0]})))
+                      | (return_pick & offer[i]);
     end
   end
 
@@ -103,14 +114,16 @@ module victim_buffer #(
     poison_full = poisoned >= 5'(POISON_LIMIT);
   end
 
-  // lowest free entry takes the next victim, and a poisoned victim beyond the limit is dropped
+  // The lowest free entry takes the next victim. The victim of a return takes the returning entry,
+  // which is freed on the same edge.
   always_comb begin
-    alloc_index = '0;
+    free_index = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
       if (!valid[i]) begin
-        alloc_index = INDEX_WIDTH'(i);
+        free_index = INDEX_WIDTH'(i);
       end
     end
+    alloc_index = return_retire ? return_index : free_index;
     alloc_take = alloc_valid & ~(alloc_poison & poison_full);
     for (int i = 0; i < DEPTH; i++) begin
       alloc_target[i] = alloc_take & (alloc_index == INDEX_WIDTH'(i));
@@ -130,13 +143,17 @@ module victim_buffer #(
 
   assign response_id = entry_id[response_held];
 
-  assign queue_push = alloc_take & ~alloc_poison;
-  assign queue_pop = writeback_load & ~send_resend;
+  // a return that found an uncorrectable tag in its set is written back instead
+  assign requeue = return_retire & return_done & ~return_installed;
+  assign queue_push = (alloc_take & ~alloc_poison) | requeue;
+  assign push_index = requeue ? return_index : alloc_index;
+  assign queue_pop = writeback_load;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      load_target[i] = writeback_load & send_select[i];
+      load_target[i] = writeback_load & (send_index == INDEX_WIDTH'(i));
       response_target[i] = response_valid & (response_index == 5'(i));
+      retire_target[i] = return_retire & (return_index == INDEX_WIDTH'(i));
       write_target[i] = alloc_target[i] | (merge_valid & merge_select[i]);
     end
   end
@@ -149,7 +166,7 @@ module victim_buffer #(
       queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue[queue_tail] <= alloc_index;
+        queue[queue_tail] <= push_index;
         queue_tail <= (queue_tail == INDEX_WIDTH'(DEPTH - 1)) ? '0 : queue_tail + 1'b1;
       end
       queue_head <= queue_head_next;
@@ -157,105 +174,33 @@ module victim_buffer #(
     end
   end
 
-  // Entries marked for another write-back go ahead of the queue. The next entry to send is chosen a
-  // cycle ahead and held in a register, to keep the pick off the data mux. The pick is worked out from
-  // the registers for both outcomes of the write handshake, and the responded entry is put in last.
-  function automatic logic [INDEX_WIDTH:0] lowest(input logic [DEPTH-1:0] marks);
-    lowest = '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (marks[i]) begin
-        lowest = {1'b1, INDEX_WIDTH'(i)};
-      end
-    end
-  endfunction
+  assign queue_head_next = !queue_pop ? queue_head : ((queue_head == INDEX_WIDTH'(DEPTH - 1)) ? '0 : queue_head + 1'b1);
+  assign queue_count_next = queue_count + (INDEX_WIDTH+1)'(queue_push) - (INDEX_WIDTH+1)'(queue_pop);
 
-  assign response_here = response_valid & (response_index < 5'(DEPTH));
-  assign response_entry = response_index[INDEX_WIDTH-1:0];
+  // The next entry to send is chosen a cycle ahead and held in a register, to keep the pick off the data
+  // mux. It is worked out from the registers for both outcomes of the write handshake.
+  localparam int CHOICE_WIDTH = INDEX_WIDTH + 1;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      logic merged;
-      merged = merge_valid & merge_select[i];
-      send_select[i] = send_index == INDEX_WIDTH'(i);
-      resend_open[i] = rst_n & valid[i] & ~poison[i] & ~alloc_target[i];
-      resend_answered[i] = resend[i] | rewrite[i] | (merged & (state[i] == SENDING));
-      if (!rst_n || alloc_target[i]) begin
-        resend_kept[i] = 1'b0;
-      end else if (resend_open[i] & (state[i] == DONE)) begin
-        resend_kept[i] = resend[i] | merged;
-      end else begin
-        resend_kept[i] = resend[i];
-      end
-    end
-  end
+  logic [1:0][CHOICE_WIDTH-1:0] choice;
+  logic [1:0][CHOICE_WIDTH-1:0] choice_held;
+  logic [1:0]                   choice_taken;
 
-  // One candidate for each outcome of this cycle's write handshake and write response, registered
-  // with a one-hot selection made from those two signals.
-  localparam int CHOICES = 2 * (DEPTH + 1);
-  localparam int CHOICE_WIDTH = INDEX_WIDTH + 2;
-
-  logic [CHOICES-1:0][CHOICE_WIDTH-1:0] choice;
-  logic [CHOICES-1:0][CHOICE_WIDTH-1:0] choice_held;
-  logic [CHOICES-1:0]                   choice_select;
-  logic [CHOICES-1:0]                   choice_taken;
-  logic [CHOICE_WIDTH-1:0]              send;
-
-  for (genvar load = 0; load < 2; load++) begin : next_pick
-    logic [DEPTH-1:0]       marks;
-    logic [DEPTH-1:0]       open;
-    logic [INDEX_WIDTH:0]   first;
-    logic [INDEX_WIDTH:0]   second;
+  for (genvar load = 0; load < 2; load++) begin : next_send
     logic                   pop;
     logic [INDEX_WIDTH-1:0] head;
     logic [INDEX_WIDTH:0]   count;
-    logic [INDEX_WIDTH-1:0] queued;
 
-    assign open = resend_open & ~((load == 1) ? send_select : '0);
-    assign marks = resend_kept & ~(((load == 1) ? send_select : '0) & resend_open);
-    assign first = lowest(marks);
-    assign second = lowest(marks & ~(DEPTH'(first[INDEX_WIDTH]) << first[INDEX_WIDTH-1:0]));
-
-    assign pop = (load == 1) & ~send_resend;
+    assign pop = load == 1;
     assign head = !pop ? queue_head : ((queue_head == INDEX_WIDTH'(DEPTH - 1)) ? '0 : queue_head + 1'b1);
     assign count = queue_count + (INDEX_WIDTH+1)'(queue_push) - (INDEX_WIDTH+1)'(pop);
-    assign queued = (queue_push && queue_tail == head) ? alloc_index : queue[head];
-
-    // each choice holds {valid, resend, index} of the next entry to send
-    assign choice[(DEPTH + 1) * load] = {first[INDEX_WIDTH] | (count != '0), first[INDEX_WIDTH],
-                                         first[INDEX_WIDTH] ? first[INDEX_WIDTH-1:0] : queued};
-
-    // a write response to entry j puts that entry's new mark in place of its old one
-    for (genvar j = 0; j < DEPTH; j++) begin : answers
-      logic [INDEX_WIDTH:0] others;
-      logic                 answered;
-      logic [INDEX_WIDTH:0] pick;
-
-      assign others = (first[INDEX_WIDTH] & (first[INDEX_WIDTH-1:0] == INDEX_WIDTH'(j))) ? second : first;
-      assign answered = open[j] ? resend_answered[j] : marks[j];
-      assign pick = (answered & (~others[INDEX_WIDTH] | (INDEX_WIDTH'(j) < others[INDEX_WIDTH-1:0])))
-                  ? {1'b1, INDEX_WIDTH'(j)} : others;
-      assign choice[(DEPTH + 1) * load + j + 1] = {pick[INDEX_WIDTH] | (count != '0), pick[INDEX_WIDTH],
-                                                   pick[INDEX_WIDTH] ? pick[INDEX_WIDTH-1:0] : queued};
-    end
-
-    for (genvar j = 0; j <= DEPTH; j++) begin : selects
-      if (j == 0) begin : idle
-        assign choice_select[(DEPTH + 1) * load] = (writeback_load == 1'(load)) & ~response_here;
-      end else begin : answer
-        assign choice_select[(DEPTH + 1) * load + j] = (writeback_load == 1'(load)) & response_here
-                                                     & (response_entry == INDEX_WIDTH'(j - 1));
-      end
-    end
+    assign choice[load] = {count != '0, (queue_push && queue_tail == head) ? push_index : queue[head]};
   end
-
-  assign queue_head_next = !queue_pop ? queue_head : ((queue_head == INDEX_WIDTH'(DEPTH - 1)) ? '0 : queue_head + 1'b1);
-  assign queue_count_next = queue_count + (INDEX_WIDTH+1)'(queue_push) - (INDEX_WIDTH+1)'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       choice_taken <= '0;
     end else begin
-      choice_taken <= choice_select;
+      choice_taken <= {writeback_load, ~writeback_load};
     end
   end
 
@@ -263,14 +208,61 @@ module victim_buffer #(
     choice_held <= choice;
   end
 
+  assign {send_valid, send_index} = ({CHOICE_WIDTH{choice_taken[1]}} & choice_held[1])
+                                  | ({CHOICE_WIDTH{choice_taken[0]}} & choice_held[0]);
+
+  // A context merged after its write data left goes back to the array once its write response is in,
+  // through the fill slot, so that an active context does not hold its entry. One return is offered at a
+  // time, chosen a cycle ahead among the entries that no access in P1 to P3 holds. An access picked in that
+  // cycle is in P1 when the offer stands, so the offer is checked against P1 again.
+  logic [DEPTH-1:0]       returnable;
+  logic [DEPTH-1:0]       candidates;
+  logic [INDEX_WIDTH:0]   first_candidate;
+  logic [23:0]            offer_id;
+
   always_comb begin
-    send = '0;
-    for (int k = 0; k < CHOICES; k++) begin
-      send = send | ({CHOICE_WIDTH{choice_taken[k]}} & choice_held[k]);
+    first_candidate = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      returnable[i] = valid[i] & ~poison[i] & (state[i] == TO_ARRAY);
+    end
+    candidates = returnable & ~held;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (candidates[i]) begin
+        first_candidate = {1'b1, INDEX_WIDTH'(i)};
+      end
     end
   end
 
-  assign {send_valid, send_resend, send_index} = send;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_offered <= 1'b0;
+      return_busy <= 1'b0;
+    end else begin
+      return_offered <= first_candidate[INDEX_WIDTH] & ~return_pick & ~(return_busy & ~return_retire);
+      if (return_pick) begin
+        return_busy <= 1'b1;
+      end else if (return_retire) begin
+        return_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_index <= first_candidate[INDEX_WIDTH-1:0];
+    offer_id <= entry_id[first_candidate[INDEX_WIDTH-1:0]];
+    if (return_pick) begin
+      return_index <= offer_index;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      offer[i] = return_offered & (offer_index == INDEX_WIDTH'(i));
+    end
+  end
+
+  assign return_valid = return_offered & ~(|(offer & held));
+  assign return_id = offer_id;
 
   // entry state
   always_ff @(posedge clk) begin
@@ -278,7 +270,6 @@ module victim_buffer #(
       valid <= '0;
       poison <= '0;
       rewrite <= '0;
-      resend <= '0;
       release_pending <= '0;
       for (int i = 0; i < DEPTH; i++) begin
         state[i] <= QUEUED;
@@ -294,7 +285,6 @@ module victim_buffer #(
           poison[i] <= alloc_poison;
           state[i] <= QUEUED;
           rewrite[i] <= 1'b0;
-          resend[i] <= 1'b0;
           release_pending[i] <= 1'b0;
         end else if (valid[i] & poison[i]) begin
           if (poison_release) begin
@@ -306,20 +296,19 @@ module victim_buffer #(
         end else if (valid[i]) begin
           if (load_target[i]) begin
             state[i] <= SENDING;
-            resend[i] <= 1'b0;
             rewrite[i] <= rewrite_next;
           end else if (response_target[i]) begin
-            if (rewrite_next) begin
+            state[i] <= rewrite_next ? TO_ARRAY : DONE;
+            rewrite[i] <= 1'b0;
+          end else if (retire_target[i]) begin
+            if (return_done & return_installed) begin
+              valid[i] <= 1'b0;
+            end else if (return_done) begin
               state[i] <= QUEUED;
-              resend[i] <= 1'b1;
-              rewrite[i] <= 1'b0;
-            end else begin
-              state[i] <= DONE;
             end
           end else if (state[i] == DONE) begin
             if (merged) begin
-              state[i] <= QUEUED;
-              resend[i] <= 1'b1;
+              state[i] <= TO_ARRAY;
             end else if (!pinned[i]) begin
               valid[i] <= 1'b0;
             end
@@ -402,13 +391,15 @@ module victim_buffer #(
   assign entry_free = ~valid;
   assign free_room = room_of(32'(entry_free));
 
-  // occupancy
+  // occupancy, and whether any context still has to go back to the array
   always_comb begin
     used_count = '0;
     clean_empty = 1'b1;
+    settled = ~return_busy;
     for (int i = 0; i < DEPTH; i++) begin
       used_count = used_count + 5'(valid[i]);
       clean_empty = clean_empty & ~(valid[i] & ~poison[i]);
+      settled = settled & ~(valid[i] & ~poison[i] & (rewrite[i] | (state[i] == TO_ARRAY)));
     end
   end
 

@@ -51,6 +51,7 @@ package bench_pkg;
   int unsigned responses_total = 0;
   int unsigned last_response_cycle = 32'hFFFF_FFFF;
   int unsigned last_latency = 0;
+  int unsigned longest_latency[2] = '{0, 0};
 
   // host memory settings
   bit [39:0] context_base = 40'h00_0000_0000;

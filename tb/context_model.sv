@@ -147,6 +147,8 @@ package context_model;
     outstanding[port].delete(index);
     latency = cycle - request.accept_cycle;
     last_latency = latency;
+    if (latency > longest_latency[port])
+      longest_latency[port] = latency;
 
     if ((op == RESERVED) != (status == BADOP))
       fail($sformatf("status %0d for %s", status, describe(port, op, id)));

@@ -1024,11 +1024,14 @@ module ctx_cache_tb;
 
   // Two write-backs fill the write queue with their data held, and a third waits in the buffer. The
   // first W beat is accepted at a planned cycle, the third is loaded in the cycle after, and an update
-  // of the third lands at each cycle around that load.
-  task automatic queue_load_trial(id_t first, id_t second, id_t target, int offset, output int unsigned written);
+  // of the third lands at each cycle around that load. An update merged after the load sends the context
+  // back to the array, where a lookup then hits.
+  task automatic queue_load_trial(id_t first, id_t second, id_t target, int offset, output int unsigned written,
+                                  output bit returned);
     int unsigned start;
     int unsigned handshake;
     int unsigned writes;
+    int unsigned reads;
     writes = writes_of(target);
     hold_write_data = 1;
     wbinv(0, first, HIT);
@@ -1052,15 +1055,20 @@ module ctx_cache_tb;
       fail($sformatf("W handshake at %0d, planned %0d", last_w_cycle, handshake));
     wait_quiet();
     written = writes_of(target) - writes;
+    reads = reads_of(target);
+    lookup(1, target, HIT_OR_MISS);
+    wait_idle();
+    returned = reads_of(target) == reads;
   endtask
 
   task automatic review_queue_load();
     id_t contexts[$];
     int unsigned written;
+    bit returned;
     int unsigned once;
-    int unsigned twice;
+    int unsigned back;
     once = 0;
-    twice = 0;
+    back = 0;
     for (int offset = -8; offset <= 4; offset++)
       for (int i = 0; i < 3; i++)
         contexts.push_back(make_id(7, 40 + 3 * (offset + 8) + i));
@@ -1068,18 +1076,18 @@ module ctx_cache_tb;
     set_latency(40, 40, 2, 2);
     for (int offset = -8; offset <= 4; offset++) begin
       queue_load_trial(contexts[3 * (offset + 8)], contexts[3 * (offset + 8) + 1], contexts[3 * (offset + 8) + 2],
-                       offset, written);
-      if (written == 1)
-        once++;
-      else if (written == 2)
-        twice++;
-      else
+                       offset, written, returned);
+      if (written != 1)
         fail($sformatf("%0d write-backs of one context around its queue load", written));
+      if (returned)
+        back++;
+      else
+        once++;
     end
-    // the sweep must cross the load, so that some updates go with the first write and some need another
-    if (once == 0 || twice == 0)
-      fail($sformatf("queue load sweep: %0d updates went with the write, %0d wrote again", once, twice));
-    $display("queue load sweep: %0d updates went with the write, %0d wrote again", once, twice);
+    // the sweep must cross the load, so that some updates go with the write and some return to the array
+    if (once == 0 || back == 0)
+      fail($sformatf("queue load sweep: %0d updates went with the write, %0d returned to the array", once, back));
+    $display("queue load sweep: %0d updates went with the write, %0d returned to the array", once, back);
     set_latency(40, 40, 60, 60);
     flush_and_check();
     foreach (contexts[i])
@@ -1492,6 +1500,122 @@ module ctx_cache_tb;
     apb.write(ERRLOG, 32'd0);
   endtask
 
+  // Contexts written back while port 0 updates each of them every 120 cycles, well inside the write round
+  // trip of 200 cycles. They go back to the array, so a miss and the evictions around them still go on.
+  task automatic tables_active_contexts();
+    id_t active[$];
+    id_t lines[$];
+    id_t absent;
+    int unsigned start;
+    int unsigned read_cycle;
+    int unsigned answered;
+    set_latency(30, 30, 30, 30);
+    for (int i = 0; i < measured_depth; i++) begin
+      active.push_back(make_id(60, 80 + i));
+      for (int tag = 61; tag <= 63; tag++)
+        lines.push_back(make_id(tag, 80 + i));
+    end
+    prepare(active, 1'b1);
+    prepare(lines, 1'b1);
+    wait_quiet();
+
+    set_latency(200, 200, 200, 200);
+    start = cycle + 10;
+    for (int k = 0; k < 20 * measured_depth; k++)
+      update_random(0, active[k % measured_depth], HIT_OR_MISS, start + 120 * k / measured_depth);
+    foreach (active[i])
+      wbinv(1, active[i], HIT, start + i);
+
+    // a miss 600 cycles later
+    absent = make_id(64, 100);
+    lookup(1, absent, MISS, start + 600);
+    wait_read_issued(absent, 1);
+    read_cycle = last_ar_cycle;
+    while (send_queue[1].size() != 0 || presenting[1] || outstanding[1].size() != 0) begin
+      @(negedge clk);
+      if (cycle - read_cycle > 200 + 60)
+        fail($sformatf("lookup of an absent context not answered %0d cycles after its read, %0d active contexts",
+                       cycle - read_cycle, measured_depth));
+    end
+    answered = cycle - read_cycle;
+
+    // fills that evict dirty lines of the same sets, one every 20 cycles
+    longest_latency[1] = 0;
+    start = cycle + 10;
+    for (int i = 0; i < 2 * measured_depth; i++)
+      lookup(1, make_id(65 + i / measured_depth, 80 + i % measured_depth), MISS, start + 20 * i);
+    wait_port_idle(1);
+    $display("active contexts: miss answered %0d cycles after its read, evicting fills answered in at most %0d cycles",
+             answered, longest_latency[1]);
+    if (longest_latency[1] > 200 + 200 + 60)
+      fail($sformatf("a fill waited %0d cycles beside active contexts", longest_latency[1]));
+    wait_idle();
+
+    set_latency(30, 30, 30, 30);
+    flush_and_check(8000);
+    foreach (active[i])
+      lookup(i % 2, active[i], MISS);
+    wait_idle();
+  endtask
+
+  // A context on its way back to the array meets a tag error in its set. A one-bit error cancels the return,
+  // which goes again once the tag is corrected. A two-bit error leaves the set out of service, so the context
+  // is written back to host memory instead.
+  task automatic tables_return_tag_error(bit double, int unsigned set);
+    id_t target;
+    id_t other;
+    int unsigned reads;
+    int unsigned writes;
+    target = make_id(70, set);
+    other = make_id(71, set);
+    set_latency(30, 30, 30, 30);
+    prepare_one(target, 1'b1);
+    prepare_one(other, 1'b1);
+    wait_quiet();
+    clear_counters();
+    apb.write(TAGERR_LOG, 32'd0);
+    writes = writes_of(target);
+    hold_write_response = 1;
+    wbinv(0, target, HIT);
+    while (writes_of(target) == writes || last_w_cycle < last_aw_cycle)
+      @(negedge clk);
+    update_random(0, target, HIT);
+    wait_idle();
+    inject(1'b1, double, 0, 5);
+    update_random(1, other, HIT);
+    wait_idle();
+    wait_cycles(10);
+    expect_register(ERRINJ, 32'd0, 32'd1);
+    if (double)
+      error_sets[8'(set)] = 2;
+    reads = reads_of(target);
+    hold_write_response = 0;
+    wait_quiet();
+    if (!double) begin
+      lookup(1, target, HIT);
+      lookup(0, other, HIT);
+      wait_idle();
+      if (reads_of(target) != reads || writes_of(target) != writes + 1)
+        fail($sformatf("%06h read %0d and written %0d times on its way back to the array", target,
+                       reads_of(target) - reads, writes_of(target) - writes));
+      expect_at_least(CORRECTED_COUNT, 1);
+    end else begin
+      if (writes_of(target) != writes + 2)
+        fail($sformatf("%06h written %0d times, not sent to host memory again", target, writes_of(target) - writes));
+      expect_register(TAGERR_LOG, {1'b1, 21'd0, 2'd1, 8'(set)});
+      lookup(1, target, ERROR);
+      wait_idle();
+      apb.write(TAG_CLEAR, {22'd0, 2'd1, 8'(set)});
+      wait_cycles(20);
+      error_sets.delete(8'(set));
+      context_value.delete(other);
+      apb.write(TAGERR_LOG, 32'd0);
+      lookup(0, target, MISS);
+      lookup(1, other, MISS);
+      wait_idle();
+    end
+  endtask
+
   task automatic run_tables();
     cycle_limit = 60000;
     bring_up();
@@ -1504,6 +1628,9 @@ module ctx_cache_tb;
     tables_eviction_burst(measured_depth + 2, 176, 1'b1);
     tables_flush_buffer_full();
     tables_poisoned_full();
+    tables_active_contexts();
+    tables_return_tag_error(1'b0, 140);
+    tables_return_tag_error(1'b1, 141);
   endtask
 
   // flush
