@@ -895,15 +895,16 @@ explicit messages (AR, R, AW with W, B) with ARID the miss index and AWID the
 buffer index, and a message that arrives in a state that does not expect it is
 an error. An access takes effect atomically when it is picked. The model covers
 both ports, fills with clean and dirty victims, merges into the buffer,
-repeated write-backs, a refetch racing a write-back, WBINV, flush, poisoned
-entries and their release, and AXI error responses.
+returns of buffered contexts to the array, a refetch racing a write-back,
+WBINV, flush, poisoned entries with their limit and release, and AXI error
+responses.
 
 The pipeline model runs the pipeline cycle by cycle. It holds P1 to P3, the
 pick with its priority and port alternation, the write cycle of the access in
 P3, the set compare and bypass, the line store with its P0 rule, the set
 interlock, the entry reservations, the miss table, a waiting pool of three
-entries (two with data space), the fill queue, the victim buffer with pins,
-the flush start condition and a walk of two steps. It also holds the tag and
+entries (two with data space), the fill queue, the victim buffer with pins
+and returns to the array, the flush start condition and a walk of two steps. It also holds the tag and
 data errors with the cancel of rule 13. A cancelled port access joins the
 miss-table entry of its ID, or takes an entry that is ready without a fetch,
 and is replayed from there. A cancelled replay goes back to the head of its
@@ -945,8 +946,8 @@ Runs
 ``make model`` runs the message model once and the pipeline model at three
 sizes. Each verifier is generated with three threads and compiled with
 ``-O2 -mcx16``. The flush run updates word 0 only, which keeps the whole of
-``make model`` within five minutes. The figures are from run model-runs, in
-which ``make model`` took 3 min 39 s with generation and compilation. Every
+``make model`` within five minutes. The figures are from run model-returns, in
+which ``make model`` took 4 min 3 s with generation and compilation. Every
 run reported no error.
 
 .. list-table::
@@ -959,20 +960,20 @@ run reported no error.
      - time
    * - messages
      - 3 requests, one flush, one error
-     - 2,255,030
-     - 52 s
+     - 2,234,256
+     - 58 s
    * - pipeline-traffic
      - 3 requests
-     - 758,699
-     - 24 s
+     - 760,223
+     - 27 s
    * - pipeline-flush
      - 3 requests, one flush, updates of word 0
-     - 1,631,884
-     - 71 s
+     - 1,632,012
+     - 70 s
    * - pipeline-errors
      - 2 requests, one flush, one ECC error
      - 921,216
-     - 35 s
+     - 39 s
 
 The requests are spread over both ports in any order and at any time, and host
 memory answers after any delay. An error is an uncorrectable data codeword, a
@@ -980,9 +981,10 @@ one-bit or two-bit tag error, or an AXI error response (message model only),
 at any time.
 
 ``make model-faults`` runs each model with one fix switched off and passes
-only if each variant stops with its expected error. In run model-runs it took
-3 min 58 s. A search stops at its first error, so the count of states before
-it varies with the timing of the threads.
+only if each variant stops with its expected error. In run model-returns it
+took 4 min 33 s. A search stops at its first error, so the count of states
+before it, and for fault-flush-start which of the two checks of a flush's end
+fails first, varies with the timing of the threads.
 
 .. list-table::
    :header-rows: 1
@@ -995,15 +997,16 @@ it varies with the timing of the threads.
    * - fault-line-store
      - pipeline-traffic
      - response data is not the latest update
-     - 7,679
+     - 3,799
    * - fault-flush-start
      - pipeline-flush
-     - flush done without every update in host memory
-     - 49,073
+     - flush done with a dirty context, or without every update in host
+       memory
+     - 224,136
    * - fault-reservations
      - pipeline-traffic
      - update data has no waiting-pool entry
-     - 334,777
+     - 179,658
    * - fault-poison
      - pipeline-errors
      - flush never ends (liveness)
@@ -1015,15 +1018,15 @@ it varies with the timing of the threads.
    * - fault-tag-write
      - pipeline-errors
      - array read and tag correction on one edge
-     - 77,493
+     - 129,115
    * - fault-cancel-order
      - pipeline-errors
      - effect order differs from acceptance
-     - 219,710
+     - 182,069
    * - fault-replay-reopen
      - messages
      - replay missed
-     - 290,037
+     - 239,987
 
 Counterexamples
 ---------------
@@ -1094,9 +1097,14 @@ of this specification.
   that way stays out of the flush's guarantee until the tag is cleared.
 * POISON_RELEASE frees a poisoned entry once nothing pins it, and the host copy
   is then the context's content.
-* A write response with an error on an entry marked for another write-back
-  sends the entry again. On any other entry it frees the entry, and the update
-  is lost and logged.
+* A write response with an error on a marked entry returns its context to the
+  array. On any other entry it frees the entry, and the update is lost and
+  logged.
+* A marked entry goes back to the array once no access in P1 to P3 pins it,
+  ahead of the fill queue and one at a time, and the walk of a flush starts
+  only when no entry is marked or on its way back (rule 12).
+* A poisoned victim that finds the limit of poisoned entries reached is
+  dropped, and the host copy is then the context's content.
 * A WBINV of a line with an uncorrectable codeword is answered with the error
   status. A dirty line goes to the buffer poisoned and a clean one is dropped.
 * An update from the line store writes the whole line, which would clear a
@@ -1147,6 +1155,17 @@ What the models leave out
   model allows. The pipeline model has no AXI error responses. A write-back
   may be issued from any waiting buffer entry, not only in the order of rule
   12, which covers more cases than the RTL allows.
+* With two buffer entries the models keep at most one poisoned entry, where
+  the RTL keeps ``DEPTH`` - 4, and with one error in a run no poisoned victim
+  meets that limit. The drop is checked only by the testbench (+test=tables).
+* A return whose victim is dirty needs four requests, and a return that meets
+  a tag error needs three requests and an error, both beyond the run sizes.
+  The swap of a dirty victim into the returning entry and the cancelled or
+  written-back return are checked only by the testbench (+test=tables,
+  +test=random). The message model puts that victim in any free entry.
+* The pipeline model offers a return in the first cycle in which no access in
+  P1 to P3 pins its entry. The RTL chooses the return one cycle ahead and
+  checks it against P1 again, so it goes one cycle later.
 
 Measured figures
 ================

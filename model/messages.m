@@ -4,6 +4,9 @@
 const
   FIX_REPLAY_REOPEN: true;
 
+  -- poisoned entries kept at most, so that one entry is never held by poison
+  POISON_LIMIT: 1;
+
   REQUESTS: 3;
   ERRORS: 1;
   FLUSHES: 1;
@@ -24,7 +27,7 @@ type
   Op: enum { LOOKUP, UPDATE, WBINV };
   Status: enum { HIT, MISS, FAULT };
   MissState: enum { M_FREE, M_READ, M_QUEUED, M_REPLAY };
-  BufferState: enum { B_FREE, B_IDLE, B_SENT };
+  BufferState: enum { B_FREE, B_IDLE, B_SENT, B_RETURN };
   FlushState: enum { F_IDLE, F_WAIT, F_WALK, F_DRAIN };
 
   Request: record
@@ -109,6 +112,18 @@ begin
   return exists x: BufferIndex do buffer[x].state = B_FREE end;
 end;
 
+function poisonedEntries(): 0..2;
+var n: 0..2;
+begin
+  n := 0;
+  for x: BufferIndex do
+    if buffer[x].state != B_FREE then
+      if buffer[x].poison then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
 function freeMiss(): boolean;
 begin
   return exists m: MissIndex do miss[m].state = M_FREE end;
@@ -159,9 +174,15 @@ begin
   end;
 end;
 
+-- a poisoned victim beyond the limit is dropped, and host memory then holds
+-- the context, as after a release
 procedure toBuffer(id: Id; l: Line; poisoned: boolean);
 var placed: boolean;
 begin
+  if poisoned & poisonedEntries() >= POISON_LIMIT then
+    latest[id] := host[id];
+    return;
+  end;
   placed := false;
   for x: BufferIndex do
     if !placed & buffer[x].state = B_FREE then
@@ -434,6 +455,28 @@ ruleset m: MissIndex do
   end;
 end;
 
+-- a context merged after its write data left goes back to the array, dirty,
+-- and a dirty victim takes the entry that it leaves
+ruleset x: BufferIndex do
+  rule "return"
+    buffer[x].state = B_RETURN &
+    !(exists n: MissIndex do miss[n].state = M_REPLAY & miss[n].count > 0 end)
+  ==>
+  var s: Set; id: Id; l: Line;
+  begin
+    id := buffer[x].id;
+    l := buffer[x].line;
+    s := setOf(id);
+    clearBuffer(x);
+    evict(s);
+    array_[s].valid := true;
+    array_[s].id := id;
+    array_[s].dirty := true;
+    array_[s].poisoned := false;
+    array_[s].line := l;
+  end;
+end;
+
 rule "flush request"
   flushesLeft > 0 & flush = F_IDLE
 ==>
@@ -445,7 +488,8 @@ end;
 rule "flush start"
   flush = F_WAIT &
   forall p: Port do queue[p].count = 0 end &
-  forall m: MissIndex do miss[m].state = M_FREE end
+  forall m: MissIndex do miss[m].state = M_FREE end &
+  forall x: BufferIndex do buffer[x].state != B_RETURN & !(buffer[x].state = B_SENT & buffer[x].rewrite) end
 ==>
 begin
   flush := F_WALK;
@@ -502,7 +546,7 @@ ruleset x: BufferIndex do
       end;
       if buffer[x].rewrite then
         buffer[x].rewrite := false;
-        buffer[x].state := B_IDLE;
+        buffer[x].state := B_RETURN;
       else
         clearBuffer(x);
       end;

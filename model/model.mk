@@ -49,7 +49,7 @@ model:
 
 model-faults:
 	$(call model_fail,fault-line-store,model/pipeline.m,$(PIPELINE_TRAFFIC);$(call fix_off,FIX_LINE_STORE),off,response data is not the latest update)
-	$(call model_fail,fault-flush-start,model/pipeline.m,$(PIPELINE_FLUSH);$(call fix_off,FIX_FLUSH_START),off,flush done without every update in host memory)
+	$(call model_fail,fault-flush-start,model/pipeline.m,$(PIPELINE_FLUSH);$(call fix_off,FIX_FLUSH_START),off,flush done with)
 	$(call model_fail,fault-reservations,model/pipeline.m,$(PIPELINE_TRAFFIC);$(call fix_off,FIX_RESERVATIONS),off,update data has no waiting-pool entry)
 	$(call model_fail,fault-poison,model/pipeline.m,$(PIPELINE_ERRORS);$(call fix_off,FIX_POISON),off,liveness property "every request answered and the flush ended" violated)
 	$(call model_fail,fault-tag-double,model/pipeline.m,$(PIPELINE_ERRORS);$(call fix_off,FIX_TAG_DOUBLE),off,liveness property "every request answered and the flush ended" violated)

@@ -9,6 +9,9 @@ const
   FIX_TAG_WRITE: true;
   FIX_CANCEL_ORDER: true;
 
+  -- poisoned entries kept at most, so that one entry is never held by poison
+  POISON_LIMIT: 1;
+
   REQUESTS: 3;
   ERRORS: 1;
   FLUSHES: 1;
@@ -31,10 +34,10 @@ type
   Line: array [Word] of Bit;
 
   Op: enum { LOOKUP, UPDATE, WBINV };
-  Kind: enum { PORT, REPLAY, FILL, STEP };
+  Kind: enum { PORT, REPLAY, FILL, STEP, TO_ARRAY };
   TagState: enum { TAG_GOOD, TAG_SINGLE, TAG_DOUBLE };
   MissState: enum { M_FREE, M_READ, M_QUEUED, M_FILLING, M_REPLAY, M_READY };
-  BufferState: enum { B_FREE, B_IDLE, B_SENT, B_DONE };
+  BufferState: enum { B_FREE, B_IDLE, B_SENT, B_DONE, B_RETURN };
   FlushState: enum { F_IDLE, F_WAIT, F_WALK, F_DRAIN };
   Status: enum { HIT, MISS, FAULT };
 
@@ -109,6 +112,7 @@ var
 
   pipe: array [Stage] of Access;
   hold: array [Set] of 0..2;
+  returning: boolean;
 
   skid: array [Port] of record
     count: 0..2;
@@ -135,17 +139,17 @@ end;
 
 function isEviction(a: Access): boolean;
 begin
-  return a.kind = FILL | a.kind = STEP | a.request.op = WBINV;
+  return a.kind = FILL | a.kind = STEP | a.kind = TO_ARRAY | a.request.op = WBINV;
 end;
 
 function writesArray(a: Access): boolean;
 begin
-  return a.kind = FILL | a.kind = STEP | a.request.op != LOOKUP;
+  return a.kind = FILL | a.kind = STEP | a.kind = TO_ARRAY | a.request.op != LOOKUP;
 end;
 
 function readsArray(a: Access): boolean;
 begin
-  return a.kind = FILL | a.kind = STEP | !a.fromStore;
+  return a.kind = FILL | a.kind = STEP | a.kind = TO_ARRAY | !a.fromStore;
 end;
 
 -- idle fields are undefined to keep the state count down
@@ -219,6 +223,16 @@ var n: 0..2;
 begin
   n := 0;
   for b: BufferIndex do if buffer[b].state = B_FREE then n := n + 1; end; end;
+  return n;
+end;
+
+function poisonedEntries(): 0..2;
+var n: 0..2;
+begin
+  n := 0;
+  for b: BufferIndex do
+    if buffer[b].state != B_FREE then if buffer[b].poison then n := n + 1; end; end;
+  end;
   return n;
 end;
 
@@ -366,7 +380,7 @@ end;
 procedure prepare(var a: Access; var eligible: boolean);
 var s: Set;
 begin
-  if a.kind = STEP then
+  if a.kind = STEP | a.kind = TO_ARRAY then
     s := a.set;
   elsif a.kind = FILL then
     s := setOf(miss[a.entry].id);
@@ -391,7 +405,8 @@ begin
   a.reserveBuffer := false;
   a.reservePort := false;
   a.reserveData := false;
-  if isEviction(a) & (FIX_RESERVATIONS | a.kind = FILL) then
+  -- a return needs no entry, because its victim takes the entry that it leaves
+  if isEviction(a) & a.kind != TO_ARRAY & (FIX_RESERVATIONS | a.kind = FILL) then
     a.reserveBuffer := true;
     if freeBuffer() <= heldBuffer() then eligible := false; end;
   end;
@@ -444,9 +459,15 @@ begin
   end;
 end;
 
+-- a poisoned victim beyond the limit is dropped, and host memory then holds
+-- the context, as after a release
 procedure toBuffer(id: Id; l: Line; poisoned: boolean);
 var placed: boolean;
 begin
+  if poisoned & poisonedEntries() >= POISON_LIMIT then
+    latest[id] := host[id];
+    return;
+  end;
   placed := false;
   for b: BufferIndex do
     if !placed & buffer[b].state = B_FREE then
@@ -569,7 +590,7 @@ end;
 -- end of P3
 
 procedure retire(a: Access; var reopened: boolean);
-var s: Set; id: Id; hit: boolean; l: Line; m: MissIndex; status: Status; found: boolean;
+var s: Set; id: Id; hit: boolean; l: Line; m: MissIndex; status: Status; found: boolean; b: BufferIndex;
 begin
   s := a.set;
   reopened := false;
@@ -586,6 +607,8 @@ begin
       miss[a.entry].state := M_QUEUED;
     case STEP:
       walkAgain := true;
+    case TO_ARRAY:
+      returning := false;
     end;
     return;
   end;
@@ -615,6 +638,27 @@ begin
 
   if a.kind = STEP then
     if a.tagRead != TAG_DOUBLE then evictWay(s); end;
+    return;
+  end;
+
+  -- a return writes the line that it read from its entry at the pick, and a
+  -- dirty victim takes that entry; into a set with a two-bit tag error the
+  -- entry is written back instead
+  if a.kind = TO_ARRAY then
+    returning := false;
+    b := a.bufferIndex;
+    if a.tagRead = TAG_DOUBLE then
+      buffer[b].state := B_IDLE;
+      return;
+    end;
+    id := buffer[b].id;
+    clearBuffer(b);
+    evictWay(s);
+    array_[s].valid := true;
+    array_[s].id := id;
+    array_[s].dirty := true;
+    array_[s].poisoned := false;
+    array_[s].line := a.line;
     return;
   end;
 
@@ -648,7 +692,7 @@ begin
         elsif a.request.op = UPDATE then
           buffer[b].line[a.request.word] := a.request.value;
           if buffer[b].state = B_SENT then buffer[b].rewrite := true; end;
-          if buffer[b].state = B_DONE then buffer[b].state := B_IDLE; end;
+          if buffer[b].state = B_DONE then buffer[b].state := B_RETURN; end;
           respond(a, HIT, buffer[b].line);
         else
           respond(a, HIT, buffer[b].line);
@@ -721,9 +765,10 @@ end;
 -- one clock edge
 
 procedure pick(var a: Access);
-var c: Access; ok: boolean; p: Port; m: MissIndex; replaying: boolean;
+var c: Access; ok: boolean; p: Port; m: MissIndex; replaying: boolean; offered: boolean;
 begin
   clearAccess(a);
+  offered := false;
 
   replaying := false;
   for m2: MissIndex do
@@ -749,8 +794,32 @@ begin
   end;
   if a.valid then return; end;
 
+  -- a context marked in the buffer goes back to the array ahead of the fill
+  -- queue, one at a time, once no access in P1 to P3 pins its entry
+  if !replaying & !returning then
+    for b: BufferIndex do
+      if !offered & buffer[b].state = B_RETURN & !bufferPinned(b) then
+        undefine c;
+        c.kind := TO_ARRAY;
+        c.request.op := UPDATE;
+        c.request.id := buffer[b].id;
+        c.set := setOf(buffer[b].id);
+        prepare(c, ok);
+        c.bufferMatch := true;
+        c.bufferIndex := b;
+        c.line := buffer[b].line;
+        if ok then
+          a := c;
+          returning := true;
+        end;
+        offered := true;
+      end;
+    end;
+  end;
+  if a.valid then return; end;
+
   -- the fill queue keeps its head until the fill leaves P3 uncancelled
-  if !replaying & fillCount > 0 & !fillInFlight then
+  if !replaying & !offered & fillCount > 0 & !fillInFlight then
     undefine c;
     c.kind := FILL;
     c.entry := fillQueue[0];
@@ -867,7 +936,10 @@ begin
   -- flush conditions are judged on this cycle's state
   start := false;
   if flush = F_WAIT then
-    start := freeMiss() = 2 & freePool() = 3;
+    start := freeMiss() = 2 & freePool() = 3 & !returning;
+    for b: BufferIndex do
+      if buffer[b].state = B_RETURN | (buffer[b].state = B_SENT & buffer[b].rewrite) then start := false; end;
+    end;
     if FIX_FLUSH_START & portWorkLeft() then start := false; end;
   end;
   drained := flush = F_DRAIN & !stepInFlight() & bufferDrained();
@@ -978,6 +1050,7 @@ begin
   for b: BufferIndex do clearBuffer(b); end;
   for i: Stage do clearAccess(pipe[i]); end;
   for s: Set do hold[s] := 0; end;
+  returning := false;
   for p: Port do
     undefine skid[p];
     skid[p].count := 0;
@@ -1058,7 +1131,7 @@ ruleset b: BufferIndex do
     undefine buffer[b].written;
     if buffer[b].rewrite then
       buffer[b].rewrite := false;
-      buffer[b].state := B_IDLE;
+      buffer[b].state := B_RETURN;
     elsif bufferPinned(b) then
       buffer[b].state := B_DONE;
     else
