@@ -39,7 +39,8 @@ context while its fetch is pending wait in a waiting pool of 32 entries, of
 which 16 can hold update data. The fill installs the context in a way of its
 set. A dirty victim of the fill goes to the victim buffer, which writes it back,
 merges later updates into it and answers the accesses to it until its write
-response is in.
+response is in. A context updated after its write data left goes back to the
+array, dirty, once that response is in.
 
 A context lives in one place at a time: a valid way of the array, a
 victim-buffer entry or a pending miss-table entry.
@@ -163,7 +164,7 @@ without reading.
    * - UPDATE that reads the array
      - 1
      - read and write
-   * - WBINV, fill, flush step
+   * - WBINV, fill, return of a buffered context, flush step
      - 1
      - read and write
    * - tag clear
@@ -258,7 +259,9 @@ Protocol model gives what the two Murphi models check of them.
    waits for a fill or that was cancelled by a tag error.
 
 #. The pick goes to a replay, then a fill, a tag clear, a flush step and the
-   ports, in that order. No fill is picked while a miss entry is replaying.
+   ports, in that order. A return of a buffered context (rule 12) takes the
+   place of a fill and goes ahead of the read beats. No fill or return is
+   picked while a miss entry is replaying.
 
 #. No read is picked into an array cycle in which the access in P3 writes
    (section Slot accounting and throughput). An access in P3 that was
@@ -279,18 +282,19 @@ Protocol model gives what the two Murphi models check of them.
    Otherwise it would merge into the line that the store held before that
    write and erase it.
 
-#. While an eviction read (of a fill, a flush step or a WBINV) or a tag clear
-   is in P1 to P3, no access to its set is picked, because the victim is then
-   in neither the array nor the victim buffer.
+#. While an eviction read (of a fill, a return, a flush step or a WBINV) or a
+   tag clear is in P1 to P3, no access to its set is picked, because the victim
+   is then in neither the array nor the victim buffer.
 
 #. Table entries are reserved at the pick, beyond those already reserved by
    accesses in P0 to P3, and returned at P3 when they are not used. Every
-   eviction read reserves a victim-buffer entry. Every update reserves a
-   waiting-pool entry with data space. Every port access reserves a
+   eviction read but a return reserves a victim-buffer entry. A return needs
+   none, because its victim takes the entry that it leaves. Every update
+   reserves a waiting-pool entry with data space. Every port access reserves a
    miss-table entry and a waiting-pool entry, and a lookup or WBINV takes an
    entry without data space while one is free. An access whose reservation
-   cannot be made is not picked. Replays and fills go ahead of the ports, so
-   a full table always drains.
+   cannot be made is not picked. Replays and fills go ahead of the ports, so a
+   full table always drains.
 
 #. A miss is allocated in P3, after a second ID compare, so two misses to one ID
    picked in consecutive cycles share one entry. An access that matches a
@@ -318,18 +322,28 @@ Protocol model gives what the two Murphi models check of them.
    A dirty victim enters its reserved victim-buffer entry on the same edge,
    and a clean victim is dropped.
 
-#. A victim-buffer entry holds ID, line, valid, address-sent, data-sent,
-   rewrite, poison and a pin count. A lookup of a buffered ID is a hit from
-   the entry, an update merges into it, and a WBINV of it is a hit with no
-   effect. A refetch that races the entry's write-back is answered from the
-   entry, not from host memory. An entry is pinned from the P0 match of an
-   access until that access leaves P3. An update merged after the entry's
-   write data has left marks it for another write-back, and so does a merge
-   after its write response is in. The entry is freed when its write
-   response is in, it is not so marked and nothing pins it. Entries marked
-   for another write-back send theirs first, and the others send their
-   write address and data in the order of allocation. The write data leaves
-   the entry when it is loaded into the AXI write queue.
+#. A victim-buffer entry holds ID, line, valid, state, rewrite, poison and a
+   pin count. A lookup of a buffered ID is a hit from the entry, an update
+   merges into it, and a WBINV of it is a hit with no effect. A refetch that
+   races the entry's write-back is answered from the entry, not from host
+   memory. An entry is pinned from the P0 match of an access until that
+   access leaves P3. Entries send their write address and data in the order
+   of allocation. The write data leaves the entry when it is loaded into the
+   AXI write queue. An update merged after that marks the entry, and so does
+   a merge after its write response is in. The entry is freed when its write
+   response is in, it is not so marked and nothing pins it.
+
+   A marked entry whose write response is in goes back to the array (a
+   return), so that a context updated more often than once per write round
+   trip does not hold its entry. One return is offered at a time, to an
+   entry that no access in P1 to P3 pins. It is a fill whose line is read
+   from the entry in P1 and whose tag is written dirty, and it holds its set
+   like a fill, so no access to the context is picked while it is in flight.
+   A dirty victim of the return takes the returning entry on the edge at
+   which the context is written into the array, and otherwise the entry is
+   freed there. A return cancelled by a tag error is offered again. A return
+   into a set with an uncorrectable tag is not installed, and the entry is
+   written back instead, after the entries already waiting.
 
 #. A tag word of the set read from the array with a single-bit error, or
    with a double-bit error where rule 4 bypasses a clean word of a write that
@@ -371,10 +385,17 @@ of such a line is answered with the error status. A dirty victim with a
 flagged codeword (of a fill, a flush step or a WBINV) enters the victim buffer
 poisoned, and a clean one is dropped without a count, since the host copy is
 good. A poisoned entry sends no write, because AXI4 cannot mark data as bad.
-It is counted in POISON_COUNT and logged in ERRLOG when it enters the buffer,
-answers the error status to accesses to its ID, and is left out of the flush's
-test for an empty buffer. A write of POISON_RELEASE frees every poisoned entry
-once nothing pins it, and the host copy is then the context's content.
+It is counted in POISON_COUNT and logged in ERRLOG, answers the error status
+to accesses to its ID, and is left out of the flush's test for an empty
+buffer. A write of POISON_RELEASE frees every poisoned entry once nothing pins
+it, and the host copy is then the context's content.
+
+The buffer holds at most ``DEPTH`` - 4 poisoned entries (8 at ``DEPTH`` = 12).
+The other four can always be reserved by the eviction reads that P0 to P3 hold
+at once, so fills, WBINVs and flush steps go on at full rate without software
+action. A poisoned victim that finds ``DEPTH`` - 4 poisoned entries is counted
+and logged like the others but not entered, and the host copy is then the
+context's content, as after a release.
 
 A double-bit error in a tag word is judged on the words as bypassed. It
 answers the error status to every access to that set, without replay, until
@@ -411,9 +432,9 @@ entry (kind 1).
 A fill whose read response is not OKAY is not installed. Its waiting requests
 get the error status, the miss entry is freed, and the error is counted and
 logged when the fill retires. A write response that is not OKAY is counted and
-logged. An entry marked for another write-back then sends it again, and any
-other entry is freed, so host memory may keep the older copy. Any response
-code other than 0 is an error, EXOKAY included.
+logged. A marked entry then goes back to the array as after an OKAY response,
+and any other entry is freed, so host memory may keep the older copy. Any
+response code other than 0 is an error, EXOKAY included.
 
 The ERRINJ register flips one or two bits of the next array write that holds
 its target, as the ctx_cache interface describes in section Register map.
@@ -424,8 +445,10 @@ Flush
 A flush is started by a write of CTRL.FLUSH. ``ready`` falls on both ports and
 stays low until the flush ends. Requests already in the skid buffers are
 still picked. When both skid buffers are empty, the ports are held. The walk
-starts when the miss table and the waiting pool are empty and P0 to P3 hold no
-port access and no replay. It takes one step for each set and way, 1,024 steps
+starts when the miss table and the waiting pool are empty, P0 to P3 hold no
+port access and no replay, and no context in the victim buffer is marked to go
+back to the array or on its way there, so that none is installed behind the
+walk. It takes one step for each set and way, 1,024 steps
 way by way with the set counting fastest, and each step is an eviction read
 that reserves a victim-buffer entry. A dirty line goes to the buffer and is
 written back. A valid way is left invalid, except a way that a tag error
@@ -469,12 +492,13 @@ hazards holds at the ports.
 
 The write response is registered in the AXI master before the victim buffer
 sees it, in the cycle after the handshake on ``axi_bvalid``. An entry is
-therefore queued for its second write-back, or freed, one edge later than
-without the register. This is safe under the buffer's rules. The entry is
-still in flight in that cycle, so an update merged into it marks it for another
-write-back, as one merged just after the response would. An entry stays pinned and answers refetches for one more
-cycle, which only delays its release. A buffer index is reused only after the
-registered response has freed it, so no response can meet a reused AWID.
+therefore offered for its return to the array, or freed, one edge later than
+without the register. This is safe under the buffer's rules. The entry is still
+in flight in that cycle, so an update merged into it marks it for a return, as
+one merged just after the response would. An entry stays pinned and answers
+refetches for one more cycle, which only delays its release. A buffer index is
+reused only after the registered response has freed it, so no response can meet
+a reused AWID.
 
 Each input of the write channels loads registers only, as the table shows.
 
@@ -849,9 +873,11 @@ allowed depth is far above the estimate, and ``DEPTH`` is 12, the smallest
 allowed. The count stays within the specification's ceiling of 100,000 cells.
 
 A victim-buffer entry is held from the edge at which its victim enters the
-buffer until its write response is in, about one host round trip
-:math:`T_{rt}` (200 cycles in the workload). The buffer therefore absorbs a
-burst of ``DEPTH`` back-to-back dirty evictions from empty, and sustains
+buffer until its write response is in, about one host round trip :math:`T_{rt}`
+(200 cycles in the workload). An entry merged into after its write data left is
+held until its return is picked, a few cycles longer, so a context that stays
+active does not hold an entry for longer. The buffer therefore absorbs a burst
+of ``DEPTH`` back-to-back dirty evictions from empty, and sustains
 
 .. math::
 
@@ -864,6 +890,10 @@ the first write response of the burst, about :math:`T_{rt} - DEPTH` cycles
 every 48 cycles, which needs about 200 / 48 = 4.2 entries. The round trip at
 which ``DEPTH`` entries still sustain that rate is :math:`48 \cdot DEPTH`
 cycles, 576 cycles (645 ns).
+
+Poisoned entries count against ``DEPTH`` until they are released. With the
+``DEPTH`` - 4 that the buffer keeps at most, four entries remain for
+write-backs, which sustain :math:`4 / T_{rt}` dirty evictions per cycle.
 
 The miss table is sized the same way. One packet in eight missing gives a miss
 every 24 cycles, so about 200 / 24 = 8.3, or 9, misses are pending on
@@ -898,15 +928,16 @@ explicit messages (AR, R, AW with W, B) with ARID the miss index and AWID the
 buffer index, and a message that arrives in a state that does not expect it is
 an error. An access takes effect atomically when it is picked. The model covers
 both ports, fills with clean and dirty victims, merges into the buffer,
-repeated write-backs, a refetch racing a write-back, WBINV, flush, poisoned
-entries and their release, and AXI error responses.
+returns of buffered contexts to the array, a refetch racing a write-back,
+WBINV, flush, poisoned entries with their limit and release, and AXI error
+responses.
 
 The pipeline model runs the pipeline cycle by cycle. It holds P1 to P3, the
 pick with its priority and port alternation, the write cycle of the access in
 P3, the set compare and bypass, the line store with its P0 rule, the set
 interlock, the entry reservations, the miss table, a waiting pool of three
-entries (two with data space), the fill queue, the victim buffer with pins,
-the flush start condition and a walk of two steps. It also holds the tag and
+entries (two with data space), the fill queue, the victim buffer with pins
+and returns to the array, the flush start condition and a walk of two steps. It also holds the tag and
 data errors with the cancel of rule 13. A cancelled port access joins the
 miss-table entry of its ID, or takes an entry that is ready without a fetch,
 and is replayed from there. A cancelled replay goes back to the head of its
@@ -948,8 +979,8 @@ Runs
 ``make model`` runs the message model once and the pipeline model at three
 sizes. Each verifier is generated with three threads and compiled with
 ``-O2 -mcx16``. The flush run updates word 0 only, which keeps the whole of
-``make model`` within five minutes. The figures are from run model-runs, in
-which ``make model`` took 3 min 39 s with generation and compilation. Every
+``make model`` within five minutes. The figures are from run model-returns, in
+which ``make model`` took 4 min 3 s with generation and compilation. Every
 run reported no error.
 
 .. list-table::
@@ -962,20 +993,20 @@ run reported no error.
      - time
    * - messages
      - 3 requests, one flush, one error
-     - 2,255,030
-     - 52 s
+     - 2,234,256
+     - 58 s
    * - pipeline-traffic
      - 3 requests
-     - 758,699
-     - 24 s
+     - 760,223
+     - 27 s
    * - pipeline-flush
      - 3 requests, one flush, updates of word 0
-     - 1,631,884
-     - 71 s
+     - 1,632,012
+     - 70 s
    * - pipeline-errors
      - 2 requests, one flush, one ECC error
      - 921,216
-     - 35 s
+     - 39 s
 
 The requests are spread over both ports in any order and at any time, and host
 memory answers after any delay. An error is an uncorrectable data codeword, a
@@ -983,9 +1014,10 @@ one-bit or two-bit tag error, or an AXI error response (message model only),
 at any time.
 
 ``make model-faults`` runs each model with one fix switched off and passes
-only if each variant stops with its expected error. In run model-runs it took
-3 min 58 s. A search stops at its first error, so the count of states before
-it varies with the timing of the threads.
+only if each variant stops with its expected error. In run model-returns it
+took 4 min 33 s. A search stops at its first error, so the count of states
+before it, and for fault-flush-start which of the two checks of a flush's end
+fails first, varies with the timing of the threads.
 
 .. list-table::
    :header-rows: 1
@@ -998,15 +1030,16 @@ it varies with the timing of the threads.
    * - fault-line-store
      - pipeline-traffic
      - response data is not the latest update
-     - 7,679
+     - 3,799
    * - fault-flush-start
      - pipeline-flush
-     - flush done without every update in host memory
-     - 49,073
+     - flush done with a dirty context, or without every update in host
+       memory
+     - 224,136
    * - fault-reservations
      - pipeline-traffic
      - update data has no waiting-pool entry
-     - 334,777
+     - 179,658
    * - fault-poison
      - pipeline-errors
      - flush never ends (liveness)
@@ -1018,15 +1051,15 @@ it varies with the timing of the threads.
    * - fault-tag-write
      - pipeline-errors
      - array read and tag correction on one edge
-     - 77,493
+     - 129,115
    * - fault-cancel-order
      - pipeline-errors
      - effect order differs from acceptance
-     - 219,710
+     - 182,069
    * - fault-replay-reopen
      - messages
      - replay missed
-     - 290,037
+     - 239,987
 
 Counterexamples
 ---------------
@@ -1098,9 +1131,14 @@ of this specification.
   stays out of the flush's guarantee until the tag is cleared.
 * POISON_RELEASE frees a poisoned entry once nothing pins it, and the host copy
   is then the context's content.
-* A write response with an error on an entry marked for another write-back
-  sends the entry again. On any other entry it frees the entry, and the update
-  is lost and logged.
+* A write response with an error on a marked entry returns its context to the
+  array. On any other entry it frees the entry, and the update is lost and
+  logged.
+* A marked entry goes back to the array once no access in P1 to P3 pins it,
+  ahead of the fill queue and one at a time, and the walk of a flush starts
+  only when no entry is marked or on its way back (rule 12).
+* A poisoned victim that finds the limit of poisoned entries reached is
+  dropped, and the host copy is then the context's content.
 * A WBINV of a line with an uncorrectable codeword is answered with the error
   status. A dirty line goes to the buffer poisoned and a clean one is dropped.
 * An update from the line store writes the whole line, which would clear a
@@ -1151,6 +1189,17 @@ What the models leave out
   model allows. The pipeline model has no AXI error responses. A write-back
   may be issued from any waiting buffer entry, not only in the order of rule
   12, which covers more cases than the RTL allows.
+* With two buffer entries the models keep at most one poisoned entry, where
+  the RTL keeps ``DEPTH`` - 4, and with one error in a run no poisoned victim
+  meets that limit. The drop is checked only by the testbench (+test=tables).
+* A return whose victim is dirty needs four requests, and a return that meets
+  a tag error needs three requests and an error, both beyond the run sizes.
+  The swap of a dirty victim into the returning entry and the cancelled or
+  written-back return are checked only by the testbench (+test=tables,
+  +test=random). The message model puts that victim in any free entry.
+* The pipeline model offers a return in the first cycle in which no access in
+  P1 to P3 pins its entry. The RTL chooses the return one cycle ahead and
+  checks it against P1 again, so it goes one cycle later.
 
 Measured figures
 ================
