@@ -53,6 +53,7 @@ module access_arbiter (
   input  logic [2:0]   stage_forward,
   input  logic [2:0]   stage_interlock,
   input  logic [2:0]   stage_write,
+  input  logic [2:0]   stage_waiting,
   input  logic         array_write,
   input  logic [2:0]   cancel_valid,
   input  logic [23:0]  cancel_set,
@@ -132,6 +133,17 @@ module access_arbiter (
     return found;
   endfunction
 
+  // A port access is held while an access to its id that joins a miss entry is in P1 to P3. The entry
+  // may drain before that access is on its list, and a later access must neither pass it nor join behind it.
+  function automatic logic joining(input logic [23:0] id);
+    logic found;
+    found = 1'b0;
+    for (int s = 0; s < 3; s++) begin
+      found = found | (stage_waiting[s] & (stage_id[24*s +: 24] == id));
+    end
+    return found;
+  endfunction
+
   // room in the tables beyond what the accesses in flight hold
   logic miss_room;
   logic pool_room;
@@ -199,6 +211,7 @@ module access_arbiter (
   assign port0_ok = port0_valid
                   & ~ports_held
                   & ~set_blocked(port0_id[7:0])
+                  & ~joining(port0_id)
                   & ~(port0_reads & array_write)
                   & ~(~port0_reads & hold_write_only)
                   & miss_room
@@ -209,6 +222,7 @@ module access_arbiter (
   assign port1_ok = port1_valid
                   & ~ports_held
                   & ~set_blocked(port1_id[7:0])
+                  & ~joining(port1_id)
                   & ~(port1_reads & array_write)
                   & ~(~port1_reads & hold_write_only)
                   & miss_room

@@ -292,6 +292,7 @@ module ctx_cache #(
   logic [15:0]  miss_pinned;
   logic         enqueue_valid;
   logic         enqueue_ready;
+  logic         enqueue_waiting;
   logic [23:0]  enqueue_id;
   logic         enqueue_found;
   logic [1:0]   enqueue_op;
@@ -365,6 +366,7 @@ module ctx_cache #(
     .fetch_load         (fetch_load),
     .enqueue_valid      (enqueue_valid),
     .enqueue_ready      (enqueue_ready),
+    .enqueue_waiting    (enqueue_waiting),
     .enqueue_id         (enqueue_id),
     .enqueue_found      (enqueue_found),
     .enqueue_op         (enqueue_op),
@@ -538,6 +540,7 @@ module ctx_cache #(
   logic [2:0]  stage_forward;
   logic [2:0]  stage_interlock;
   logic [2:0]  stage_write;
+  logic [2:0]  stage_waiting;
   logic        array_write;
   logic [2:0]  cancel_valid;
   logic [23:0] cancel_set;
@@ -603,6 +606,7 @@ module ctx_cache #(
     .stage_forward       (stage_forward),
     .stage_interlock     (stage_interlock),
     .stage_write         (stage_write),
+    .stage_waiting       (stage_waiting),
     .array_write         (array_write),
     .cancel_valid        (cancel_valid),
     .cancel_set          (cancel_set),
@@ -743,6 +747,7 @@ module ctx_cache #(
     .stage_forward        (stage_forward),
     .stage_interlock      (stage_interlock),
     .stage_write          (stage_write),
+    .stage_waiting        (stage_waiting),
     .array_write          (array_write),
     .cancel_valid         (cancel_valid),
     .cancel_set           (cancel_set),
@@ -770,6 +775,7 @@ module ctx_cache #(
     .buffer_alloc_poison  (buffer_alloc_poison),
     .enqueue_valid        (enqueue_valid),
     .enqueue_ready        (enqueue_ready),
+    .enqueue_waiting      (enqueue_waiting),
     .enqueue_id           (enqueue_id),
     .enqueue_op           (enqueue_op),
     .enqueue_port         (enqueue_port),

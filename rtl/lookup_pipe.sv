@@ -57,6 +57,7 @@ module lookup_pipe #(
   output logic [2:0]       stage_forward,
   output logic [2:0]       stage_interlock,
   output logic [2:0]       stage_write,
+  output logic [2:0]       stage_waiting,
   output logic             array_write,
   output logic [2:0]       cancel_valid,
   output logic [23:0]      cancel_set,
@@ -84,6 +85,7 @@ module lookup_pipe #(
   output logic             buffer_alloc_poison,
   output logic             enqueue_valid,
   output logic             enqueue_ready,
+  output logic             enqueue_waiting,
   output logic [23:0]      enqueue_id,
   output logic [1:0]       enqueue_op,
   output logic             enqueue_port,
@@ -1108,6 +1110,7 @@ module lookup_pipe #(
   // miss table
   assign enqueue_valid = p3_effective & p3_enqueue & (~p3_wbinv_miss | enqueue_match);
   assign enqueue_ready = p3_enqueue_ready;
+  assign enqueue_waiting = |p3_miss_match;
   assign enqueue_id = p3_id;
   assign enqueue_op = p3_op;
   assign enqueue_port = p3_port;
@@ -1177,6 +1180,7 @@ module lookup_pipe #(
   assign stage_forward = {p3_forwardable, p2_forwardable, p1_forwardable};
   assign stage_interlock = {p3_interlock, p2_interlock, p1_interlock};
   assign stage_write = {p3_write, p2_may_write, p1_may_write};
+  assign stage_waiting = {enqueue_waiting, |p2_miss_match, |p1_miss_match};
   assign array_write = p3_valid & p3_write;
   assign cancel_valid = {cancel_history_valid[1], cancel_history_valid[0], p3_valid & p3_cancel};
   assign cancel_set = {cancel_history_set[15:8], cancel_history_set[7:0], p3_id[7:0]};

@@ -26,6 +26,7 @@ module miss_table (
   input  logic         fetch_load,
   input  logic         enqueue_valid,
   input  logic         enqueue_ready,
+  input  logic         enqueue_waiting,
   input  logic [23:0]  enqueue_id,
   output logic         enqueue_found,
   input  logic [1:0]   enqueue_op,
@@ -82,6 +83,7 @@ module miss_table (
   logic         pointer_valid;
 
   logic [15:0]  replayable;
+  logic [15:0]  drained;
   logic [15:0]  enqueue_match;
   logic [3:0]   enqueue_entry;
   logic         enqueue_new;
@@ -96,12 +98,16 @@ module miss_table (
   logic         enqueue_current;
   logic         pick_last;
 
+  // An entry whose waiting requests have all been picked for replay is drained. The accesses picked
+  // after them no longer match it and take effect at their own P3 behind the replays. Only an access
+  // that matched the entry at its pick still joins it in P3.
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      lookup_match[i] = (state[i] != FREE) & (|(lookup_select & {entry_id[i] == lookup_ids[3], entry_id[i] == lookup_ids[2],
-                                                                 entry_id[i] == lookup_ids[1], entry_id[i] == lookup_ids[0]}));
-      enqueue_match[i] = (state[i] != FREE) & (entry_id[i] == enqueue_id);
       replayable[i] = (state[i] == FILLED) | (state[i] == FAILED) | (state[i] == READY);
+      drained[i] = replayable[i] & ((current_valid & (current == 4'(i))) ? ~pointer_valid : list_empty[i]);
+      lookup_match[i] = (state[i] != FREE) & ~drained[i] & (|(lookup_select & {entry_id[i] == lookup_ids[3], entry_id[i] == lookup_ids[2],
+                                                                              entry_id[i] == lookup_ids[1], entry_id[i] == lookup_ids[0]}));
+      enqueue_match[i] = (state[i] != FREE) & (~drained[i] | enqueue_waiting) & (entry_id[i] == enqueue_id);
       select_candidates[i] = replayable[i] & ~list_empty[i];
     end
   end

@@ -1212,6 +1212,272 @@ module ctx_cache_tb;
     end
   endtask
 
+  // Contexts kept busy on both ports through their own misses, with fresh misses beside them. The
+  // answers to the busy ids are watched, and the read and the answer of each fresh id.
+
+  // The 32 waiting requests that a fill can have are replayed at up to three cycles each. A fresh miss
+  // takes about ten cycles from its read data to its answer (fill queue, fill, choice of the entry and
+  // replay), and each of its two picks may wait up to five cycles behind writes in P3.
+  localparam int unsigned BUSY_RECOVERY = 100;
+  localparam int unsigned FRESH_MARGIN = 20;
+
+  id_t busy_ids[$];
+  id_t busy_fresh[$];
+  int busy_status = HIT_OR_MISS;
+  int unsigned busy_every = 0;
+  int unsigned busy_next_fresh = 0;
+  int unsigned busy_sent = 0;
+  int unsigned busy_not_hit = 0;
+  bit busy_feeding = 0;
+  bit busy_paced = 0;
+  int unsigned fresh_read[id_t];
+  int unsigned fresh_answer[id_t];
+
+  always @(posedge clk) begin
+    id_t id;
+    if (rsp0_valid || rsp1_valid) begin
+      id = rsp0_valid ? rsp0_id : rsp1_id;
+      foreach (busy_ids[i])
+        if (busy_ids[i] == id && (rsp0_valid ? rsp0_status : rsp1_status) != HIT)
+          busy_not_hit++;
+      if (fresh_read.exists(id) && !fresh_answer.exists(id))
+        fresh_answer[id] = cycle;
+    end
+    if (axi_arvalid && axi_arready) begin
+      id = 24'((axi_araddr - context_base) >> 5);
+      foreach (busy_fresh[i])
+        if (busy_fresh[i] == id && !fresh_read.exists(id))
+          fresh_read[id] = cycle;
+    end
+  end
+
+  // Lookup and update packets on both ports back to back, the busy ids in turn. In the paced mode port 0
+  // alone sends a packet every three cycles, which meets no contention, so each answer is due at the hit
+  // latency. The first paced packet waits until the skid buffers have drained.
+  task automatic feed_busy();
+    int unsigned packet[2];
+    id_t id;
+    request_t request;
+    bit first_paced;
+    packet = '{0, 0};
+    first_paced = 1;
+    while (busy_feeding) begin
+      if (busy_paced) begin
+        if (send_queue[0].size() == 0 && send_queue[1].size() == 0 && !presenting[1]) begin
+          request = make_request(LOOKUP, busy_ids[0]);
+          request.expect_status = HIT;
+          request.expect_latency = 5;
+          request.gap = first_paced ? 8 : 1;
+          send(0, request);
+          request = make_request(UPDATE, busy_ids[0], random_context(), random_mask());
+          request.expect_status = HIT;
+          request.expect_latency = 5;
+          send(0, request);
+          first_paced = 0;
+        end
+      end else begin
+        for (int port = 0; port < 2; port++)
+          while (send_queue[port].size() < 4) begin
+            if (busy_every != 0 && busy_sent >= busy_next_fresh) begin
+              id = make_id(60 + busy_fresh.size(), 183 + busy_fresh.size() % 8);
+              busy_fresh.push_back(id);
+              lookup(port, id, MISS);
+              busy_next_fresh += busy_every;
+              busy_sent++;
+            end else begin
+              id = busy_ids[(packet[port] + port) % busy_ids.size()];
+              lookup(port, id, busy_status);
+              update(port, id, random_context(), random_mask(), busy_status);
+              packet[port]++;
+              busy_sent += 2;
+            end
+          end
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic start_busy();
+    busy_feeding = 1;
+    busy_paced = 0;
+    fork
+      feed_busy();
+    join_none
+  endtask
+
+  // a window of the busy flow answered HIT, with no miss entry in use and at the packet rate of hits
+  task automatic busy_window(string name);
+    int unsigned start;
+    int unsigned updates;
+    int unsigned rate;
+    bit [31:0] status;
+    busy_not_hit = 0;
+    start = cycle;
+    updates = accepted_updates;
+    read_register(STATUS, status);
+    wait_until(start + 1000);
+    rate = accepted_updates - updates;
+    if (busy_not_hit != 0)
+      fail($sformatf("%s: %0d answers other than HIT in a window of the busy flow", name, busy_not_hit));
+    if (status[20:16] != 5'd0)
+      fail($sformatf("%s: STATUS shows %0d miss entries in use in the busy flow", name, status[20:16]));
+    if (rate < 333)
+      fail($sformatf("%s: %0d packets per 1,000 cycles in the busy flow", name, rate));
+    $display("%s: %0d packets per 1,000 cycles", name, rate);
+  endtask
+
+  // the flow slows to one packet every three cycles, each answered HIT at the hit latency
+  task automatic busy_paced_end(int unsigned packets);
+    int unsigned updates;
+    updates = accepted_updates;
+    busy_paced = 1;
+    while (accepted_updates - updates < packets + 8)
+      @(negedge clk);
+    busy_feeding = 0;
+    wait_idle();
+  endtask
+
+  // Both ports send packets of a context that is not held, from before its read to well after its fill.
+  // Once the fill and the requests that waited for it have been replayed, the flow hits.
+  task automatic review_busy_miss();
+    id_t target;
+    target = make_id(50, 180);
+    busy_ids = '{target};
+    busy_status = HIT_OR_MISS;
+    busy_every = 0;
+    set_latency(200, 200, 60, 60);
+    start_busy();
+    wait_read_issued(target, 1);
+    while (reads_pending != 0)
+      @(negedge clk);
+    wait_cycles(BUSY_RECOVERY);
+    busy_window("busy miss");
+    busy_paced_end(60);
+    set_latency(40, 40, 60, 60);
+  endtask
+
+  // Two busy contexts that are not held, and every 197th request a lookup of a fresh context. Each fresh
+  // miss is answered within one read latency and FRESH_MARGIN cycles of its read, and no miss entry is
+  // left in use after its answer.
+  task automatic review_busy_fresh();
+    id_t fresh;
+    bit [31:0] status;
+    int unsigned start;
+    busy_ids = '{make_id(51, 181), make_id(51, 182)};
+    busy_status = HIT_OR_MISS;
+    busy_fresh.delete();
+    busy_every = 0;
+    set_latency(60, 60, 60, 60);
+    start_busy();
+    wait_cycles(300);
+    busy_every = 197;
+    busy_next_fresh = busy_sent + 196;
+    for (int k = 0; k < 4; k++) begin
+      start = cycle;
+      while (busy_fresh.size() <= k || !fresh_read.exists(busy_fresh[k])) begin
+        @(negedge clk);
+        if (cycle > start + 2000)
+          fail("busy fresh: no read of a fresh context");
+      end
+      fresh = busy_fresh[k];
+      while (!fresh_answer.exists(fresh)) begin
+        @(negedge clk);
+        if (cycle > fresh_read[fresh] + read_latency_max + FRESH_MARGIN)
+          fail($sformatf("busy fresh: %06h not answered %0d cycles after its read", fresh,
+                         read_latency_max + FRESH_MARGIN));
+      end
+      $display("busy fresh: %06h answered %0d cycles after its read", fresh,
+               fresh_answer[fresh] - fresh_read[fresh]);
+      read_register(STATUS, status);
+      if (status[20:16] != 5'd0)
+        fail($sformatf("busy fresh: STATUS shows %0d miss entries in use after %06h", status[20:16], fresh));
+    end
+    busy_every = 0;
+    busy_feeding = 0;
+    wait_idle();
+    set_latency(40, 40, 60, 60);
+  endtask
+
+  // A held context's busy flow pauses, a one-bit error is injected into the tag of another line of its
+  // set, and the flow resumes. Its first access is cancelled and corrects the word, and the accesses that
+  // waited on the cancel are replayed. The flow then hits again at its full rate.
+  task automatic review_busy_tag_error();
+    id_t target;
+    id_t other;
+    target = make_id(52, 191);
+    other = make_id(53, 191);
+    prepare_one(target, 1'b0);
+    prepare_one(other, 1'b1);
+    busy_ids = '{target};
+    busy_status = HIT;
+    busy_every = 0;
+    start_busy();
+    wait_cycles(300);
+    busy_feeding = 0;
+    wait_idle();
+    clear_counters();
+    write_with_error(other, 1'b1, 1'b0, 0, 5);
+    start_busy();
+    wait_cycles(BUSY_RECOVERY);
+    busy_window("busy tag error");
+    busy_paced_end(60);
+    expect_register(CORRECTED_COUNT, 32'd1);
+  endtask
+
+  // A busy flow through a miss whose read is answered in error. The requests that waited for that fill
+  // are answered ERROR, the next access reads the context again, and the flow then hits.
+  task automatic review_busy_read_error();
+    id_t target;
+    target = make_id(54, 192);
+    read_error_count[target] = 1;
+    error_ids[target] = 1;
+    busy_ids = '{target};
+    busy_status = ANY_STATUS;
+    busy_every = 0;
+    start_busy();
+    wait_read_issued(target, 2);
+    while (reads_pending != 0)
+      @(negedge clk);
+    wait_cycles(BUSY_RECOVERY);
+    busy_window("busy read error");
+    busy_paced_end(60);
+    error_ids.delete(target);
+  endtask
+
+  // A lookup misses and a second lookup waits for its fill. An update of another context writes in the
+  // cycle in which the second replay is first offered, so an update of the missing context, forwarded from
+  // the first replay, is picked ahead of the second replay and joins the list. The port's next lookup must
+  // not pass that update, and the port's flow then hits at the hit latency. Each trial moves the other
+  // update by one cycle against the fill.
+  task automatic review_join_order();
+    id_t target;
+    id_t other;
+    int unsigned due;
+    int unsigned at;
+    other = make_id(57, 197);
+    prepare_one(other, 1'b1);
+    for (int offset = 0; offset < 8; offset++) begin
+      target = make_id(58 + offset, 193 + offset % 4);
+      lookup(0, target, MISS);
+      lookup(1, target, MISS, cycle + 8);
+      wait_read_issued(target, 1);
+      due = read_handshake_due();
+      at = due + offset;
+      planned(1, UPDATE, other, HIT, at);
+      planned(0, UPDATE, target, HIT_OR_MISS, at + 3);
+      planned(0, LOOKUP, target, HIT_OR_MISS, at + 4);
+      for (int i = 0; i < 20; i++) begin
+        planned(0, LOOKUP, target, HIT_OR_MISS, at + 12 + 3 * i);
+        planned(0, UPDATE, target, HIT_OR_MISS, at + 13 + 3 * i);
+      end
+      for (int i = 0; i < 10; i++) begin
+        planned(0, LOOKUP, target, HIT, at + 72 + 3 * i, 5);
+        planned(0, UPDATE, target, HIT, at + 73 + 3 * i, 5);
+      end
+      wait_idle();
+    end
+  endtask
+
   task automatic run_review();
     cycle_limit = 60000;
     bring_up();
@@ -1225,6 +1491,11 @@ module ctx_cache_tb;
     review_fixed_answers();
     review_line_store_race();
     review_line_store_reload();
+    review_busy_miss();
+    review_busy_fresh();
+    review_busy_tag_error();
+    review_busy_read_error();
+    review_join_order();
     flush_and_check();
   endtask
 
