@@ -287,3 +287,29 @@ case in a protocol model with its fix switched off.
      - +test=axi_errors (held channels, pairing in order). The freeing edge
        is not visible at the ports, and software changes the base only while
        the block is idle, so neither has a bench case.
+   * - PC-6
+     - Both ports sent lookup and update packets of a context that was not
+       held, back to back, through its miss. Every port access that matched
+       the miss entry joined its list, also after the fill had been written,
+       and the entry was freed only with an empty list and no match in P0 to
+       P3, so the list never emptied. For 4,000 cycles every request was
+       answered MISS through a replay, at 170 to 238 packets per 1,000
+       cycles, and MISS_USED never read 0. No other fill was picked while the
+       entry replayed, so misses beside the flow waited 2,400 to 4,000
+       cycles. A flow that met a one-bit tag error stayed behind its ready
+       entry in the same way, and one whose read failed was answered ERROR
+       without a new read.
+     - high
+     - Changed (rule 9 of the specification). An entry whose fill has been
+       written or has failed, or that a cancel made ready, is drained once
+       every request on its list has been picked for replay. Later accesses
+       do not match it and take effect at their own P3 behind the replays. A
+       port access is held while an access to its ID that joined an entry is
+       in P1 to P3.
+     - +test=review (busy flows through a miss, beside fresh misses, after a
+       one-bit tag error and through a read error: a window of 1,000 cycles
+       answered HIT at 444 packets per 1,000 cycles with MISS_USED 0, fresh
+       misses answered 70 to 71 cycles after their reads at a read latency
+       of 60, paced packets at the hit latency; an update that joins while
+       the last replay is held back by a write, then the next lookup of its
+       port), pipeline model

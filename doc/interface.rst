@@ -172,9 +172,9 @@ Opcodes and status
        the request took effect. Fixed latency unless delayed by contention.
    * - 1
      - MISS
-     - The context was fetched from host memory first and the response follows
-       the fill. For WBINV it can also mean that the context was not held and
-       nothing was done, with data 0 at fixed latency.
+     - The request waited for a fill from host memory, and the response
+       follows the fill. For WBINV it can also mean that the context was not
+       held and nothing was done, with data 0 at fixed latency.
    * - 2
      - ERROR
      - An uncorrectable error in the context's data or in a tag of its set, a
@@ -186,7 +186,9 @@ Opcodes and status
      - reserved opcode, data undefined
 
 A request to an ID whose fill is pending waits and is answered after the fill
-with MISS. Its data includes the updates that took effect before it.
+with MISS. Its data includes the updates that took effect before it. A request
+picked after every waiting request has been picked for replay does not wait
+(section Where requests meet).
 
 AXI4 master
 ===========
@@ -369,10 +371,11 @@ read of a context returns its last write. ``axi_rready`` and
 
 Any response code other than OKAY, EXOKAY included, is an error. A read
 response in error leaves the context uninstalled and answers its waiting
-requests with ERROR, and it is counted when the fill retires. A write response
-in error sends the entry again if an update has marked it for another
-write-back. Otherwise it frees the entry and may leave host memory with the
-older copy. Both are counted in AXI_ERROR_COUNT and logged in ERRLOG.
+requests with ERROR, and it is counted when the fill retires. A request picked
+after them sends a new read. A write response in error sends the entry again
+if an update has marked it for another write-back. Otherwise it frees the
+entry and may leave host memory with the older copy. Both are counted in
+AXI_ERROR_COUNT and logged in ERRLOG.
 
 All AXI outputs, the valids included, are 0 while ``rst_n``'s logic is in
 reset. The NoC bridge's port must be reset with ``rst_n``.
@@ -710,7 +713,13 @@ for which the order is free must match one of the allowed serial orders.
    * - Request to an ID whose fill is pending (lookup, update or WBINV)
      - It waits and is replayed after the fill, in the order of arrival, and
        is answered with MISS. A waiting WBINV then writes back or drops the
-       context as it stands after the earlier waiting updates.
+       context as it stands after the earlier waiting updates. A request
+       picked once the fill has been written and every waiting request has
+       been picked for replay does not wait. It takes effect behind the
+       replays and is answered at fixed latency, HIT if the context is held,
+       so a flow to that ID runs at the rate of hits again. A request to an ID
+       for which a request that waits was picked in the last three cycles is
+       held until that request is on the list.
    * - Update to the context that a fill evicts
      - The update is held while the eviction read is in flight, then hits in
        the victim buffer and merges there. The merged data is written back.
@@ -755,6 +764,9 @@ for which the order is free must match one of the allowed serial orders.
        answered later with its normal status. Younger accesses to that set
        already in the pipeline are cancelled with it. Requests to one ID keep
        their order, and a request to another ID may be answered first (free).
+       Later requests to the ID wait behind the cancelled access as behind a
+       pending fill, until it and the requests behind it have been picked for
+       replay.
    * - Access that reads a tag word with a two-bit error while a write in
        flight replaces that word with a clean one
      - As for a one-bit error: the access is cancelled, the clean word is

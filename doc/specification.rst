@@ -290,14 +290,22 @@ Protocol model gives what the two Murphi models check of them.
 
 #. A miss is allocated in P3, after a second ID compare, so two misses to one ID
    picked in consecutive cycles share one entry. An access that matches a
-   pending entry joins its waiting list in P3. A WBINV that finds its context
-   nowhere compares the miss table again in P3 and joins a miss allocated
-   just ahead of it rather than answering out of order. When the fill has
-   been written, the waiting requests are replayed in order, and a replay
-   ignores the match with its own entry. A replay keeps its waiting-pool
-   entry and pins its miss entry until it leaves P3. An entry is freed when
-   its fill has been written, its waiting list is empty and no access in P0
-   to P3 has matched it.
+   pending entry at its pick joins its waiting list in P3. A WBINV that finds
+   its context nowhere compares the miss table again in P3 and joins a miss
+   allocated just ahead of it rather than answering out of order. When the
+   fill has been written, the waiting requests are replayed in order, and a
+   replay ignores the match with its own entry. A replay keeps its
+   waiting-pool entry and pins its miss entry until it leaves P3. An entry
+   whose fill has been written or has failed, or that was made ready by a
+   cancel (rule 13), is drained once every request on its list has been
+   picked for replay. A drained entry is matched neither at the pick nor by
+   the second compare, except by an access that matched it at its own pick,
+   so a later access takes effect at its own P3, behind the replays. A port
+   access is not picked while an access to its ID that matched an entry at
+   its pick is in P1 to P3, because it could neither join that entry once
+   drained nor pass the request that joins it. An entry is freed when its
+   fill has been written, its waiting list is empty and no access in P0 to P3
+   has matched it.
 
 #. A replay that finds its context nowhere (a WBINV earlier in the same list
    moved or dropped it) reopens its own entry. The entry goes back to the
@@ -335,9 +343,10 @@ Protocol model gives what the two Murphi models check of them.
    access is in P3 or in the two cycles after. A cancelled port access is
    placed in a miss-table entry in a ready state, without a fetch, and is
    replayed from there with its normal status. Later accesses to its ID join
-   that entry's list, which keeps their order. A cancelled replay stays in
-   its list, a cancelled fill stays in the fill queue, and a cancelled flush
-   step makes the walk start again when it reaches its end.
+   that entry's list, which keeps their order, until the entry is drained
+   (rule 9). A cancelled replay stays in its list, a cancelled fill stays in
+   the fill queue, and a cancelled flush step makes the walk start again when
+   it reaches its end.
 
 Replacement
 ===========
@@ -396,9 +405,10 @@ entry (kind 1).
 
 A fill whose read response is not OKAY is not installed. Its waiting requests
 get the error status, the miss entry is freed, and the error is counted and
-logged when the fill retires. A write response that is not OKAY is counted and
-logged. An entry marked for another write-back then sends it again, and any
-other entry is freed, so host memory may keep the older copy. Any response
+logged when the fill retires. A request picked after the waiting requests
+reads the context again (rule 9). A write response that is not OKAY is counted
+and logged. An entry marked for another write-back then sends it again, and
+any other entry is freed, so host memory may keep the older copy. Any response
 code other than 0 is an error, EXOKAY included.
 
 The ERRINJ register flips one or two bits of the next array write that holds
