@@ -889,8 +889,11 @@ miss-table entry of its ID, or takes an entry that is ready without a fetch,
 and is replayed from there. A cancelled replay goes back to the head of its
 list, a cancelled fill stays at the head of the fill queue, and a cancelled
 flush step makes the walk run again. The set is held while a cancelled access
-is in P3 and for two cycles after. No stall or bypass is added beyond those of
-this specification.
+is in P3 and for two cycles after. Entries are drained as in rule 9, and a
+port access waits while an access to its ID that joined an entry is in P1 to
+P3. The compares in P3 see an entry as drained or not as it was before the
+pick of the same edge, as the RTL's registers do. No stall or bypass is added
+beyond those of this specification.
 
 Both models check the same properties.
 
@@ -925,8 +928,8 @@ Runs
 ``make model`` runs the message model once and the pipeline model at three
 sizes. Each verifier is generated with three threads and compiled with
 ``-O2 -mcx16``. The flush run updates word 0 only, which keeps the whole of
-``make model`` within five minutes. The figures are from run model-runs, in
-which ``make model`` took 3 min 39 s with generation and compilation. Every
+``make model`` within five minutes. The figures are from run model-drain, in
+which ``make model`` took 3 min 54 s with generation and compilation. Every
 run reported no error.
 
 .. list-table::
@@ -940,19 +943,19 @@ run reported no error.
    * - messages
      - 3 requests, one flush, one error
      - 2,255,030
-     - 52 s
+     - 59 s
    * - pipeline-traffic
      - 3 requests
-     - 758,699
-     - 24 s
+     - 738,011
+     - 25 s
    * - pipeline-flush
      - 3 requests, one flush, updates of word 0
-     - 1,631,884
-     - 71 s
+     - 1,588,770
+     - 68 s
    * - pipeline-errors
      - 2 requests, one flush, one ECC error
-     - 921,216
-     - 35 s
+     - 911,188
+     - 36 s
 
 The requests are spread over both ports in any order and at any time, and host
 memory answers after any delay. An error is an uncorrectable data codeword, a
@@ -960,8 +963,8 @@ one-bit or two-bit tag error, or an AXI error response (message model only),
 at any time.
 
 ``make model-faults`` runs each model with one fix switched off and passes
-only if each variant stops with its expected error. In run model-runs it took
-3 min 58 s. A search stops at its first error, so the count of states before
+only if each variant stops with its expected error. In run model-drain it took
+3 min 52 s. A search stops at its first error, so the count of states before
 it varies with the timing of the threads.
 
 .. list-table::
@@ -975,35 +978,35 @@ it varies with the timing of the threads.
    * - fault-line-store
      - pipeline-traffic
      - response data is not the latest update
-     - 7,679
+     - 14,759
    * - fault-flush-start
      - pipeline-flush
      - flush done without every update in host memory
-     - 49,073
+     - 36,448
    * - fault-reservations
      - pipeline-traffic
      - update data has no waiting-pool entry
-     - 334,777
+     - 341,662
    * - fault-poison
      - pipeline-errors
      - flush never ends (liveness)
-     - 917,246
+     - 907,218
    * - fault-tag-double
      - pipeline-errors
      - access replayed forever (liveness)
-     - 998,557
+     - 990,345
    * - fault-tag-write
      - pipeline-errors
      - array read and tag correction on one edge
-     - 77,493
+     - 9,591
    * - fault-cancel-order
      - pipeline-errors
      - effect order differs from acceptance
-     - 219,710
+     - 180,408
    * - fault-replay-reopen
      - messages
      - replay missed
-     - 290,037
+     - 400,999
 
 Counterexamples
 ---------------
@@ -1109,7 +1112,12 @@ What the models leave out
   counter are not checked.
 * Larger workloads exceed five minutes, so the pipeline model runs with at
   most three requests, and with two when an error is injected. At these sizes
-  it does not reach a WBINV or flush step that finds the buffer full. The
+  it does not reach a WBINV or flush step that finds the buffer full. Nor
+  does it reach the case that the hold of rule 9 covers, which needs two
+  waiting requests, a write that holds the second replay back, an update
+  that joins and a later request of its port (testbench case
+  ``review_join_order``). The fault of review row PC-6, a list kept busy by
+  endless traffic to one context, lies beyond any bounded request count. The
   flush run updates word 0 only, so merges of two words around a flush are
   checked in the message model and the traffic run, not together with the
   walk.

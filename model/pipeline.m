@@ -109,6 +109,7 @@ var
 
   pipe: array [Stage] of Access;
   hold: array [Set] of 0..2;
+  drainedEdge: array [MissIndex] of boolean;
 
   skid: array [Port] of record
     count: 0..2;
@@ -256,6 +257,28 @@ begin
   return false;
 end;
 
+-- an entry whose waiting requests have all been picked is passed by later
+-- accesses, which take effect behind its replays; P3 sees it as it was
+-- before the pick of the same edge (drainedEdge)
+function entryDrained(m: MissIndex): boolean;
+begin
+  return (miss[m].state = M_REPLAY | miss[m].state = M_READY) & miss[m].count = 0;
+end;
+
+-- a port access waits while an access to its id that joins a miss entry is
+-- in flight, since it could neither join a drained entry nor pass it
+function joining(id: Id): boolean;
+begin
+  for i: Stage do
+    if pipe[i].valid then
+      if pipe[i].missMatch then
+        if pipe[i].request.id = id then return true; end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- a replay pins its own entry too, because it may have to reopen it
 function missPinned(m: MissIndex): boolean;
 begin
@@ -396,6 +419,7 @@ begin
     if freeBuffer() <= heldBuffer() then eligible := false; end;
   end;
   if a.kind = PORT then
+    if joining(a.request.id) then eligible := false; end;
     a.reservePort := true;
     if freeMiss() <= heldPort() | freePool() <= heldPort() then eligible := false; end;
     if FIX_RESERVATIONS & a.request.op = UPDATE then
@@ -414,7 +438,7 @@ begin
     end;
     for m: MissIndex do
       if miss[m].state != M_FREE & (a.kind != REPLAY | m != a.entry) then
-        if miss[m].id = a.request.id then a.missMatch := true; a.missIndex := m; end;
+        if miss[m].id = a.request.id & !entryDrained(m) then a.missMatch := true; a.missIndex := m; end;
       end;
     end;
   end;
@@ -552,7 +576,13 @@ begin
   found := false;
   for m2: MissIndex do
     if miss[m2].state != M_FREE then
-      if miss[m2].id = a.request.id then found := true; m := m2; end;
+      if miss[m2].id = a.request.id then
+        if !drainedEdge[m2] then
+          found := true; m := m2;
+        elsif a.missMatch then
+          if a.missIndex = m2 then found := true; m := m2; end;
+        end;
+      end;
     end;
   end;
   if found then wait(a, m); else allocate(a, true); end;
@@ -622,12 +652,13 @@ begin
   undefine l;
 
   -- pending miss first; an entry parked by a cancel after this access's P0
-  -- is seen only by the second compare of an allocation
+  -- is seen only by the second compare of an allocation, and a drained
+  -- entry only by an access that matched it at its pick
   found := false;
   for m2: MissIndex do
     if miss[m2].state != M_FREE & (a.kind != REPLAY | m2 != a.entry) then
       if miss[m2].id = id then
-        if miss[m2].state != M_READY then
+        if miss[m2].state != M_READY & !drainedEdge[m2] then
           found := true; m := m2;
         elsif a.missMatch then
           if a.missIndex = m2 then found := true; m := m2; end;
@@ -680,7 +711,7 @@ begin
   if !hit then
     for m2: MissIndex do
       if miss[m2].state != M_FREE & a.kind != REPLAY then
-        if miss[m2].id = id then found := true; m := m2; end;
+        if miss[m2].id = id & !drainedEdge[m2] then found := true; m := m2; end;
       end;
     end;
     if found then
@@ -871,6 +902,7 @@ begin
     if FIX_FLUSH_START & portWorkLeft() then start := false; end;
   end;
   drained := flush = F_DRAIN & !stepInFlight() & bufferDrained();
+  for m: MissIndex do drainedEdge[m] := entryDrained(m); end;
 
   pick(next);
 
@@ -945,6 +977,7 @@ begin
     end;
   end;
   if drained then flushDone(); flush := F_IDLE; step := 0; end;
+  undefine drainedEdge;
 end;
 
 startstate "reset"
@@ -978,6 +1011,7 @@ begin
   for b: BufferIndex do clearBuffer(b); end;
   for i: Stage do clearAccess(pipe[i]); end;
   for s: Set do hold[s] := 0; end;
+  undefine drainedEdge;
   for p: Port do
     undefine skid[p];
     skid[p].count := 0;
