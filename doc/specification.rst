@@ -298,15 +298,22 @@ Protocol model gives what the two Murphi models check of them.
 
 #. A miss is allocated in P3, after a second ID compare, so two misses to one ID
    picked in consecutive cycles share one entry. An access that matches a
-   pending entry joins its waiting list in P3. A WBINV that finds its context
-   nowhere, and an access that meets an uncorrectable tag, compare the miss
-   table again in P3 and join a miss allocated just ahead of them rather
-   than answering out of order. When the fill has
-   been written, the waiting requests are replayed in order, and a replay
-   ignores the match with its own entry. A replay keeps its waiting-pool
-   entry and pins its miss entry until it leaves P3. An entry is freed when
-   its fill has been written, its waiting list is empty and no access in P0
-   to P3 has matched it.
+   pending entry at its pick joins its waiting list in P3. A WBINV that finds
+   its context nowhere, and an access that meets an uncorrectable tag, compare
+   the miss table again in P3 and join a miss allocated just ahead of them
+   rather than answering out of order. When the fill has been written, the
+   waiting requests are replayed in order, and a replay ignores the match with
+   its own entry. A replay keeps its waiting-pool entry and pins its miss entry
+   until it leaves P3. An entry whose fill has been written or has failed, or
+   that was made ready by a cancel (rule 13), is drained once every request on
+   its list has been picked for replay. A drained entry is matched neither at
+   the pick nor by the second compare, except by an access that matched it at
+   its own pick, so a later access takes effect at its own P3, behind the
+   replays. A port access is not picked while an access to its ID that matched
+   an entry at its pick is in P1 to P3, because it could neither join that
+   entry once drained nor pass the request that joins it. An entry is freed
+   when its fill has been written, its waiting list is empty and no access in
+   P0 to P3 has matched it.
 
 #. A replay that finds its context nowhere (a WBINV earlier in the same list
    dropped it, or moved it to a victim-buffer entry whose write-back
@@ -355,12 +362,12 @@ Protocol model gives what the two Murphi models check of them.
    access is in P3 or in the two cycles after. A cancelled port access is
    placed in a miss-table entry in a ready state, without a fetch, and is
    replayed from there with its normal status. Later accesses to its ID join
-   that entry's list, which keeps their order. A cancelled replay stays in
-   its list, a cancelled fill stays in the fill queue, and a cancelled flush
-   step makes the walk start again when it reaches its end. An access
-   answered from the victim buffer, or joining a miss entry that it matched
-   at its pick, checks no tag word, so it is neither cancelled nor counted
-   for a tag error.
+   that entry's list, which keeps their order, until the entry is drained
+   (rule 9). A cancelled replay stays in its list, a cancelled fill stays in
+   the fill queue, and a cancelled flush step makes the walk start again when
+   it reaches its end. An access answered from the victim buffer, or joining a
+   miss entry that it matched at its pick, checks no tag word, so it is
+   neither cancelled nor counted for a tag error.
 
 Replacement
 ===========
@@ -431,10 +438,11 @@ entry (kind 1).
 
 A fill whose read response is not OKAY is not installed. Its waiting requests
 get the error status, the miss entry is freed, and the error is counted and
-logged when the fill retires. A write response that is not OKAY is counted and
-logged. A marked entry then goes back to the array as after an OKAY response,
-and any other entry is freed, so host memory may keep the older copy. Any
-response code other than 0 is an error, EXOKAY included.
+logged when the fill retires. A request picked after the waiting requests
+reads the context again (rule 9). A write response that is not OKAY is counted
+and logged. A marked entry then goes back to the array as after an OKAY
+response, and any other entry is freed, so host memory may keep the older
+copy. Any response code other than 0 is an error, EXOKAY included.
 
 The ERRINJ register flips one or two bits of the next array write that holds
 its target, as the ctx_cache interface describes in section Register map.
@@ -943,8 +951,11 @@ miss-table entry of its ID, or takes an entry that is ready without a fetch,
 and is replayed from there. A cancelled replay goes back to the head of its
 list, a cancelled fill stays at the head of the fill queue, and a cancelled
 flush step makes the walk run again. The set is held while a cancelled access
-is in P3 and for two cycles after. No stall or bypass is added beyond those of
-this specification.
+is in P3 and for two cycles after. Entries are drained as in rule 9, and a
+port access waits while an access to its ID that joined an entry is in P1 to
+P3. The compares in P3 see an entry as drained or not as it was before the
+pick of the same edge, as the RTL's registers do. No stall or bypass is added
+beyond those of this specification.
 
 Both models check the same properties.
 
@@ -1043,11 +1054,11 @@ fails first, varies with the timing of the threads.
    * - fault-poison
      - pipeline-errors
      - flush never ends (liveness)
-     - 917,246
+     - 907,218
    * - fault-tag-double
      - pipeline-errors
      - access replayed forever (liveness)
-     - 998,557
+     - 990,345
    * - fault-tag-write
      - pipeline-errors
      - array read and tag correction on one edge
@@ -1171,7 +1182,12 @@ What the models leave out
   and a tag error in another way of an access's set are not checked.
 * Larger workloads exceed five minutes, so the pipeline model runs with at
   most three requests, and with two when an error is injected. At these sizes
-  it does not reach a WBINV or flush step that finds the buffer full. The
+  it does not reach a WBINV or flush step that finds the buffer full. Nor
+  does it reach the case that the hold of rule 9 covers, which needs two
+  waiting requests, a write that holds the second replay back, an update
+  that joins and a later request of its port (testbench case
+  ``review_join_order``). The fault of review row PC-6, a list kept busy by
+  endless traffic to one context, lies beyond any bounded request count. The
   flush run updates word 0 only, so merges of two words around a flush are
   checked in the message model and the traffic run, not together with the
   walk.
