@@ -576,7 +576,7 @@ module ctx_cache #(
   logic [1:0]  reserved_data;
   logic [1:0]  reserved_buffer;
 
-  assign candidate_ids = {fill_id, replay_id, head1_id, head0_id};
+  assign candidate_ids = {slot_id, replay_id, head1_id, head0_id};
 
   access_arbiter arbiter (
     .clk                 (clk),
