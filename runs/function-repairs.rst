@@ -1,0 +1,119 @@
+================
+function-repairs
+================
+
+Nine faults of function were found in the RTL of release 1.1 (commit 54afe04)
+under legal input. Each was mended at its cause, and each has a case in the
+top-level testbench, or for the reset assertion a structural check in
+``make unit``, that fails on the RTL before its mend and passes after it. The
+runs below are ``signoff run signoff/ctx_cache.toml --only design,bench`` on
+scratch copies with the RTL before the mend and on the mended branch. The
+flow was not run in these runs.
+
+Faults and mends
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - fault
+     - cause and mend
+     - case and result before the mend
+   * - A flush step wrote back another context's line
+     - Tag clears and flush steps took part in the P0 victim-buffer and
+       miss-table ID compares with the candidate {16'd0, set}, so a buffered
+       context of tag 0 matched and the step took its line from that entry.
+       Only fills, replays and port accesses take part now.
+     - ``flush_beside_buffered`` (+test=flush): ``BENCH FAIL W data of AWID
+       1 is no value that id e6099e has taken``. ``review_clear_beside_fill``
+       (+test=review): a tag clear pinned the entries of tag 0 and an update
+       after the fill was answered MISS.
+   * - Reserved op held a miss entry open
+     - Op-3 port accesses took part in the P0 compares and pinned miss and
+       buffer entries. They are left out.
+     - ``review_reserved_stream`` (+test=review): ``BENCH FAIL status 1
+       where 0 is due, port 0 op 1 id 0c3078``
+   * - A flush step skipped the good ways of a set with one uncorrectable tag
+     - P2 used the set-wide uncorrectable flag. A step now acts on its own
+       way's tag word (row PC-7 of the ctx_cache design review).
+     - ``ecc_flush_tag_double`` (+test=ecc): ``BENCH FAIL flush wrote back
+       000278 of way 1 0 times beside a bad tag in way 0``
+   * - Updates without an array read were answered HIT in a set with an
+       uncorrectable tag
+     - Only accesses that read the array judged tag words. An update from
+       the line store or from an access in flight now judges the bypassed tag
+       words of the other ways of its set (row PC-7).
+     - ``ecc_tag_double_no_read`` (+test=ecc): ``BENCH FAIL status 0 where 2
+       is due, port 0 op 1 id 000382``
+   * - An ERROR for a new tag error passed an older request of the same port
+       and ID
+     - The second ID compare of P3 was applied only to a WBINV that found
+       nothing. An access answered ERROR for a bad tag takes it too and joins
+       a miss allocated just ahead of it (row PC-7).
+     - ``ecc_tag_double_order`` (+test=ecc): ``BENCH FAIL response out of
+       order for its id, port 0 op 0 id 0007ab, oldest op 1``
+   * - ``DEPTH`` poisoned entries hung every miss and every flush
+     - Every fill, WBINV and flush step reserves an entry, and poisoned
+       entries stayed until POISON_RELEASE. The buffer keeps at most
+       ``DEPTH`` - 4 of them (row PC-4).
+     - ``tables_poisoned_full`` (+test=tables): ``BENCH FAIL lookup of an
+       absent context not answered 71 cycles after its read, 12 poisoned
+       victims``
+   * - Contexts active in the victim buffer held it for good
+     - An entry merged after its write data left was written back again and
+       again while the context stayed active. Such an entry now goes back to
+       the array once its write response is in (row PC-5).
+     - ``tables_active_contexts`` (+test=tables): ``BENCH FAIL lookup of an
+       absent context not answered 261 cycles after its read, 12 active
+       contexts``. The queue-load sweep of +test=review, which checked the
+       old rule, now expects one write-back a context: ``BENCH FAIL 2
+       write-backs of one context around its queue load`` before the mend.
+   * - A busy context stayed behind its miss entry
+     - Every port access that matched the entry joined its list, also after
+       the fill, so the list never emptied. An entry is drained once every
+       waiting request has been picked for replay (row PC-6).
+     - ``review_busy_miss``, ``review_busy_fresh``, ``review_busy_tag_error``,
+       ``review_busy_read_error`` and ``review_join_order`` (+test=review):
+       ``BENCH FAIL busy miss: 476 answers other than HIT in a window of the
+       busy flow`` (239 packets per 1,000 cycles), ``BENCH FAIL busy fresh:
+       003cb7 not answered 80 cycles after its read``
+   * - An asynchronous presetn could send a mixed APB transfer
+     - The request toggle and the 49 hold bits took their enable from the
+       reset synchronizer's output, which asserts at once. The APB slave now
+       takes both resets from pclk registers, and the clk tables' hold
+       enables no longer come from the core reset.
+     - ``tests/unit/reset_assertion.py`` (``make unit``): ``FAIL presetn: 50
+       flip-flops`` and 1,254 flip-flops under ``rst_n``
+
+Integration
+===========
+
+The mends were made apart and then brought together. With all of them, run
+resets_both of the testbench failed::
+
+   BENCH FAIL data mismatch, port 0 op 1 id 000278 status 0 (cycle 3871)
+
+The fourth P0 compare had been given the fill queue's head ID in place of the
+tag-clear candidate, and a context going back to the array, which takes the
+fill slot, carries its own ID. The compare now takes the slot's ID, and all
+twelve runs pass (commit 620e0ec):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - commit 620e0ec
+   * - hit latency (cycles)
+     - 5
+     - 5
+   * - access rate, all-hit lookups (per 1,000 cycles)
+     - 1,000
+     - 1,000
+   * - packet rate, one packet in eight missing (per 1,000 cycles)
+     - 363
+     - 363
+   * - busy flow through its own miss (per 1,000 cycles)
+     - 239
+     - 444
