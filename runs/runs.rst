@@ -784,3 +784,14 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - passes, worst +0.0026 at FF (release run)
      - n/a
      - drc and lvs pass in the release run
+   * - repair-place
+     - the function repairs of record function-repairs (commit 620e0ec)
+     - 12
+     - placement; the clock tree was stopped
+     - 82,545 at synthesis
+     - 23,582 (synthesis)
+     - +0.0064
+     - 0
+     - not judged
+     - 0
+     - not run

@@ -1,0 +1,39 @@
+============
+repair-place
+============
+
+The flow of commit 620e0ec, with the function repairs of record
+function-repairs, from synthesis through placement (``make place``,
+``FLOW_THREADS=4``, a clean clone with an empty build folder). The clock tree
+stage was started and stopped, so that a detailed route of another run had the
+memory, and no later stage was run. The figures are from the stage reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit b8f5d6d (run relay-pass's stages, repeated)
+     - commit 620e0ec
+   * - cells at synthesis
+     - 83,695
+     - 82,545
+   * - cell area at synthesis, macros included
+     - 23,756.8 um2
+     - 23,581.6 um2
+   * - floorplan, share of the core before taps
+     - 52.1%
+     - 51.7%
+   * - setup after placement (SS, ideal clocks)
+     - -36.2 ps, TNS -207.3 ps
+     - +6.4 ps, TNS 0
+   * - overflow of the placement's trial global route
+     - 0
+     - 0 (960,817 um)
+
+The figures for commit b8f5d6d come from a run of that commit to the detailed
+route in the same session, whose placement and clock tree repeated run
+relay-pass's figures to 0.1 ps. The repairs take out the resend marks of the
+victim buffer and the tag-clear candidate of the P0 compares, and add the
+return of buffered contexts, the drain of miss entries and the hold of port
+accesses behind a joining access. The paths through them were not read one by
+one. Timing after the clock tree and the route is not known for this RTL.
