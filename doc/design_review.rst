@@ -384,3 +384,23 @@ the case in a protocol model with its fix switched off.
        misses is answered after it, with one read. The pipeline model already
        lets such a lookup join the miss, and with one way per set it does not
        reach the first two cases.
+   * - PC-14
+     - In one set of four dirty lines, the tag word of way 2 held a one-bit
+       error and that of way 1 a two-bit error, and software flushed. The
+       step of way 2 left its way as it was, because its word was judged raw
+       and a one-bit error can only be corrected by a cancel, which an
+       uncorrectable word in the set rules out. The flush ended with that
+       line valid and dirty, and a core reset lost it.
+     - medium
+     - Changed. A flush step picks its way by index, so it takes its way's
+       valid and dirty bits and its victim's tag from the corrected word. It
+       leaves its way only when that word is uncorrectable (the ctx_cache
+       specification, section ECC and error handling).
+     - +test=ecc. The one-bit flip is written by an update of way 2's line,
+       and a lookup of way 1's line right behind it takes that word from the
+       bypass, where the flip does not show, and loads the line store. An
+       update from the store then writes the two-bit flip into way 1 without
+       reading the set. The flush writes back the lines of ways 0, 2 and 3
+       once each with their current data, leaves way 1, and after TAG_CLEAR
+       every line misses. The pipeline model has one way per set and does
+       not reach the case.

@@ -831,10 +831,8 @@ for which the order is free must match one of the allowed serial orders.
        one. Software changes the base only while the block is idle and empty.
    * - CTRL.FLUSH written during traffic
      - As the case of requests accepted before a flush. When the flush ends
-       the array holds no valid line (except a way with an uncorrectable tag,
-       or with a one-bit tag error in a set that also has an uncorrectable
-       one)
-       and the victim buffer holds only poisoned entries.
+       the array holds no valid line except in ways with an uncorrectable tag
+       word, and the victim buffer holds only poisoned entries.
    * - ERRINJ armed during traffic
      - The injection lands in the first array write of the chosen kind at or
        after the edge at which the write takes effect, whichever access makes

@@ -411,12 +411,13 @@ from the line store or from an access in P1 to P3 reads no tag word and judges
 the bypassed words alone, except the word of its own way, which its write
 replaces with a clean one. The first such tag is logged in TAGERR_LOG, with
 the lowest-numbered bad way. A fill into such a set is not installed, and its
-waiting requests get the error status. A flush step acts on the tag word of
-its own way alone. It leaves that way as it is when the word is uncorrectable,
-or has a one-bit error while another way of the set is uncorrectable, so that
-the flush can end. A tag clear is a write-only access that holds its set like
-an eviction
-read and is never cancelled. A second TAG_CLEAR written before the first is
+waiting requests get the error status. A flush step beside such a word is not
+cancelled by a one-bit error in the set. It picks its way by index and acts on
+its own way's word as corrected, and it leaves that way as it is only when that
+word is uncorrectable, so that the flush can end. It counts once in
+UNCORRECTED_COUNT, and a one-bit error in its own word is not counted in
+CORRECTED_COUNT. A tag clear is a write-only access that holds its set like an
+eviction read and is never cancelled. A second TAG_CLEAR written before the first is
 executed replaces it.
 
 A double-bit error in a tag word read from the array that the bypass replaces
@@ -459,8 +460,8 @@ back to the array or on its way there, so that none is installed behind the
 walk. It takes one step for each set and way, 1,024 steps
 way by way with the set counting fastest, and each step is an eviction read
 that reserves a victim-buffer entry. A dirty line goes to the buffer and is
-written back. A valid way is left invalid, except a way that a tag error
-leaves as it is (section ECC and error handling), and an invalid way is not
+written back. A valid way is left invalid, except a way whose tag word is
+uncorrectable (section ECC and error handling), and an invalid way is not
 written. The flush ends when the walk is done
 and the victim buffer holds no entry other than poisoned ones.
 

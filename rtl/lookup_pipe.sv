@@ -420,7 +420,6 @@ module lookup_pipe #(
   logic [3:0]  p3_flip_ways;
   logic        p3_flip_double;
   logic [3:0]  tag_history_double;
-  logic [3:0]  tag_word_error;
   logic [3:0]  tag_own_way;
 
   assign p2_set = p2_id[7:0];
@@ -461,8 +460,6 @@ module lookup_pipe #(
         fix_word[way] = {raw_check, raw_data};
       end
     end
-
-    assign tag_word_error[way] = effective_double[way] | (raw_single[way] & ~from_ahead & ~from_behind);
 
     assign effective_valid[way] = effective_data[18*way + 16];
     assign effective_dirty[way] = effective_data[18*way + 17];
@@ -514,6 +511,7 @@ module lookup_pipe #(
   logic        evict_live;
   logic        evict_dirty;
   logic [15:0] victim_tag;
+  logic [17:0] step_word;
   logic [23:0] victim_id;
   logic        select_history0;
   logic        select_history1;
@@ -570,10 +568,14 @@ module lookup_pipe #(
   assign all_valid = &effective_valid;
   assign install_way = all_valid ? p2_way : first_invalid;
   assign evict_way = (p2_fill | p2_flush | p2_clear) ? p2_way : hit_way;
-  assign evict_live = p2_fill ? all_valid : (p2_flush ? effective_valid[p2_way] : hit_any);
-  assign evict_dirty = effective_dirty[evict_way];
+  // A fill or flush step names its way by index, so its victim is taken from the corrected word. The
+  // history compare keeps the raw tag, which differs from it only when a raw error cancels the fill, or
+  // for a step beside an uncorrectable word, and the walk writes no line for a step to take.
+  assign step_word = fix_word[p2_way][17:0];
+  assign evict_live = p2_fill ? all_valid : (p2_flush ? step_word[16] : hit_any);
+  assign evict_dirty = p2_flush ? step_word[17] : effective_dirty[evict_way];
   assign victim_tag = effective_data[18*p2_way +: 16];
-  assign victim_id = (p2_fill | p2_flush) ? {victim_tag, p2_set} : p2_id;
+  assign victim_id = (p2_fill | p2_flush) ? {step_word[15:0], p2_set} : p2_id;
 
   // newest write of the line wins over the buffer and the array
   logic [2:0]  key_history;
@@ -765,14 +767,13 @@ module lookup_pipe #(
       end
     end
 
-    // A step acts on its own way alone. A one-bit error there cannot be corrected while the set holds an
-    // uncorrectable word, so that way is left as well.
+    // a step acts on its own way alone, and leaves it only when that word is uncorrectable
     if (p2_flush & ~cancel) begin
       if (tag_uncorrectable) begin
         n_count_uncorrected = 1'b1;
         n_tagerr = 1'b1;
       end
-      if (evict_live & ~tag_word_error[p2_way]) begin
+      if (evict_live & ~effective_double[p2_way]) begin
         n_tag_we[p2_way] = 1'b1;
         n_line_drop = 1'b1;
         n_buffer_alloc = evict_dirty;

@@ -2651,6 +2651,62 @@ module ctx_cache_tb;
     apb.write(TAGERR_LOG, 32'd0);
   endtask
 
+  // A flush of a set with a one-bit error in the tag word of way 2 and a two-bit error in that of way 1,
+  // all four lines dirty. The update of C puts the one-bit flip into way 2. The lookup of B right behind it
+  // takes that word from the bypass, where the flip does not show, and loads B into the line store after
+  // the write has dropped the set. The update of B from the store then reads no tag word and writes the
+  // two-bit flip into way 1. The flush writes back the lines of ways 0, 2 and 3, the last two with the
+  // tag of way 2 as corrected, and leaves way 1.
+  task automatic ecc_flush_tag_beside();
+    id_t lines[4];
+    int unsigned writes[4];
+    int unsigned start;
+    bit [7:0] set;
+    set = 8'd140;
+    for (int way = 0; way < 4; way++) begin
+      lines[way] = make_id(1 + way, set);
+      update(way % 2, lines[way], random_context(), 7'h7F, MISS);
+      wait_idle();
+    end
+
+    inject(1'b1, 1'b0, 0, 5);
+    start = cycle + 4;
+    planned(0, UPDATE, lines[2], HIT, start, 5);
+    planned(1, LOOKUP, lines[1], HIT, start + 1, 5);
+    wait_idle();
+    expect_register(ERRINJ, 32'd0, 32'd1);
+    inject(1'b1, 1'b1, 0, 9);
+    update_random(0, lines[1], HIT);
+    wait_idle();
+    expect_register(ERRINJ, 32'd0, 32'd1);
+    error_sets[set] = 2;
+    foreach (lines[way])
+      writes[way] = writes_of(lines[way]);
+
+    flush_and_check();
+    foreach (lines[way]) begin
+      if (writes_of(lines[way]) != writes[way] + (way == 1 ? 0 : 1))
+        fail($sformatf("flush wrote back %06h of way %0d %0d times beside a bad tag in way 1", lines[way], way,
+                       writes_of(lines[way]) - writes[way]));
+      if (way != 1 && host_value(lines[way]) != context_value[lines[way]])
+        fail($sformatf("flush wrote back %06h with stale data", lines[way]));
+    end
+
+    // only way 1 is left, and once it is cleared every way misses
+    apb.write(TAGERR_LOG, 32'd0);
+    lookup(0, make_id(9, set), ERROR);
+    wait_idle();
+    expect_register(TAGERR_LOG, {1'b1, 21'd0, 2'd1, set});
+    apb.write(TAG_CLEAR, {22'd0, 2'd1, set});
+    wait_cycles(20);
+    error_sets.delete(set);
+    context_value.delete(lines[1]);
+    foreach (lines[way])
+      lookup(way % 2, lines[way], MISS);
+    wait_idle();
+    apb.write(TAGERR_LOG, 32'd0);
+  endtask
+
   // Updates that take their line from the line store or from an access in flight, picked after the write
   // that puts a two-bit error into a tag word of their set. Line A is in way 1 and X in way 2. The write is
   // an update of A, with three updates of X d cycles behind it. Neither they nor a later update of X are
@@ -2763,6 +2819,7 @@ module ctx_cache_tb;
     ecc_data_pairs();
     ecc_tag_double();
     ecc_flush_tag_double();
+    ecc_flush_tag_beside();
     ecc_tag_double_no_read();
     ecc_tag_double_order();
     flush_and_check();
