@@ -404,3 +404,27 @@ the case in a protocol model with its fix switched off.
        once each with their current data, leaves way 1, and after TAG_CLEAR
        every line misses. The pipeline model has one way per set and does
        not reach the case.
+   * - PC-15
+     - A lookup of X loaded X into the line store, then the tag word of
+       another way of X's set went bad in the macro itself, without a write.
+       A lookup of Y in the set was answered ERROR, and an update of X two
+       cycles later matched the line store, read no tag word and was answered
+       HIT and merged. Only an injected write dropped the set's entries, so
+       the store went on serving X while reads of the set were answered
+       ERROR.
+     - low
+     - Changed. An access that meets an uncorrectable tag word drops the
+       line-store entries of its set at the end of its P3, and it holds its
+       set like a cancelled access, so that the younger accesses of the set,
+       which could still take a line from the store, are cancelled and meet
+       the word on their replay (the ctx_cache specification, rule 13 and
+       section ECC and error handling).
+     - No bench case for the drop. It needs a word that goes bad in the tag
+       macro without a write, which ERRINJ cannot make and the tag macro's
+       simulation model does not offer, and the testbench does not reach
+       inside the design. +test=ecc covers the hold: an update of X writes
+       a two-bit error into its own tag word, a lookup of another line reads
+       it from the bypass one cycle later, and an update of X one cycle
+       after that, which would write the clean word, is answered ERROR, as
+       are later accesses until TAG_CLEAR. The pipeline model has one way
+       per set and no hold after an uncorrectable tag, and it is unchanged.

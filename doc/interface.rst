@@ -800,14 +800,19 @@ for which the order is free must match one of the allowed serial orders.
        do not change, because the bad word is already being replaced.
    * - Access to a set with an uncorrectable tag word (after the bypass of
        writes in flight)
-     - ERROR, until TAG_CLEAR of that set and way. An access to a context
-       held in the victim buffer is answered from the entry. An access whose
+     - ERROR, until TAG_CLEAR of that set and way. Younger accesses to the
+       set already in the pipeline are answered after the first access that
+       meets the word. An access to a context held in the victim buffer is
+       answered from the entry. An access whose
        ID has a miss allocated just ahead of it joins that miss and is
        answered after it, in its order.
    * - Update that takes its line from an access in flight, while a write in
        flight gives its own tag word a two-bit error
      - The update writes the clean word over it and is answered with its
-       normal status. UNCORRECTED_COUNT and TAGERR_LOG do not change.
+       normal status. UNCORRECTED_COUNT and TAGERR_LOG do not change. If a
+       read of the set meets the bad word first, that read is answered ERROR
+       and logged, and the update is answered ERROR after it, so the word
+       stays until TAG_CLEAR.
    * - Any access to a poisoned context in the victim buffer
      - ERROR, until POISON_RELEASE.
    * - Poisoned victim while the victim buffer holds 8 poisoned entries

@@ -228,7 +228,7 @@ entry in P0 takes its old line from the entry and only writes, which saves the
 array read. The entries are kept current by each write to their set and way.
 An entry is dropped when its way is written with another ID or invalidated,
 and every entry of a set is dropped when an error is injected into a write to
-that set. A line with an uncorrectable codeword, or from a set with an
+that set or when an access meets an uncorrectable tag word there. A line with an uncorrectable codeword, or from a set with an
 uncorrectable tag, is never loaded, so a store update never overwrites a
 flagged codeword.
 
@@ -359,7 +359,9 @@ Protocol model gives what the two Murphi models check of them.
    is written at the end of the cancelled access's P3. The younger array
    accesses to the same set that are in P1 and P2 while it is in P3 are
    cancelled with it, and no access to that set is picked while a cancelled
-   access is in P3 or in the two cycles after. A cancelled port access is
+   access is in P3 or in the two cycles after. An access that meets an
+   uncorrectable tag word is not cancelled, but it holds its set and cancels
+   the younger accesses of the set in the same way. A cancelled port access is
    placed in a miss-table entry in a ready state, without a fetch, and is
    replayed from there with its normal status. Later accesses to its ID join
    that entry's list, which keeps their order, until the entry is drained
@@ -405,8 +407,14 @@ and logged like the others but not entered, and the host copy is then the
 context's content, as after a release.
 
 A double-bit error in a tag word is judged on the words as bypassed. It
-answers the error status to every access to that set, without replay, until
-software writes TAG_CLEAR for that set and way. An update that takes its line
+answers the error status to every access to that set until software writes
+TAG_CLEAR for that set and way. The access that meets it is answered without
+replay, holds its set as rule 13 states, and drops the line-store entries of
+the set at the end of its P3. A word can go bad in the macro without a write,
+and an update from the line store reads no tag word, so the store would
+otherwise go on serving updates of the set. The younger accesses that the
+hold cancels would have taken a line from the store before the drop, and
+they meet the bad word on their replay. An update that takes its line
 from the line store or from an access in P1 to P3 reads no tag word and judges
 the bypassed words alone, except the word of its own way, which its write
 replaces with a clean one. The first such tag is logged in TAGERR_LOG, with

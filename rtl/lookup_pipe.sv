@@ -379,6 +379,8 @@ module lookup_pipe #(
   logic [3:0]       p3_tag_we;
   logic [95:0]      p3_tag_word;
   logic             p3_cancel;
+  logic             p3_uncorrectable;
+  logic             p3_hold_set;
   logic             p3_line_we;
   logic             p3_write_uncorrectable;
   logic             p3_write_corrected;
@@ -534,7 +536,7 @@ module lookup_pipe #(
   assign tag_checked = uses_array & p2_reads;
 
   // an access younger than a cancelled one to its set is cancelled too, to keep the order of one id
-  assign kill = uses_array & ((p3_valid & p3_cancel & p2_set_ahead)
+  assign kill = uses_array & ((p3_hold_set & p2_set_ahead)
                             | (cancel_history_valid[0] & p2_set_behind));
   assign raw_error = tag_checked & (|(raw_single | raw_double));
   assign tag_uncorrectable = uses_array & (|(effective_double & ~tag_own_way));
@@ -889,6 +891,7 @@ module lookup_pipe #(
       p3_tagerr <= 1'b0;
       p3_advance <= 1'b0;
       p3_cancel <= 1'b0;
+      p3_uncorrectable <= 1'b0;
       p3_write <= 1'b0;
       p3_inject_tag <= 1'b0;
       p3_inject_data <= 1'b0;
@@ -910,6 +913,7 @@ module lookup_pipe #(
       p3_tagerr <= n_tagerr;
       p3_advance <= n_advance;
       p3_cancel <= p2_valid & cancel & (request | p2_fill | p2_flush);
+      p3_uncorrectable <= p2_valid & tag_uncorrectable;
       p3_write <= (|n_tag_we) | n_data_we;
       p3_inject_tag <= n_inject_tag;
       p3_inject_data <= n_inject_data;
@@ -953,6 +957,11 @@ module lookup_pipe #(
   logic [223:0] respond_line;
 
   assign p3_effective = p3_valid & (~p3_replay | (replay_active & (p3_epoch == replay_epoch)));
+
+  // An access that met an uncorrectable tag holds its set like a cancelled one and drops the set's lines
+  // from the line store, which may hold a line read before the word went bad. The younger accesses of
+  // the set are cancelled with it, so that none of them takes a line from the store before the drop.
+  assign p3_hold_set = (p3_valid & p3_cancel) | p3_uncorrectable;
 
   assign old_line = p3_select_history0 ? history0_line
                   : (p3_select_history1 ? history1_line
@@ -1054,7 +1063,7 @@ module lookup_pipe #(
       history0_valid <= p3_effective & p3_line_we;
       history1_valid <= history0_valid;
       tag_history_we <= tag_write_enable;
-      cancel_history_valid <= {cancel_history_valid[0], p3_valid & p3_cancel};
+      cancel_history_valid <= {cancel_history_valid[0], p3_hold_set};
     end
   end
 
@@ -1155,9 +1164,9 @@ module lookup_pipe #(
   assign line_load_id = p3_id;
   assign line_load_way = p3_line_way;
   assign line_load_line = respond_line;
-  assign line_drop_valid = p3_effective & p3_line_drop;
+  assign line_drop_valid = (p3_effective & p3_line_drop) | p3_uncorrectable;
   assign line_drop_set = p3_id[7:0];
-  assign line_drop_ways = p3_line_drop_ways;
+  assign line_drop_ways = p3_line_drop_ways | {4{p3_uncorrectable}};
 
   // events
   assign count_hit = respond & (p3_status == HIT);
@@ -1204,7 +1213,7 @@ module lookup_pipe #(
   assign stage_write = {p3_write, p2_may_write, p1_may_write};
   assign stage_waiting = {enqueue_waiting, |p2_miss_match, |p1_miss_match};
   assign array_write = p3_valid & p3_write;
-  assign cancel_valid = {cancel_history_valid[1], cancel_history_valid[0], p3_valid & p3_cancel};
+  assign cancel_valid = {cancel_history_valid[1], cancel_history_valid[0], p3_hold_set};
   assign cancel_set = {cancel_history_set[15:8], cancel_history_set[7:0], p3_id[7:0]};
 
   always_comb begin

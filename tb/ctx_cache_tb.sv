@@ -2767,6 +2767,41 @@ module ctx_cache_tb;
     end
   endtask
 
+  // An update of X writes a two-bit error into its own tag word, a lookup of another line of the set reads
+  // that word from the bypass, and a second update of X follows, which would write the clean word over it.
+  // The lookup is answered ERROR and holds the set, so the second update is cancelled with it and then
+  // answered ERROR too, and the set stays in error until TAG_CLEAR.
+  task automatic ecc_tag_double_read_between();
+    id_t lines[4];
+    int unsigned start;
+    for (int way = 0; way < 4; way++) begin
+      lines[way] = make_id(1 + way, 132);
+      prepare_one(lines[way], 1'b0);
+    end
+    apb.write(TAGERR_LOG, 32'd0);
+    inject(1'b1, 1'b1, 0, 7);
+    start = cycle + 4;
+    planned(0, UPDATE, lines[2], HIT, start, 5);
+    planned(1, LOOKUP, lines[3], ERROR, start + 1);
+    planned(0, UPDATE, lines[2], ERROR, start + 2);
+    wait_idle();
+    expect_register(ERRINJ, 32'd0, 32'd1);
+    error_sets[8'd132] = 2;
+    lookup(1, lines[0], ERROR);
+    update_random(0, lines[2], ERROR);
+    wait_idle();
+    expect_register(TAGERR_LOG, {1'b1, 21'd0, 2'd2, 8'd132});
+
+    apb.write(TAG_CLEAR, {22'd0, 2'd2, 8'd132});
+    wait_cycles(20);
+    error_sets.delete(8'd132);
+    context_value.delete(lines[2]);
+    apb.write(TAGERR_LOG, 32'd0);
+    foreach (lines[way])
+      lookup(way % 2, lines[way], way == 2 ? MISS : HIT);
+    wait_idle();
+  endtask
+
   // A lookup of X picked one to eight cycles after an update of X that misses, with a write that puts a
   // two-bit error into a tag word of the set between them. The lookup joins the miss and is answered after
   // the update.
@@ -2821,6 +2856,7 @@ module ctx_cache_tb;
     ecc_flush_tag_double();
     ecc_flush_tag_beside();
     ecc_tag_double_no_read();
+    ecc_tag_double_read_between();
     ecc_tag_double_order();
     flush_and_check();
   endtask
