@@ -377,9 +377,10 @@ response would. Otherwise it frees the entry and may leave host memory with the
 older copy. Both are counted in
 AXI_ERROR_COUNT and logged in ERRLOG.
 
-While ``rst_n``'s logic is in reset the valids, ``axi_bready``,
-``axi_rready``, the IDs, addresses and data are 0, and the constant fields
-keep their values. The NoC bridge's port must be reset with ``rst_n``.
+From the first clk edge after ``rst_n`` falls until its logic leaves reset,
+the valids, ``axi_bready``, ``axi_rready``, the IDs, addresses and data are
+0, and the constant fields keep their values. The NoC bridge's port must be
+reset with ``rst_n``.
 
 Write channel timing
 --------------------
@@ -650,9 +651,9 @@ clk cycle after the one in which the write is executed.
      - 26:24
      - 0
      - 1 uncorrectable data, 2 poisoned write-back, 3 read error response,
-       4 write error response. When one access gives kinds 1 and 2, kind 1
-       is logged. A dirty victim with an uncorrectable codeword logs kind 1
-       with the victim's ID, whichever access evicts it.
+       4 write error response. A dirty victim with an uncorrectable codeword
+       logs kind 1 with the victim's ID, whichever access evicts it, so kind
+       2 is never logged.
    * - ERRLOG.VALID
      - 31
      - 0
@@ -703,9 +704,10 @@ correctable or uncorrectable error is then seen by the next access that reads
 that way.
 
 A read that takes the injected write's tag word from the bypass sees a two-bit
-flip in it and not a one-bit flip. Invalidations, tag corrections and tag
-clears write only tag macros, so a data injection waits for the next fill or
-update.
+injection as an uncorrectable word and does not see a one-bit injection. The
+one-bit error is met by the next access that reads the word from the macro.
+Invalidations, tag corrections and tag clears write only tag macros, so a
+data injection waits for the next fill or update.
 
 Where requests meet
 ===================
@@ -882,7 +884,10 @@ Resets at the ports
        completes at once with ``apb_pslverr``. That lasts until about three
        pclk cycles after the clk side leaves reset, and such a transfer has
        no effect. All registers return to their reset values.
-     - ``apb_pready`` is low. A transfer in progress is not completed. It
+     - ``apb_pready`` is low from the first pclk edge after the assertion. A
+       transfer in progress completes at that edge only if ``apb_pready`` was
+       already high before it, and an acknowledge that arrives at that edge
+       completes no transfer. It
        takes effect exactly once if its request had crossed to the clk side,
        and not at all otherwise. The registers keep their values. A transfer
        that starts after release waits until an earlier transfer cut off by
@@ -893,8 +898,9 @@ Resets at the ports
      - Not affected.
 
 Both resets may be asserted together. Each reset must be low for at least
-40 ns (4 pclk cycles), with both clocks running. The derivation is given in
-the ctx_cache specification, section Resets.
+40 ns (4 pclk cycles), with both clocks running and clk at its functional
+period, and ``rst_n`` for at least 80 ns with clk at 100 MHz. The derivation
+is given in the ctx_cache specification, section Resets.
 
 Sizing figures
 ==============

@@ -265,7 +265,11 @@ Protocol model gives what the two Murphi models check of them.
 
 #. No read is picked into an array cycle in which the access in P3 writes
    (section Slot accounting and throughput). An access in P3 that was
-   cancelled to correct a tag word counts as a write.
+   cancelled to correct a tag word counts as a write. The arbiter judges a
+   port access before the table compares, so an access that will join a miss
+   entry or hit the victim buffer counts, here and for the hold of write-only
+   picks, as it would in the array. It is a read unless it is an update from
+   the line store or from an access in P1 to P3.
 
 #. A read picked while an older write to its set is in flight takes that
    write's tag words, which P2 bypasses from the access in P3 and from the
@@ -306,14 +310,17 @@ Protocol model gives what the two Murphi models check of them.
    its own entry. A replay keeps its waiting-pool entry and pins its miss entry
    until it leaves P3. An entry whose fill has been written or has failed, or
    that was made ready by a cancel (rule 13), is drained once every request on
-   its list has been picked for replay. A drained entry is matched neither at
-   the pick nor by the second compare, except by an access that matched it at
-   its own pick, so a later access takes effect at its own P3, behind the
-   replays. A port access is not picked while an access to its ID that matched
+   its list has been picked for replay. A cancelled replay goes back to the
+   head of its list with the requests behind it, so the entry is no longer
+   drained until all of them have been picked again. A drained entry is
+   matched neither at the pick nor by the second compare, except by an
+   access that matched it at its own pick, so a later access takes effect at
+   its own P3, behind the replays. A port access is not picked while an access to its ID that matched
    an entry at its pick is in P1 to P3, because it could neither join that
-   entry once drained nor pass the request that joins it. An entry is freed
-   when its fill has been written, its waiting list is empty and no access in
-   P0 to P3 has matched it.
+   entry once drained nor pass the request that joins it. An entry whose fill
+   has been written or has failed, or that a cancel made ready, is freed once
+   the last replay of its list has left P3 and no access in P0 to P3 has
+   matched it.
 
 #. A replay that finds its context nowhere (a WBINV earlier in the same list
    dropped it, or moved it to a victim-buffer entry whose write-back
@@ -354,8 +361,11 @@ Protocol model gives what the two Murphi models check of them.
 
 #. A tag word of the set read from the array with a single-bit error, or
    with a double-bit error where rule 4 bypasses a clean word of a write that
-   the read missed, cancels the access. The check is made in P2 on the raw
-   syndromes of the four tag words. The corrected word, or the bypassed word,
+   the read missed, cancels the access. A flush step is cancelled in the
+   same way whichever way holds the error, unless the set also holds an
+   uncorrectable word (section ECC and error handling). The check is made in
+   P2 on the raw syndromes of the four tag words. The corrected word, or the
+   bypassed word,
    is written at the end of the cancelled access's P3. The younger array
    accesses to the same set that are in P1 and P2 while it is in P3 are
    cancelled with it, and no access to that set is picked while a cancelled
@@ -441,9 +451,9 @@ dirty, line. The access still cannot go on, because its way hit was taken in
 P1 from the raw word.
 
 UNCORRECTED_COUNT counts once for each access that sees a double-bit error,
-and a victim only when it is dirty. When a poisoned entry is allocated by an
-access that also logs an uncorrectable codeword, ERRLOG keeps the codeword's
-entry (kind 1).
+and a victim only when it is dirty. Every poisoned victim comes from an
+access that reads its uncorrectable codeword, so ERRLOG logs it as kind 1 and
+never logs kind 2.
 
 A fill whose read response is not OKAY is not installed. Its waiting requests
 get the error status, the miss entry is freed, and the error is counted and
@@ -580,9 +590,11 @@ A reset synchronizer's output falls at once with its reset pin, at any point
 of a clock cycle. It reaches only the flip-flops that it resets, whose next
 value it fixes, and never the enable or data input of a flip-flop that it
 leaves alone, because each such flip-flop could take the assertion at its own
-edge. In clk the waiting lists and IDs of the miss table, the write-back queue
-and the held write-back pick of the victim buffer keep no reset, and the core
-reset is not their enable. In pclk both resets are registered once before they
+edge. In clk the waiting lists and IDs of the miss table, and the write-back
+order queue and the held write-back pick of the victim buffer, keep no reset,
+and the core reset is not their enable. The two entries of the AXI write
+queue are reset, so the AXI outputs are 0 from the first clk edge after the
+assertion. In pclk both resets are registered once before they
 reach the transfer logic (``apb_released``, ``core_released``), so that the
 request toggle and the 49 held bits of a transfer (write, address, data and
 strobes) take an assertion at one pclk edge. ``make unit`` checks this rule on
@@ -639,7 +651,10 @@ the logic behind it.
        cleared toggle.
      - 8 T\ :sub:`clk` = 9.0 ns
    * - ``presetn``
-     - One pclk edge while the reset is low returns the pclk side to idle.
+     - The first pclk edge while the reset is low returns the transfer state
+       to idle. The start of a transfer is held from the second edge, because
+       it takes the reset from ``apb_released``, and the synchronizer keeps
+       the reset low for two edges after the release.
      - T\ :sub:`pclk` = 10 ns
 
 The unit testbench of the APB crossing, with the core reset pulsed alone at a
@@ -647,7 +662,9 @@ fixed length, fails at 3 to 18 ns and passes at 21.1 ns and above (run
 reset-lengths, three seeds each), which agrees with the simulation bound of
 21.1 ns. The minimum stated for both resets is 4 pclk cycles, 40 ns, with
 both clocks running and clk at its functional period. It covers the 32.2 ns
-of ``rst_n`` and the 10 ns of ``presetn`` with margin.
+of ``rst_n`` and the 10 ns of ``presetn`` with margin. With clk at 100 MHz the
+rows of ``rst_n`` give 50 ns and 80 ns, so ``rst_n`` must then be low for at
+least 80 ns.
 
 Clocking
 ========
