@@ -1203,7 +1203,9 @@ What the models leave out
 * Tag errors are a state of the set, which an access sees when it is picked.
   The bypass of tag words in P2 is not modelled, so a double-bit error under a
   clean bypassed word (section ECC and error handling) is checked only by the
-  testbench (case ``ecc_tag_bypass``).
+  testbench (case ``ecc_tag_bypass``). The hold of rule 13 behind an access
+  that meets an uncorrectable word, and the line-store drop with it, are not
+  modelled.
 * Both models use one way per set, so victim choice, the round-robin counter
   and a tag error in another way of an access's set are not checked.
 * Larger workloads exceed five minutes, so the pipeline model runs with at
