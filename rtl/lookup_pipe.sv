@@ -379,6 +379,8 @@ module lookup_pipe #(
   logic [3:0]       p3_tag_we;
   logic [95:0]      p3_tag_word;
   logic             p3_cancel;
+  logic             p3_uncorrectable;
+  logic             p3_hold_set;
   logic             p3_line_we;
   logic             p3_write_uncorrectable;
   logic             p3_write_corrected;
@@ -420,7 +422,6 @@ module lookup_pipe #(
   logic [3:0]  p3_flip_ways;
   logic        p3_flip_double;
   logic [3:0]  tag_history_double;
-  logic [3:0]  tag_word_error;
   logic [3:0]  tag_own_way;
 
   assign p2_set = p2_id[7:0];
@@ -461,8 +462,6 @@ module lookup_pipe #(
         fix_word[way] = {raw_check, raw_data};
       end
     end
-
-    assign tag_word_error[way] = effective_double[way] | (raw_single[way] & ~from_ahead & ~from_behind);
 
     assign effective_valid[way] = effective_data[18*way + 16];
     assign effective_dirty[way] = effective_data[18*way + 17];
@@ -514,6 +513,7 @@ module lookup_pipe #(
   logic        evict_live;
   logic        evict_dirty;
   logic [15:0] victim_tag;
+  logic [17:0] step_word;
   logic [23:0] victim_id;
   logic        select_history0;
   logic        select_history1;
@@ -536,7 +536,7 @@ module lookup_pipe #(
   assign tag_checked = uses_array & p2_reads;
 
   // an access younger than a cancelled one to its set is cancelled too, to keep the order of one id
-  assign kill = uses_array & ((p3_valid & p3_cancel & p2_set_ahead)
+  assign kill = uses_array & ((p3_hold_set & p2_set_ahead)
                             | (cancel_history_valid[0] & p2_set_behind));
   assign raw_error = tag_checked & (|(raw_single | raw_double));
   assign tag_uncorrectable = uses_array & (|(effective_double & ~tag_own_way));
@@ -570,10 +570,14 @@ module lookup_pipe #(
   assign all_valid = &effective_valid;
   assign install_way = all_valid ? p2_way : first_invalid;
   assign evict_way = (p2_fill | p2_flush | p2_clear) ? p2_way : hit_way;
-  assign evict_live = p2_fill ? all_valid : (p2_flush ? effective_valid[p2_way] : hit_any);
-  assign evict_dirty = effective_dirty[evict_way];
+  // A fill or flush step names its way by index, so its victim is taken from the corrected word. The
+  // history compare keeps the raw tag, which differs from it only when a raw error cancels the fill, or
+  // for a step beside an uncorrectable word, and the walk writes no line for a step to take.
+  assign step_word = fix_word[p2_way][17:0];
+  assign evict_live = p2_fill ? all_valid : (p2_flush ? step_word[16] : hit_any);
+  assign evict_dirty = p2_flush ? step_word[17] : effective_dirty[evict_way];
   assign victim_tag = effective_data[18*p2_way +: 16];
-  assign victim_id = (p2_fill | p2_flush) ? {victim_tag, p2_set} : p2_id;
+  assign victim_id = (p2_fill | p2_flush) ? {step_word[15:0], p2_set} : p2_id;
 
   // newest write of the line wins over the buffer and the array
   logic [2:0]  key_history;
@@ -765,14 +769,13 @@ module lookup_pipe #(
       end
     end
 
-    // A step acts on its own way alone. A one-bit error there cannot be corrected while the set holds an
-    // uncorrectable word, so that way is left as well.
+    // a step acts on its own way alone, and leaves it only when that word is uncorrectable
     if (p2_flush & ~cancel) begin
       if (tag_uncorrectable) begin
         n_count_uncorrected = 1'b1;
         n_tagerr = 1'b1;
       end
-      if (evict_live & ~tag_word_error[p2_way]) begin
+      if (evict_live & ~effective_double[p2_way]) begin
         n_tag_we[p2_way] = 1'b1;
         n_line_drop = 1'b1;
         n_buffer_alloc = evict_dirty;
@@ -888,6 +891,7 @@ module lookup_pipe #(
       p3_tagerr <= 1'b0;
       p3_advance <= 1'b0;
       p3_cancel <= 1'b0;
+      p3_uncorrectable <= 1'b0;
       p3_write <= 1'b0;
       p3_inject_tag <= 1'b0;
       p3_inject_data <= 1'b0;
@@ -909,6 +913,7 @@ module lookup_pipe #(
       p3_tagerr <= n_tagerr;
       p3_advance <= n_advance;
       p3_cancel <= p2_valid & cancel & (request | p2_fill | p2_flush);
+      p3_uncorrectable <= p2_valid & tag_uncorrectable;
       p3_write <= (|n_tag_we) | n_data_we;
       p3_inject_tag <= n_inject_tag;
       p3_inject_data <= n_inject_data;
@@ -952,6 +957,11 @@ module lookup_pipe #(
   logic [223:0] respond_line;
 
   assign p3_effective = p3_valid & (~p3_replay | (replay_active & (p3_epoch == replay_epoch)));
+
+  // An access that met an uncorrectable tag holds its set like a cancelled one and drops the set's lines
+  // from the line store, which may hold a line read before the word went bad. The younger accesses of
+  // the set are cancelled with it, so that none of them takes a line from the store before the drop.
+  assign p3_hold_set = (p3_valid & p3_cancel) | p3_uncorrectable;
 
   assign old_line = p3_select_history0 ? history0_line
                   : (p3_select_history1 ? history1_line
@@ -1053,7 +1063,7 @@ module lookup_pipe #(
       history0_valid <= p3_effective & p3_line_we;
       history1_valid <= history0_valid;
       tag_history_we <= tag_write_enable;
-      cancel_history_valid <= {cancel_history_valid[0], p3_valid & p3_cancel};
+      cancel_history_valid <= {cancel_history_valid[0], p3_hold_set};
     end
   end
 
@@ -1154,9 +1164,9 @@ module lookup_pipe #(
   assign line_load_id = p3_id;
   assign line_load_way = p3_line_way;
   assign line_load_line = respond_line;
-  assign line_drop_valid = p3_effective & p3_line_drop;
+  assign line_drop_valid = (p3_effective & p3_line_drop) | p3_uncorrectable;
   assign line_drop_set = p3_id[7:0];
-  assign line_drop_ways = p3_line_drop_ways;
+  assign line_drop_ways = p3_line_drop_ways | {4{p3_uncorrectable}};
 
   // events
   assign count_hit = respond & (p3_status == HIT);
@@ -1203,7 +1213,7 @@ module lookup_pipe #(
   assign stage_write = {p3_write, p2_may_write, p1_may_write};
   assign stage_waiting = {enqueue_waiting, |p2_miss_match, |p1_miss_match};
   assign array_write = p3_valid & p3_write;
-  assign cancel_valid = {cancel_history_valid[1], cancel_history_valid[0], p3_valid & p3_cancel};
+  assign cancel_valid = {cancel_history_valid[1], cancel_history_valid[0], p3_hold_set};
   assign cancel_set = {cancel_history_set[15:8], cancel_history_set[7:0], p3_id[7:0]};
 
   always_comb begin
