@@ -44,8 +44,8 @@ module victim_buffer #(
   localparam int INDEX_WIDTH = $clog2(DEPTH);
 
   // Poisoned entries are never written back, so they leave only on POISON_RELEASE. They are kept to
-  // DEPTH - 4, which leaves an entry for each eviction read that P0 to P3 can hold at once.
-  localparam int POISON_LIMIT = DEPTH - 4;
+  // DEPTH - 5, because the workload's dirty evictions need five entries across the write round trip.
+  localparam int POISON_LIMIT = DEPTH - 5;
 
   localparam logic [1:0] QUEUED = 2'd0;
   localparam logic [1:0] SENDING = 2'd1;

@@ -1784,7 +1784,7 @@ module ctx_cache_tb;
     wait_idle();
   endtask
 
-  // The buffer filled with poisoned victims keeps DEPTH - 4 of them and drops the rest, so that a miss is
+  // The buffer filled with poisoned victims keeps DEPTH - 5 of them and drops the rest, so that a miss is
   // answered one read latency after its read and a flush ends. Software then reads and releases them.
   task automatic tables_poisoned_full();
     id_t poisoned[$];
@@ -1794,7 +1794,7 @@ module ctx_cache_tb;
     set_latency(30, 30, 30, 30);
     wait_quiet();
     clear_counters();
-    kept = measured_depth - 4;
+    kept = measured_depth - 5;
     for (int i = 0; i < measured_depth; i++) begin
       poisoned.push_back(make_id(50, 236 + i));
       prepare_one(poisoned[i], 1'b1);
