@@ -35,6 +35,8 @@ module access_arbiter (
   input  logic [1:0]   fill_way,
   input  logic         fill_return,
   output logic         fill_pick,
+  input  logic         hold_valid,
+  input  logic [23:0]  hold_id,
   input  logic         tag_clear_request,
   input  logic [7:0]   tag_clear_set,
   input  logic [1:0]   tag_clear_way,
@@ -209,10 +211,12 @@ module access_arbiter (
                   & ~array_write
                   & buffer_room;
 
+  // a context that leaves the victim buffer holds new accesses to it until it has gone
   assign port0_ok = port0_valid
                   & ~ports_held
                   & ~set_blocked(port0_id[7:0])
                   & ~joining(port0_id)
+                  & ~(hold_valid & (port0_id == hold_id))
                   & ~(port0_reads & array_write)
                   & ~(~port0_reads & hold_write_only)
                   & miss_room
@@ -224,6 +228,7 @@ module access_arbiter (
                   & ~ports_held
                   & ~set_blocked(port1_id[7:0])
                   & ~joining(port1_id)
+                  & ~(hold_valid & (port1_id == hold_id))
                   & ~(port1_reads & array_write)
                   & ~(~port1_reads & hold_write_only)
                   & miss_room

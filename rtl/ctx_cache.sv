@@ -417,6 +417,7 @@ module ctx_cache #(
   logic             buffer_merge_valid;
   logic [DEPTH-1:0] buffer_merge_select;
   logic [223:0]     buffer_merge_data;
+  logic             buffer_wbinv_valid;
   logic             buffer_alloc_valid;
   logic [23:0]      buffer_alloc_id;
   logic [223:0]     buffer_alloc_data;
@@ -433,6 +434,8 @@ module ctx_cache #(
   logic [3:0]       buffer_room;
   logic             buffer_clean_empty;
   logic [DEPTH-1:0] buffer_held;
+  logic             buffer_hold;
+  logic             eviction_waiting;
   logic             return_offered;
   logic             return_valid;
   logic [23:0]      return_id;
@@ -455,6 +458,7 @@ module ctx_cache #(
     .merge_valid     (buffer_merge_valid),
     .merge_select    (buffer_merge_select),
     .merge_data      (buffer_merge_data),
+    .wbinv_valid     (buffer_wbinv_valid),
     .alloc_valid     (buffer_alloc_valid),
     .alloc_id        (buffer_alloc_id),
     .alloc_data      (buffer_alloc_data),
@@ -470,6 +474,8 @@ module ctx_cache #(
     .response_valid  (response_valid),
     .response_index  (response_index),
     .response_id     (response_id),
+    .eviction_waiting (eviction_waiting),
+    .hold_valid      (buffer_hold),
     .return_offered  (return_offered),
     .return_valid    (return_valid),
     .return_id       (return_id),
@@ -615,6 +621,8 @@ module ctx_cache #(
     .fill_way            (fill_way),
     .fill_return         (return_offered),
     .fill_pick           (slot_pick),
+    .hold_valid          (buffer_hold),
+    .hold_id             (return_id),
     .tag_clear_request   (tag_clear_request),
     .tag_clear_set       (tag_clear_set),
     .tag_clear_way       (tag_clear_way),
@@ -671,6 +679,18 @@ module ctx_cache #(
     .pick_reserve_data   (pick_reserve_data),
     .pick_reserve_buffer (pick_reserve_buffer)
   );
+
+  // an eviction read that finds no room in the victim buffer, a cycle late
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      eviction_waiting <= 1'b0;
+    end else begin
+      eviction_waiting <= ~buffer_room[reserved_buffer]
+                        & ((fill_valid & ~fill_error) | flush_valid
+                           | (head0_valid & (head0_op == 2'd2)) | (head1_valid & (head1_op == 2'd2))
+                           | (replay_valid & (replay_op == 2'd2) & ~replay_force_error));
+    end
+  end
 
   // arrays
   logic [95:0]   tag_read_words;
@@ -798,6 +818,7 @@ module ctx_cache #(
     .buffer_merge_valid   (buffer_merge_valid),
     .buffer_merge_select  (buffer_merge_select),
     .buffer_merge_data    (buffer_merge_data),
+    .buffer_wbinv_valid   (buffer_wbinv_valid),
     .buffer_alloc_valid   (buffer_alloc_valid),
     .buffer_alloc_id      (buffer_alloc_id),
     .buffer_alloc_data    (buffer_alloc_data),

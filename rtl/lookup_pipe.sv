@@ -81,6 +81,7 @@ module lookup_pipe #(
   output logic             buffer_merge_valid,
   output logic [DEPTH-1:0] buffer_merge_select,
   output logic [223:0]     buffer_merge_data,
+  output logic             buffer_wbinv_valid,
   output logic             buffer_alloc_valid,
   output logic [23:0]      buffer_alloc_id,
   output logic [223:0]     buffer_alloc_data,
@@ -613,6 +614,7 @@ module lookup_pipe #(
   logic [6:0]   n_mask;
   logic         n_line_we;
   logic         n_buffer_merge;
+  logic         n_buffer_wbinv;
   logic         n_buffer_alloc;
   logic         n_victim_poison;
   logic         n_enqueue;
@@ -646,6 +648,7 @@ module lookup_pipe #(
     n_mask = (p2_fill | p2_line_write) ? 7'h7F : ((p2_op == UPDATE) ? p2_wmask : 7'h00);
     n_line_we = 1'b0;
     n_buffer_merge = 1'b0;
+    n_buffer_wbinv = 1'b0;
     n_buffer_alloc = 1'b0;
     n_victim_poison = line_uncorrectable;
     n_enqueue = 1'b0;
@@ -686,6 +689,7 @@ module lookup_pipe #(
           n_status = p2_fetched ? MISS : HIT;
           n_respond_select = (p2_op == UPDATE) ? RESPOND_NEW : RESPOND_OLD;
           n_buffer_merge = p2_op == UPDATE;
+          n_buffer_wbinv = p2_op == WBINV;
           n_line_we = p2_op == UPDATE;
         end
       end else if (tag_uncorrectable) begin
@@ -807,6 +811,7 @@ module lookup_pipe #(
       n_data_we = 1'b0;
       n_line_we = 1'b0;
       n_buffer_merge = 1'b0;
+      n_buffer_wbinv = 1'b0;
       n_buffer_alloc = 1'b0;
       n_enqueue = 1'b0;
       n_retire = 1'b0;
@@ -846,6 +851,7 @@ module lookup_pipe #(
   logic         p3_select_history1;
   logic         p3_select_history2;
   logic         p3_buffer_merge;
+  logic         p3_buffer_wbinv;
   logic         p3_buffer_alloc;
   logic         p3_victim_poison;
   logic [23:0]  p3_victim_id;
@@ -876,6 +882,7 @@ module lookup_pipe #(
       p3_data_we <= 1'b0;
       p3_line_we <= 1'b0;
       p3_buffer_merge <= 1'b0;
+      p3_buffer_wbinv <= 1'b0;
       p3_buffer_alloc <= 1'b0;
       p3_enqueue <= 1'b0;
       p3_retire <= 1'b0;
@@ -897,6 +904,7 @@ module lookup_pipe #(
       p3_data_we <= n_data_we;
       p3_line_we <= n_line_we;
       p3_buffer_merge <= n_buffer_merge;
+      p3_buffer_wbinv <= n_buffer_wbinv;
       p3_buffer_alloc <= n_buffer_alloc;
       p3_enqueue <= n_enqueue;
       p3_retire <= n_retire;
@@ -1122,6 +1130,7 @@ module lookup_pipe #(
   assign buffer_merge_valid = p3_effective & p3_buffer_merge;
   assign buffer_merge_select = p3_buffer_match;
   assign buffer_merge_data = new_line;
+  assign buffer_wbinv_valid = p3_effective & p3_buffer_wbinv;
   assign buffer_alloc_valid = p3_effective & p3_buffer_alloc;
   assign buffer_alloc_id = p3_victim_id;
   assign buffer_alloc_data = old_line;

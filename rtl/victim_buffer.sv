@@ -13,6 +13,7 @@ module victim_buffer #(
   input  logic             merge_valid,
   input  logic [DEPTH-1:0] merge_select,
   input  logic [223:0]     merge_data,
+  input  logic             wbinv_valid,
   input  logic             alloc_valid,
   input  logic [23:0]      alloc_id,
   input  logic [223:0]     alloc_data,
@@ -28,6 +29,8 @@ module victim_buffer #(
   input  logic             response_valid,
   input  logic [4:0]       response_index,
   output logic [23:0]      response_id,
+  input  logic             eviction_waiting,
+  output logic             hold_valid,
   output logic             return_offered,
   output logic             return_valid,
   output logic [23:0]      return_id,
@@ -55,6 +58,7 @@ module victim_buffer #(
   logic [DEPTH-1:0]       valid;
   logic [DEPTH-1:0]       poison;
   logic [DEPTH-1:0]       rewrite;
+  logic [DEPTH-1:0]       again;
   logic [DEPTH-1:0]       release_pending;
   logic [1:0]             state [DEPTH];
   logic [DEPTH-1:0][23:0]  entry_id;
@@ -83,6 +87,9 @@ module victim_buffer #(
   logic [INDEX_WIDTH-1:0] return_index;
   logic [DEPTH-1:0]       offer;
   logic [INDEX_WIDTH-1:0] offer_index;
+  logic                   offer_return;
+  logic                   writing_again;
+  logic                   rewrite_take;
   logic                   requeue;
 
   // id compare for the access in P0, made for every candidate and selected by the pick
@@ -145,8 +152,8 @@ module victim_buffer #(
 
   // a return that found an uncorrectable tag in its set is written back instead
   assign requeue = return_retire & return_done & ~return_installed;
-  assign queue_push = (alloc_take & ~alloc_poison) | requeue;
-  assign push_index = requeue ? return_index : alloc_index;
+  assign queue_push = (alloc_take & ~alloc_poison) | requeue | rewrite_take;
+  assign push_index = requeue ? return_index : (rewrite_take ? offer_index : alloc_index);
   assign queue_pop = writeback_load;
 
   always_comb begin
@@ -213,20 +220,29 @@ module victim_buffer #(
                                   | ({CHOICE_WIDTH{choice_taken[0]}} & choice_held[0]);
 
   // A context merged after its write data left goes back to the array once its write response is in,
-  // through the fill slot, so that an active context does not hold its entry. One return is offered at a
-  // time, chosen a cycle ahead among the entries that no access in P1 to P3 holds. An access picked in that
-  // cycle is in P1 when the offer stands, so the offer is checked against P1 again.
+  // through the fill slot, so that an active context does not hold its entry. One entry is offered at a
+  // time, chosen a cycle ahead, and new port accesses to its ID are held while it is offered, so that the
+  // accesses in P1 to P3 drain. An entry whose response is in and that accesses still pin is offered the
+  // same way, so that it is freed.
+  //
+  // While an eviction read finds no free entry, a return would only hand its entry to a dirty victim. The
+  // offered context is written back again instead, and its offer stays, holding accesses to it until its
+  // response frees the entry. A WBINV of a marked entry also sends it again rather than back to the array.
   logic [DEPTH-1:0]       returnable;
   logic [DEPTH-1:0]       candidates;
   logic [INDEX_WIDTH:0]   first_candidate;
   logic [23:0]            offer_id;
+  logic                   offer_free;
+  logic                   offer_short;
+  logic                   offer_again;
 
   always_comb begin
     first_candidate = '0;
     for (int i = 0; i < DEPTH; i++) begin
       returnable[i] = valid[i] & ~poison[i] & (state[i] == TO_ARRAY);
+      candidates[i] = valid[i] & ~poison[i] & ((state[i] == TO_ARRAY) | ((state[i] == DONE) & held[i]))
+                    & ~(return_busy & (return_index == INDEX_WIDTH'(i)));
     end
-    candidates = returnable & ~held;
     for (int i = DEPTH - 1; i >= 0; i--) begin
       if (candidates[i]) begin
         first_candidate = {1'b1, INDEX_WIDTH'(i)};
@@ -236,10 +252,23 @@ module victim_buffer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      return_offered <= 1'b0;
+      hold_valid <= 1'b0;
+      offer_return <= 1'b0;
+      writing_again <= 1'b0;
       return_busy <= 1'b0;
     end else begin
-      return_offered <= first_candidate[INDEX_WIDTH] & ~return_pick & ~(return_busy & ~return_retire);
+      if (writing_again) begin
+        if (~valid[offer_index] | (state[offer_index] == TO_ARRAY)) begin
+          hold_valid <= 1'b0;
+          writing_again <= 1'b0;
+        end
+      end else if (rewrite_take) begin
+        offer_return <= 1'b0;
+        writing_again <= offer_short;
+      end else begin
+        hold_valid <= first_candidate[INDEX_WIDTH] & ~return_pick & ~(return_busy & ~return_retire);
+        offer_return <= returnable[first_candidate[INDEX_WIDTH-1:0]];
+      end
       if (return_pick) begin
         return_busy <= 1'b1;
       end else if (return_retire) begin
@@ -249,8 +278,10 @@ module victim_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    offer_index <= first_candidate[INDEX_WIDTH-1:0];
-    offer_id <= entry_id[first_candidate[INDEX_WIDTH-1:0]];
+    if (!writing_again & !rewrite_take) begin
+      offer_index <= first_candidate[INDEX_WIDTH-1:0];
+      offer_id <= entry_id[first_candidate[INDEX_WIDTH-1:0]];
+    end
     if (return_pick) begin
       return_index <= offer_index;
     end
@@ -262,7 +293,12 @@ module victim_buffer #(
     end
   end
 
-  assign return_valid = return_offered & ~(|(offer & held));
+  assign return_offered = hold_valid & offer_return;
+  assign offer_free = ~(|(offer & held));
+  assign offer_short = eviction_waiting & ~free_room[0];
+  assign offer_again = offer_short | again[offer_index];
+  assign return_valid = return_offered & offer_free & ~offer_again;
+  assign rewrite_take = return_offered & offer_free & offer_again & ~alloc_valid;
   assign return_id = offer_id;
 
   // entry state
@@ -271,6 +307,7 @@ module victim_buffer #(
       valid <= '0;
       poison <= '0;
       rewrite <= '0;
+      again <= '0;
       release_pending <= '0;
       for (int i = 0; i < DEPTH; i++) begin
         state[i] <= QUEUED;
@@ -286,6 +323,7 @@ module victim_buffer #(
           poison[i] <= alloc_poison;
           state[i] <= QUEUED;
           rewrite[i] <= 1'b0;
+          again[i] <= 1'b0;
           release_pending[i] <= 1'b0;
         end else if (valid[i] & poison[i]) begin
           if (poison_release) begin
@@ -295,6 +333,9 @@ module victim_buffer #(
             valid[i] <= 1'b0;
           end
         end else if (valid[i]) begin
+          if (wbinv_valid & merge_select[i] & (rewrite[i] | (state[i] == TO_ARRAY))) begin
+            again[i] <= 1'b1;
+          end
           if (load_target[i]) begin
             state[i] <= SENDING;
             rewrite[i] <= rewrite_next;
@@ -313,6 +354,9 @@ module victim_buffer #(
             end else if (!pinned[i]) begin
               valid[i] <= 1'b0;
             end
+          end else if (rewrite_take & (offer_index == INDEX_WIDTH'(i))) begin
+            state[i] <= QUEUED;
+            again[i] <= 1'b0;
           end else begin
             rewrite[i] <= rewrite_next;
           end

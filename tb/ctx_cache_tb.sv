@@ -1957,6 +1957,101 @@ module ctx_cache_tb;
     end
   endtask
 
+  // Sixteen contexts of one set, each updated every 120 cycles, keep its four ways dirty and every buffer
+  // entry merged into before its write response. A miss elsewhere still gets its entry within two write
+  // round trips of its read data.
+  task automatic tables_busy_set();
+    id_t active[$];
+    id_t absent;
+    int unsigned start;
+    int unsigned read_cycle;
+    set_latency(30, 30, 30, 30);
+    for (int i = 0; i < 16; i++)
+      active.push_back(make_id(80 + i, 195));
+    prepare(active, 1'b1);
+    wait_quiet();
+
+    set_latency(200, 200, 200, 200);
+    start = cycle + 10;
+    for (int k = 0; k < 16 * 24; k++)
+      update_random(0, active[k % 16], HIT_OR_MISS, start + 120 * k / 16);
+    absent = make_id(96, 196);
+    lookup(1, absent, MISS, start + 1500);
+    wait_read_issued(absent, 1);
+    read_cycle = last_ar_cycle;
+    while (send_queue[1].size() != 0 || presenting[1] || outstanding[1].size() != 0) begin
+      @(negedge clk);
+      if (cycle - read_cycle > 200 + 2 * 200 + 60)
+        fail($sformatf("lookup of an absent context not answered %0d cycles after its read, 16 active contexts in a set",
+                       cycle - read_cycle));
+    end
+    $display("busy set: miss answered %0d cycles after its read", cycle - read_cycle);
+    wait_idle();
+    set_latency(30, 30, 30, 30);
+    flush_and_check(8000);
+  endtask
+
+  // A context merged into after its write data left is accessed in every cycle when its write response
+  // comes in. It still goes back to the array within a few cycles and frees its entry.
+  task automatic tables_steady_return();
+    id_t target;
+    int unsigned writes;
+    target = make_id(72, 197);
+    set_latency(30, 30, 30, 30);
+    prepare_one(target, 1'b1);
+    wait_quiet();
+    writes = writes_of(target);
+    hold_write_response = 1;
+    wbinv(0, target, HIT);
+    while (writes_of(target) == writes || last_w_cycle < last_aw_cycle)
+      @(negedge clk);
+    update_random(0, target, HIT);
+    wait_idle();
+    expect_buffer_used(1);
+
+    for (int k = 0; k < 500; k++) begin
+      lookup(0, target, HIT);
+      update_random(0, target, HIT);
+    end
+    wait_cycles(20);
+    hold_write_response = 0;
+    wait_cycles(150);
+    if (send_queue[0].size() == 0)
+      fail("access stream ended before the check");
+    expect_buffer_used(0);
+    wait_idle();
+    if (writes_of(target) != writes + 1)
+      fail($sformatf("%06h written %0d times", target, writes_of(target) - writes));
+    lookup(1, target, HIT);
+    wait_idle();
+  endtask
+
+  // A WBINV of a context whose entry was merged into after its write data left sends the context to host
+  // memory again and leaves it out of the cache.
+  task automatic tables_wbinv_marked();
+    id_t target;
+    int unsigned writes;
+    target = make_id(73, 198);
+    set_latency(30, 30, 30, 30);
+    prepare_one(target, 1'b1);
+    wait_quiet();
+    writes = writes_of(target);
+    hold_write_response = 1;
+    wbinv(0, target, HIT);
+    while (writes_of(target) == writes || last_w_cycle < last_aw_cycle)
+      @(negedge clk);
+    update_random(0, target, HIT);
+    wbinv(0, target, HIT);
+    wait_idle();
+    wait_cycles(20);
+    hold_write_response = 0;
+    wait_quiet();
+    if (writes_of(target) != writes + 2)
+      fail($sformatf("%06h written %0d times after its WBINV", target, writes_of(target) - writes));
+    lookup(1, target, MISS);
+    wait_idle();
+  endtask
+
   task automatic run_tables();
     cycle_limit = 60000;
     bring_up();
@@ -1970,6 +2065,9 @@ module ctx_cache_tb;
     tables_flush_buffer_full();
     tables_poisoned_full();
     tables_active_contexts();
+    tables_busy_set();
+    tables_steady_return();
+    tables_wbinv_marked();
     tables_return_tag_error(1'b0, 140);
     tables_return_tag_error(1'b1, 141);
   endtask
