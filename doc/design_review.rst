@@ -13,7 +13,8 @@ master, the victim buffer's rules against the registered write response, the
 input cones of the write channels, the documents and the testbench, and not the
 change's timing. Rows PC-4 and PC-5 are changes of the plan for faults of
 function in the victim buffer, and row PC-7 is a change of the rules for
-uncorrectable tags. Each row gives the failing case, its severity,
+uncorrectable tags. Rows PC-8 to PC-15 are the findings of a separate review
+of the changes of rows PC-4 to PC-7. Each row gives the failing case, its severity,
 the fix now in the specification or the reason for none, and the test or run
 that covers it. A ``+test=`` name is a run of the top-level testbench. A name
 that begins with ``fault-`` is a variant of ``make model-faults``, which shows
@@ -300,14 +301,14 @@ the case in a protocol model with its fix switched off.
        POISON_RELEASE. A later miss was not answered and a flush did not end
        until software released the entries.
      - high
-     - Changed. The buffer keeps at most ``DEPTH`` - 4 poisoned entries, which
-       leaves an entry for each eviction read that P0 to P3 can hold. A
-       poisoned victim beyond them is counted and logged but not kept, and
-       its context is then the host copy, as after POISON_RELEASE (the
-       ctx_cache specification, section ECC and error handling).
+     - Changed. The buffer keeps at most ``DEPTH`` - 5 poisoned entries, which
+       leaves the entries that the workload needs (row PC-10). A poisoned
+       victim beyond them is counted but not kept, and its context is then
+       the host copy, as after POISON_RELEASE (the ctx_cache specification,
+       section ECC and error handling).
      - +test=tables (12 poisoned victims, then a miss answered within 40
-       cycles of its read, BUFFER_USED 8 and POISON_COUNT 12, a flush that
-       ends with the 8 entries left, ERROR from the kept contexts and MISS
+       cycles of its read, BUFFER_USED 7 and POISON_COUNT 12, a flush that
+       ends with the 7 entries left, ERROR from the kept contexts and MISS
        from the dropped ones, then the release)
    * - PC-5
      - With read and write latency 200, ``DEPTH`` dirty contexts were updated
@@ -320,10 +321,12 @@ the case in a protocol model with its fix switched off.
        waited as long.
      - high
      - Changed. A marked entry whose write response is in goes back to the
-       array dirty, through the fill slot, when no access in P1 to P3 pins
-       it. It needs no reservation, because its victim takes the entry that
-       it leaves, and a second write-back happens only when the context is
-       evicted again. The flush starts its walk only when no context is
+       array dirty, through the fill slot, once the accesses in flight to it
+       have left, and new port accesses to it are held meanwhile (row
+       PC-12). It needs no reservation, because its victim takes the entry
+       that it leaves. It is written back again instead after a WBINV of it,
+       or while an eviction read waits for a free entry (rows PC-8 and
+       PC-9), and otherwise only when it is evicted again. The flush starts its walk only when no context is
        marked or on its way back. A return cancelled by a tag error is
        offered again, and one into a set with an uncorrectable tag is written
        back instead (the ctx_cache specification, section Ordering and
@@ -384,3 +387,100 @@ the case in a protocol model with its fix switched off.
        misses is answered after it, with one read. The pipeline model already
        lets such a lookup join the miss, and with one way per set it does not
        reach the first two cases.
+   * - PC-8
+     - With read and write latency 200, port 0 updated sixteen contexts of
+       one set in turn, each every 120 cycles. The four ways held dirty
+       contexts, and each buffer entry was merged into before its write
+       response. Its return read the set, whose victim was always dirty and
+       took the entry again, so no entry was freed and BUFFER_USED stayed
+       12. A lookup of another context was answered only when port 0
+       stopped, because its fill could never reserve an entry. With the
+       poisoned entries of row PC-4, eight such contexts were enough.
+     - high
+     - Changed (rule 12 of the specification). While an eviction read waits
+       for an entry and none is free, an offered marked entry is written
+       back again instead of going back to the array, and port accesses to
+       its ID stay held until its response frees it. The waiting eviction
+       read gets an entry within about two write round trips. Writing back
+       again was taken over holding the returns' victims, which would need a
+       clean way that the case does not have, and it holds one context, only
+       while a fill waits.
+     - +test=tables (sixteen contexts of one set updated every 120 cycles,
+       then a miss in another set answered within 660 cycles of its read,
+       then a flush that leaves host memory current)
+   * - PC-9
+     - A fill evicted dirty context X into an entry, and its write data left.
+       An update of X merged and marked the entry, and then a WBINV of X hit
+       the entry and was answered HIT. At the write response X went back to
+       the array dirty, so no write carried the update. Host memory held the
+       old copy, and X was still held.
+     - high
+     - Changed (rule 12). A WBINV that hits a marked entry makes it go out
+       again as a write-back after the first response rather than back to
+       the array, and the entry is then freed unless a later update marks it
+       again.
+     - +test=tables (a WBINV behind an update merged after the write data
+       left: two writes of the context, then a lookup that misses and reads
+       the update from host memory)
+   * - PC-10
+     - With ``DEPTH`` - 4 poisoned entries, the limit first set in row PC-4,
+       four entries
+       sustain 4 / 206 dirty evictions per cycle, one every 51 cycles, while
+       the workload has one every 48. It was then bounded at 311 packets per
+       1,000 cycles, below the goal of 333, although the documents said that
+       fills went on at full rate. A flush with every line dirty took about
+       51,200 cycles.
+     - medium
+     - Changed. The limit is ``DEPTH`` - 5, derived in the specification's
+       section Sizing from the entries that the goal needs (4.3 at a hold of
+       206 cycles). Five entries bound the workload at 388 packets per 1,000
+       cycles and a flush at about 41,000 cycles. The figures at the limit
+       are derived and not measured.
+     - +test=tables (12 poisoned victims leave BUFFER_USED at 7 and
+       POISON_COUNT at 12)
+   * - PC-11
+     - Eight poisoned entries were held, and ERRLOG held the first of them.
+       A ninth poisoned context X, answered ERROR until then, was evicted
+       and dropped. It was counted, but ERRLOG kept the first event, and a
+       later lookup of X was answered MISS with the old host copy and no
+       error status. No register named X.
+     - medium
+     - No change to the RTL, because recording every dropped ID needs a log
+       that the plan does not have. The interface and the integration notes
+       state the outcome. Software reads POISON_COUNT against the poisoned
+       entries that it knows of, and ERRLOG keeps the first event.
+     - +test=tables (dropped contexts answered MISS with the host copy,
+       POISON_COUNT 12)
+   * - PC-12
+     - A context X in a marked entry whose response was in was accessed on
+       port 0 by a lookup and an update in every packet. An access to X was
+       always in P1 to P3, so the entry was always pinned, its return was
+       never offered and it held X for as long as the flow lasted. With the
+       poisoned entries of row PC-4 and four such flows, no fill could
+       reserve an entry. An unmarked entry read by a steady flow of lookups
+       was never freed either.
+     - medium
+     - Changed (rule 12). An entry whose response is in and that is marked
+       or pinned is offered, and no port access to its ID is picked while it
+       is offered. The accesses in flight leave within three cycles, and the
+       return is picked or the entry freed. Holding the accesses for those
+       few cycles needs one compare of each port's ID with the offered ID.
+     - +test=tables (a marked context accessed every cycle while its write
+       response comes in: BUFFER_USED 0 150 cycles later, while the flow
+       still runs, and one write of it)
+   * - PC-13
+     - A return of X was cancelled by a one-bit tag error in P2. Rules 7 and
+       13 held the set for the next five cycles, the return was offered and
+       picked again, and it held the set for three more. A lookup of X that
+       waited from the cycle after the first pick was picked nine cycles
+       later and hit in the array, while the interface stated at most three
+       cycles and a hit in the victim buffer.
+     - low
+     - Documents corrected. Counted from the offer of row PC-12, an access
+       to a returning context is held at most 7 cycles while no miss entry
+       replays, or 13 when a one-bit tag error cancels the return, and then
+       hits in the array (the ctx_cache interface, section Where requests
+       meet). The retry keeps its place ahead of the ports, because letting
+       the access go first would need another rule for the entry.
+     - +test=tables (returns that meet a one-bit and a two-bit tag error,
+       outcome only). No case measures the bound.

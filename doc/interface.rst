@@ -362,8 +362,10 @@ or BASE_HI never changes an address being presented.
 Reads carry the miss-table index as ARID, so up to 16 reads are outstanding and
 the slave may return them in any order. Writes carry the victim-buffer index as
 AWID, so up to ``DEPTH`` writes are outstanding and their responses may come in
-any order. Write-backs are sent in the order in which their victims entered
-the buffer. A context has at most one write outstanding. A context
+any order. Write-backs are sent in the order in which they are queued, a
+victim when it enters the buffer and a context that is written back again
+when its first response has been acted on. A context has at most one write
+outstanding. A context
 that is in the victim buffer is not read until its write response is in, so a
 read of a context returns its last write. ``axi_rready`` and
 ``axi_bready`` can be low for any number of cycles.
@@ -372,8 +374,9 @@ Any response code other than OKAY, EXOKAY included, is an error. A read
 response in error leaves the context uninstalled and answers its waiting
 requests with ERROR, and it is counted when the fill retires. A request picked
 after them sends a new read. A write response in error returns the context to
-the array if an update has been merged since its write data left, as an OKAY
-response would. Otherwise it frees the entry and may leave host memory with the
+the array, or writes it back again, if an update has been merged since its
+write data left, as an OKAY response would. Otherwise it frees the entry and
+may leave host memory with the
 older copy. Both are counted in
 AXI_ERROR_COUNT and logged in ERRLOG.
 
@@ -399,7 +402,8 @@ as the victim buffer has write-backs to send.
 
 A write response is registered on its handshake, and the victim buffer acts on
 it in the following cycle. An entry merged into since its write data left is
-offered for its return to the array at the end of that cycle, and any other
+offered at the end of that cycle, for its return to the array or a second
+write-back, and any other
 entry is freed one edge later at the earliest, in both cases one edge later
 than without the register. ``axi_bready`` is set by the first clk edge after
 ``rst_n``'s logic leaves reset and stays 1.
@@ -602,7 +606,7 @@ clk cycle after the one in which the write is executed.
      - 12:8
      - 0
      - victim-buffer entries in use, poisoned ones included (at most
-       ``DEPTH`` - 4 = 8 of those)
+       ``DEPTH`` - 5 = 7 of those)
    * - STATUS.MISS_USED
      - 20:16
      - 0
@@ -760,18 +764,32 @@ for which the order is free must match one of the allowed serial orders.
      - The update merges into the buffer entry and is answered HIT. If the
        write data has already left, or the write response is already in while
        the entry is still held, the context goes back to the array, dirty,
-       after the write response, and a later write-back carries the update.
-       No second write is sent while the first is outstanding.
-   * - Access to a context that is going back to the array
-     - Held for at most three cycles while the return is in the pipeline,
-       then a hit in the array, or in the victim buffer if a tag error
-       cancelled the return.
+       after the write response, or is written back again in the cases
+       below, and a later write-back carries the update. No second write is
+       sent while the first is outstanding.
+   * - Access to a context whose write response is in while it is merged into
+       after its write data left, or while accesses to it are in flight
+     - Held while its entry is offered and while its return is in the
+       pipeline, at most 7 cycles while no miss entry replays, or 13 when a
+       one-bit tag error in its set cancels the return. It is then a hit in
+       the array, or a miss that fetches the host copy if the entry was not
+       marked, or a hit in the victim buffer if the set has an uncorrectable
+       tag.
+   * - Access to a context in the victim buffer whose write response comes in
+       marked while a fill, WBINV or flush step waits for a free entry
+     - Held until the context has been written back again and its entry
+       freed, about one write round trip, then a miss that fetches the host
+       copy. The waiting access gets the entry.
    * - Lookup or update of a context whose write-back is in progress
        (refetch)
      - Answered from the victim buffer with HIT. No read is sent until the
        write response is in and the entry is freed.
    * - WBINV of a context in the victim buffer
-     - HIT with no effect. The write-back already under way completes.
+     - HIT. The write-back already under way completes. If an update was
+       merged after its write data left, the context is written back again
+       after the first response and is not returned to the array, so host
+       memory holds what the WBINV was answered with and a later access
+       misses.
    * - WBINV of a context not held and not pending
      - MISS with data 0 at fixed latency, nothing else.
    * - WBINV of a context whose miss is allocated just ahead of it
@@ -810,10 +828,12 @@ for which the order is free must match one of the allowed serial orders.
        normal status. UNCORRECTED_COUNT and TAGERR_LOG do not change.
    * - Any access to a poisoned context in the victim buffer
      - ERROR, until POISON_RELEASE.
-   * - Poisoned victim while the victim buffer holds 8 poisoned entries
-     - Counted in POISON_COUNT and logged in ERRLOG, but not kept. Later
-       accesses to its ID miss and get the host copy, as after
-       POISON_RELEASE.
+   * - Poisoned victim while the victim buffer holds 7 poisoned entries
+     - Counted in POISON_COUNT and UNCORRECTED_COUNT, but not kept. ERRLOG
+       records it only if VALID is 0, so once the log holds an earlier event
+       no register names its ID. A later lookup of its ID misses and is
+       answered MISS, with no error status, with the host copy, which lacks
+       the updates since the context's last write-back.
    * - Requests accepted before a flush starts
      - Executed before the walk, including their misses and replays, so the
        flush writes back their updates. Requests are not accepted during the
@@ -905,10 +925,20 @@ the first write response of the burst, about :math:`T_{rt} - DEPTH` = 188
 cycles. Only accesses that need a victim-buffer
 entry wait in that time (fills, WBINV, flush steps), and hits go on while the
 miss table and the waiting pool have room for them. A WBINV
-that waits holds the later requests of its port behind it. Poisoned entries,
-at most 8, count against the 12 until POISON_RELEASE. A context updated after
-its write data left goes back to the array a few cycles after its write
-response, so contexts that stay active hold no entry for longer than that.
+that waits holds the later requests of its port behind it. A context updated
+after its write data left is picked for its return to the array at most four
+cycles after the victim buffer acts on its write response, while no miss
+entry replays, and accesses to it are held meanwhile, so contexts that stay
+active hold no entry for longer. A fill, WBINV or flush
+step that waits for an entry gets one within about two write round trips,
+whatever the traffic.
+
+Poisoned entries, at most 7, count against the 12 until POISON_RELEASE. The
+five entries left sustain one dirty eviction every 41 cycles at a round trip
+of 200 cycles, so the workload's 333 packets per 1,000 cycles with one packet
+in eight missing still hold at that limit (derived in the ctx_cache
+specification, section Sizing). A flush with every line dirty then takes
+about 41,000 cycles, against 17,100 with no poisoned entry.
 
 An update picked 4 to about 27 cycles after its lookup, at the full packet
 rate, takes its line from the line store, and one picked 1 to 3 cycles after

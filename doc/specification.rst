@@ -40,7 +40,8 @@ which 16 can hold update data. The fill installs the context in a way of its
 set. A dirty victim of the fill goes to the victim buffer, which writes it back,
 merges later updates into it and answers the accesses to it until its write
 response is in. A context updated after its write data left goes back to the
-array, dirty, once that response is in.
+array, dirty, once that response is in, or is written back again after a
+WBINV of it or while a fill waits for a buffer entry.
 
 A context lives in one place at a time: a valid way of the array, a
 victim-buffer entry or a pending miss-table entry.
@@ -120,7 +121,7 @@ Picked without waiting, it spends the cycles below in P0 to P3.
        access is registered at edge 3.
    * - P3
      - 3 to edge 4
-     - Line source: the newest line of the same ID written or returned in the
+     - Line source: the newest line of the same ID written or answered in the
        last three cycles, then the victim buffer, then the array. Masked
        merge of an update that read the array. ECC encode. The response
        register and the macro write are clocked at edge 4.
@@ -208,7 +209,11 @@ missing, against the 24 cycles that they have.
      - 19 slots, 22 cycles
 
 Both orders fit in the 24 cycles of eight packets, which is the budget behind
-the goal of 333 packets per 1,000 cycles with one packet in eight missing. Hits
+the goal of 333 packets per 1,000 cycles with one packet in eight missing. A
+return of a buffered context (rule 12) costs one pick slot and two array
+cycles. At most one packet in sixteen has a dirty victim, so sixteen packets
+carry at most one return, and they then need 39 pick slots and 46 array
+cycles of their 48. A context written back again costs no slot. Hits
 alone are accepted at one access a cycle, 1,000 accesses per 1,000 cycles over
 both ports.
 
@@ -270,8 +275,8 @@ Protocol model gives what the two Murphi models check of them.
 #. A read picked while an older write to its set is in flight takes that
    write's tag words, which P2 bypasses from the access in P3 and from the
    writes of the last three cycles. P3 takes the line of the newest access to
-   the same ID that wrote or returned it in the last three cycles, ahead of
-   the victim buffer and the array.
+   the same ID that wrote it or answered with it in the last three cycles,
+   ahead of the victim buffer and the array.
 
 #. An update whose ID matches a lookup or an update in P1 to P3 does not read
    the array and takes its line from that access in P3. If that access did
@@ -294,7 +299,8 @@ Protocol model gives what the two Murphi models check of them.
    miss-table entry and a waiting-pool entry, and a lookup or WBINV takes an
    entry without data space while one is free. An access whose reservation
    cannot be made is not picked. Replays and fills go ahead of the ports, so a
-   full table always drains.
+   full table always drains. The victim buffer drains by rule 12 while an
+   eviction read waits for an entry.
 
 #. A miss is allocated in P3, after a second ID compare, so two misses to one ID
    picked in consecutive cycles share one entry. An access that matches a
@@ -331,7 +337,8 @@ Protocol model gives what the two Murphi models check of them.
 
 #. A victim-buffer entry holds ID, line, valid, state, rewrite, poison and a
    pin count. A lookup of a buffered ID is a hit from the entry, an update
-   merges into it, and a WBINV of it is a hit with no effect. A refetch that
+   merges into it, and a WBINV of it is a hit that has no effect unless the
+   entry is marked (below). A refetch that
    races the entry's write-back is answered from the entry, not from host
    memory. An entry is pinned from the P0 match of an access until that
    access leaves P3. Entries send their write address and data in the order
@@ -342,15 +349,31 @@ Protocol model gives what the two Murphi models check of them.
 
    A marked entry whose write response is in goes back to the array (a
    return), so that a context updated more often than once per write round
-   trip does not hold its entry. One return is offered at a time, to an
-   entry that no access in P1 to P3 pins. It is a fill whose line is read
-   from the entry in P1 and whose tag is written dirty, and it holds its set
-   like a fill, so no access to the context is picked while it is in flight.
-   A dirty victim of the return takes the returning entry on the edge at
-   which the context is written into the array, and otherwise the entry is
-   freed there. A return cancelled by a tag error is offered again. A return
-   into a set with an uncorrectable tag is not installed, and the entry is
-   written back instead, after the entries already waiting.
+   trip does not hold its entry. One entry is offered at a time, the
+   lowest-numbered one whose write response is in and that is marked or
+   pinned by an access in P1 to P3. No port access to the offered entry's
+   ID is picked, so the accesses in flight leave within three cycles. An
+   unmarked entry is then freed. A return is picked once no access in P1 to
+   P3 pins its entry. It
+   is a fill whose line is read from the entry in P1 and whose tag is
+   written dirty, and it holds its set like a fill, so no access to the
+   context is picked while it is in flight. A dirty victim of the return
+   takes the returning entry on the edge at which the context is written
+   into the array, and otherwise the entry is freed there. A return
+   cancelled by a tag error is offered again. A return into a set with an
+   uncorrectable tag is not installed, and the entry is written back
+   instead, after the entries already waiting.
+
+   An offered marked entry is written back again, after the entries already
+   waiting, instead of going back to the array in two cases. The first is a
+   WBINV that hit it while it was marked, so that host memory receives the
+   updates that the WBINV was answered with. The second is an eviction read
+   that waits for a victim-buffer entry while none is free, because the
+   return's victim could be dirty and take the entry again. In the second
+   case the entry stays offered, and port accesses to its ID are held, until
+   its write response frees it. An eviction read that waits for an entry
+   therefore gets one within about two write round trips, whatever the
+   traffic at the ports.
 
 #. A tag word of the set read from the array with a single-bit error, or
    with a double-bit error where rule 4 bypasses a clean word of a write that
@@ -397,12 +420,15 @@ to accesses to its ID, and is left out of the flush's test for an empty
 buffer. A write of POISON_RELEASE frees every poisoned entry once nothing pins
 it, and the host copy is then the context's content.
 
-The buffer holds at most ``DEPTH`` - 4 poisoned entries (8 at ``DEPTH`` = 12).
-The other four can always be reserved by the eviction reads that P0 to P3 hold
-at once, so fills, WBINVs and flush steps go on at full rate without software
-action. A poisoned victim that finds ``DEPTH`` - 4 poisoned entries is counted
-and logged like the others but not entered, and the host copy is then the
-context's content, as after a release.
+The buffer holds at most ``DEPTH`` - 5 poisoned entries (7 at ``DEPTH`` = 12).
+The other five sustain the dirty evictions of the workload (section Sizing),
+so fills, WBINVs and flush steps go on without software action. A poisoned
+victim that finds ``DEPTH`` - 5 poisoned entries is counted in POISON_COUNT
+and UNCORRECTED_COUNT like the others but not entered. ERRLOG records it only
+while the log is empty, so once the log holds an earlier event no register
+names the dropped ID. The host copy is then the context's content, as after
+a release. It lacks the updates since the context's last write-back, and a
+later lookup answers MISS with it and no error status.
 
 A double-bit error in a tag word is judged on the words as bypassed. It
 answers the error status to every access to that set, without replay, until
@@ -465,15 +491,16 @@ written. The flush ends when the walk is done
 and the victim buffer holds no entry other than poisoned ones.
 
 With all lines dirty, the walk is paced by the victim buffer, which completes
-at most ``DEPTH`` write-backs per host round trip :math:`T_{rt}`. The flush
-then takes about
+at most one write-back per free entry and host round trip :math:`T_{rt}`. With
+:math:`n` entries free of poison the flush then takes about
 
 .. math::
 
-   T_{flush} \approx 1024 \cdot T_{rt} / DEPTH
+   T_{flush} \approx 1024 \cdot T_{rt} / n
 
-cycles, an estimate of 17,100 cycles (19.1 us) for ``DEPTH`` = 12 and
-:math:`T_{rt}` = 200.
+cycles, an estimate of 17,100 cycles (19.1 us) for :math:`n` = ``DEPTH`` = 12
+and :math:`T_{rt}` = 200, and 41,000 cycles (45.9 us) at the poison limit,
+with :math:`n` = 5.
 
 AXI write channel
 =================
@@ -883,9 +910,13 @@ allowed. The count stays within the specification's ceiling of 100,000 cells.
 A victim-buffer entry is held from the edge at which its victim enters the
 buffer until its write response is in, about one host round trip :math:`T_{rt}`
 (200 cycles in the workload). An entry merged into after its write data left is
-held until its return is picked, a few cycles longer, so a context that stays
-active does not hold an entry for longer. The buffer therefore absorbs a burst
-of ``DEPTH`` back-to-back dirty evictions from empty, and sustains
+held until its return is picked, at most four cycles longer while no miss
+entry replays, because accesses to its ID are held while it is offered (rule
+12). A context that stays active
+therefore holds an entry no longer than that, and one written back again
+while an eviction read waits holds it for one more round trip. The buffer
+absorbs a burst of ``DEPTH`` back-to-back dirty evictions from empty, and
+sustains
 
 .. math::
 
@@ -899,9 +930,26 @@ every 48 cycles, which needs about 200 / 48 = 4.2 entries. The round trip at
 which ``DEPTH`` entries still sustain that rate is :math:`48 \cdot DEPTH`
 cycles, 576 cycles (645 ns).
 
-Poisoned entries count against ``DEPTH`` until they are released. With the
-``DEPTH`` - 4 that the buffer keeps at most, four entries remain for
-write-backs, which sustain :math:`4 / T_{rt}` dirty evictions per cycle.
+Poisoned entries count against ``DEPTH`` until they are released, so the
+limit on them is set by the entries that the workload needs. Counted from the
+pick of its eviction read to the registered write response, an entry is held
+for about :math:`T_{hold} = T_{rt} + 6` cycles, 206 cycles. The goal of 333
+packets per 1,000 cycles, with one packet in sixteen evicting a dirty line,
+asks for 333 / 16 = 20.8 dirty evictions per 1,000 cycles, which need
+
+.. math::
+
+   n \ge 0.0208 \cdot T_{hold} = 4.3
+
+entries, so five. The buffer therefore keeps at most ``DEPTH`` - 5 poisoned
+entries, and five entries also cover the four eviction reads that P0 to P3
+can hold at once. At that limit the five entries sustain
+:math:`5 / T_{hold}` dirty evictions per cycle, one every 41 cycles, which
+bounds the workload at 16 x 5 / 206 x 1,000 = 388 packets per 1,000 cycles,
+and they sustain one every 48 cycles up to a round trip of
+5 x 48 - 6 = 234 cycles. These figures at the limit are derived, not measured
+by the testbench. Four entries would bound it at 311 packets per 1,000
+cycles, below the goal.
 
 The miss table is sized the same way. One packet in eight missing gives a miss
 every 24 cycles, so about 200 / 24 = 8.3, or 9, misses are pending on
@@ -1206,7 +1254,7 @@ What the models leave out
   may be issued from any waiting buffer entry, not only in the order of rule
   12, which covers more cases than the RTL allows.
 * With two buffer entries the models keep at most one poisoned entry, where
-  the RTL keeps ``DEPTH`` - 4, and with one error in a run no poisoned victim
+  the RTL keeps ``DEPTH`` - 5, and with one error in a run no poisoned victim
   meets that limit. The drop is checked only by the testbench (+test=tables).
 * A return whose victim is dirty needs four requests, and a return that meets
   a tag error needs three requests and an error, both beyond the run sizes.
@@ -1214,8 +1262,16 @@ What the models leave out
   written-back return are checked only by the testbench (+test=tables,
   +test=random). The message model puts that victim in any free entry.
 * The pipeline model offers a return in the first cycle in which no access in
-  P1 to P3 pins its entry. The RTL chooses the return one cycle ahead and
-  checks it against P1 again, so it goes one cycle later.
+  P1 to P3 pins its entry. The RTL offers the entry one cycle after its
+  response, holds new port accesses to its ID from then on and picks the
+  return once the accesses in flight have left, so it goes up to three cycles
+  later.
+* Neither model has the write-back again of rule 12. In both a WBINV that
+  hits a buffer entry leaves the entry as it is, so a marked entry goes back
+  to the array, and no return is replaced by a write-back while an eviction
+  read waits. The models also free an unmarked entry without holding
+  accesses to its ID. These rules are checked only by the testbench
+  (+test=tables).
 
 Measured figures
 ================
