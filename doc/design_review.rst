@@ -434,10 +434,11 @@ the case in a protocol model with its fix switched off.
      - Changed. The limit is ``DEPTH`` - 5, derived in the specification's
        section Sizing from the entries that the goal needs (4.3 at a hold of
        206 cycles). Five entries bound the workload at 388 packets per 1,000
-       cycles and a flush at about 41,000 cycles. The figures at the limit
-       are derived and not measured.
+       cycles and a flush at about 41,000 cycles.
      - +test=tables (12 poisoned victims leave BUFFER_USED at 7 and
-       POISON_COUNT at 12)
+       POISON_COUNT at 12). The workload with 7 poisoned entries gave 361
+       packets per 1,000 cycles, and with 8 under the former limit 295, in a
+       scratch copy of the bench (record buffer-review).
    * - PC-11
      - Eight poisoned entries were held, and ERRLOG held the first of them.
        A ninth poisoned context X, answered ERROR until then, was evicted

@@ -937,7 +937,7 @@ Poisoned entries, at most 7, count against the 12 until POISON_RELEASE. The
 five entries left sustain one dirty eviction every 41 cycles at a round trip
 of 200 cycles, so the workload's 333 packets per 1,000 cycles with one packet
 in eight missing still hold at that limit (derived in the ctx_cache
-specification, section Sizing). A flush with every line dirty then takes
+specification, section Sizing, where a measurement of 361 is given). A flush with every line dirty then takes
 about 41,000 cycles, against 17,100 with no poisoned entry.
 
 An update picked 4 to about 27 cycles after its lookup, at the full packet

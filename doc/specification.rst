@@ -947,9 +947,11 @@ can hold at once. At that limit the five entries sustain
 :math:`5 / T_{hold}` dirty evictions per cycle, one every 41 cycles, which
 bounds the workload at 16 x 5 / 206 x 1,000 = 388 packets per 1,000 cycles,
 and they sustain one every 48 cycles up to a round trip of
-5 x 48 - 6 = 234 cycles. These figures at the limit are derived, not measured
-by the testbench. Four entries would bound it at 311 packets per 1,000
-cycles, below the goal.
+5 x 48 - 6 = 234 cycles. Four entries would bound it at 311 packets per
+1,000 cycles, below the goal. The workload of the testbench, run in a scratch
+copy with poisoned entries made ahead of its packet phase, gave 361 packets
+per 1,000 cycles with 7 and 295 with 8 under the former limit of
+``DEPTH`` - 4 (record buffer-review). The bench runs do not measure it.
 
 The miss table is sized the same way. One packet in eight missing gives a miss
 every 24 cycles, so about 200 / 24 = 8.3, or 9, misses are pending on
