@@ -421,7 +421,8 @@ the case in a protocol model with its fix switched off.
        again.
      - +test=tables (a WBINV behind an update merged after the write data
        left: two writes of the context, then a lookup that misses and reads
-       the update from host memory)
+       the update from host memory). Both protocol models have the rule, and
+       their runs do not reach it.
    * - PC-10
      - With ``DEPTH`` - 4 poisoned entries, the limit first set in row PC-4,
        four entries

@@ -1040,8 +1040,8 @@ Runs
 ``make model`` runs the message model once and the pipeline model at three
 sizes. Each verifier is generated with three threads and compiled with
 ``-O2 -mcx16``. The flush run updates word 0 only, which keeps the whole of
-``make model`` within five minutes. The figures are from run model-returns, in
-which ``make model`` took 4 min 3 s with generation and compilation. Every
+``make model`` within five minutes. The figures are from run buffer-review, in
+which ``make model`` took 4 min 8 s with generation and compilation. Every
 run reported no error.
 
 .. list-table::
@@ -1055,19 +1055,19 @@ run reported no error.
    * - messages
      - 3 requests, one flush, one error
      - 2,234,256
-     - 58 s
+     - 61 s
    * - pipeline-traffic
      - 3 requests
-     - 760,223
+     - 739,535
      - 27 s
    * - pipeline-flush
      - 3 requests, one flush, updates of word 0
-     - 1,632,012
-     - 70 s
+     - 1,588,898
+     - 71 s
    * - pipeline-errors
      - 2 requests, one flush, one ECC error
-     - 921,216
-     - 39 s
+     - 911,188
+     - 37 s
 
 The requests are spread over both ports in any order and at any time, and host
 memory answers after any delay. An error is an uncorrectable data codeword, a
@@ -1075,8 +1075,8 @@ one-bit or two-bit tag error, or an AXI error response (message model only),
 at any time.
 
 ``make model-faults`` runs each model with one fix switched off and passes
-only if each variant stops with its expected error. In run model-returns it
-took 4 min 33 s. A search stops at its first error, so the count of states
+only if each variant stops with its expected error. In run buffer-review it
+took 4 min 50 s. A search stops at its first error, so the count of states
 before it, and for fault-flush-start which of the two checks of a flush's end
 fails first, varies with the timing of the threads.
 
@@ -1091,16 +1091,16 @@ fails first, varies with the timing of the threads.
    * - fault-line-store
      - pipeline-traffic
      - response data is not the latest update
-     - 3,799
+     - 4,199
    * - fault-flush-start
      - pipeline-flush
      - flush done with a dirty context, or without every update in host
        memory
-     - 224,136
+     - 45,983
    * - fault-reservations
      - pipeline-traffic
      - update data has no waiting-pool entry
-     - 179,658
+     - 139,237
    * - fault-poison
      - pipeline-errors
      - flush never ends (liveness)
@@ -1112,15 +1112,15 @@ fails first, varies with the timing of the threads.
    * - fault-tag-write
      - pipeline-errors
      - array read and tag correction on one edge
-     - 129,115
+     - 78,624
    * - fault-cancel-order
      - pipeline-errors
      - effect order differs from acceptance
-     - 182,069
+     - 20,284
    * - fault-replay-reopen
      - messages
      - replay missed
-     - 239,987
+     - 286,814
 
 Counterexamples
 ---------------
@@ -1198,6 +1198,8 @@ of this specification.
 * A marked entry goes back to the array once no access in P1 to P3 pins it,
   ahead of the fill queue and one at a time, and the walk of a flush starts
   only when no entry is marked or on its way back (rule 12).
+* A WBINV that hits a marked entry, or one whose context is to go back to
+  the array, sends the entry out again as a write-back instead (rule 12).
 * A poisoned victim that finds the limit of poisoned entries reached is
   dropped, and the host copy is then the context's content.
 * A WBINV of a line with an uncorrectable codeword is answered with the error
@@ -1268,11 +1270,13 @@ What the models leave out
   response, holds new port accesses to its ID from then on and picks the
   return once the accesses in flight have left, so it goes up to three cycles
   later.
-* Neither model has the write-back again of rule 12. In both a WBINV that
-  hits a buffer entry leaves the entry as it is, so a marked entry goes back
-  to the array, and no return is replaced by a write-back while an eviction
-  read waits. The models also free an unmarked entry without holding
-  accesses to its ID. These rules are checked only by the testbench
+* Both models send a marked entry that a WBINV hit out again as a
+  write-back, but no run reaches it. It needs an update, a WBINV that moves
+  the context to the buffer, an update after the write data left and a
+  second WBINV, four requests. Neither model writes a marked entry back
+  again while an eviction read waits, which needs a full buffer of marked
+  entries, or holds accesses to an offered entry, and both free an unmarked
+  entry without that hold. These rules are checked only by the testbench
   (+test=tables).
 
 Measured figures

@@ -57,6 +57,7 @@ var
     id: Id;
     line: Line;
     rewrite: boolean;
+    again: boolean;
     poison: boolean;
   end;
 
@@ -190,6 +191,7 @@ begin
       buffer[x].id := id;
       buffer[x].line := l;
       buffer[x].rewrite := false;
+      buffer[x].again := false;
       buffer[x].poison := poisoned;
       placed := true;
     end;
@@ -273,6 +275,10 @@ begin
       if q.op = UPDATE then
         buffer[x].line[q.word] := q.value;
         if buffer[x].state = B_SENT then buffer[x].rewrite := true; end;
+      end;
+      -- a WBINV of a marked entry sends it again rather than back to the array
+      if q.op = WBINV & (buffer[x].rewrite | buffer[x].state = B_RETURN) then
+        buffer[x].again := true;
       end;
       respond(q, HIT, buffer[x].line);
     end;
@@ -459,7 +465,7 @@ end;
 -- and a dirty victim takes the entry that it leaves
 ruleset x: BufferIndex do
   rule "return"
-    buffer[x].state = B_RETURN &
+    buffer[x].state = B_RETURN & !buffer[x].again &
     !(exists n: MissIndex do miss[n].state = M_REPLAY & miss[n].count > 0 end)
   ==>
   var s: Set; id: Id; l: Line;
@@ -474,6 +480,14 @@ ruleset x: BufferIndex do
     array_[s].dirty := true;
     array_[s].poisoned := false;
     array_[s].line := l;
+  end;
+
+  rule "write again"
+    buffer[x].state = B_RETURN & buffer[x].again
+  ==>
+  begin
+    buffer[x].again := false;
+    buffer[x].state := B_IDLE;
   end;
 end;
 

@@ -107,6 +107,7 @@ var
     line: Line;
     written: Line;
     rewrite: boolean;
+    again: boolean;
     poison: boolean;
   end;
 
@@ -499,6 +500,7 @@ begin
       buffer[b].id := id;
       buffer[b].line := l;
       buffer[b].rewrite := false;
+      buffer[b].again := false;
       buffer[b].poison := poisoned;
       placed := true;
     end;
@@ -726,6 +728,10 @@ begin
           if buffer[b].state = B_DONE then buffer[b].state := B_RETURN; end;
           respond(a, HIT, buffer[b].line);
         else
+          -- a WBINV of a marked entry sends it again rather than back to the array
+          if a.request.op = WBINV & (buffer[b].rewrite | buffer[b].state = B_RETURN) then
+            buffer[b].again := true;
+          end;
           respond(a, HIT, buffer[b].line);
         end;
       end;
@@ -829,7 +835,7 @@ begin
   -- queue, one at a time, once no access in P1 to P3 pins its entry
   if !replaying & !returning then
     for b: BufferIndex do
-      if !offered & buffer[b].state = B_RETURN & !bufferPinned(b) then
+      if !offered & buffer[b].state = B_RETURN & !buffer[b].again & !bufferPinned(b) then
         undefine c;
         c.kind := TO_ARRAY;
         c.request.op := UPDATE;
@@ -1155,6 +1161,14 @@ ruleset b: BufferIndex do
   begin
     buffer[b].state := B_SENT;
     buffer[b].written := buffer[b].line;
+  end;
+
+  rule "write again"
+    buffer[b].state = B_RETURN & buffer[b].again & !bufferPinned(b)
+  ==>
+  begin
+    buffer[b].again := false;
+    buffer[b].state := B_IDLE;
   end;
 
   rule "write response"

@@ -9,7 +9,7 @@ mended at its cause and has a case in ``+test=tables`` that fails on the RTL
 before the mend and passes after it. The runs are ``signoff run
 signoff/ctx_cache.toml --only design,bench`` on a scratch copy with the RTL
 of commit aee5616 and the new bench, and on the mended branch. Neither the
-flow, coverage, mutants nor the protocol models were run.
+flow, coverage nor mutants were run.
 
 Faults and mends
 ================
@@ -104,10 +104,29 @@ cycles. The bench runs do not do this.
      - 8
      - 295
 
+Protocol models
+===============
+
+Both models now send a marked entry that a WBINV hit out again as a
+write-back. ``make model`` at three threads found no error, with the same
+state counts as the models of commit aee5616 in every run, since no run
+reaches a WBINV of a marked entry (four requests).
+
+::
+
+   model: messages passed, 2234256 states, 6284595 rules fired in 61s
+   model: pipeline-traffic passed, 739535 states, 1189309 rules fired in 27s
+   model: pipeline-flush passed, 1588898 states, 2698294 rules fired in 71s
+   model: pipeline-errors passed, 911188 states, 1761406 rules fired in 37s
+   real    4m7.719s
+
+``make model-faults`` then took 4 min 50 s, and every variant stopped with
+its expected error (state counts in the specification, section Protocol
+model). The models do not write a marked entry back again while an eviction
+read waits, nor hold accesses to an offered entry.
+
 Not checked
 ===========
 
-The two protocol models were not brought to the new rules, so ``make
-model`` was not run (the ctx_cache specification, section Protocol model,
-lists what they leave out). The RTL change was not synthesized, so neither
-its cell count nor its timing was measured.
+The RTL change was not synthesized, so neither its cell count nor its timing
+was measured.
