@@ -401,10 +401,11 @@ the case in a protocol model with its fix switched off.
        for an entry and none is free, an offered marked entry is written
        back again instead of going back to the array, and port accesses to
        its ID stay held until its response frees it. The waiting eviction
-       read gets an entry within about two write round trips. Writing back
-       again was taken over holding the returns' victims, which would need a
-       clean way that the case does not have, and it holds one context, only
-       while a fill waits.
+       read gets an entry within about two write round trips. The hold of
+       accesses to an offered ID (row PC-12) alone frees no entry here,
+       because the return's dirty victim takes it again. The second
+       write-back holds one context, and only while an eviction read waits
+       with no free entry.
      - +test=tables (sixteen contexts of one set updated every 120 cycles,
        then a miss in another set answered within 660 cycles of its read,
        then a flush that leaves host memory current)
