@@ -163,6 +163,8 @@ package context_model;
       fail($sformatf("status %0d where %0d is due, %s", status, request.expect_status, describe(port, op, id)));
     if (request.expect_latency >= 0 && latency != request.expect_latency)
       fail($sformatf("latency %0d where %0d is due, %s", latency, request.expect_latency, describe(port, op, id)));
+    if (request.expect_cycle >= 0 && cycle != request.expect_cycle)
+      fail($sformatf("answered at cycle %0d where %0d is due, %s", cycle, request.expect_cycle, describe(port, op, id)));
 
     if (status == HIT)
       filled.delete(id);

@@ -1554,6 +1554,47 @@ module ctx_cache_tb;
     end
   endtask
 
+  // Updates from the line store, one per cycle on one port from cycle s, write the array in their P3 from
+  // cycle s+3 on, so a lookup accepted on the other port at a >= s+3 is blocked in a, a+1 and a+2, and
+  // write-only picks are held from a+3. The updates picked in a to a+2 still write in a+3 to a+5, so the
+  // lookup is picked in a+6 and answered at a+11, and the updates behind it are picked one per cycle from
+  // a+7 and answered from a+12. Each trial meets the stream at another distance from its first write.
+  task automatic review_write_stream();
+    id_t lines[$];
+    id_t reader;
+    request_t request;
+    int unsigned start;
+    int unsigned at;
+    int stream;
+    int offsets[3] = '{3, 5, 8};
+    for (int i = 0; i < 4; i++)
+      lines.push_back(make_id(70, 2 + i));
+    reader = make_id(70, 6);
+    lines.push_back(reader);
+    wait_quiet();
+    prepare(lines, 1'b0);
+    foreach (lines[i])
+      lookup(i % 2, lines[i], HIT);
+    wait_idle();
+
+    foreach (offsets[trial]) begin
+      stream = trial % 2;
+      start = cycle + 4;
+      at = start + offsets[trial];
+      for (int k = 0; k < offsets[trial] + 3; k++)
+        planned(stream, UPDATE, lines[k % 4], HIT, start + k, 5);
+      for (int k = 0; k < 4; k++) begin
+        request = make_request(UPDATE, lines[(offsets[trial] + 3 + k) % 4], random_context(), random_mask());
+        request.expect_status = HIT;
+        request.not_before = at + 3 + k;
+        request.expect_cycle = at + 12 + k;
+        send(stream, request);
+      end
+      planned(1 - stream, LOOKUP, reader, HIT, at, 11);
+      wait_idle();
+    end
+  endtask
+
   task automatic run_review();
     cycle_limit = 60000;
     bring_up();
@@ -1574,6 +1615,7 @@ module ctx_cache_tb;
     review_busy_tag_error();
     review_busy_read_error();
     review_join_order();
+    review_write_stream();
     flush_and_check();
   endtask
 
