@@ -12,8 +12,8 @@ findings of a separate review of that change. It covered the RTL of the AXI
 master, the victim buffer's rules against the registered write response, the
 input cones of the write channels, the documents and the testbench, and not the
 change's timing. Rows PC-4 and PC-5 are changes of the plan for faults of
-function in the victim buffer, and row PC-7 is a change of the rules for
-uncorrectable tags. Rows PC-8 to PC-15 are the findings of a separate review
+function in the victim buffer, row PC-6 is one for miss entries that stayed
+open, and row PC-7 is a change of the rules for uncorrectable tags. Rows PC-8 to PC-15 are the findings of a separate review
 of the changes of rows PC-4 to PC-7. Each row gives the failing case, its severity,
 the fix now in the specification or the reason for none, and the test or run
 that covers it. A ``+test=`` name is a run of the top-level testbench. A name

@@ -20,9 +20,12 @@ later change to the RTL must name its reason, a sign-off report, a review row
 or a failing test, and reruns the flow from synthesis. The write queue of the
 AXI master (section AXI write channel) is such a change, for the setup paths
 that runs first-pass, clean-pass and tree-balance reported and review row
-PC-1. It is in the layout of release 1.1, which gave SIGNOFF PASS in both
-modes at SS, TT and FF in run third-pass (record release-1.1). That layout
-was not built by one ``make signoff`` from a clean checkout.
+PC-1. It is in the layout of release 1.1 (run third-pass), which was not
+built by one ``make signoff`` from a clean checkout. The function repairs of
+review rows PC-4 to PC-15 and of section Resets are such changes too, for
+failing testbench cases (record function-repairs). Those of rows PC-4 to
+PC-7 have been taken through placement (run repair-place), and none through
+the clock tree, routing and sign-off.
 
 Function
 ========

@@ -312,7 +312,9 @@ def open_items(run, kind):
         if not line.strip():
             continue
         key, text = re.split(r"\s+", line.strip(), maxsplit=1)
-        item = " ".join(part.rstrip("/*") for part in key.split(":")[1:])
+        # a key without a colon is one of the project's own checks
+        parts = key.split(":")
+        item = " ".join(part.rstrip("/*") for part in parts[1:]) if len(parts) > 1 else key
         if kind == "rst":
             rows.append([item, text])
             continue
