@@ -1941,6 +1941,17 @@ module ctx_cache_tb;
     wait_idle();
   endtask
 
+  // A dirty context goes to the victim buffer with its write response held, and an update merges into
+  // its entry after the write data has left, so that the entry is marked.
+  task automatic mark_in_buffer(id_t target, output int unsigned writes);
+    writes = writes_of(target);
+    hold_write_response = 1;
+    wbinv(0, target, HIT);
+    while (writes_of(target) == writes || last_w_cycle < last_aw_cycle)
+      @(negedge clk);
+    update_random(0, target, HIT);
+  endtask
+
   // A context on its way back to the array meets a tag error in its set. A one-bit error cancels the return,
   // which goes again once the tag is corrected. A two-bit error leaves the set out of service, so the context
   // is written back to host memory instead.
@@ -1957,12 +1968,7 @@ module ctx_cache_tb;
     wait_quiet();
     clear_counters();
     apb.write(TAGERR_LOG, 32'd0);
-    writes = writes_of(target);
-    hold_write_response = 1;
-    wbinv(0, target, HIT);
-    while (writes_of(target) == writes || last_w_cycle < last_aw_cycle)
-      @(negedge clk);
-    update_random(0, target, HIT);
+    mark_in_buffer(target, writes);
     wait_idle();
     inject(1'b1, double, 0, 5);
     update_random(1, other, HIT);
@@ -2042,12 +2048,7 @@ module ctx_cache_tb;
     set_latency(30, 30, 30, 30);
     prepare_one(target, 1'b1);
     wait_quiet();
-    writes = writes_of(target);
-    hold_write_response = 1;
-    wbinv(0, target, HIT);
-    while (writes_of(target) == writes || last_w_cycle < last_aw_cycle)
-      @(negedge clk);
-    update_random(0, target, HIT);
+    mark_in_buffer(target, writes);
     wait_idle();
     expect_buffer_used(1);
 
@@ -2077,12 +2078,7 @@ module ctx_cache_tb;
     set_latency(30, 30, 30, 30);
     prepare_one(target, 1'b1);
     wait_quiet();
-    writes = writes_of(target);
-    hold_write_response = 1;
-    wbinv(0, target, HIT);
-    while (writes_of(target) == writes || last_w_cycle < last_aw_cycle)
-      @(negedge clk);
-    update_random(0, target, HIT);
+    mark_in_buffer(target, writes);
     wbinv(0, target, HIT);
     wait_idle();
     wait_cycles(20);
