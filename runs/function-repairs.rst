@@ -86,6 +86,44 @@ Faults and mends
      - ``tests/unit/reset_assertion.py`` (``make unit``): ``FAIL presetn: 50
        flip-flops`` and 1,254 flip-flops under ``rst_n``
 
+Review of the repairs
+=====================
+
+A separate review of the changed plan found eight more faults (rows PC-8 to
+PC-15 of the ctx_cache design review). The six of the victim buffer and its
+returns are in record buffer-review. The two of the tag-error handling were
+mended at their cause, with a case in +test=ecc each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - fault
+     - cause and mend
+     - case and result before the mend
+   * - A flush left a correctable dirty line beside an uncorrectable tag
+     - The step judged its own way by the raw tag word, whose one-bit error
+       only a cancel corrects, and a set with an uncorrectable word takes no
+       cancel. The step now takes its way's corrected word (row PC-14).
+     - ``ecc_flush_tag_beside``: ``BENCH FAIL flush wrote back 00038c of
+       way 2 0 times beside a bad tag in way 1``
+   * - An update from the line store was answered HIT beside an
+       uncorrectable tag that no write made
+     - Only an injected write dropped the set's line-store entries. An
+       access that meets an uncorrectable word now drops them and holds its
+       set as a cancel does (row PC-15). A word that goes bad in the macro
+       without a write cannot be made by the testbench, so the drop has no
+       case. The hold has one.
+     - ``ecc_tag_double_read_between``: ``BENCH FAIL status 0 where 2 is due,
+       port 0 op 1 id 000384``
+
+The mutant check of the sign-off command left one survivor in control logic
+on the repaired RTL (``read_starve[1]`` inverted in the starvation count of
+the arbiter). The case ``review_write_stream`` of +test=review now checks the
+cycle at which a read blocked by write-only updates is let through, and fails
+with the mutant: ``BENCH FAIL latency 9 where 11 is due, port 1 op 0 id
+004606``.
+
 Integration
 ===========
 
@@ -97,14 +135,28 @@ resets_both of the testbench failed::
 The fourth P0 compare had been given the fill queue's head ID in place of the
 tag-clear candidate, and a context going back to the array, which takes the
 fill slot, carries its own ID. The compare now takes the slot's ID, and all
-twelve runs pass (commit 620e0ec):
+twelve runs pass (commit 620e0ec).
+
+With the mends of review rows PC-8 to PC-13, the same run failed in the
+sign-off command's coverage build alone, while the plain build passed::
+
+   BENCH FAIL data mismatch, port 0 op 0 id 000179 status 1 (cycle 4742)
+
+Both builds gave the same port traffic up to that cycle. The replay of the
+lookup read the fill's line from the array, and its P3 took the fill's victim
+line from the first line history register, which is clocked through a clock
+gate. In that build the register took its input after the registers of P3 had
+moved on. The testbench model of the clock gate wrote its latch in a plain
+``always`` block. Written as ``always_latch``, the same latch is ordered as a
+latch, and the coverage build passes the run as the plain one does. The RTL
+was not changed for this. The figures at the end of the repairs:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.1
-     - commit 620e0ec
+     - with every repair
    * - hit latency (cycles)
      - 5
      - 5

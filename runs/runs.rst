@@ -787,7 +787,8 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
    * - repair-place
      - the function repairs of record function-repairs (commit 620e0ec)
      - 12
-     - placement; the clock tree was stopped
+     - placement; the clock tree was stopped in its setup repair (-224.7 ps
+       before it)
      - 82,545 at synthesis
      - 23,582 (synthesis)
      - +0.0064

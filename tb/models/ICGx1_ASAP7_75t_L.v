@@ -13,7 +13,7 @@ module ICGx1_ASAP7_75t_L (
   reg enable_latch;
 
   // transparent while the clock is low
-  always @(CLK or ENA or SE) begin
+  always_latch begin
     if (!CLK) begin
       enable_latch = ENA | SE;
     end
