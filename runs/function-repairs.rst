@@ -122,7 +122,11 @@ on the repaired RTL (``read_starve[1]`` inverted in the starvation count of
 the arbiter). The case ``review_write_stream`` of +test=review now checks the
 cycle at which a read blocked by write-only updates is let through, and fails
 with the mutant: ``BENCH FAIL latency 9 where 11 is due, port 1 op 0 id
-004606``.
+004606``. On the RTL with every repair (commit 75d8b8b) the check catches 30
+of 30 mutants and 19 of 20 in control logic. The survivor
+(``rtl/victim_buffer.sv:347``: ``'return_done & return_installed' stuck at 1
+as the condition of 'valid[i] <= 1'b0;'``) frees a returning entry whose
+context was not installed, and no case of the testbench covers it yet.
 
 Integration
 ===========
