@@ -192,11 +192,22 @@ commit 36ea3b0 passed in 1,755 s. In ci-5 the RTL checks took 406 s. Later
 commits change only the tree and global-route stages and the documents,
 which CI does not run.
 
+Run ci-6
+========
+
+After the function repairs (record function-repairs), ``.ci/run`` ran on a
+clean clone of commit 75d8b8b with an empty HOME, ten flow threads and five
+source-check cores, with no other run on the machine. It passed in 1,677 s.
+The source group took 554 s (RTL checks 487 s). The flow group took 1,550 s
+for synthesis, floorplan, global placement with scan stitching and the flow's
+fault cases, and 126 s for the floorplan check, its fault and the early run.
+Synthesis gave 83,189 cells. The commits after it change run records only.
+
 What was not measured
 =====================
 
-- No run used all fifteen cores, and global placement was not timed at ten
-  threads.
+- Global placement was not timed apart from synthesis, the floorplan and the
+  flow's fault cases.
 - Cells against the keep-outs after legalization are no longer judged in CI.
   ``make check-floorplan CHECK_PLACED_DB=build/ctx_cache/3_place.odb`` judges
   them on the placed stage, which none of these runs built.
