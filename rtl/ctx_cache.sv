@@ -292,6 +292,7 @@ module ctx_cache #(
   logic [15:0]  miss_match;
   logic [15:0]  miss_pinned;
   logic         enqueue_valid;
+  logic         enqueue_offer;
   logic         enqueue_ready;
   logic         enqueue_waiting;
   logic [23:0]  enqueue_id;
@@ -365,6 +366,7 @@ module ctx_cache #(
     .fetch_id           (fetch_id),
     .fetch_load         (fetch_load),
     .enqueue_valid      (enqueue_valid),
+    .enqueue_offer      (enqueue_offer),
     .enqueue_ready      (enqueue_ready),
     .enqueue_waiting    (enqueue_waiting),
     .enqueue_id         (enqueue_id),
@@ -824,6 +826,7 @@ module ctx_cache #(
     .buffer_alloc_data    (buffer_alloc_data),
     .buffer_alloc_poison  (buffer_alloc_poison),
     .enqueue_valid        (enqueue_valid),
+    .enqueue_offer        (enqueue_offer),
     .enqueue_ready        (enqueue_ready),
     .enqueue_waiting      (enqueue_waiting),
     .enqueue_id           (enqueue_id),

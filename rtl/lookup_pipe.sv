@@ -87,6 +87,7 @@ module lookup_pipe #(
   output logic [223:0]     buffer_alloc_data,
   output logic             buffer_alloc_poison,
   output logic             enqueue_valid,
+  output logic             enqueue_offer,
   output logic             enqueue_ready,
   output logic             enqueue_waiting,
   output logic [23:0]      enqueue_id,
@@ -1148,6 +1149,7 @@ module lookup_pipe #(
 
   // miss table
   assign enqueue_valid = p3_effective & p3_enqueue & (~p3_join_pending | enqueue_match);
+  assign enqueue_offer = p3_effective & p3_enqueue;
   assign enqueue_ready = p3_enqueue_ready;
   assign enqueue_waiting = |p3_miss_match;
   assign enqueue_id = p3_id;

@@ -25,6 +25,7 @@ module miss_table (
   output logic [23:0]  fetch_id,
   input  logic         fetch_load,
   input  logic         enqueue_valid,
+  input  logic         enqueue_offer,
   input  logic         enqueue_ready,
   input  logic         enqueue_waiting,
   input  logic [23:0]  enqueue_id,
@@ -280,6 +281,9 @@ module miss_table (
   end
 
   // update data of waiting requests, one clock gate per word so that each gated tree stays shallow
+  // A free slot takes the data of every access in P3 that may join a list (enqueue_offer), before the
+  // second ID compare decides whether it joins, so that the compare is not on the path to the clock
+  // gates; the data of a free slot is never read.
   for (genvar i = 0; i < POOL_DATA; i++) begin : data_slots
     logic [223:0] data;
 
@@ -288,7 +292,7 @@ module miss_table (
 
       clock_gate gate (
         .clk         (clk),
-        .enable      (enqueue_valid & (slot == SLOT_BITS'(i))),
+        .enable      (enqueue_offer & ~pool_valid[i] & (slot == SLOT_BITS'(i))),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );

@@ -112,13 +112,28 @@ module victim_buffer #(
   end
 
   // poisoned entries in use
+  // They are counted on each entry's next state and the limit is held in a register, so that the
+  // count is not on the path to the entries' write enables. An entry is poisoned and valid after the
+  // edge if it takes a poisoned victim, or if it is so now and is not released.
+  logic [DEPTH-1:0] poisoned_next;
+  logic             poison_full_next;
+
   always_comb begin
     logic [4:0] poisoned;
     poisoned = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      poisoned = poisoned + 5'(valid[i] & poison[i]);
+      poisoned_next[i] = alloc_target[i] ? alloc_poison : (valid[i] & poison[i] & ~(release_pending[i] & ~pinned[i]));
+      poisoned = poisoned + 5'(poisoned_next[i]);
     end
-    poison_full = poisoned >= 5'(POISON_LIMIT);
+    poison_full_next = poisoned >= 5'(POISON_LIMIT);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      poison_full <= 1'b0;
+    end else begin
+      poison_full <= poison_full_next;
+    end
   end
 
   // The lowest free entry takes the next victim. The victim of a return takes the returning entry,
