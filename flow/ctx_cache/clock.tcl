@@ -142,6 +142,8 @@ lassign [relocate_branch_drivers 100 80 BUFx12_ASAP7_75t_L] moved relays
 puts "clock: $moved tree buffers moved to their loads, $relays relay buffers added"
 detailed_placement
 estimate_parasitics -placement
+# the builder's delay buffers left some gated branches 40 to 80 ps late at SS (run repair-place)
+puts "clock: [remove_late_delay_buffers clk 10] delay buffers taken out ahead of late registers"
 puts "clock: [balance_free_registers clk -10 27] delay buffers taken out of the free registers' chain"
 estimate_parasitics -placement
 

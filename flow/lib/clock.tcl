@@ -467,6 +467,98 @@ proc balance_free_registers {clock target step} {
     return $removed
 }
 
+# register clock pins below a clock net, through buffers and clock gates
+proc clock_sinks_below {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        if {$current eq "NULL"} {
+            continue
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[is_buffer $inst]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend nets [[$inst findITerm GCLK] getNet]
+                }
+            } elseif {![$inst isBlock]} {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $sinks
+}
+
+# a delay buffer that the tree builder put ahead of registers which arrive later than the clock's
+# mean by more than its own delay is taken out, latest first, until none is left
+proc remove_late_delay_buffers {clock tolerance} {
+    set block [ord::get_db_block]
+    set removed 0
+    while 1 {
+        set all {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set arrival [get_property $pin arrival_max_rise]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$arrival ne "" && $iterm ne "NULL" && ![[$iterm getInst] isBlock]} {
+                lappend all $arrival
+            }
+        }
+        set target [mean $all]
+        set candidates {}
+        foreach inst [$block getInsts] {
+            if {![string match delaybuf_* [$inst getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            set arrivals {}
+            foreach sink [clock_sinks_below $output] {
+                set pin [get_pins -quiet $sink]
+                if {[llength $pin]} {
+                    set arrival [get_property $pin arrival_max_rise]
+                    if {$arrival ne ""} {
+                        lappend arrivals $arrival
+                    }
+                }
+            }
+            if {![llength $arrivals]} {
+                continue
+            }
+            set delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
+                - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+            set excess [expr {[mean $arrivals] - $target}]
+            if {$excess - $delay > -$tolerance} {
+                lappend candidates [list $inst $excess $delay [llength $arrivals]]
+            }
+        }
+        if {![llength $candidates]} {
+            break
+        }
+        # the latest one goes, since removing it changes the arrivals below the others
+        lassign [lindex [lsort -real -decreasing -index 1 $candidates] 0] inst excess delay count
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        puts [format "clock: %s taken out, %d registers %.1f ps late, %.1f ps of delay" [$inst getName] $count $excess $delay]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        estimate_parasitics -placement
+    }
+    return $removed
+}
+
 # registers further than the limit from the buffer or gate that clocks them get a buffer of their own
 # at their middle, so that no clock net runs far to a few registers
 proc split_long_clock_nets {limit cell} {
