@@ -79,6 +79,8 @@ if {([llength $resizes] || [llength $connects] || [llength $removes]) && ![lleng
 if {[llength $inserts]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers 0.25
+    # half of M2 is kept for pin access, where most of the detailed route's markers were (run repair-place)
+    set_global_routing_layer_adjustment M2 0.5
     remove_fillers
     # Buffers taken out of rows, before the incremental global route watches: taken out while it
     # watched, the router stopped with GRT-0703 (no segment of the routing at the pin's place), with

@@ -12,6 +12,8 @@ read_constraints $func_sdc
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
+# half of M2 is kept for pin access, where most of the detailed route's markers were (run repair-place)
+set_global_routing_layer_adjustment M2 0.5
 
 # global route, which stops on overflow
 pin_access
