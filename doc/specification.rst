@@ -729,7 +729,10 @@ The wide registers (miss-table data slots, victim-buffer entries and the two
 entries of the AXI write queue) have one gate for each 32-bit word, 239 gates
 in all. A gate that drives a few hundred flip-flops needs several buffer
 levels below it, so it is clocked that much earlier than the registers that launch its enable, and the
-gating check loses the difference (run clock-tree-1).
+gating check loses the difference (run clock-tree-1). The enables are therefore kept short. A free
+miss-table data slot takes the data of every access in P3 that may join a waiting list, before the
+second ID compare decides whether it joins, and the victim buffer's poison limit is held in a
+register, set from the next state of each entry.
 
 The clk tree is built from the clock pin at the centre of the north edge. The
 macros' clock pins are joined to the register tree after it is built, so that
