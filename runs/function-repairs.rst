@@ -126,7 +126,14 @@ with the mutant: ``BENCH FAIL latency 9 where 11 is due, port 1 op 0 id
 of 30 mutants and 19 of 20 in control logic. The survivor
 (``rtl/victim_buffer.sv:347``: ``'return_done & return_installed' stuck at 1
 as the condition of 'valid[i] <= 1'b0;'``) frees a returning entry whose
-context was not installed, and no case of the testbench covers it yet.
+context was not installed. The case ``tables_return_bad_set`` of +test=tables
+now returns a marked context from every buffer entry into a set with an
+uncorrectable tag and checks, while the second write responses are withheld,
+that every entry is still in use and answers HIT. With the mutant applied by
+hand to entry 11 alone, or to entry 5 alone, every other case passes and this
+one fails with ``BENCH FAIL STATUS shows 11 buffer entries in use, 12
+expected``. Applied to every entry, the mutant already fails the one-bit case
+of ``tables_return_tag_error``.
 
 Integration
 ===========

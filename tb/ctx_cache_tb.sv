@@ -2005,6 +2005,95 @@ module ctx_cache_tb;
     end
   endtask
 
+  // Every buffer entry holds a marked context of one set when that set gets an uncorrectable tag. None of
+  // the returns is installed, so each context stays in its entry and answers accesses until its second
+  // write-back, with the merged data, is done.
+  task automatic tables_return_bad_set(int unsigned set);
+    id_t targets[$];
+    id_t group[$];
+    id_t other;
+    int unsigned writes[$];
+    int unsigned written;
+    int unsigned responses;
+    int unsigned mark;
+    int unsigned start;
+    other = make_id(74, set);
+    set_latency(30, 30, 30, 30);
+    prepare_one(other, 1'b1);
+    wait_quiet();
+    apb.write(TAGERR_LOG, 32'd0);
+
+    // three ways of the set at a time, each context marked in its entry
+    for (int k = 0; k < measured_depth; k++)
+      targets.push_back(make_id(75 + k, set));
+    for (int k = 0; k < measured_depth; k += 3) begin
+      group.delete();
+      for (int j = k; j < k + 3 && j < measured_depth; j++)
+        group.push_back(targets[j]);
+      prepare(group, 1'b1);
+      foreach (group[j]) begin
+        mark_in_buffer(group[j], written);
+        writes.push_back(written);
+      end
+      wait_idle();
+    end
+    expect_buffer_used(measured_depth);
+    inject(1'b1, 1'b1, 0, 5);
+    update_random(1, other, HIT);
+    wait_idle();
+    wait_cycles(10);
+    expect_register(ERRINJ, 32'd0, 32'd1);
+
+    // first responses in, second ones held
+    responses = 0;
+    mark = last_b_cycle;
+    start = cycle;
+    hold_write_response = 0;
+    while (responses < measured_depth) begin
+      @(negedge clk);
+      if (last_b_cycle != mark)
+        responses++;
+      mark = last_b_cycle;
+      if (cycle - start > 200)
+        fail($sformatf("%0d of %0d write responses taken", responses, measured_depth));
+    end
+    hold_write_response = 1;
+    foreach (targets[k])
+      while (writes_of(targets[k]) != writes[k] + 2 || last_w_cycle < last_aw_cycle) begin
+        @(negedge clk);
+        if (cycle - start > 1000)
+          fail($sformatf("%06h written %0d times, not sent to host memory again", targets[k],
+                         writes_of(targets[k]) - writes[k]));
+      end
+    expect_buffer_used(measured_depth);
+    foreach (targets[k])
+      lookup(k % 2, targets[k], HIT);
+    wait_idle();
+
+    error_sets[8'(set)] = 2;
+    hold_write_response = 0;
+    wait_quiet();
+    expect_buffer_used(0);
+    foreach (targets[k]) begin
+      if (writes_of(targets[k]) != writes[k] + 2)
+        fail($sformatf("%06h written %0d times", targets[k], writes_of(targets[k]) - writes[k]));
+      if (host_value(targets[k]) != context_value[targets[k]])
+        fail($sformatf("host memory lacks the merged update of %06h", targets[k]));
+    end
+    expect_register(TAGERR_LOG, {1'b1, 21'd0, 2'd0, 8'(set)});
+    lookup(0, targets[0], ERROR);
+    wait_idle();
+    apb.write(TAG_CLEAR, {22'd0, 2'd0, 8'(set)});
+    wait_cycles(20);
+    error_sets.delete(8'(set));
+    context_value.delete(other);
+    apb.write(TAGERR_LOG, 32'd0);
+    foreach (targets[k])
+      lookup(k % 2, targets[k], MISS);
+    lookup(1, other, MISS);
+    wait_idle();
+  endtask
+
   // Sixteen contexts of one set, each updated every 120 cycles, keep its four ways dirty and every buffer
   // entry merged into before its write response. A miss elsewhere still gets its entry within two write
   // round trips of its read data.
@@ -2108,6 +2197,7 @@ module ctx_cache_tb;
     tables_wbinv_marked();
     tables_return_tag_error(1'b0, 140);
     tables_return_tag_error(1'b1, 141);
+    tables_return_bad_set(142);
   endtask
 
   // flush
