@@ -2044,10 +2044,12 @@ module ctx_cache_tb;
     wait_cycles(10);
     expect_register(ERRINJ, 32'd0, 32'd1);
 
-    // first responses in, second ones held
+    // first responses in, second ones held; the write addresses wait a while, so that the entries
+    // whose return failed stay queued and must not be offered again
     responses = 0;
     mark = last_b_cycle;
     start = cycle;
+    hold_write_address = 1;
     hold_write_response = 0;
     while (responses < measured_depth) begin
       @(negedge clk);
@@ -2058,6 +2060,8 @@ module ctx_cache_tb;
         fail($sformatf("%0d of %0d write responses taken", responses, measured_depth));
     end
     hold_write_response = 1;
+    wait_cycles(200);
+    hold_write_address = 0;
     foreach (targets[k])
       while (writes_of(targets[k]) != writes[k] + 2 || last_w_cycle < last_aw_cycle) begin
         @(negedge clk);

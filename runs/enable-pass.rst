@@ -1,0 +1,111 @@
+===========
+enable-pass
+===========
+
+The flow of commit 5995cec from synthesis on, in a clean clone with an empty
+build folder, at eight threads up to global route. Its RTL is that of commit
+75d8b8b (every function repair) with the two enable changes of commit
+6810888. The clock stage takes out the tree builder's late delay buffers
+(commit a7c88ae), and global route keeps half of M2 (commit 5995cec).
+
+Clock-gate enables
+==================
+
+The clock tree stage of commit 620e0ec (run repair-place) started its setup
+repair at -224.7 ps on 3,878 endpoints. Read on that stage's tree database at
+SS with placement parasitics, before repair, the worst paths were gating checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - slack
+     - path
+   * - ``misses.data_slots[14].words[4].gate.gate/ENA``
+     - -240.1 ps
+     - ``pipe.p3_control[42]_reg`` (clocked at 503 ps) through the second ID
+       compare in P3 (XOR and three OR levels, 300 ps) to ``enqueue_valid``
+       and the slot decode, into a gate clocked at 263 ps
+   * - ``victims.entries[1].words[6].gate.gate/ENA``
+     - -199.6 ps
+     - ``victims.valid[1]_reg`` through the count of poisoned entries (an
+       adder of eight levels, 460 ps) to ``alloc_take`` and the word enables
+
+Both enables now start from registers or shallow logic. A free data slot of
+the miss table takes the data of every P3 access that may join a list
+(``enqueue_offer``), before the second compare decides whether it joins. The
+slot is free, so its data is not read unless the access joins. The arbiter
+reserves a pool slot for every access in flight that may join a list, so the
+slot that an access takes is free whenever it joins, and the enable is the
+same as before in that case. The victim buffer's poison limit is a register
+set from each entry's next state, which is a poisoned victim taken in or a
+poisoned entry that is not released. The bench (5 cycles / 1,000 / 363), make
+unit, coverage and the mutant check (30 of 30, 19 of 20 in control logic,
+the same survivor) pass on commit 6810888.
+
+Late gated branches
+===================
+
+The same database gave the register clock arrivals by clock gate. The
+builder had put 28 delay buffers into the tree. Behind some of them, whole
+gated branches arrived 40 to 81 ps after the clock's mean of 430.5 ps
+(``victims.entries[*].words[4]`` and ``[5]``, ``pipe.p1_gate`` to
+``pipe.p3_gate``, ``lines.entries[*]``). The registers of ``pipe.p3_gate``
+launch most of the P3 paths at 500 ps. A first trial moved each late gate's
+clock pin up the tree, which loaded the upper nets and made the arrivals
+worse (p95 492.1 to 515.8 ps). The clock stage now takes out, latest first,
+each delay buffer whose registers arrive later than the mean by more than its
+own delay. On the repair-place tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS, placement parasitics, before repair)
+     - tree of run repair-place
+     - ten delay buffers taken out
+   * - register arrivals, mean / p95 / max
+     - 430.5 / 492.1 / 512.0 ps
+     - 419.6 / 471.8 / 496.3 ps
+   * - worst setup slack, TNS
+     - -367.0 ps, -170.8 ns
+     - -336.3 ps, -125.7 ns
+   * - worst hold slack
+     - -121.4 ps
+     - -79.4 ps
+
+The stage's ``-balance_levels`` option of the tree builder was also tried on
+the repair-place placement and gave the same arrivals to 0.1 ps.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run repair-place (commit 620e0ec), or commit b8f5d6d where noted
+     - run enable-pass
+   * - cells at synthesis
+     - 82,545
+     - 83,363
+   * - floorplan, share of the core before taps
+     - 51.7%
+     - 51.9%
+   * - setup after placement (SS, ideal clocks)
+     - +6.4 ps
+     - +16.3 ps
+   * - clock stage, setup before repair
+     - -224.7 ps, 3,878 endpoints
+     - -171.4 ps, 1,164 endpoints (worst ``pipe.p1_gate.gate_4/ENA``)
+   * - clock stage, register arrivals mean / p95 / max
+     - 405.7 / 453.0 / 488.3 ps
+     - 428.2 / 454.2 / 516.3 ps
+   * - clock stage, end: setup / hold
+     - b8f5d6d: -52.3 / +9.8 ps
+     - +19.5 / +9.4 ps
+   * - hold buffers at the clock stage
+     - b8f5d6d: 8,104
+     - 8,995
+   * - worst clock pin slew (SS), design area
+     - b8f5d6d: 65.7 ps, 27,441 um2
+     - 59.6 ps, 27,227 um2 (56%)
