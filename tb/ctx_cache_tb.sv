@@ -2012,6 +2012,7 @@ module ctx_cache_tb;
     id_t targets[$];
     id_t group[$];
     id_t other;
+    id_t poisoned;
     int unsigned writes[$];
     int unsigned written;
     int unsigned responses;
@@ -2023,10 +2024,25 @@ module ctx_cache_tb;
     wait_quiet();
     apb.write(TAGERR_LOG, 32'd0);
 
+    // a poisoned context holds entry 0 while the others fill, so that the last context marked
+    // takes entry 0 and its write response comes in last
+    poisoned = make_id(87, set + 1);
+    prepare_one(poisoned, 1'b1);
+    write_with_error(poisoned, 1'b0, 1'b1, 1, 12);
+    error_ids[poisoned] = 2;
+    wbinv(1, poisoned, ERROR);
+    wait_idle();
+
     // three ways of the set at a time, each context marked in its entry
     for (int k = 0; k < measured_depth; k++)
       targets.push_back(make_id(75 + k, set));
     for (int k = 0; k < measured_depth; k += 3) begin
+      if (k + 3 >= measured_depth) begin
+        apb.write(POISON_RELEASE, 32'd1);
+        wait_cycles(20);
+        error_ids.delete(poisoned);
+        context_value.delete(poisoned);
+      end
       group.delete();
       for (int j = k; j < k + 3 && j < measured_depth; j++)
         group.push_back(targets[j]);
