@@ -203,6 +203,20 @@ for synthesis, floorplan, global placement with scan stitching and the flow's
 fault cases, and 126 s for the floorplan check, its fault and the early run.
 Synthesis gave 83,189 cells. The commits after it change run records only.
 
+Run ci-7
+========
+
+After the enable changes, the tree step and the global-route setting of run
+enable-pass, ``.ci/run`` ran in the same way on a clean clone of commit
+c103f54, at the lowest priority (``nice -n 19``) beside that run's placement
+and clock tree stages at eight threads. It passed in 1,974 s. The source group
+passed its RTL checks in 433 s. Global placement with scan stitching and the
+flow's fault cases took 1,790 s, and the floorplan check, its fault and the
+early run 184 s. Synthesis gave 83,363 cells. The commits after it change the
+testbench's case ``tables_return_bad_set`` and the documents. The RTL checks
+(bench, coverage and mutants) ran on them apart from CI (record
+function-repairs).
+
 What was not measured
 =====================
 

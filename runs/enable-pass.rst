@@ -109,3 +109,52 @@ Stages
    * - worst clock pin slew (SS), design area
      - b8f5d6d: 65.7 ps, 27,441 um2
      - 59.6 ps, 27,227 um2 (56%)
+   * - global route, M2 in use
+     - b8f5d6d: 400,458 of 992,619 (40.3%)
+     - 295,712 of 658,578 (44.9%); no overflow on any layer
+   * - global route, setup before / after repair
+     - b8f5d6d: -278.3 / -123.2 ps
+     - -178.1 / +0.2 ps (worst before repair at ``data.ways[0].low.macro/wd_in[71]``)
+   * - global route, hold after repair
+     - b8f5d6d: +2.8 ps
+     - -17.8 ps, TNS -21.8 ps (six hold buffers added)
+   * - cells and SLVT share after global route
+     - 
+     - 97,659, 1.36%
+
+Global route with half of M2 kept
+=================================
+
+The detailed route of commit b8f5d6d in run repair-place ended its first pass
+after 53 minutes at eight threads with 41,903 markers, over half of them on
+M2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - marker
+     - M2
+     - M3
+     - M4
+   * - eolKeepOut
+     - 10,986
+     - 1,569
+     - 1,404
+   * - recheck
+     - 6,022
+     - 4,014
+     - 1,177
+   * - short
+     - 4,157
+     - 960
+     - 931
+   * - metal spacing
+     - 999
+     - 2,519
+     - 1,234
+
+Its global route had used 40.3% of M2 at the flat adjustment of 0.25. The
+global route stage and the ECO stage's incremental route now take 0.5 on M2,
+which leaves more of its tracks for pin access. The global route of run
+enable-pass moved about a quarter of the M2 demand to M4 and M6 and had no
+overflow.

@@ -125,15 +125,40 @@ with the mutant: ``BENCH FAIL latency 9 where 11 is due, port 1 op 0 id
 004606``. On the RTL with every repair (commit 75d8b8b) the check catches 30
 of 30 mutants and 19 of 20 in control logic. The survivor
 (``rtl/victim_buffer.sv:347``: ``'return_done & return_installed' stuck at 1
-as the condition of 'valid[i] <= 1'b0;'``) frees a returning entry whose
-context was not installed. The case ``tables_return_bad_set`` of +test=tables
-now returns a marked context from every buffer entry into a set with an
-uncorrectable tag and checks, while the second write responses are withheld,
-that every entry is still in use and answers HIT. With the mutant applied by
-hand to entry 11 alone, or to entry 5 alone, every other case passes and this
-one fails with ``BENCH FAIL STATUS shows 11 buffer entries in use, 12
-expected``. Applied to every entry, the mutant already fails the one-bit case
-of ``tables_return_tag_error``.
+as the condition of 'valid[i] <= 1'b0;'``) is a single bit in the netlist
+that the check reads: the enable of entry 0's change to QUEUED after a return
+that was not installed. With it, entry 0 stays TO_ARRAY while it waits in the
+write-back queue, and it is offered and returned again.
+
+The case ``tables_return_bad_set`` of +test=tables returns a marked context
+from every buffer entry into a set with an uncorrectable tag. A poisoned
+context holds entry 0 until POISON_RELEASE while the first nine contexts are
+marked, so entry 0 takes the tenth. The write addresses are then held for 200
+cycles after the first write responses, and the case checks that every
+context is written back exactly twice, that every entry stays in use and
+answers HIT, and that host memory ends with the merged data. It was run on
+hand-made copies of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - result
+   * - returning entries freed without install (every entry), first form of
+       the case
+     - the one-bit case of ``tables_return_tag_error`` fails: ``BENCH FAIL
+       status 1 where 0 is due, port 1 op 0 id 00468c``
+   * - the same, entry 11 alone or entry 5 alone, first form of the case
+     - ``BENCH FAIL STATUS shows 11 buffer entries in use, 12 expected``
+   * - no change to QUEUED after a failed return, entry 0 alone (the
+       survivor)
+     - ``BENCH FAIL AWID 0 reused while outstanding (cycle 28950)``
+   * - none
+     - every run passes (5 / 1,000 / 363)
+
+An earlier form of the case, without the poisoned entry and the held
+addresses, left the survivor standing in the mutant check (commits ab12f29 and
+12a661c). The mutant check has not yet run on the case's last form.
 
 Integration
 ===========
