@@ -23,9 +23,10 @@ that runs first-pass, clean-pass and tree-balance reported and review row
 PC-1. It is in the layout of release 1.1 (run third-pass), which was not
 built by one ``make signoff`` from a clean checkout. The function repairs of
 review rows PC-4 to PC-15 and of section Resets are such changes too, for
-failing testbench cases (record function-repairs). Those of rows PC-4 to
-PC-7 have been taken through placement (run repair-place), and none through
-the clock tree, routing and sign-off.
+failing testbench cases (record function-repairs). So are the short
+clock-gate enables of section Clocking, for the setup paths of the clock tree
+stage in run repair-place. The RTL with all of them was taken through
+detailed route in run enable-pass, and not through the sign-off command.
 
 Function
 ========

@@ -83,7 +83,9 @@ Stages
    :header-rows: 1
 
    * - figure
-     - run repair-place (commit 620e0ec), or commit b8f5d6d where noted
+     - run repair-place (commit 620e0ec), or commit b8f5d6d where noted (the
+       stage reports of that commit's run to the detailed route, record
+       repair-place)
      - run enable-pass
    * - cells at synthesis
      - 82,545
@@ -158,3 +160,75 @@ global route stage and the ECO stage's incremental route now take 0.5 on M2,
 which leaves more of its tracks for pin access. The global route of run
 enable-pass moved about a quarter of the M2 demand to M4 and M6 and had no
 overflow.
+
+Detailed route
+==============
+
+``make route`` ran on the global route's database at fourteen threads with no
+other run on the machine, and ended with no marker after 2 h 20 min 53 s, at
+a peak of 40.0 GB (excerpts in runs/enable-pass-reports.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers after it
+     - wall time
+   * - first
+     - 30,800 (M2: eolKeepOut 7,479, recheck 5,574, shorts 2,032)
+     - 32 min 19 s
+   * - second
+     - 4,434
+     - 43 min 32 s
+   * - third
+     - 3,220
+     - 36 min 42 s
+   * - fourth
+     - 68
+     - 19 min 8 s
+   * - fifth to seventh
+     - 11, 11, 0
+     - 9 min 5 s
+
+Against the first pass of commit b8f5d6d (41,903 markers after 53 min at
+eight threads, the same CPU time), the first pass left 26% fewer markers and
+the route is 892,384 um long with 1,091,947 vias (961,994 um and 1,208,808
+vias after that first pass). The whole route took as long as the earlier
+full routes at fourteen threads, so keeping half of M2 did not shorten it.
+The routed picture is doc/images/enable-pass-route.png.
+
+Timing of the routed database
+=============================
+
+The routed database was extracted with the ECO stage's extraction session
+and timed with the constraints read first and then the wires of SS, TT and FF,
+in the order of the sign-off run, before any ECO edit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, func
+     - hold, func
+   * - SS
+     - -24.5 ps, 68 endpoints, TNS -589.9 ps
+     - +11.1 ps
+   * - TT
+     - +113.8 ps
+     - +7.3 ps
+   * - FF
+     - +183.2 ps
+     - -9.9 ps, 8 endpoints, TNS -23.2 ps
+
+The worst setup path runs from ``victims.choice_taken[0]_reg`` to
+``axi.write_entries[1].data[76]_reg``, the class of the worst path of run
+third-pass, and the worst hold path from ``lines.entries[2].way[1]_reg`` to
+``pipe.p1_control[26]_reg``. Register clock arrivals at SS are 422.1 ps on
+average (p95 449.7 ps, max 524.9 ps). Shift mode was not timed.
+
+Not run
+=======
+
+No ECO pass, final stage or sign-off run was made on this layout within the
+run, so there is no GDS, and drc, lvs, IR drop, clock pin slew and the
+electrical checks were not judged.

@@ -158,7 +158,11 @@ hand-made copies of the RTL:
 
 An earlier form of the case, without the poisoned entry and the held
 addresses, left the survivor standing in the mutant check (commits ab12f29 and
-12a661c). The mutant check has not yet run on the case's last form.
+12a661c). On commit bd76b85, with the case's last form and the enable changes
+of record enable-pass, the sign-off command's RTL checks (design, bench,
+coverage and mutants, on a clean clone) pass: coverage 99.0% of lines and
+98.9% of branches, and the mutant check catches 30 of 30 and 20 of 20 in
+control logic, mutant 94 in run tables.
 
 Integration
 ===========

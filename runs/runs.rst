@@ -796,3 +796,15 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - not judged
      - 0
      - not run
+   * - enable-pass
+     - every function repair, with the clock-gate enables kept short
+       (commit 6810888; flow of commit 5995cec)
+     - 12
+     - detailed route; timed on its extracted wires, before any ECO edit
+     - 83,363 at synthesis, 97,659 after global route
+     - 27,319 (global route)
+     - -0.0245 (extracted, SS)
+     - -0.590 (extracted, SS)
+     - -0.0099 at FF, 8 endpoints (extracted)
+     - 0
+     - no marker left by the detailed route; drc not run

@@ -19,15 +19,18 @@ without its leaf nets, and the M9 supply straps in blue.
 
 The design is **not signed off**. Sign-off is one `make signoff` from a clean checkout that gives
 SIGNOFF PASS at every level with the project's own checks passing, and no such run has been made
-on the RTL of this commit, which has not been laid out. That RTL mends faults of
+on the RTL of this commit. That RTL mends faults of
 function found after release 1.1: flush steps, tag clears and reserved ops in the table compares,
 flush steps and updates in sets with an uncorrectable tag, poisoned and active contexts in the
 victim buffer, requests that joined a miss entry after its fill, and the APB slave's reset
 assertion (record function-repairs, and the ctx_cache design review, rows PC-4 to PC-15). Its
 testbench passes at 5 cycles of hit latency, 1,000 accesses and 363 packets per 1,000 cycles.
-Commit 620e0ec, which holds the mends of review rows PC-4 to PC-7 and not those of rows PC-8 to
-PC-15, was taken through placement in run repair-place (+6.4 ps of setup at SS with ideal clocks).
-The open items are listed in `signoff/pending`.
+Run enable-pass took it, with the clock-gate enables kept short, from a clean clone through
+detailed route, which left no marker (record enable-pass). Setup at SS was +19.5 ps after the
+clock tree and +0.2 ps after global route, against -52.3 ps and -123.2 ps for the RTL before the
+function repairs (commit b8f5d6d). On the extracted wires of the routed database, before any ECO
+edit, setup at SS was -24.5 ps on 68 endpoints and hold at FF -9.9 ps on 8 endpoints. No ECO pass,
+final stage or sign-off run was made on that layout. The open items are listed in `signoff/pending`.
 
 The last layout is that of run third-pass (commit 54afe04), which is release 1.1, and it holds
 the RTL before those mends. Its sign-off run gave SIGNOFF PASS in both modes at SS, TT and FF, with
@@ -112,6 +115,13 @@ checks of run third-pass leave out.
   held) closed them (run third-pass). A detailed route that kept the untouched wires stopped on
   untouched pins and then did not converge (record third-pass), so the apply sessions of the first
   two passes still route every net again.
+- A free data slot of the miss table takes an offered access's data before the second ID compare
+  in P3, and the victim buffer's poison limit is a register, so that neither the compare nor the
+  count of poisoned entries is on a clock-gate enable. The clock stage takes out each of the tree
+  builder's delay buffers that sits ahead of registers arriving later than the mean by more than its
+  delay, and global route keeps half of M2 for pin access (run enable-pass). The clock stage's
+  setup repair started at -171.4 ps on 1,164 endpoints, against -224.7 ps on 3,878 in run
+  repair-place.
 
 ## Targets
 
