@@ -1943,6 +1943,18 @@ module ctx_cache_tb;
 
   // A dirty context goes to the victim buffer with its write response held, and an update merges into
   // its entry after the write data has left, so that the entry is marked.
+  // a set's logged tag error, answered ERROR and then cleared
+  task automatic clear_tag_error(int unsigned set, bit [1:0] way, bit port, id_t probe, id_t other);
+    expect_register(TAGERR_LOG, {1'b1, 21'd0, way, 8'(set)});
+    lookup(port, probe, ERROR);
+    wait_idle();
+    apb.write(TAG_CLEAR, {22'd0, way, 8'(set)});
+    wait_cycles(20);
+    error_sets.delete(8'(set));
+    context_value.delete(other);
+    apb.write(TAGERR_LOG, 32'd0);
+  endtask
+
   task automatic mark_in_buffer(id_t target, output int unsigned writes);
     writes = writes_of(target);
     hold_write_response = 1;
@@ -1991,14 +2003,7 @@ module ctx_cache_tb;
     end else begin
       if (writes_of(target) != writes + 2)
         fail($sformatf("%06h written %0d times, not sent to host memory again", target, writes_of(target) - writes));
-      expect_register(TAGERR_LOG, {1'b1, 21'd0, 2'd1, 8'(set)});
-      lookup(1, target, ERROR);
-      wait_idle();
-      apb.write(TAG_CLEAR, {22'd0, 2'd1, 8'(set)});
-      wait_cycles(20);
-      error_sets.delete(8'(set));
-      context_value.delete(other);
-      apb.write(TAGERR_LOG, 32'd0);
+      clear_tag_error(set, 2'd1, 1'b1, target, other);
       lookup(0, target, MISS);
       lookup(1, other, MISS);
       wait_idle();
@@ -2100,14 +2105,7 @@ module ctx_cache_tb;
       if (host_value(targets[k]) != context_value[targets[k]])
         fail($sformatf("host memory lacks the merged update of %06h", targets[k]));
     end
-    expect_register(TAGERR_LOG, {1'b1, 21'd0, 2'd0, 8'(set)});
-    lookup(0, targets[0], ERROR);
-    wait_idle();
-    apb.write(TAG_CLEAR, {22'd0, 2'd0, 8'(set)});
-    wait_cycles(20);
-    error_sets.delete(8'(set));
-    context_value.delete(other);
-    apb.write(TAGERR_LOG, 32'd0);
+    clear_tag_error(set, 2'd0, 1'b0, targets[0], other);
     foreach (targets[k])
       lookup(k % 2, targets[k], MISS);
     lookup(1, other, MISS);
