@@ -162,7 +162,9 @@ addresses, left the survivor standing in the mutant check (commits ab12f29 and
 of record enable-pass, the sign-off command's RTL checks (design, bench,
 coverage and mutants, on a clean clone) pass: coverage 99.0% of lines and
 98.9% of branches, and the mutant check catches 30 of 30 and 20 of 20 in
-control logic, mutant 94 in run tables.
+control logic, mutant 94 in run tables. They pass with the same figures on
+commit 6c1df12, in which the two return cases share the clear of a set's tag
+error as one task.
 
 Integration
 ===========
