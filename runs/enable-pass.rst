@@ -224,11 +224,30 @@ The worst setup path runs from ``victims.choice_taken[0]_reg`` to
 ``axi.write_entries[1].data[76]_reg``, the class of the worst path of run
 third-pass, and the worst hold path from ``lines.entries[2].way[1]_reg`` to
 ``pipe.p1_control[26]_reg``. Register clock arrivals at SS are 422.1 ps on
-average (p95 449.7 ps, max 524.9 ps). Shift mode was not timed.
+average (p95 449.7 ps, max 524.9 ps). Shift mode was timed only by the ECO
+decision session below.
+
+ECO decision session
+====================
+
+``make build/ctx_cache/5_3_eco.odb`` was started at fourteen threads, with
+the apply session changed in the working copy to keep the wires of untouched
+nets (a change that is not in the tree). Its decision session, which is the
+tree's, read the same timing on the extracted wires as above and then, on its
+own estimates:
+
+- swapped 270 cells to SLVT (setup +1.6 ps) and split 25 nets for slew;
+- gave 38 early port registers a delay cell and 5 registers useful skew, and
+  clocked 2 registers ahead of their leaf buffer (setup +10.1 ps);
+- put 578 hold delay cells in func (hold +10.0 ps, setup -1.1 ps) and 6 in
+  shift, where hold read -61.4 ps before them.
+
+The run was stopped in the decision session's second hold round, before the
+apply session, to end the session, so no edit was made on the database.
 
 Not run
 =======
 
-No ECO pass, final stage or sign-off run was made on this layout within the
-run, so there is no GDS, and drc, lvs, IR drop, clock pin slew and the
-electrical checks were not judged.
+No ECO edit, final stage or sign-off run was made on this layout, so there is
+no GDS, and drc, lvs, IR drop, clock pin slew and the electrical checks were
+not judged.
