@@ -237,8 +237,9 @@ tree's, read the same timing on the extracted wires as above and then, on its
 own estimates:
 
 - swapped 270 cells to SLVT (setup +1.6 ps) and split 25 nets for slew;
-- gave 38 early port registers a delay cell and 5 registers useful skew, and
-  clocked 2 registers ahead of their leaf buffer (setup +10.1 ps);
+- gave 38 early port registers a delay cell, put 5 delay cells of useful
+  skew at clock pins, and clocked 2 registers ahead of their leaf buffer
+  (setup +10.1 ps);
 - put 578 hold delay cells in func (hold +10.0 ps, setup -1.1 ps) and 6 in
   shift, where hold read -61.4 ps before them.
 

@@ -29,8 +29,8 @@ Run enable-pass took it, with the clock-gate enables kept short, from a clean cl
 detailed route, which left no marker (record enable-pass). Setup at SS was +19.5 ps after the
 clock tree and +0.2 ps after global route, against -52.3 ps and -123.2 ps for the RTL before the
 function repairs (commit b8f5d6d). On the extracted wires of the routed database, before any ECO
-edit, setup at SS was -24.5 ps on 68 endpoints and hold in func at FF -9.9 ps on 8 endpoints. No ECO pass,
-final stage or sign-off run was made on that layout. The open items are listed in `signoff/pending`.
+edit, setup at SS was -24.5 ps on 68 endpoints and hold in func at FF -9.9 ps on 8 endpoints. No
+ECO edit, final stage or sign-off run was made on that layout. The open items are listed in `signoff/pending`.
 
 The last layout is that of run third-pass (commit 54afe04), which is release 1.1, and it holds
 the RTL before those mends. Its sign-off run gave SIGNOFF PASS in both modes at SS, TT and FF, with
