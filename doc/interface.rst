@@ -548,7 +548,8 @@ All registers are 32 bits, reset by ``rst_n`` and read 0 in unused bits.
    * - 0x024
      - POISON_COUNT
      - RW
-     - poisoned dirty victims, whose write-backs are withheld
+     - poisoned dirty victims entered in the victim buffer, whose
+       write-backs are withheld
    * - 0x028
      - AXI_ERROR_COUNT
      - RW
@@ -836,11 +837,12 @@ for which the order is free must match one of the allowed serial orders.
    * - Any access to a poisoned context in the victim buffer
      - ERROR, until POISON_RELEASE.
    * - Poisoned victim while the victim buffer holds 7 poisoned entries
-     - Counted in POISON_COUNT and UNCORRECTED_COUNT, but not kept. ERRLOG
-       records it only if VALID is 0, so once the log holds an earlier event
-       no register names its ID. A later lookup of its ID misses and is
-       answered MISS, with no error status, with the host copy, which lacks
-       the updates since the context's last write-back.
+     - The line stays in its way, valid and dirty, with its uncorrectable
+       codeword, and every access to its ID is answered ERROR, whatever the
+       number of such contexts. A fill that names its way takes another; a
+       WBINV or flush step leaves it, and the flush ends. It enters the
+       buffer poisoned, and POISON_COUNT counts it, when an access evicts it
+       below the limit, such as a flush after POISON_RELEASE.
    * - Requests accepted before a flush starts
      - Executed before the walk, including their misses and replays, so the
        flush writes back their updates. Requests are not accepted during the
@@ -859,7 +861,8 @@ for which the order is free must match one of the allowed serial orders.
    * - CTRL.FLUSH written during traffic
      - As the case of requests accepted before a flush. When the flush ends
        the array holds no valid line except in ways with an uncorrectable tag
-       word, and the victim buffer holds only poisoned entries.
+       word and poisoned lines that stayed in their ways at the limit of 7
+       poisoned entries, and the victim buffer holds only poisoned entries.
    * - ERRINJ armed during traffic
      - The injection lands in the first array write of the chosen kind at or
        after the edge at which the write takes effect, whichever access makes
@@ -942,7 +945,8 @@ active hold no entry for longer. A fill, WBINV or flush
 step that waits for an entry gets one within about two write round trips,
 whatever the traffic.
 
-Poisoned entries, at most 7, count against the 12 until POISON_RELEASE. The
+Poisoned entries, at most 7, count against the 12 until POISON_RELEASE, and
+further poisoned lines stay in their ways. The
 five entries left sustain one dirty eviction every 41 cycles at a round trip
 of 200 cycles, so the workload's 333 packets per 1,000 cycles with one packet
 in eight missing still hold at that limit (derived in the ctx_cache

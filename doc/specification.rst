@@ -414,15 +414,22 @@ Replacement
 The victim is the lowest-numbered invalid way of the set. With no invalid way,
 it is the way named by a 2-bit round-robin counter, common to all sets, that
 advances on each fill that replaces a valid line. The choice is made in P2 on
-the tags as bypassed.
+the tags as bypassed. The counter value is read when the fill is picked and
+advances at the end of the P3 of each fill that replaces a valid line, so a
+fill picked within two cycles after a replacing fill names the same way. A fill
+whose victim is a poisoned line that stays in its way (section ECC and error
+handling) is cancelled and advances the counter too, so that it names the next
+way when it is picked again.
 
 ECC and error handling
 ======================
 
 A single-bit error in a codeword is corrected in the data returned, and
 CORRECTED_COUNT counts one for each access that corrects one or more codewords
-or tags. The array is not scrubbed, so the error stays until the line is next
-written. A single-bit tag error is handled by rule 13 of section Ordering and
+or tags. A fill or flush step counts when it corrects a codeword of the dirty
+line that it moves to the victim buffer; a clean victim's line is dropped and
+counts nothing. The array is not scrubbed, so the error stays until the line is
+next written. A single-bit tag error is handled by rule 13 of section Ordering and
 hazards, and the cancelled access counts once in CORRECTED_COUNT.
 
 An uncorrectable data codeword is flagged from P2 on. The access gets the error
@@ -438,13 +445,19 @@ it, and the host copy is then the context's content.
 
 The buffer holds at most ``DEPTH`` - 5 poisoned entries (7 at ``DEPTH`` = 12).
 The other five sustain the dirty evictions of the workload (section Sizing),
-so fills, WBINVs and flush steps go on without software action. A poisoned
-victim that finds ``DEPTH`` - 5 poisoned entries is counted in POISON_COUNT
-and UNCORRECTED_COUNT like the others but not entered. ERRLOG records it only
-while the log is empty, so once the log holds an earlier event no register
-names the dropped ID. The host copy is then the context's content, as after
-a release. It lacks the updates since the context's last write-back, and a
-later lookup answers MISS with it and no error status.
+so fills, WBINVs and flush steps go on without software action. A dirty victim
+with a flagged codeword that finds ``DEPTH`` - 5 poisoned entries, counting one
+that enters in the same cycle, is not moved: its line stays in its way, valid
+and dirty, with the flagged codeword, so that every access to the context
+meets the codeword and is answered with the error status, whatever the number
+of such contexts. A WBINV of it is answered with the error status and leaves
+it. A flush step leaves it and goes on, and the flush ends. A fill or return
+whose victim it is, is cancelled and advances the replacement counter, and
+when picked again it takes the next way. The line enters the buffer poisoned,
+and is counted in POISON_COUNT, when an access evicts it with room below the
+limit, such as the first flush after a release. POISON_RELEASE frees entries
+only, so software that finds the flush leaving poisoned lines in their ways
+releases, flushes and releases again (integration notes, Resets).
 
 A double-bit error in a tag word is judged on the words as bypassed. It
 answers the error status to every access to that set until software writes
@@ -509,8 +522,8 @@ walk. It takes one step for each set and way, 1,024 steps
 way by way with the set counting fastest, and each step is an eviction read
 that reserves a victim-buffer entry. A dirty line goes to the buffer and is
 written back. A valid way is left invalid, except a way whose tag word is
-uncorrectable (section ECC and error handling), and an invalid way is not
-written. The flush ends when the walk is done
+uncorrectable and a poisoned line that stays in its way at the poison limit
+(section ECC and error handling), and an invalid way is not written. The flush ends when the walk is done
 and the victim buffer holds no entry other than poisoned ones.
 
 With all lines dirty, the walk is paced by the victim buffer, which completes
@@ -1233,8 +1246,9 @@ of this specification.
   only when no entry is marked or on its way back (rule 12).
 * A WBINV that hits a marked entry, or one whose context is to go back to
   the array, sends the entry out again as a write-back instead (rule 12).
-* A poisoned victim that finds the limit of poisoned entries reached is
-  dropped, and the host copy is then the context's content.
+* A poisoned victim that finds the limit of poisoned entries reached stays in
+  its way, valid and dirty, and answers the error status to every access until
+  it enters the buffer and is released.
 * A WBINV of a line with an uncorrectable codeword is answered with the error
   status. A dirty line goes to the buffer poisoned and a clean one is dropped.
 * An update from the line store writes the whole line, which would clear a
@@ -1294,7 +1308,8 @@ What the models leave out
   12, which covers more cases than the RTL allows.
 * With two buffer entries the models keep at most one poisoned entry, where
   the RTL keeps ``DEPTH`` - 5, and with one error in a run no poisoned victim
-  meets that limit. The drop is checked only by the testbench (+test=tables).
+  meets that limit. The victims that stay in their ways are checked only by
+  the testbench (+test=tables, +test=ecc).
 * A return whose victim is dirty needs four requests, and a return that meets
   a tag error needs three requests and an error, both beyond the run sizes.
   The swap of a dirty victim into the returning entry and the cancelled or

@@ -44,6 +44,8 @@ module lookup_pipe #(
   output logic [DEPTH-1:0] buffer_select,
   input  logic [223:0]     buffer_select_data,
   input  logic             buffer_select_poison,
+  input  logic             buffer_poison_full,
+  input  logic             buffer_poison_near,
   input  logic             errinj_arm,
   input  logic             errinj_target,
   input  logic             errinj_double,
@@ -528,6 +530,9 @@ module lookup_pipe #(
   logic [1:0]  tag_error_way;
   logic [17:0] new_tag_data;
   logic [5:0]  new_tag_check;
+  logic        poison_limit;
+  logic        victim_kept;
+  logic        fill_kept;
 
   assign request = p2_port_access | p2_replay;
   assign miss_pending = |p2_miss_match;
@@ -716,9 +721,11 @@ module lookup_pipe #(
           n_count_corrected = line_corrected;
         end
         if (p2_op == WBINV) begin
-          n_tag_we[hit_way] = 1'b1;
-          n_buffer_alloc = evict_dirty;
-          n_line_drop = 1'b1;
+          if (!victim_kept) begin
+            n_tag_we[hit_way] = 1'b1;
+            n_buffer_alloc = evict_dirty;
+            n_line_drop = 1'b1;
+          end
         end else if (!line_uncorrectable) begin
           n_line_load = 1'b1;
           n_line_we = 1'b1;
@@ -754,6 +761,9 @@ module lookup_pipe #(
         n_fill_done = 1'b1;
         n_count_uncorrected = 1'b1;
         n_tagerr = 1'b1;
+      end else if (fill_kept) begin
+        n_fill_done = 1'b0;
+        n_advance = 1'b1;
       end else begin
         n_fill_done = 1'b1;
         n_fill_ok = 1'b1;
@@ -771,6 +781,7 @@ module lookup_pipe #(
         n_line_drop_ways = 4'b0001 << install_way;
         n_advance = all_valid;
         n_buffer_alloc = all_valid & evict_dirty;
+        n_count_corrected = all_valid & evict_dirty & line_corrected;
       end
     end
 
@@ -780,10 +791,11 @@ module lookup_pipe #(
         n_count_uncorrected = 1'b1;
         n_tagerr = 1'b1;
       end
-      if (evict_live & ~effective_double[p2_way]) begin
+      if (evict_live & ~effective_double[p2_way] & ~victim_kept) begin
         n_tag_we[p2_way] = 1'b1;
         n_line_drop = 1'b1;
         n_buffer_alloc = evict_dirty;
+        n_count_corrected = evict_dirty & line_corrected;
       end
     end
 
@@ -921,7 +933,7 @@ module lookup_pipe #(
       p3_data_log <= n_data_log;
       p3_tagerr <= n_tagerr;
       p3_advance <= n_advance;
-      p3_cancel <= p2_valid & cancel & (request | p2_fill | p2_flush);
+      p3_cancel <= p2_valid & ((cancel & (request | p2_fill | p2_flush)) | fill_kept);
       p3_uncorrectable <= p2_valid & tag_uncorrectable;
       p3_write <= (|n_tag_we) | n_data_we;
       p3_inject_tag <= n_inject_tag;
@@ -1146,6 +1158,15 @@ module lookup_pipe #(
   assign buffer_alloc_id = p3_victim_id;
   assign buffer_alloc_data = old_line;
   assign buffer_alloc_poison = p3_victim_poison;
+
+  // A dirty victim with an uncorrectable codeword stays in its way, valid and dirty, once the victim
+  // buffer holds its limit of poisoned entries, counting a poisoned victim in P3 that enters it at the end
+  // of this cycle. Every access to it then finds the codeword and is answered ERROR. A fill or return
+  // whose victim stays is cancelled and advances the replacement counter, so that it names another way
+  // when it is picked again.
+  assign poison_limit = buffer_poison_full | (buffer_alloc_valid & p3_victim_poison & buffer_poison_near);
+  assign victim_kept = line_uncorrectable & evict_dirty & poison_limit;
+  assign fill_kept = p2_fill & ~p2_fill_error & ~cancel & ~tag_uncorrectable & all_valid & victim_kept;
 
   // miss table
   assign enqueue_valid = p3_effective & p3_enqueue & (~p3_join_pending | enqueue_match);

@@ -1826,13 +1826,50 @@ module ctx_cache_tb;
     wait_idle();
   endtask
 
-  // The buffer filled with poisoned victims keeps DEPTH - 5 of them and drops the rest, so that a miss is
-  // answered one read latency after its read and a flush ends. Software then reads and releases them.
+  // a lookup of an absent context, answered within 40 cycles of its read at a read latency of 30
+  task automatic expect_miss_answered(id_t absent, int unsigned poisoned_count);
+    int unsigned read_cycle;
+    lookup(0, absent, MISS);
+    wait_read_issued(absent, 1);
+    read_cycle = last_ar_cycle;
+    while (send_queue[0].size() != 0 || presenting[0] || outstanding[0].size() != 0) begin
+      @(negedge clk);
+      if (cycle - read_cycle > 30 + 40)
+        fail($sformatf("lookup of an absent context not answered %0d cycles after its read, %0d poisoned victims",
+                       cycle - read_cycle, poisoned_count));
+    end
+  endtask
+
+  // A flush leaves the poisoned entries, the number given, and the poisoned contexts from first on still
+  // answer ERROR.
+  task automatic flush_poisoned(ref id_t poisoned[$], input int unsigned entries, input int unsigned first);
+    flush_and_check(4000);
+    expect_buffer_used(entries);
+    for (int i = first; i < poisoned.size(); i++)
+      lookup(i % 2, poisoned[i], ERROR);
+    wait_idle();
+  endtask
+
+  // A release frees every poisoned entry, and the contexts given, first to last - 1, come back from host memory.
+  task automatic release_poisoned(ref id_t poisoned[$], input int unsigned first, input int unsigned last);
+    apb.write(POISON_RELEASE, 32'd1);
+    wait_cycles(20);
+    expect_buffer_used(0);
+    for (int i = first; i < last; i++) begin
+      error_ids.delete(poisoned[i]);
+      context_value.delete(poisoned[i]);
+      lookup(i % 2, poisoned[i], MISS);
+    end
+    wait_idle();
+  endtask
+
+  // DEPTH poisoned victims: the buffer keeps DEPTH - 5 of them and the rest stay in their ways, so that a
+  // miss is answered one read latency after its read, a flush ends and every one of them is answered ERROR.
+  // Software then releases the entries, flushes so that the others enter the buffer, and releases again.
   task automatic tables_poisoned_full();
     id_t poisoned[$];
     id_t absent;
     int unsigned kept;
-    int unsigned read_cycle;
     set_latency(30, 30, 30, 30);
     wait_quiet();
     clear_counters();
@@ -1844,39 +1881,71 @@ module ctx_cache_tb;
       error_ids[poisoned[i]] = 2;
       wbinv(1, poisoned[i], ERROR);
       wait_idle();
-      if (i >= kept) begin
-        error_ids.delete(poisoned[i]);
-        context_value.delete(poisoned[i]);
-      end
     end
 
     absent = make_id(51, 236);
-    lookup(0, absent, MISS);
-    wait_read_issued(absent, 1);
-    read_cycle = last_ar_cycle;
-    while (send_queue[0].size() != 0 || presenting[0] || outstanding[0].size() != 0) begin
-      @(negedge clk);
-      if (cycle - read_cycle > 30 + 40)
-        fail($sformatf("lookup of an absent context not answered %0d cycles after its read, %0d poisoned victims",
-                       cycle - read_cycle, measured_depth));
-    end
+    expect_miss_answered(absent, measured_depth);
     expect_buffer_used(kept);
-    expect_register(POISON_COUNT, measured_depth);
+    expect_register(POISON_COUNT, kept);
 
-    flush_and_check(4000);
-    expect_buffer_used(kept);
+    flush_poisoned(poisoned, kept, 0);
+    release_poisoned(poisoned, 0, kept);
+    flush_poisoned(poisoned, measured_depth - kept, kept);
+    expect_register(POISON_COUNT, measured_depth);
+    release_poisoned(poisoned, kept, measured_depth);
     foreach (poisoned[i])
-      lookup(i % 2, poisoned[i], i < kept ? ERROR : MISS);
-    wait_idle();
-    apb.write(POISON_RELEASE, 32'd1);
-    wait_cycles(20);
-    expect_buffer_used(0);
-    for (int i = 0; i < kept; i++) begin
-      error_ids.delete(poisoned[i]);
-      context_value.delete(poisoned[i]);
-      lookup(i % 2, poisoned[i], MISS);
+      if (writes_of(poisoned[i]) != 0)
+        fail("poisoned context written to host memory");
+    apb.write(ERRLOG, 32'd0);
+  endtask
+
+  // A dirty victim with an uncorrectable codeword that finds DEPTH - 5 poisoned entries in the victim buffer
+  // stays in its way, valid and dirty, and is answered ERROR like the entries, while a miss of another
+  // context is answered one read latency after its read, fills of its set take the other ways and a flush
+  // ends. The release frees the entries; the context left in its way enters the buffer at the next flush.
+  task automatic tables_poison_beyond_limit();
+    id_t poisoned[$];
+    id_t neighbours[$];
+    id_t absent;
+    int unsigned limit;
+    limit = measured_depth - 5;
+    clear_counters();
+    apb.write(ERRLOG, 32'd0);
+    for (int i = 0; i <= limit; i++) begin
+      poisoned.push_back(make_id(60, 240 + i));
+      prepare_one(poisoned[i], 1'b1);
+      write_with_error(poisoned[i], 1'b0, 1'b1, i % 4, 5 + i);
+      error_ids[poisoned[i]] = 2;
+      wbinv(1, poisoned[i], ERROR);
+      wait_idle();
     end
+    expect_buffer_used(limit);
+    expect_register(POISON_COUNT, limit);
+    foreach (poisoned[i])
+      lookup(i % 2, poisoned[i], ERROR);
     wait_idle();
+
+    absent = make_id(61, 240);
+    expect_miss_answered(absent, limit + 1);
+
+    // six fills of the set of the context left in its way, which name that way at least once
+    for (int tag = 0; tag < 6; tag++) begin
+      neighbours.push_back(make_id(62 + tag, 240 + limit));
+      lookup(tag % 2, neighbours[tag], MISS);
+      wait_idle();
+    end
+    lookup(0, poisoned[limit], ERROR);
+    wbinv(1, poisoned[limit], ERROR);
+    wait_idle();
+
+    flush_poisoned(poisoned, limit, 0);
+    release_poisoned(poisoned, 0, limit);
+    lookup(0, poisoned[limit], ERROR);
+    wait_idle();
+    flush_and_check(4000);
+    expect_buffer_used(1);
+    expect_register(POISON_COUNT, limit + 1);
+    release_poisoned(poisoned, limit, limit + 1);
     foreach (poisoned[i])
       if (writes_of(poisoned[i]) != 0)
         fail("poisoned context written to host memory");
@@ -2209,6 +2278,7 @@ module ctx_cache_tb;
     tables_eviction_burst(measured_depth + 2, 176, 1'b1);
     tables_flush_buffer_full();
     tables_poisoned_full();
+    tables_poison_beyond_limit();
     tables_active_contexts();
     tables_busy_set();
     tables_steady_return();
@@ -3082,11 +3152,46 @@ module ctx_cache_tb;
     apb.write(TAGERR_LOG, 32'd0);
   endtask
 
+  // A flush step, and a fill, that move a line with a one-bit error in a codeword to the victim buffer
+  // correct it on the way and count one in CORRECTED_COUNT. The line is not read again before.
+  task automatic ecc_corrected_eviction();
+    id_t lines[4];
+    id_t fresh;
+    int unsigned writes;
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int way = 0; way < 4; way++) begin
+        lines[way] = make_id(70 + way, 248 + variant);
+        prepare_one(lines[way], 1'b1);
+      end
+      write_with_error(lines[2], 1'b0, 1'b0, 1 + variant, 17 + variant);
+      wait_idle();
+      clear_counters();
+      writes = writes_of(lines[2]);
+      if (variant == 0) begin
+        flush_and_check();
+      end else begin
+        for (int tag = 0; writes_of(lines[2]) == writes; tag++) begin
+          if (tag == 8)
+            fail("eight fills of a full set did not write back one of its dirty lines");
+          fresh = make_id(80 + tag, 248 + variant);
+          lookup(tag % 2, fresh, MISS);
+          wait_idle();
+          wait_cycles(100);
+        end
+      end
+      if (writes_of(lines[2]) != writes + 1)
+        fail($sformatf("%06h written %0d times by its eviction", lines[2], writes_of(lines[2]) - writes));
+      expect_register(CORRECTED_COUNT, 32'd1);
+      expect_register(UNCORRECTED_COUNT, 32'd0);
+    end
+  endtask
+
   task automatic run_ecc();
     cycle_limit = 110000;
     bring_up();
     set_latency(30, 30, 30, 30);
     prepare_filler();
+    ecc_corrected_eviction();
     ecc_data_single();
     ecc_data_double();
     ecc_poison_slots(6, 100);
