@@ -14,7 +14,8 @@ input cones of the write channels, the documents and the testbench, and not the
 change's timing. Rows PC-4 and PC-5 are changes of the plan for faults of
 function in the victim buffer, row PC-6 is one for miss entries that stayed
 open, and row PC-7 is a change of the rules for uncorrectable tags. Rows PC-8 to PC-15 are the findings of a separate review
-of the changes of rows PC-4 to PC-7. Each row gives the failing case, its severity,
+of the changes of rows PC-4 to PC-7, and rows PC-16 and PC-17 are faults of
+function found after them. Each row gives the failing case, its severity,
 the fix now in the specification or the reason for none, and the test or run
 that covers it. A ``+test=`` name is a run of the top-level testbench. A name
 that begins with ``fault-`` is a variant of ``make model-faults``, which shows
@@ -303,13 +304,11 @@ the case in a protocol model with its fix switched off.
      - high
      - Changed. The buffer keeps at most ``DEPTH`` - 5 poisoned entries, which
        leaves the entries that the workload needs (row PC-10). A poisoned
-       victim beyond them is counted but not kept, and its context is then
-       the host copy, as after POISON_RELEASE (the ctx_cache specification,
-       section ECC and error handling).
+       victim beyond them stays in its way, valid and dirty (row PC-16).
      - +test=tables (12 poisoned victims, then a miss answered within 40
-       cycles of its read, BUFFER_USED 7 and POISON_COUNT 12, a flush that
-       ends with the 7 entries left, ERROR from the kept contexts and MISS
-       from the dropped ones, then the release)
+       cycles of its read, BUFFER_USED 7 and POISON_COUNT 7, a flush that
+       ends with the 7 entries left, ERROR from all 12, then a release, a
+       flush that moves the other 5 into the buffer, and a second release)
    * - PC-5
      - With read and write latency 200, ``DEPTH`` dirty contexts were updated
        in turn on port 0, each every 120 cycles, and port 1 sent a WBINV of
@@ -437,8 +436,7 @@ the case in a protocol model with its fix switched off.
        section Sizing from the entries that the goal needs (4.3 at a hold of
        206 cycles). Five entries bound the workload at 388 packets per 1,000
        cycles and a flush at about 41,000 cycles.
-     - +test=tables (12 poisoned victims leave BUFFER_USED at 7 and
-       POISON_COUNT at 12). The workload with 7 poisoned entries gave 361
+     - +test=tables (12 poisoned victims leave BUFFER_USED at 7). The workload with 7 poisoned entries gave 361
        packets per 1,000 cycles, and with 8 under the former limit 295, in a
        scratch copy of the bench (record buffer-review).
    * - PC-11
@@ -448,12 +446,9 @@ the case in a protocol model with its fix switched off.
        later lookup of X was answered MISS with the old host copy and no
        error status. No register named X.
      - medium
-     - No change to the RTL, because recording every dropped ID needs a log
-       that the plan does not have. The interface and the integration notes
-       state the outcome. Software reads POISON_COUNT against the poisoned
-       entries that it knows of, and ERRLOG keeps the first event.
-     - +test=tables (dropped contexts answered MISS with the host copy,
-       POISON_COUNT 12)
+     - Changed in row PC-16, which keeps the victim in its way, so no
+       poisoned context is dropped.
+     - As row PC-16
    * - PC-12
      - A context X in a marked entry whose response was in was accessed on
        port 0 by a lookup and an update in every packet. An access to X was
@@ -531,3 +526,39 @@ the case in a protocol model with its fix switched off.
        after that, which would write the clean word, is answered ERROR, as
        are later accesses until TAG_CLEAR. The pipeline model has one way
        per set and no hold after an uncorrectable tag, and it is unchanged.
+   * - PC-16
+     - Eight contexts of sets of their own were each updated, given a
+       two-bit data error by their next update, and sent a WBINV, answered
+       ERROR. The eighth found 7 poisoned entries. The pipe had already
+       invalidated its way when the buffer refused it, so its line and the
+       fact of its loss were gone, and a later lookup was answered MISS with
+       the host copy, which lacked its updates, and no error status.
+     - high
+     - Changed. The pipe decides in P2, on the buffer's count of poisoned
+       entries and the poisoned victim in P3 ahead: a dirty victim with an
+       uncorrectable codeword at the limit stays in its way, valid and
+       dirty, and every access to it is answered ERROR. A WBINV or flush
+       step leaves it. A fill or return whose victim it is, is cancelled and
+       advances the replacement counter, so it takes another way. The line
+       enters the buffer when an eviction finds room below the limit, such
+       as a flush after POISON_RELEASE (the ctx_cache specification,
+       sections Replacement and ECC and error handling).
+     - +test=tables (``tables_poison_beyond_limit``: the eight contexts,
+       a miss answered within 40 cycles of its read, six fills of the
+       eighth context's set, a WBINV and a flush that leave it, ERROR from
+       all eight, a release, a flush that moves it into the buffer and a
+       second release). On the RTL before the change the case stops at
+       POISON_COUNT 8 where 7 is due.
+   * - PC-17
+     - Four dirty lines of a set, one of them updated with a one-bit data
+       error injected into its write and not read again, were written back
+       by a flush, or the line was evicted by fills of new contexts of the
+       set. The write-back carried the corrected line, and CORRECTED_COUNT
+       read 0.
+     - low
+     - Changed. A fill or flush step that corrects a codeword of the dirty
+       line that it moves to the victim buffer counts one in
+       CORRECTED_COUNT, as every other access that corrects one does.
+     - +test=ecc (``ecc_corrected_eviction``, a flush and a fill variant,
+       each CORRECTED_COUNT 1 and one write-back of the line). On the RTL
+       before the change it stops at CORRECTED_COUNT 0 where 1 is due.

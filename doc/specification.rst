@@ -1309,7 +1309,7 @@ What the models leave out
 * With two buffer entries the models keep at most one poisoned entry, where
   the RTL keeps ``DEPTH`` - 5, and with one error in a run no poisoned victim
   meets that limit. The victims that stay in their ways are checked only by
-  the testbench (+test=tables, +test=ecc).
+  the testbench (+test=tables).
 * A return whose victim is dirty needs four requests, and a return that meets
   a tag error needs three requests and an error, both beyond the run sizes.
   The swap of a dirty victim into the returning entry and the cancelled or

@@ -211,3 +211,50 @@ was not changed for this. The figures at the end of the repairs:
    * - busy flow through its own miss (per 1,000 cycles)
      - 239
      - 444
+
+Poisoned victims at the limit and corrections of evictions
+==========================================================
+
+Two more faults were found in the repaired RTL (rows PC-16 and PC-17 of the
+ctx_cache design review), both mended in commit 65895a4:
+
+- A poisoned victim that found ``DEPTH`` - 5 poisoned entries was refused by
+  the victim buffer after the pipe had invalidated its way, so a later
+  lookup was answered MISS with the older host copy. The pipe now leaves
+  such a victim in its way, valid and dirty, where every access meets its
+  uncorrectable codeword and is answered ERROR. A fill or return whose
+  victim it is, is cancelled and advances the replacement counter.
+- Fills and flush steps that corrected a codeword of the dirty line that
+  they moved to the victim buffer did not count in CORRECTED_COUNT. They
+  count now.
+
+Each case was run on a scratch copy with the RTL of commit e5eea9f and the
+new testbench, with ``tables_poison_beyond_limit`` moved ahead of the
+eviction bursts so that it runs before ``tables_poisoned_full``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - before the mend
+     - after
+   * - ``tables_poison_beyond_limit`` (+test=tables)
+     - ``BENCH FAIL register 024 reads 00000008, 00000007 expected``
+     - pass
+   * - ``ecc_corrected_eviction`` (+test=ecc)
+     - ``BENCH FAIL register 01c reads 00000000, 00000001 expected``
+     - pass
+
+``tables_poisoned_full`` now expects all twelve contexts answered ERROR
+after the flush, POISON_COUNT 7, and the other five entering the buffer at
+the flush after the first release.
+
+The sign-off command's RTL checks (design, bench, coverage and mutants) pass
+on a clean clone of commit 65895a4: hit latency 5 cycles, 1,000 accesses and
+363 packets per 1,000 cycles, coverage 98.98% of lines (1,263 of 1,276) and
+98.87% of branches (523 of 529), mutants 30 of 30 and 20 of 20 in control
+logic. The lines left uncovered are the flush's walk again, the flush
+engine's default state, the ERRLOG entry of kind 2 (every poisoned victim is
+logged as kind 1 by the access that read its codeword), the carry into a
+counter's high half, since no counter reaches 65,536 events in a run, and the reset
+synchronizer's scan bypass.
