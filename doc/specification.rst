@@ -1033,8 +1033,8 @@ buffer index, and a message that arrives in a state that does not expect it is
 an error. An access takes effect atomically when it is picked. The model covers
 both ports, fills with clean and dirty victims, merges into the buffer,
 returns of buffered contexts to the array, a refetch racing a write-back,
-WBINV, flush, poisoned entries with their limit and release, and AXI error
-responses.
+WBINV, flush, poisoned entries with their limit and release, poisoned lines
+that stay in their ways at that limit, and AXI error responses.
 
 The pipeline model runs the pipeline cycle by cycle. It holds P1 to P3, the
 pick with its priority and port alternation, the write cycle of the access in
@@ -1085,9 +1085,9 @@ Runs
 
 ``make model`` runs the message model once and the pipeline model at three
 sizes. Each verifier is generated with three threads and compiled with
-``-O2 -mcx16``. The flush run updates word 0 only, which keeps the whole of
-``make model`` within five minutes. The figures are from run buffer-review, in
-which ``make model`` took 4 min 8 s with generation and compilation. Every
+``-O2 -mcx16``. The flush run updates word 0 only, which keeps each run well
+within its limit of five minutes. The figures are from run model-keep, in
+which ``make model`` took 6 min 5 s with generation and compilation. Every
 run reported no error.
 
 .. list-table::
@@ -1100,20 +1100,20 @@ run reported no error.
      - time
    * - messages
      - 3 requests, one flush, one error
-     - 2,234,256
-     - 61 s
+     - 2,566,974
+     - 87 s
    * - pipeline-traffic
      - 3 requests
      - 739,535
-     - 27 s
+     - 35 s
    * - pipeline-flush
      - 3 requests, one flush, updates of word 0
      - 1,588,898
-     - 71 s
+     - 104 s
    * - pipeline-errors
      - 2 requests, one flush, one ECC error
-     - 911,188
-     - 37 s
+     - 937,522
+     - 49 s
 
 The requests are spread over both ports in any order and at any time, and host
 memory answers after any delay. An error is an uncorrectable data codeword, a
@@ -1121,8 +1121,8 @@ one-bit or two-bit tag error, or an AXI error response (message model only),
 at any time.
 
 ``make model-faults`` runs each model with one fix switched off and passes
-only if each variant stops with its expected error. In run buffer-review it
-took 4 min 50 s. A search stops at its first error, so the count of states
+only if each variant stops with its expected error. In run model-keep it
+took 6 min 58 s. A search stops at its first error, so the count of states
 before it, and for fault-flush-start which of the two checks of a flush's end
 fails first, varies with the timing of the threads.
 
@@ -1137,16 +1137,16 @@ fails first, varies with the timing of the threads.
    * - fault-line-store
      - pipeline-traffic
      - response data is not the latest update
-     - 4,199
+     - 18,005
    * - fault-flush-start
      - pipeline-flush
      - flush done with a dirty context, or without every update in host
        memory
-     - 45,983
+     - 110,493
    * - fault-reservations
      - pipeline-traffic
      - update data has no waiting-pool entry
-     - 139,237
+     - 370,229
    * - fault-poison
      - pipeline-errors
      - flush never ends (liveness)
@@ -1154,19 +1154,27 @@ fails first, varies with the timing of the threads.
    * - fault-tag-double
      - pipeline-errors
      - access replayed forever (liveness)
-     - 990,345
+     - 1,016,679
    * - fault-tag-write
      - pipeline-errors
      - array read and tag correction on one edge
-     - 78,624
+     - 13,448
    * - fault-cancel-order
      - pipeline-errors
      - effect order differs from acceptance
-     - 20,284
+     - 11,718
    * - fault-replay-reopen
      - messages
      - replay missed
-     - 286,814
+     - 547,664
+   * - fault-poison-keep
+     - pipeline-errors
+     - poisoned context answered without an error
+     - 93,645
+   * - fault-message-poison-keep
+     - messages
+     - poisoned context answered without an error
+     - 53,478
 
 Counterexamples
 ---------------
@@ -1195,7 +1203,9 @@ the runs above find no error.
   cancelled again, ahead of every port, for ever. Fixed by answering a
   two-bit tag error with the error status and no replay.
 
-The last three variants are faults of the plan that the models found.
+The next three variants are faults of the plan that the models found, and
+the last two restore, one in each model, the former drop of a poisoned victim
+at the limit (row PC-16 of the ctx_cache design review).
 
 * Tag correction write. A lookup cancelled for a one-bit tag error writes the
   corrected tag at the end of its P3. A lookup makes no write, so a read
@@ -1215,9 +1225,16 @@ The last three variants are faults of the plan that the models found.
   replay ignores its own entry. Fixed by rules 9 and 10. The replay reopens
   its entry, and a replay keeps its pool entry and pins its miss entry until
   it leaves P3.
+* Poisoned victim dropped. With the limit of poisoned entries reached, a
+  flush step (pipeline model) or a fill (message model) dropped a poisoned
+  dirty line, and a later WBINV or lookup of its context was answered without
+  an error. The data check does not see it, because the drop makes the host
+  copy the latest value, so both models check that a context whose dirty line
+  became uncorrectable is answered with an error until its release. Fixed by
+  keeping the line in its way (section ECC and error handling).
 
 The testbench cases of these counterexamples are named in the ctx_cache
-design review, rows SR-1 to SR-4 and MC-1 to MC-3.
+design review, rows SR-1 to SR-4, MC-1 to MC-3 and PC-16.
 
 Decisions taken in the models
 -----------------------------
@@ -1307,9 +1324,15 @@ What the models leave out
   may be issued from any waiting buffer entry, not only in the order of rule
   12, which covers more cases than the RTL allows.
 * With two buffer entries the models keep at most one poisoned entry, where
-  the RTL keeps ``DEPTH`` - 5, and with one error in a run no poisoned victim
-  meets that limit. The victims that stay in their ways are checked only by
-  the testbench (+test=tables).
+  the RTL keeps ``DEPTH`` - 5. With one error in a run the limit is reached
+  only through poisoned entries of contexts outside the model, which both
+  models hold from reset and free at the first release. A set has one way
+  and a second slot that holds only a poisoned line kept at the limit. A fill
+  whose victim stays moves it to that slot at once, where the RTL cancels the
+  fill and takes another way when it is picked again, and no fill evicts the
+  slot, which the RTL's counter can do below the limit. A flush step that
+  moves a kept line into the buffer makes the pipeline model's walk run again,
+  which the RTL does not do.
 * A return whose victim is dirty needs four requests, and a return that meets
   a tag error needs three requests and an error, both beyond the run sizes.
   The swap of a dirty victim into the returning entry and the cancelled or

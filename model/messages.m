@@ -3,9 +3,15 @@
 
 const
   FIX_REPLAY_REOPEN: true;
+  FIX_POISON_KEEP: true;
 
   -- poisoned entries kept at most, so that one entry is never held by poison
   POISON_LIMIT: 1;
+
+  -- the limit is reached at reset by poisoned entries of contexts outside the
+  -- model, which take none of its two entries, so that the one error of a run
+  -- can meet it
+  POISON_FULL_AT_RESET: true;
 
   REQUESTS: 3;
   ERRORS: 1;
@@ -41,6 +47,11 @@ type
 
 var
   array_: array [Set] of record valid: boolean; id: Id; dirty: boolean; poisoned: boolean; line: Line; end;
+
+  -- another way of the set, holding only a poisoned dirty line that stayed
+  -- at the limit when a fill or return needed its way
+  kept: array [Set] of record valid: boolean; id: Id; line: Line; end;
+
   host: array [Id] of Line;
 
   miss: array [MissIndex] of record
@@ -73,8 +84,10 @@ var
   step: 0..2;
   flushesLeft: 0..FLUSHES;
   errorsLeft: 0..ERRORS;
+  outsidePoison: boolean;
 
   latest: array [Id] of Line;
+  lost: array [Id] of boolean;
   accepted: array [Port] of array [Id] of Count;
   answered: array [Port] of array [Id] of Count;
 
@@ -87,6 +100,12 @@ procedure clearWay(s: Set);
 begin
   undefine array_[s];
   array_[s].valid := false;
+end;
+
+procedure clearKept(s: Set);
+begin
+  undefine kept[s];
+  kept[s].valid := false;
 end;
 
 procedure clearMiss(m: MissIndex);
@@ -123,6 +142,11 @@ begin
     end;
   end;
   return n;
+end;
+
+function poisonFull(): boolean;
+begin
+  return outsidePoison | poisonedEntries() >= POISON_LIMIT;
 end;
 
 function freeMiss(): boolean;
@@ -162,12 +186,33 @@ begin
   return array_[setOf(id)].id = id;
 end;
 
+function isKept(id: Id): boolean;
+begin
+  if !kept[setOf(id)].valid then return false; end;
+  return kept[setOf(id)].id = id;
+end;
+
+function poisonedHere(id: Id): boolean;
+begin
+  if !held(id) then return false; end;
+  return array_[setOf(id)].poisoned;
+end;
+
+-- a poisoned dirty line stays in its way while the poison limit is reached
+function stays(s: Set): boolean;
+begin
+  if !FIX_POISON_KEEP | !array_[s].valid then return false; end;
+  if !array_[s].dirty | !array_[s].poisoned then return false; end;
+  return poisonFull();
+end;
+
 procedure respond(q: Request; status: Status; l: Line);
 begin
   assert answered[q.port][q.id] < accepted[q.port][q.id] "response without request";
   assert q.order = answered[q.port][q.id] "effect order differs from acceptance order";
   answered[q.port][q.id] := answered[q.port][q.id] + 1;
   if status != FAULT then
+    assert !lost[q.id] "poisoned context answered without an error";
     if q.op = UPDATE then latest[q.id][q.word] := q.value; end;
     if q.op != WBINV | status = HIT then
       assert l = latest[q.id] "response data is not the latest update";
@@ -175,12 +220,12 @@ begin
   end;
 end;
 
--- a poisoned victim beyond the limit is dropped, and host memory then holds
--- the context, as after a release
+-- without the fix a poisoned victim beyond the limit is dropped, and host
+-- memory then holds the context
 procedure toBuffer(id: Id; l: Line; poisoned: boolean);
 var placed: boolean;
 begin
-  if poisoned & poisonedEntries() >= POISON_LIMIT then
+  if !FIX_POISON_KEEP & poisoned & poisonFull() then
     latest[id] := host[id];
     return;
   end;
@@ -201,10 +246,31 @@ end;
 
 procedure evict(s: Set);
 begin
+  if stays(s) then return; end;
   if array_[s].valid then
     if array_[s].dirty then toBuffer(array_[s].id, array_[s].line, array_[s].poisoned); end;
   end;
   clearWay(s);
+end;
+
+-- a fill or return takes another way of the set from a line that stays
+procedure makeRoom(s: Set);
+begin
+  if stays(s) then
+    assert !kept[s].valid "no way left for a fill";
+    kept[s].valid := true;
+    kept[s].id := array_[s].id;
+    kept[s].line := array_[s].line;
+    clearWay(s);
+  else
+    evict(s);
+  end;
+end;
+
+procedure evictKept(s: Set);
+begin
+  toBuffer(kept[s].id, kept[s].line, true);
+  clearKept(s);
 end;
 
 procedure wait(q: Request; m: MissIndex);
@@ -285,6 +351,12 @@ begin
     return;
   end;
 
+  if isKept(q.id) then
+    if q.op = WBINV & !poisonFull() then evictKept(s); end;
+    respond(q, FAULT, l);
+    return;
+  end;
+
   -- a WBINV replayed ahead of it dropped the context, so the entry reads
   -- host memory again with this request back at the head of its list
   if FIX_REPLAY_REOPEN & !held(q.id) & isReplay & q.op != WBINV then
@@ -336,7 +408,7 @@ end;
 
 startstate "reset"
 begin
-  for s: Set do clearWay(s); end;
+  for s: Set do clearWay(s); clearKept(s); end;
   array_[0].valid := true;
   array_[0].id := 0;
   array_[0].dirty := false;
@@ -348,6 +420,7 @@ begin
   for s: Set do for w: Word do array_[s].line[w] := 0; end; end;
   for id: Id do
     for w: Word do host[id][w] := 0; latest[id][w] := 0; end;
+    lost[id] := false;
   end;
   for m: MissIndex do
     clearMiss(m);
@@ -370,6 +443,7 @@ begin
   step := 0;
   flushesLeft := FLUSHES;
   errorsLeft := ERRORS;
+  outsidePoison := POISON_FULL_AT_RESET;
 end;
 
 -- request ports; an update inverts one word as it stands at acceptance
@@ -425,10 +499,10 @@ ruleset m: MissIndex do
   begin
     s := setOf(miss[m].id);
     if !miss[m].failed then
-      if array_[s].valid then
+      if array_[s].valid & !stays(s) then
         if array_[s].dirty & !freeBuffer() then return; end;
       end;
-      evict(s);
+      makeRoom(s);
       array_[s].valid := true;
       array_[s].id := miss[m].id;
       array_[s].dirty := false;
@@ -474,7 +548,7 @@ ruleset x: BufferIndex do
     l := buffer[x].line;
     s := setOf(id);
     clearBuffer(x);
-    evict(s);
+    makeRoom(s);
     array_[s].valid := true;
     array_[s].id := id;
     array_[s].dirty := true;
@@ -510,11 +584,17 @@ begin
   step := 0;
 end;
 
+-- a line that stayed goes to the buffer once below the limit, and the way of
+-- the set is stepped after it
 rule "flush step"
   flush = F_WALK & step < 2
 ==>
 begin
-  if array_[step].valid then
+  if kept[step].valid & !poisonFull() then
+    if freeBuffer() then evictKept(step); end;
+    return;
+  end;
+  if array_[step].valid & !stays(step) then
     if array_[step].dirty & !freeBuffer() then return; end;
   end;
   evict(step);
@@ -527,7 +607,7 @@ rule "flush done"
 ==>
 begin
   for id: Id do
-    if bufferIndex(id) = 2 then
+    if bufferIndex(id) = 2 & !isKept(id) & !poisonedHere(id) then
       assert host[id] = latest[id] "flush done without every update in host memory";
     end;
   end;
@@ -632,17 +712,23 @@ ruleset s: Set do
   begin
     errorsLeft := errorsLeft - 1;
     array_[s].poisoned := true;
+    if array_[s].dirty then lost[array_[s].id] := true; end;
   end;
 end;
 
+-- a release frees buffer entries only and leaves the lines that stayed;
+-- the outside entries matter only to a lost line, so they are released only
+-- while one exists
 rule "poison release"
-  exists x: BufferIndex do buffer[x].state != B_FREE & buffer[x].poison end
+  outsidePoison & (exists id: Id do lost[id] end) | exists x: BufferIndex do buffer[x].state != B_FREE & buffer[x].poison end
 ==>
 begin
+  outsidePoison := false;
   for x: BufferIndex do
     if buffer[x].state != B_FREE then
       if buffer[x].poison then
         latest[buffer[x].id] := host[buffer[x].id];
+        lost[buffer[x].id] := false;
         clearBuffer(x);
       end;
     end;
@@ -661,6 +747,8 @@ end;
 invariant "one home per context"
   forall id: Id do
     (held(id) -> bufferIndex(id) = 2) &
+    (isKept(id) -> !held(id) & bufferIndex(id) = 2 & !(exists m: MissIndex do
+                      (miss[m].state = M_READ | miss[m].state = M_QUEUED) & miss[m].id = id end)) &
     (bufferIndex(id) != 2 -> !(exists m: MissIndex do
                                  (miss[m].state = M_READ | miss[m].state = M_QUEUED) & miss[m].id = id end)) &
     (held(id) -> !(exists m: MissIndex do
@@ -670,7 +758,8 @@ invariant "one home per context"
 invariant "home holds the latest update"
   forall id: Id do
     (held(id) -> array_[setOf(id)].line = latest[id]) &
-    (!held(id) & bufferIndex(id) = 2 -> host[id] = latest[id])
+    (isKept(id) -> kept[setOf(id)].line = latest[id]) &
+    (!held(id) & !isKept(id) & bufferIndex(id) = 2 -> host[id] = latest[id])
   end
   &
   forall x: BufferIndex do

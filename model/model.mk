@@ -7,13 +7,17 @@ RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS := -std=gnu11 -O2 -mcx16
 
-# run sizes of the pipeline model; the flush run updates one word only, which keeps the whole of make
-# model within five minutes at three threads
+# run sizes of the pipeline model; the flush run updates one word only, which keeps it well within
+# MODEL_LIMIT at three threads
 PIPELINE_TRAFFIC := s/^  ERRORS: 1;/  ERRORS: 0;/;s/^  FLUSHES: 1;/  FLUSHES: 0;/
 PIPELINE_FLUSH := s/^  ERRORS: 1;/  ERRORS: 0;/;s/^  UPDATE_WORDS: 2;/  UPDATE_WORDS: 1;/
 PIPELINE_ERRORS := s/^  REQUESTS: 3;/  REQUESTS: 2;/
 
 fix_off = s/^  $(1): true;/  $(1): false;/
+
+# without a release the poison limit must start clear, or the poisoned line stays in its way and the
+# flush ends
+POISON_CLEAR := s/^  POISON_FULL_AT_RESET: true;/  POISON_FULL_AT_RESET: false;/
 
 # build and run one verifier: name, model, sed script, deadlock mode
 define model_build
@@ -51,8 +55,10 @@ model-faults:
 	$(call model_fail,fault-line-store,model/pipeline.m,$(PIPELINE_TRAFFIC);$(call fix_off,FIX_LINE_STORE),off,response data is not the latest update)
 	$(call model_fail,fault-flush-start,model/pipeline.m,$(PIPELINE_FLUSH);$(call fix_off,FIX_FLUSH_START),off,flush done with)
 	$(call model_fail,fault-reservations,model/pipeline.m,$(PIPELINE_TRAFFIC);$(call fix_off,FIX_RESERVATIONS),off,update data has no waiting-pool entry)
-	$(call model_fail,fault-poison,model/pipeline.m,$(PIPELINE_ERRORS);$(call fix_off,FIX_POISON),off,liveness property "every request answered and the flush ended" violated)
+	$(call model_fail,fault-poison,model/pipeline.m,$(PIPELINE_ERRORS);$(call fix_off,FIX_POISON);$(POISON_CLEAR),off,liveness property "every request answered and the flush ended" violated)
+	$(call model_fail,fault-poison-keep,model/pipeline.m,$(PIPELINE_ERRORS);$(call fix_off,FIX_POISON_KEEP),off,poisoned context answered without an error)
 	$(call model_fail,fault-tag-double,model/pipeline.m,$(PIPELINE_ERRORS);$(call fix_off,FIX_TAG_DOUBLE),off,liveness property "every request answered and the flush ended" violated)
 	$(call model_fail,fault-tag-write,model/pipeline.m,$(PIPELINE_ERRORS);$(call fix_off,FIX_TAG_WRITE),off,array read and tag correction on one edge)
 	$(call model_fail,fault-cancel-order,model/pipeline.m,$(PIPELINE_ERRORS);$(call fix_off,FIX_CANCEL_ORDER),off,effect order differs from acceptance order)
 	$(call model_fail,fault-replay-reopen,model/messages.m,$(call fix_off,FIX_REPLAY_REOPEN),stuck,replay missed)
+	$(call model_fail,fault-message-poison-keep,model/messages.m,$(call fix_off,FIX_POISON_KEEP),stuck,poisoned context answered without an error)

@@ -8,9 +8,15 @@ const
   FIX_TAG_DOUBLE: true;
   FIX_TAG_WRITE: true;
   FIX_CANCEL_ORDER: true;
+  FIX_POISON_KEEP: true;
 
   -- poisoned entries kept at most, so that one entry is never held by poison
   POISON_LIMIT: 1;
+
+  -- the limit is reached at reset by poisoned entries of contexts outside the
+  -- model, which take none of its two entries, so that the one error of a run
+  -- can meet it
+  POISON_FULL_AT_RESET: true;
 
   REQUESTS: 3;
   ERRORS: 1;
@@ -81,6 +87,11 @@ type
 
 var
   array_: array [Set] of Way;
+
+  -- another way of the set, holding only a poisoned dirty line that stayed
+  -- at the limit when a fill or return needed its way
+  kept: array [Set] of record valid: boolean; id: Id; line: Line; end;
+
   tag: array [Set] of TagState;
   host: array [Id] of Line;
 
@@ -129,8 +140,10 @@ var
   walkAgain: boolean;
   flushesLeft: 0..FLUSHES;
   errorsLeft: 0..ERRORS;
+  outsidePoison: boolean;
 
   latest: array [Id] of Line;
+  lost: array [Id] of boolean;
   accepted: array [Port] of array [Id] of Count;
   answered: array [Port] of array [Id] of Count;
 
@@ -166,6 +179,12 @@ procedure clearWay(s: Set);
 begin
   undefine array_[s];
   array_[s].valid := false;
+end;
+
+procedure clearKept(s: Set);
+begin
+  undefine kept[s];
+  kept[s].valid := false;
 end;
 
 procedure clearMiss(m: MissIndex);
@@ -236,6 +255,37 @@ begin
     if buffer[b].state != B_FREE then if buffer[b].poison then n := n + 1; end; end;
   end;
   return n;
+end;
+
+function poisonFull(): boolean;
+begin
+  return outsidePoison | poisonedEntries() >= POISON_LIMIT;
+end;
+
+function isKept(id: Id): boolean;
+begin
+  if !kept[setOf(id)].valid then return false; end;
+  return kept[setOf(id)].id = id;
+end;
+
+function held(id: Id): boolean;
+begin
+  if !array_[setOf(id)].valid then return false; end;
+  return array_[setOf(id)].id = id;
+end;
+
+function poisonedHere(id: Id): boolean;
+begin
+  if !held(id) then return false; end;
+  return array_[setOf(id)].poisoned;
+end;
+
+-- a poisoned dirty line stays in its way while the poison limit is reached
+function stays(s: Set): boolean;
+begin
+  if !FIX_POISON_KEEP | !array_[s].valid then return false; end;
+  if !array_[s].dirty | !array_[s].poisoned then return false; end;
+  return poisonFull();
 end;
 
 function heldBuffer(): 0..3;
@@ -475,6 +525,7 @@ begin
   assert a.request.order = answered[p][id] "effect order differs from acceptance order";
   answered[p][id] := answered[p][id] + 1;
   if status != FAULT then
+    assert !lost[id] "poisoned context answered without an error";
     if a.request.op = UPDATE then
       latest[id][a.request.word] := a.request.value;
     end;
@@ -484,12 +535,12 @@ begin
   end;
 end;
 
--- a poisoned victim beyond the limit is dropped, and host memory then holds
--- the context, as after a release
+-- without the fix a poisoned victim beyond the limit is dropped, and host
+-- memory then holds the context
 procedure toBuffer(id: Id; l: Line; poisoned: boolean);
 var placed: boolean;
 begin
-  if poisoned & poisonedEntries() >= POISON_LIMIT then
+  if !FIX_POISON_KEEP & poisoned & poisonFull() then
     latest[id] := host[id];
     return;
   end;
@@ -510,6 +561,7 @@ end;
 
 procedure evictWay(s: Set);
 begin
+  if stays(s) then return; end;
   if array_[s].valid then
     if array_[s].dirty then
       toBuffer(array_[s].id, array_[s].line, array_[s].poisoned);
@@ -517,6 +569,28 @@ begin
   end;
   clearWay(s);
   storeDrop(s);
+end;
+
+-- a fill or return that meets a line that stays is cancelled and takes
+-- another way when picked again, which the model does at once
+procedure makeRoom(s: Set);
+begin
+  if stays(s) then
+    assert !kept[s].valid "no way left for a fill";
+    kept[s].valid := true;
+    kept[s].id := array_[s].id;
+    kept[s].line := array_[s].line;
+    clearWay(s);
+    storeDrop(s);
+  else
+    evictWay(s);
+  end;
+end;
+
+procedure evictKept(s: Set);
+begin
+  toBuffer(kept[s].id, kept[s].line, true);
+  clearKept(s);
 end;
 
 procedure wait(a: Access; m: MissIndex);
@@ -656,7 +730,7 @@ begin
     end;
     fillCount := fillCount - 1;
     if a.tagRead != TAG_DOUBLE then
-      evictWay(s);
+      makeRoom(s);
       array_[s].valid := true;
       array_[s].id := miss[m].id;
       array_[s].dirty := false;
@@ -668,8 +742,16 @@ begin
     return;
   end;
 
+  -- a line that stayed goes to the buffer once below the limit, and the
+  -- walk runs again for the way of its set
   if a.kind = STEP then
-    if a.tagRead != TAG_DOUBLE then evictWay(s); end;
+    if a.tagRead = TAG_DOUBLE then return; end;
+    if kept[s].valid & !poisonFull() then
+      evictKept(s);
+      walkAgain := true;
+    else
+      evictWay(s);
+    end;
     return;
   end;
 
@@ -685,7 +767,7 @@ begin
     end;
     id := buffer[b].id;
     clearBuffer(b);
-    evictWay(s);
+    makeRoom(s);
     array_[s].valid := true;
     array_[s].id := id;
     array_[s].dirty := true;
@@ -739,6 +821,12 @@ begin
   end;
   if found then return; end;
 
+  if isKept(id) then
+    if a.request.op = WBINV & !poisonFull() then evictKept(s); end;
+    respond(a, FAULT, l);
+    return;
+  end;
+
   status := HIT;
   if a.kind = REPLAY then
     if a.fetched then status := MISS; end;
@@ -750,6 +838,7 @@ begin
     array_[s].dirty := true;
     array_[s].poisoned := false;
     array_[s].line := a.line;
+    lost[id] := false;
     storeLoad(id, a.line);
     respond(a, status, a.line);
     return;
@@ -936,7 +1025,7 @@ procedure flushDone();
 var exempt: boolean;
 begin
   for id: Id do
-    exempt := tag[setOf(id)] = TAG_DOUBLE;
+    exempt := tag[setOf(id)] = TAG_DOUBLE | isKept(id) | poisonedHere(id);
     for b: BufferIndex do
       if buffer[b].state != B_FREE then if buffer[b].id = id then exempt := true; end; end;
     end;
@@ -945,7 +1034,7 @@ begin
     end;
   end;
   for s: Set do
-    if array_[s].valid & tag[s] != TAG_DOUBLE then
+    if array_[s].valid & tag[s] != TAG_DOUBLE & !array_[s].poisoned then
       assert !array_[s].dirty "flush done with a dirty context";
     end;
   end;
@@ -955,7 +1044,10 @@ procedure freeEntries();
 begin
   for b: BufferIndex do
     if buffer[b].state = B_DONE & !bufferPinned(b) then
-      if buffer[b].poison then latest[buffer[b].id] := host[buffer[b].id]; end;
+      if buffer[b].poison then
+        latest[buffer[b].id] := host[buffer[b].id];
+        lost[buffer[b].id] := false;
+      end;
       clearBuffer(b);
     end;
   end;
@@ -1060,7 +1152,7 @@ end;
 
 startstate "reset"
 begin
-  for s: Set do clearWay(s); tag[s] := TAG_GOOD; end;
+  for s: Set do clearWay(s); clearKept(s); tag[s] := TAG_GOOD; end;
   array_[0].valid := true;
   array_[0].id := 0;
   array_[0].dirty := false;
@@ -1075,6 +1167,7 @@ begin
   array_[1].line[1] := 0;
   for id: Id do
     for w: Word do host[id][w] := 0; latest[id][w] := 0; end;
+    lost[id] := false;
   end;
   for k: StoreIndex do clearStore(k); end;
   store[0].valid := true;
@@ -1104,6 +1197,7 @@ begin
   walkAgain := false;
   flushesLeft := FLUSHES;
   errorsLeft := ERRORS;
+  outsidePoison := POISON_FULL_AT_RESET;
 end;
 
 rule "clock"
@@ -1198,10 +1292,14 @@ begin
   flush := F_WAIT;
 end;
 
+-- a release frees buffer entries only and leaves the lines that stayed;
+-- the outside entries matter only to a lost line, so they are released only
+-- while one exists
 rule "poison release"
-  FIX_POISON & exists b: BufferIndex do buffer[b].state != B_FREE & buffer[b].poison end
+  FIX_POISON & (outsidePoison & (exists id: Id do lost[id] end) | exists b: BufferIndex do buffer[b].state != B_FREE & buffer[b].poison end)
 ==>
 begin
+  outsidePoison := false;
   for b: BufferIndex do
     if buffer[b].state != B_FREE then
       if buffer[b].poison then buffer[b].state := B_DONE; end;
@@ -1217,6 +1315,7 @@ ruleset s: Set do
   begin
     errorsLeft := errorsLeft - 1;
     array_[s].poisoned := true;
+    if array_[s].dirty then lost[array_[s].id] := true; end;
   end;
 
   rule "single tag error"
@@ -1239,6 +1338,14 @@ end;
 -- properties
 
 invariant "one home per context"
+  forall id: Id do
+    isKept(id) ->
+      !held(id) &
+      !(exists b: BufferIndex do buffer[b].state != B_FREE & buffer[b].id = id end) &
+      !(exists m: MissIndex do
+          miss[m].state != M_FREE & miss[m].state != M_REPLAY & miss[m].state != M_READY & miss[m].id = id end)
+  end
+  &
   forall id: Id do
     (array_[setOf(id)].valid & array_[setOf(id)].id = id) ->
       !(exists b: BufferIndex do buffer[b].state != B_FREE & buffer[b].id = id end) &
@@ -1264,7 +1371,11 @@ invariant "home holds the latest update"
   end
   &
   forall id: Id do
-    (!(array_[setOf(id)].valid & array_[setOf(id)].id = id) &
+    isKept(id) -> kept[setOf(id)].line = latest[id]
+  end
+  &
+  forall id: Id do
+    (!(array_[setOf(id)].valid & array_[setOf(id)].id = id) & !isKept(id) &
      !(exists b: BufferIndex do buffer[b].state != B_FREE & buffer[b].id = id end)) ->
       host[id] = latest[id]
   end;
