@@ -762,7 +762,12 @@ module lookup_pipe #(
         n_count_uncorrected = 1'b1;
         n_tagerr = 1'b1;
       end else if (fill_kept) begin
-        n_fill_done = 1'b0;
+        // the victim stays in its way: a fill's line enters the victim buffer, from which its waiting
+        // requests are answered, and a return is written back again from its entry
+        n_fill_done = 1'b1;
+        n_fill_ok = ~p2_return;
+        n_buffer_alloc = ~p2_return;
+        n_victim_poison = 1'b0;
         n_advance = 1'b1;
       end else begin
         n_fill_done = 1'b1;
@@ -805,7 +810,7 @@ module lookup_pipe #(
     end
 
     // a dirty victim with an uncorrectable codeword is counted once, as it enters the buffer
-    if (n_buffer_alloc & line_uncorrectable & ~(request & (p2_op == WBINV))) begin
+    if (n_buffer_alloc & line_uncorrectable & ~(request & (p2_op == WBINV)) & ~fill_kept) begin
       n_count_uncorrected = 1'b1;
       n_data_log = 1'b1;
     end
@@ -869,6 +874,7 @@ module lookup_pipe #(
   logic         p3_buffer_merge;
   logic         p3_buffer_wbinv;
   logic         p3_buffer_alloc;
+  logic         p3_alloc_own;
   logic         p3_victim_poison;
   logic [23:0]  p3_victim_id;
   logic         p3_enqueue;
@@ -933,7 +939,7 @@ module lookup_pipe #(
       p3_data_log <= n_data_log;
       p3_tagerr <= n_tagerr;
       p3_advance <= n_advance;
-      p3_cancel <= p2_valid & ((cancel & (request | p2_fill | p2_flush)) | fill_kept);
+      p3_cancel <= p2_valid & cancel & (request | p2_fill | p2_flush);
       p3_uncorrectable <= p2_valid & tag_uncorrectable;
       p3_write <= (|n_tag_we) | n_data_we;
       p3_inject_tag <= n_inject_tag;
@@ -953,6 +959,7 @@ module lookup_pipe #(
     p3_select_history1 <= select_history1;
     p3_select_history2 <= select_history2;
     p3_victim_poison <= n_victim_poison;
+    p3_alloc_own <= fill_kept;
     p3_victim_id <= victim_id;
     p3_enqueue_ready <= n_enqueue_ready;
     p3_join_pending <= n_join_pending;
@@ -1155,15 +1162,17 @@ module lookup_pipe #(
   assign buffer_merge_data = new_line;
   assign buffer_wbinv_valid = p3_effective & p3_buffer_wbinv;
   assign buffer_alloc_valid = p3_effective & p3_buffer_alloc;
-  assign buffer_alloc_id = p3_victim_id;
-  assign buffer_alloc_data = old_line;
+  assign buffer_alloc_id = p3_alloc_own ? p3_id : p3_victim_id;
+  assign buffer_alloc_data = p3_alloc_own ? p3_data : old_line;
   assign buffer_alloc_poison = p3_victim_poison;
 
   // A dirty victim with an uncorrectable codeword stays in its way, valid and dirty, once the victim
   // buffer holds its limit of poisoned entries, counting a poisoned victim in P3 that enters it at the end
   // of this cycle. Every access to it then finds the codeword and is answered ERROR. A fill or return
-  // whose victim stays is cancelled and advances the replacement counter, so that it names another way
-  // when it is picked again.
+  // whose victim stays is not installed and advances the replacement counter, so that the next fill of
+  // the set names another way. The fill's line takes the victim-buffer entry that the fill reserved, so
+  // that its waiting requests are answered from the buffer, and a return's entry is written back again.
+  // Neither waits on the set, so any number of kept lines in a set holds no fill, return or flush.
   assign poison_limit = buffer_poison_full | (buffer_alloc_valid & p3_victim_poison & buffer_poison_near);
   assign victim_kept = line_uncorrectable & evict_dirty & poison_limit;
   assign fill_kept = p2_fill & ~p2_fill_error & ~cancel & ~tag_uncorrectable & all_valid & victim_kept;

@@ -1952,6 +1952,121 @@ module ctx_cache_tb;
     apb.write(ERRLOG, 32'd0);
   endtask
 
+  // DEPTH - 5 poisoned entries in the victim buffer, one context of a set of its own each, sets from
+  // first_set on
+  task automatic poison_entries(ref id_t poisoned[$], input int unsigned tag, input int unsigned first_set);
+    int unsigned limit;
+    limit = measured_depth - 5;
+    for (int i = 0; i < limit; i++) begin
+      poisoned.push_back(make_id(tag, first_set + i));
+      prepare_one(poisoned[i], 1'b1);
+      write_with_error(poisoned[i], 1'b0, 1'b1, i % 4, 5 + i);
+      error_ids[poisoned[i]] = 2;
+      wbinv(1, poisoned[i], ERROR);
+      wait_idle();
+    end
+    expect_buffer_used(limit);
+  endtask
+
+  // four dirty contexts with a two-bit data error, one in each way of the set, which stay in their ways and
+  // leave the number of buffer entries in use as it was
+  task automatic poison_set_ways(ref id_t poisoned[$], input int unsigned tag, input int unsigned set,
+                                 input int unsigned used);
+    id_t line;
+    for (int way = 0; way < 4; way++) begin
+      line = make_id(tag + way, set);
+      poisoned.push_back(line);
+      prepare_one(line, 1'b1);
+      write_with_error(line, 1'b0, 1'b1, way, 7 + way);
+      error_ids[line] = 2;
+      wbinv(1, line, ERROR);
+      wait_idle();
+    end
+    expect_buffer_used(used);
+  endtask
+
+  // The poisoned contexts still answer ERROR after a flush, then software releases the entries, flushes so
+  // that the four lines left in their ways enter the buffer, and releases again.
+  task automatic release_poisoned_set(ref id_t poisoned[$]);
+    int unsigned limit;
+    limit = measured_depth - 5;
+    flush_poisoned(poisoned, limit, 0);
+    release_poisoned(poisoned, 0, limit);
+    flush_poisoned(poisoned, 4, limit);
+    expect_register(POISON_COUNT, limit + 4);
+    release_poisoned(poisoned, limit, limit + 4);
+    foreach (poisoned[i])
+      if (writes_of(poisoned[i]) != 0)
+        fail("poisoned context written to host memory");
+    apb.write(ERRLOG, 32'd0);
+  endtask
+
+  // DEPTH - 5 poisoned entries, and a set whose four ways hold poisoned lines left in them. A fill of that
+  // set is not installed: its line is answered from the victim buffer and written back, so the miss, a
+  // miss of another set behind it, a later update of the same context and the flush all finish.
+  task automatic tables_poisoned_set_fill();
+    id_t poisoned[$];
+    id_t absent;
+    id_t other;
+    set_latency(30, 30, 30, 30);
+    flush_and_check(4000);
+    clear_counters();
+    apb.write(ERRLOG, 32'd0);
+    poison_entries(poisoned, 110, 200);
+    poison_set_ways(poisoned, 111, 230, measured_depth - 5);
+
+    absent = make_id(116, 230);
+    other = make_id(117, 231);
+    expect_miss_answered(absent, measured_depth - 1);
+    wait_cycles(40);
+    lookup(1, other, MISS);
+    wait_idle();
+    wait_cycles(200);
+    expect_buffer_used(measured_depth - 5);
+    update_random(0, absent, MISS);
+    wait_idle();
+    wait_cycles(200);
+    lookup(1, absent, MISS);
+    wait_idle();
+    release_poisoned_set(poisoned);
+  endtask
+
+  // A context written back, updated after its write data left and so offered for a return into a set whose
+  // four ways hold poisoned lines left in them. The return is not installed and the entry is written back
+  // again, so a later lookup of the context misses and is answered with its newest data.
+  task automatic tables_poisoned_set_return();
+    id_t poisoned[$];
+    id_t target;
+    id_t other;
+    int unsigned writes;
+    set_latency(30, 30, 30, 30);
+    flush_and_check(4000);
+    clear_counters();
+    apb.write(ERRLOG, 32'd0);
+    poison_entries(poisoned, 120, 200);
+
+    target = make_id(126, 230);
+    other = make_id(127, 231);
+    prepare_one(target, 1'b1);
+    writes = writes_of(target);
+    hold_write_response = 1;
+    wbinv(0, target, HIT);
+    while (writes_of(target) == writes || last_w_cycle < last_aw_cycle)
+      @(negedge clk);
+    wait_idle();
+    poison_set_ways(poisoned, 121, 230, measured_depth - 4);
+    update_random(0, target, HIT);
+    wait_idle();
+    hold_write_response = 0;
+    wait_cycles(200);
+    if (writes_of(target) != writes + 2)
+      fail($sformatf("%06h written %0d times, not sent to host memory again", target, writes_of(target) - writes));
+    lookup(0, target, MISS);
+    lookup(1, other, MISS);
+    wait_idle();
+    release_poisoned_set(poisoned);
+  endtask
+
   // Contexts written back while port 0 updates each of them every 120 cycles, well inside the write round
   // trip of 200 cycles. They go back to the array, so a miss and the evictions around them still go on.
   task automatic tables_active_contexts();
@@ -2279,6 +2394,8 @@ module ctx_cache_tb;
     tables_flush_buffer_full();
     tables_poisoned_full();
     tables_poison_beyond_limit();
+    tables_poisoned_set_fill();
+    tables_poisoned_set_return();
     tables_active_contexts();
     tables_busy_set();
     tables_steady_return();
