@@ -14,7 +14,7 @@ input cones of the write channels, the documents and the testbench, and not the
 change's timing. Rows PC-4 and PC-5 are changes of the plan for faults of
 function in the victim buffer, row PC-6 is one for miss entries that stayed
 open, and row PC-7 is a change of the rules for uncorrectable tags. Rows PC-8 to PC-15 are the findings of a separate review
-of the changes of rows PC-4 to PC-7, and rows PC-16 and PC-17 are faults of
+of the changes of rows PC-4 to PC-7, and rows PC-16 to PC-18 are faults of
 function found after them. Each row gives the failing case, its severity,
 the fix now in the specification or the reason for none, and the test or run
 that covers it. A ``+test=`` name is a run of the top-level testbench. A name
@@ -538,8 +538,8 @@ the case in a protocol model with its fix switched off.
        entries and the poisoned victim in P3 ahead: a dirty victim with an
        uncorrectable codeword at the limit stays in its way, valid and
        dirty, and every access to it is answered ERROR. A WBINV or flush
-       step leaves it. A fill or return whose victim it is, is cancelled and
-       advances the replacement counter, so it takes another way. The line
+       step leaves it. A fill or return whose victim it is, is not installed
+       (row PC-18). The line
        enters the buffer when an eviction finds room below the limit, such
        as a flush after POISON_RELEASE (the ctx_cache specification,
        sections Replacement and ECC and error handling).
@@ -562,3 +562,33 @@ the case in a protocol model with its fix switched off.
      - +test=ecc (``ecc_corrected_eviction``, a flush and a fill variant,
        each CORRECTED_COUNT 1 and one write-back of the line). On the RTL
        before the change it stops at CORRECTED_COUNT 0 where 1 is due.
+   * - PC-18
+     - With 7 poisoned entries in the buffer, four dirty contexts of one set
+       each took a two-bit data error and a WBINV, so all four ways held
+       poisoned lines kept at the limit. A fill of a fifth context of the
+       set was cancelled at each pick, because each way it named held a
+       kept line, and the head of the fill queue never retired, so no miss
+       of any set was answered and a flush never ended. A marked entry of
+       the set offered for its return was cancelled in the same way, and
+       accesses to its ID were held.
+     - high
+     - Changed. A fill whose victim is a kept line is not installed. Its
+       line takes the victim-buffer entry that the fill reserved, its
+       waiting requests are answered MISS from that entry, and the entry is
+       written back. A return whose victim is a kept line is written back
+       again, as a return into a set with an uncorrectable tag is. Both
+       advance the replacement counter (the ctx_cache specification,
+       sections Replacement, Ordering and hazards rule 12, and ECC and error
+       handling). A fill that names a kept way bypasses the array even where
+       another way holds no kept line, so each such miss costs a host read
+       and a write until a release, and no run measures that rate. If the
+       entry is freed before the fill's list replays, the first replay
+       fetches again. That this always ends is argued from the write round
+       trip and not shown by a run.
+     - +test=tables (``tables_poisoned_set_fill``: the miss answered within
+       40 cycles of its read, a miss of another set, an update of the same
+       context and a flush that ends; ``tables_poisoned_set_return``: the
+       return written back again and a later lookup answered with the
+       context's newest data). On the RTL before the change the first stops
+       at a lookup not answered 71 cycles after its read, the second at a
+       context written once where twice is due.

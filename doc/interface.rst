@@ -544,7 +544,8 @@ All registers are 32 bits, reset by ``rst_n`` and read 0 in unused bits.
      - accesses that met an uncorrectable error (data or tag), victims
        only when dirty. Requests answered ERROR because their fill was not
        installed, and accesses answered ERROR by a poisoned entry, are not
-       counted.
+       counted. A fill, return or flush step that leaves a poisoned line in
+       its way is not counted.
    * - 0x024
      - POISON_COUNT
      - RW
@@ -777,7 +778,7 @@ for which the order is free must match one of the allowed serial orders.
        one-bit tag error in its set cancels the return. It is then a hit in
        the array, or a miss that fetches the host copy if the entry was not
        marked, or a hit in the victim buffer if the set has an uncorrectable
-       tag.
+       tag or the return's victim is a poisoned line kept at the limit.
    * - Access to a context in the victim buffer whose write response comes in
        marked while a fill, WBINV or flush step waits for a free entry
      - Held until the context has been written back again and its entry
@@ -839,10 +840,14 @@ for which the order is free must match one of the allowed serial orders.
    * - Poisoned victim while the victim buffer holds 7 poisoned entries
      - The line stays in its way, valid and dirty, with its uncorrectable
        codeword, and every access to its ID is answered ERROR, whatever the
-       number of such contexts. A fill that names its way takes another; a
-       WBINV or flush step leaves it, and the flush ends. It enters the
-       buffer poisoned, and POISON_COUNT counts it, when an access evicts it
-       below the limit, such as a flush after POISON_RELEASE.
+       number of such contexts. A WBINV or flush step leaves it, and the
+       flush ends. A fill that names its way is not installed. Its requests
+       are answered MISS from a victim-buffer entry, which is written back,
+       and an update among them makes it a return. A return that names the
+       way is written back again. A set whose four ways hold such lines
+       therefore still answers its misses, at a host read and a write each. The line enters the buffer poisoned, and
+       POISON_COUNT counts it, when an access evicts it below the limit, such
+       as a flush after POISON_RELEASE.
    * - Requests accepted before a flush starts
      - Executed before the walk, including their misses and replays, so the
        flush writes back their updates. Requests are not accepted during the

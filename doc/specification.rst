@@ -41,11 +41,12 @@ A request that misses allocates one of 16 miss-table entries, which reads the
 context from host memory at ``ctx_base + id * 32``. Requests that arrive for a
 context while its fetch is pending wait in a waiting pool of 32 entries, of
 which 16 can hold update data. The fill installs the context in a way of its
-set. A dirty victim of the fill goes to the victim buffer, which writes it back,
-merges later updates into it and answers the accesses to it until its write
-response is in. A context updated after its write data left goes back to the
-array, dirty, once that response is in, or is written back again after a
-WBINV of it or while a fill waits for a buffer entry.
+set, unless its victim is a poisoned line kept at the poison limit (section
+ECC and error handling). A dirty victim of the fill goes to the victim buffer,
+which writes it back, merges later updates into it and answers the accesses to
+it until its write response is in. A context updated after its write data left
+goes back to the array, dirty, once that response is in, or is written back
+again after a WBINV of it or while a fill waits for a buffer entry.
 
 A context lives in one place at a time: a valid way of the array, a
 victim-buffer entry or a pending miss-table entry.
@@ -372,8 +373,9 @@ Protocol model gives what the two Murphi models check of them.
    takes the returning entry on the edge at which the context is written
    into the array, and otherwise the entry is freed there. A return
    cancelled by a tag error is offered again. A return into a set with an
-   uncorrectable tag is not installed, and the entry is written back
-   instead, after the entries already waiting.
+   uncorrectable tag, or whose victim is a poisoned line that stays in its
+   way (section ECC and error handling), is not installed, and the entry is
+   written back instead, after the entries already waiting.
 
    An offered marked entry is written back again, after the entries already
    waiting, instead of going back to the array in two cases. The first is a
@@ -417,9 +419,8 @@ advances on each fill that replaces a valid line. The choice is made in P2 on
 the tags as bypassed. The counter value is read when the fill is picked and
 advances at the end of the P3 of each fill that replaces a valid line, so a
 fill picked within two cycles after a replacing fill names the same way. A fill
-whose victim is a poisoned line that stays in its way (section ECC and error
-handling) is cancelled and advances the counter too, so that it names the next
-way when it is picked again.
+or return whose victim is a poisoned line that stays in its way (section ECC
+and error handling) is not installed and advances the counter too.
 
 ECC and error handling
 ======================
@@ -446,18 +447,27 @@ it, and the host copy is then the context's content.
 The buffer holds at most ``DEPTH`` - 5 poisoned entries (7 at ``DEPTH`` = 12).
 The other five sustain the dirty evictions of the workload (section Sizing),
 so fills, WBINVs and flush steps go on without software action. A dirty victim
-with a flagged codeword that finds ``DEPTH`` - 5 poisoned entries, counting one
-that enters in the same cycle, is not moved: its line stays in its way, valid
-and dirty, with the flagged codeword, so that every access to the context
-meets the codeword and is answered with the error status, whatever the number
-of such contexts. A WBINV of it is answered with the error status and leaves
-it. A flush step leaves it and goes on, and the flush ends. A fill or return
-whose victim it is, is cancelled and advances the replacement counter, and
-when picked again it takes the next way. The line enters the buffer poisoned,
-and is counted in POISON_COUNT, when an access evicts it with room below the
-limit, such as the first flush after a release. POISON_RELEASE frees entries
-only, so software that finds the flush leaving poisoned lines in their ways
-releases, flushes and releases again (integration notes, Resets).
+with a flagged codeword that finds ``DEPTH`` - 5 poisoned entries, counting
+one that enters in the same cycle, is not moved: its line stays in its way,
+valid and dirty, with the flagged codeword, so that every access to the
+context meets the codeword and is answered with the error status, whatever the
+number of such contexts. A WBINV of it is answered with the error status and
+leaves it. A flush step leaves it and goes on, and the flush ends. A fill or
+return whose victim it is, is not installed and advances the replacement
+counter. The fill's line takes the victim-buffer entry that the fill reserved,
+without poison, so the requests waiting for the fill are answered from that
+entry with the status MISS, and the entry is written back and freed like any
+other. It is usually sent before they replay, so an update among them marks it
+for a return. A return's entry is written back again, as for a set with an
+uncorrectable tag. Neither waits for a way, so a set whose four ways all hold
+such lines still serves its misses and returns, and a context that missed
+there misses again once its entry is freed. A fill, return or flush step that
+leaves it counts nothing; it is counted when it enters the buffer. The line
+enters the buffer poisoned, and is counted in POISON_COUNT, when an access
+evicts it with room below the limit, such as the first flush after a release.
+POISON_RELEASE frees entries only, so software that finds the flush leaving
+poisoned lines in their ways releases, flushes and releases again (integration
+notes, Resets).
 
 A double-bit error in a tag word is judged on the words as bypassed. It
 answers the error status to every access to that set until software writes
@@ -518,7 +528,9 @@ still picked. When both skid buffers are empty, the ports are held. The walk
 starts when the miss table and the waiting pool are empty, P0 to P3 hold no
 port access and no replay, and no context in the victim buffer is marked to go
 back to the array or on its way there, so that none is installed behind the
-walk. It takes one step for each set and way, 1,024 steps
+walk. A fill or return whose victim is a poisoned line kept at the limit
+finishes without being installed, whatever the other ways of its set hold, so
+it never holds the start. It takes one step for each set and way, 1,024 steps
 way by way with the set counting fastest, and each step is an eviction read
 that reserves a victim-buffer entry. A dirty line goes to the buffer and is
 written back. A valid way is left invalid, except a way whose tag word is
@@ -954,15 +966,18 @@ allowed depth is far above the estimate, and ``DEPTH`` is 12, the smallest
 allowed. The count stays within the specification's ceiling of 100,000 cells.
 
 A victim-buffer entry is held from the edge at which its victim enters the
-buffer until its write response is in, about one host round trip :math:`T_{rt}`
-(200 cycles in the workload). An entry merged into after its write data left is
-held until its return is picked, at most four cycles longer while no miss
-entry replays, because accesses to its ID are held while it is offered (rule
-12). A context that stays active
-therefore holds an entry no longer than that, and one written back again
-while an eviction read waits holds it for one more round trip. The buffer
-absorbs a burst of ``DEPTH`` back-to-back dirty evictions from empty, and
-sustains
+buffer until its write response is in, about one host round trip
+:math:`T_{rt}` (200 cycles in the workload). An entry merged into after its
+write data left is held until its return is picked, at most four cycles longer
+while no miss entry replays, because accesses to its ID are held while it is
+offered (rule 12). A context that stays active therefore holds an entry no
+longer than that, and one written back again while an eviction read waits
+holds it for one more round trip. A return whose victim is a poisoned line
+kept at the limit is written back again too, so a context of a set whose ways
+all hold such lines holds an entry for as long as it stays active. A fill
+whose victim is such a line holds an entry for about one round trip, clean or
+not. The buffer absorbs a burst of ``DEPTH`` back-to-back dirty evictions from
+empty, and sustains
 
 .. math::
 
@@ -997,7 +1012,9 @@ and they sustain one every 48 cycles up to a round trip of
 1,000 cycles, below the goal. The workload of the testbench, run in a scratch
 copy with poisoned entries made ahead of its packet phase, gave 361 packets
 per 1,000 cycles with 7 and 295 with 8 under the former limit of
-``DEPTH`` - 4 (record buffer-review). The bench runs do not measure it.
+``DEPTH`` - 4 (record buffer-review). The bench runs do not measure it. Fills
+whose victims are poisoned lines kept at the limit also take entries, and
+no run measures the rate with such lines in the array.
 
 The miss table is sized the same way. One packet in eight missing gives a miss
 every 24 cycles, so about 200 / 24 = 8.3, or 9, misses are pending on
