@@ -258,3 +258,42 @@ engine's default state, the ERRLOG entry of kind 2 (every poisoned victim is
 logged as kind 1 by the access that read its codeword), the carry into a
 counter's high half, since no counter reaches 65,536 events in a run, and the reset
 synchronizer's scan bypass.
+
+A set whose four ways hold kept lines
+=====================================
+
+The mend of row PC-16 cancelled a fill or return whose victim was a poisoned
+line kept at the limit and counted on its next pick to name another way. With
+all four ways of a set holding such lines every pick was cancelled, the fill
+queue kept its head, and no later miss, the return or a flush ended before a
+release (row PC-18). Commit b9b6d68 completes such a fill without installing
+it. Its line takes the victim-buffer entry that the fill reserved, and its
+waiting requests are answered from there and written back with it. Such a
+return is written back again. Both still advance the replacement counter.
+
+The two new cases ran on a scratch copy with the RTL of commit 051c18f and the
+new testbench. The second was run with the first taken out of the list, since
+the first stops the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - before the mend
+     - after
+   * - ``tables_poisoned_set_fill`` (+test=tables)
+     - ``BENCH FAIL lookup of an absent context not answered 71 cycles
+       after its read, 11 poisoned victims``
+     - pass
+   * - ``tables_poisoned_set_return`` (+test=tables)
+     - ``BENCH FAIL 007ee6 written 1 times, not sent to host memory again``
+     - pass
+
+The sign-off command's RTL checks (lock, design, bench, coverage and mutants)
+pass on a clean clone of commit b9b6d68 in 611 s at four cores: hit latency 5
+cycles, 1,000 accesses and 363 packets per 1,000 cycles, coverage 98.99% of
+lines (1,269 of 1,282) and 98.87% of branches (527 of 533), mutants 30 of 30
+and 20 of 20 in control logic. The lock has no file to compare in a clone. The
+lines and branches left uncovered are those of the section above. No run measures the
+packet rate while a set holds kept lines, and the tests run at ``DEPTH`` = 12
+only.
