@@ -1051,7 +1051,8 @@ an error. An access takes effect atomically when it is picked. The model covers
 both ports, fills with clean and dirty victims, merges into the buffer,
 returns of buffered contexts to the array, a refetch racing a write-back,
 WBINV, flush, poisoned entries with their limit and release, poisoned lines
-that stay in their ways at that limit, and AXI error responses.
+that stay in their ways at that limit with the fills and returns that meet
+them, and AXI error responses.
 
 The pipeline model runs the pipeline cycle by cycle. It holds P1 to P3, the
 pick with its priority and port alternation, the write cycle of the access in
@@ -1070,6 +1071,13 @@ P3. The compares in P3 see an entry as drained or not as it was before the
 pick of the same edge, as the RTL's registers do. No stall or bypass is added
 beyond those of this specification.
 
+Both models start with the limit of poisoned entries reached, so that a dirty
+line whose codeword becomes uncorrectable stays in its way. With one way per
+set, such a line fills its set as four of them fill a set of the RTL, and every
+fill or return into that set meets it. When the error appears, each model
+chooses whether software will write POISON_RELEASE later or never, so that
+progress is also checked without a release.
+
 Both models check the same properties.
 
 .. list-table::
@@ -1085,14 +1093,19 @@ Both models check the same properties.
      - Every response returns the latest update in effect order, and the home
        of every context (way, buffer entry, else host memory) holds that
        value.
+   * - poison
+     - A context whose dirty line became uncorrectable is answered with the
+       error status until its entry is released or the line store rewrites
+       the line.
    * - order
      - Per port and per ID, requests take effect in the order of acceptance.
    * - flush
-     - When a flush ends, host memory holds every update and no way is dirty.
+     - When a flush ends, host memory holds every update and no way is dirty,
+       except for poisoned lines and ways with a two-bit tag error.
    * - progress
      - From every state, a state is reachable in which every accepted request
-       is answered and no flush runs (rumur liveness). The message model also
-       checks for deadlock.
+       is answered and no flush runs (rumur liveness), with or without a
+       later release. The message model also checks for deadlock.
 
 Order is checked per ID because requests to different contexts can be
 answered out of order, which the response's ID and opcode allow for.
@@ -1103,9 +1116,10 @@ Runs
 ``make model`` runs the message model once and the pipeline model at three
 sizes. Each verifier is generated with three threads and compiled with
 ``-O2 -mcx16``. The flush run updates word 0 only, which keeps each run well
-within its limit of five minutes. The figures are from run model-keep, in
-which ``make model`` took 6 min 5 s with generation and compilation. Every
-run reported no error.
+within its limit of five minutes. The figures are from run model-set, in
+which ``make model`` took 4 min 31 s with generation and compilation. Every
+run reported no error. The verifier of the message model peaked at 192 MiB
+of resident memory, and no process of ``make model`` went above 217 MiB.
 
 .. list-table::
    :header-rows: 1
@@ -1117,20 +1131,20 @@ run reported no error.
      - time
    * - messages
      - 3 requests, one flush, one error
-     - 2,566,974
-     - 87 s
+     - 2,923,318
+     - 80 s
    * - pipeline-traffic
      - 3 requests
      - 739,535
-     - 35 s
+     - 26 s
    * - pipeline-flush
      - 3 requests, one flush, updates of word 0
      - 1,588,898
-     - 104 s
+     - 73 s
    * - pipeline-errors
      - 2 requests, one flush, one ECC error
-     - 937,522
-     - 49 s
+     - 973,396
+     - 43 s
 
 The requests are spread over both ports in any order and at any time, and host
 memory answers after any delay. An error is an uncorrectable data codeword, a
@@ -1138,8 +1152,8 @@ one-bit or two-bit tag error, or an AXI error response (message model only),
 at any time.
 
 ``make model-faults`` runs each model with one fix switched off and passes
-only if each variant stops with its expected error. In run model-keep it
-took 6 min 58 s. A search stops at its first error, so the count of states
+only if each variant stops with its expected error. In run model-set it
+took 5 min 29 s. A search stops at its first error, so the count of states
 before it, and for fault-flush-start which of the two checks of a flush's end
 fails first, varies with the timing of the threads.
 
@@ -1154,16 +1168,16 @@ fails first, varies with the timing of the threads.
    * - fault-line-store
      - pipeline-traffic
      - response data is not the latest update
-     - 18,005
+     - 20,127
    * - fault-flush-start
      - pipeline-flush
      - flush done with a dirty context, or without every update in host
        memory
-     - 110,493
+     - 14,529
    * - fault-reservations
      - pipeline-traffic
      - update data has no waiting-pool entry
-     - 370,229
+     - 174,092
    * - fault-poison
      - pipeline-errors
      - flush never ends (liveness)
@@ -1171,27 +1185,35 @@ fails first, varies with the timing of the threads.
    * - fault-tag-double
      - pipeline-errors
      - access replayed forever (liveness)
-     - 1,016,679
+     - 1,052,553
    * - fault-tag-write
      - pipeline-errors
      - array read and tag correction on one edge
-     - 13,448
+     - 83,369
    * - fault-cancel-order
      - pipeline-errors
      - effect order differs from acceptance
-     - 11,718
+     - 19,989
    * - fault-replay-reopen
      - messages
      - replay missed
-     - 547,664
+     - 15,973
    * - fault-poison-keep
      - pipeline-errors
      - poisoned context answered without an error
-     - 93,645
+     - 24,249
    * - fault-message-poison-keep
      - messages
      - poisoned context answered without an error
-     - 53,478
+     - 15,266
+   * - fault-kept-set
+     - pipeline-errors
+     - fill never completes (liveness)
+     - 948,230
+   * - fault-message-kept-set
+     - messages
+     - deadlock
+     - 12,049
 
 Counterexamples
 ---------------
@@ -1220,9 +1242,10 @@ the runs above find no error.
   cancelled again, ahead of every port, for ever. Fixed by answering a
   two-bit tag error with the error status and no replay.
 
-The next three variants are faults of the plan that the models found, and
-the last two restore, one in each model, the former drop of a poisoned victim
-at the limit (row PC-16 of the ctx_cache design review).
+The next three variants are faults of the plan that the models found. The
+last four restore former rules of a poisoned victim at the limit, one in each
+model: its drop (row PC-16 of the ctx_cache design review), and the cancel of
+a fill or return whose victim it is.
 
 * Tag correction write. A lookup cancelled for a one-bit tag error writes the
   corrected tag at the end of its P3. A lookup makes no write, so a read
@@ -1249,9 +1272,19 @@ at the limit (row PC-16 of the ctx_cache design review).
   copy the latest value, so both models check that a context whose dirty line
   became uncorrectable is answered with an error until its release. Fixed by
   keeping the line in its way (section ECC and error handling).
+* Fill over a kept line. A dirty line in set 0 became uncorrectable with the
+  limit reached and no release to follow, while a fill of another context of
+  set 0 was queued. The fill was cancelled because its victim stayed, and with
+  one way per set each later pick met the same victim, so the fill queue's
+  head never retired. The waiting request was never answered (pipeline
+  model), and in the message model the flush waited for the miss table and
+  no rule was enabled. Fixed by putting the fill's line in the buffer entry
+  that the fill reserved and answering its waiting requests from there.
 
 The testbench cases of these counterexamples are named in the ctx_cache
-design review, rows SR-1 to SR-4, MC-1 to MC-3 and PC-16.
+design review, rows SR-1 to SR-4, MC-1 to MC-3 and PC-16. The fill over a
+kept line is covered by testbench cases ``tables_poisoned_set_fill`` and
+``tables_poisoned_set_return``.
 
 Decisions taken in the models
 -----------------------------
@@ -1283,6 +1316,11 @@ of this specification.
 * A poisoned victim that finds the limit of poisoned entries reached stays in
   its way, valid and dirty, and answers the error status to every access until
   it enters the buffer and is released.
+* A fill whose victim stays completes without installing. Its line takes the
+  buffer entry that the fill reserved, unpoisoned, and its waiting requests
+  are answered from that entry. A return whose victim stays is written back
+  again. Neither waits for another way, so a set whose every way holds such a
+  line holds no fill, return or flush.
 * A WBINV of a line with an uncorrectable codeword is answered with the error
   status. A dirty line goes to the buffer poisoned and a clean one is dropped.
 * An update from the line store writes the whole line, which would clear a
@@ -1317,8 +1355,7 @@ What the models leave out
   and a tag error in another way of an access's set are not checked.
 * Larger workloads exceed five minutes, so the pipeline model runs with at
   most three requests, and with two when an error is injected. At these sizes
-  it does not reach a WBINV or flush step that finds the buffer full. Nor
-  does it reach the case that the hold of rule 9 covers, which needs two
+  it does not reach the case that the hold of rule 9 covers, which needs two
   waiting requests, a write that holds the second replay back, an update
   that joins and a later request of its port (testbench case
   ``review_join_order``). The fault of review row PC-6, a list kept busy by
@@ -1343,18 +1380,20 @@ What the models leave out
 * With two buffer entries the models keep at most one poisoned entry, where
   the RTL keeps ``DEPTH`` - 5. With one error in a run the limit is reached
   only through poisoned entries of contexts outside the model, which both
-  models hold from reset and free at the first release. A set has one way
-  and a second slot that holds only a poisoned line kept at the limit. A fill
-  whose victim stays moves it to that slot at once, where the RTL cancels the
-  fill and takes another way when it is picked again, and no fill evicts the
-  slot, which the RTL's counter can do below the limit. A flush step that
-  moves a kept line into the buffer makes the pipeline model's walk run again,
-  which the RTL does not do.
-* A return whose victim is dirty needs four requests, and a return that meets
-  a tag error needs three requests and an error, both beyond the run sizes.
-  The swap of a dirty victim into the returning entry and the cancelled or
-  written-back return are checked only by the testbench (+test=tables,
-  +test=random). The message model puts that victim in any free entry.
+  models hold from reset and free at the first release. With one way per set,
+  a kept line always fills its set. A fill or return into a set in which
+  another way can take it, and the advance of the replacement counter past a
+  kept way, are not modelled. Nor are CORRECTED_COUNT, UNCORRECTED_COUNT and
+  POISON_COUNT, and the models do not check HIT against MISS, so the MISS
+  status of a request answered from a fill's buffer entry is not checked by
+  them.
+* A return that moves a dirty victim to the buffer needs four requests, and a
+  return that meets a tag error needs three requests and an error, both
+  beyond the run sizes. The swap of a dirty victim into the returning entry
+  and the cancelled return, or one written back for a tag error, are checked
+  only by the testbench (+test=tables, +test=random). A return written back
+  again over a kept line is reached by the errors run and the message model.
+  The message model puts a dirty victim in any free entry.
 * The pipeline model offers a return in the first cycle in which no access in
   P1 to P3 pins its entry. The RTL offers the entry one cycle after its
   response, holds new port accesses to its ID from then on and picks the

@@ -4,6 +4,7 @@
 const
   FIX_REPLAY_REOPEN: true;
   FIX_POISON_KEEP: true;
+  FIX_KEPT_SET: true;
 
   -- poisoned entries kept at most, so that one entry is never held by poison
   POISON_LIMIT: 1;
@@ -48,10 +49,6 @@ type
 var
   array_: array [Set] of record valid: boolean; id: Id; dirty: boolean; poisoned: boolean; line: Line; end;
 
-  -- another way of the set, holding only a poisoned dirty line that stayed
-  -- at the limit when a fill or return needed its way
-  kept: array [Set] of record valid: boolean; id: Id; line: Line; end;
-
   host: array [Id] of Line;
 
   miss: array [MissIndex] of record
@@ -85,6 +82,7 @@ var
   flushesLeft: 0..FLUSHES;
   errorsLeft: 0..ERRORS;
   outsidePoison: boolean;
+  releaseOffered: boolean;
 
   latest: array [Id] of Line;
   lost: array [Id] of boolean;
@@ -100,12 +98,6 @@ procedure clearWay(s: Set);
 begin
   undefine array_[s];
   array_[s].valid := false;
-end;
-
-procedure clearKept(s: Set);
-begin
-  undefine kept[s];
-  kept[s].valid := false;
 end;
 
 procedure clearMiss(m: MissIndex);
@@ -186,12 +178,6 @@ begin
   return array_[setOf(id)].id = id;
 end;
 
-function isKept(id: Id): boolean;
-begin
-  if !kept[setOf(id)].valid then return false; end;
-  return kept[setOf(id)].id = id;
-end;
-
 function poisonedHere(id: Id): boolean;
 begin
   if !held(id) then return false; end;
@@ -251,26 +237,6 @@ begin
     if array_[s].dirty then toBuffer(array_[s].id, array_[s].line, array_[s].poisoned); end;
   end;
   clearWay(s);
-end;
-
--- a fill or return takes another way of the set from a line that stays
-procedure makeRoom(s: Set);
-begin
-  if stays(s) then
-    assert !kept[s].valid "no way left for a fill";
-    kept[s].valid := true;
-    kept[s].id := array_[s].id;
-    kept[s].line := array_[s].line;
-    clearWay(s);
-  else
-    evict(s);
-  end;
-end;
-
-procedure evictKept(s: Set);
-begin
-  toBuffer(kept[s].id, kept[s].line, true);
-  clearKept(s);
 end;
 
 procedure wait(q: Request; m: MissIndex);
@@ -351,12 +317,6 @@ begin
     return;
   end;
 
-  if isKept(q.id) then
-    if q.op = WBINV & !poisonFull() then evictKept(s); end;
-    respond(q, FAULT, l);
-    return;
-  end;
-
   -- a WBINV replayed ahead of it dropped the context, so the entry reads
   -- host memory again with this request back at the head of its list
   if FIX_REPLAY_REOPEN & !held(q.id) & isReplay & q.op != WBINV then
@@ -408,7 +368,7 @@ end;
 
 startstate "reset"
 begin
-  for s: Set do clearWay(s); clearKept(s); end;
+  for s: Set do clearWay(s); end;
   array_[0].valid := true;
   array_[0].id := 0;
   array_[0].dirty := false;
@@ -444,6 +404,7 @@ begin
   flushesLeft := FLUSHES;
   errorsLeft := ERRORS;
   outsidePoison := POISON_FULL_AT_RESET;
+  releaseOffered := false;
 end;
 
 -- request ports; an update inverts one word as it stands at acceptance
@@ -490,24 +451,33 @@ ruleset p: Port do
   end;
 end;
 
+-- a fill whose victim stays puts its line in a buffer entry, from which its
+-- waiting requests are answered; without the fix it waits for another way,
+-- and with one way per set that way never comes
 ruleset m: MissIndex do
   rule "fill"
     miss[m].state = M_QUEUED &
-    !(exists n: MissIndex do miss[n].state = M_REPLAY & miss[n].count > 0 end)
+    !(exists n: MissIndex do miss[n].state = M_REPLAY & miss[n].count > 0 end) &
+    (FIX_KEPT_SET | miss[m].failed | !stays(setOf(miss[m].id)))
   ==>
   var s: Set;
   begin
     s := setOf(miss[m].id);
     if !miss[m].failed then
-      if array_[s].valid & !stays(s) then
-        if array_[s].dirty & !freeBuffer() then return; end;
+      if stays(s) then
+        if !freeBuffer() then return; end;
+        toBuffer(miss[m].id, miss[m].line, false);
+      else
+        if array_[s].valid then
+          if array_[s].dirty & !freeBuffer() then return; end;
+        end;
+        evict(s);
+        array_[s].valid := true;
+        array_[s].id := miss[m].id;
+        array_[s].dirty := false;
+        array_[s].poisoned := false;
+        array_[s].line := miss[m].line;
       end;
-      makeRoom(s);
-      array_[s].valid := true;
-      array_[s].id := miss[m].id;
-      array_[s].dirty := false;
-      array_[s].poisoned := false;
-      array_[s].line := miss[m].line;
     end;
     undefine miss[m].line;
     miss[m].state := M_REPLAY;
@@ -536,19 +506,25 @@ ruleset m: MissIndex do
 end;
 
 -- a context merged after its write data left goes back to the array, dirty,
--- and a dirty victim takes the entry that it leaves
+-- and a dirty victim takes the entry that it leaves; over a victim that stays
+-- the entry is written back again instead
 ruleset x: BufferIndex do
   rule "return"
     buffer[x].state = B_RETURN & !buffer[x].again &
-    !(exists n: MissIndex do miss[n].state = M_REPLAY & miss[n].count > 0 end)
+    !(exists n: MissIndex do miss[n].state = M_REPLAY & miss[n].count > 0 end) &
+    (FIX_KEPT_SET | !stays(setOf(buffer[x].id)))
   ==>
   var s: Set; id: Id; l: Line;
   begin
     id := buffer[x].id;
     l := buffer[x].line;
     s := setOf(id);
+    if stays(s) then
+      buffer[x].state := B_IDLE;
+      return;
+    end;
     clearBuffer(x);
-    makeRoom(s);
+    evict(s);
     array_[s].valid := true;
     array_[s].id := id;
     array_[s].dirty := true;
@@ -584,16 +560,10 @@ begin
   step := 0;
 end;
 
--- a line that stayed goes to the buffer once below the limit, and the way of
--- the set is stepped after it
 rule "flush step"
   flush = F_WALK & step < 2
 ==>
 begin
-  if kept[step].valid & !poisonFull() then
-    if freeBuffer() then evictKept(step); end;
-    return;
-  end;
   if array_[step].valid & !stays(step) then
     if array_[step].dirty & !freeBuffer() then return; end;
   end;
@@ -607,7 +577,7 @@ rule "flush done"
 ==>
 begin
   for id: Id do
-    if bufferIndex(id) = 2 & !isKept(id) & !poisonedHere(id) then
+    if bufferIndex(id) = 2 & !poisonedHere(id) then
       assert host[id] = latest[id] "flush done without every update in host memory";
     end;
   end;
@@ -703,14 +673,17 @@ ruleset x: BufferIndex; okay: boolean do
   end;
 end;
 
--- uncorrectable data in a way, and its release over APB
+-- uncorrectable data in a way, and its release over APB; software may
+-- release later or never, which matters only to a dirty line, and without a
+-- release every request must still be answered and the flush end
 
-ruleset s: Set do
+ruleset s: Set; offered: boolean do
   rule "uncorrectable data"
-    errorsLeft > 0 & array_[s].valid
+    errorsLeft > 0 & array_[s].valid & (!offered | array_[s].dirty)
   ==>
   begin
     errorsLeft := errorsLeft - 1;
+    releaseOffered := offered;
     array_[s].poisoned := true;
     if array_[s].dirty then lost[array_[s].id] := true; end;
   end;
@@ -720,7 +693,8 @@ end;
 -- the outside entries matter only to a lost line, so they are released only
 -- while one exists
 rule "poison release"
-  outsidePoison & (exists id: Id do lost[id] end) | exists x: BufferIndex do buffer[x].state != B_FREE & buffer[x].poison end
+  releaseOffered &
+  (outsidePoison & (exists id: Id do lost[id] end) | exists x: BufferIndex do buffer[x].state != B_FREE & buffer[x].poison end)
 ==>
 begin
   outsidePoison := false;
@@ -747,8 +721,6 @@ end;
 invariant "one home per context"
   forall id: Id do
     (held(id) -> bufferIndex(id) = 2) &
-    (isKept(id) -> !held(id) & bufferIndex(id) = 2 & !(exists m: MissIndex do
-                      (miss[m].state = M_READ | miss[m].state = M_QUEUED) & miss[m].id = id end)) &
     (bufferIndex(id) != 2 -> !(exists m: MissIndex do
                                  (miss[m].state = M_READ | miss[m].state = M_QUEUED) & miss[m].id = id end)) &
     (held(id) -> !(exists m: MissIndex do
@@ -758,8 +730,7 @@ invariant "one home per context"
 invariant "home holds the latest update"
   forall id: Id do
     (held(id) -> array_[setOf(id)].line = latest[id]) &
-    (isKept(id) -> kept[setOf(id)].line = latest[id]) &
-    (!held(id) & !isKept(id) & bufferIndex(id) = 2 -> host[id] = latest[id])
+    (!held(id) & bufferIndex(id) = 2 -> host[id] = latest[id])
   end
   &
   forall x: BufferIndex do

@@ -62,3 +62,5 @@ model-faults:
 	$(call model_fail,fault-cancel-order,model/pipeline.m,$(PIPELINE_ERRORS);$(call fix_off,FIX_CANCEL_ORDER),off,effect order differs from acceptance order)
 	$(call model_fail,fault-replay-reopen,model/messages.m,$(call fix_off,FIX_REPLAY_REOPEN),stuck,replay missed)
 	$(call model_fail,fault-message-poison-keep,model/messages.m,$(call fix_off,FIX_POISON_KEEP),stuck,poisoned context answered without an error)
+	$(call model_fail,fault-kept-set,model/pipeline.m,$(PIPELINE_ERRORS);$(call fix_off,FIX_KEPT_SET),off,liveness property "every request answered and the flush ended" violated)
+	$(call model_fail,fault-message-kept-set,model/messages.m,$(call fix_off,FIX_KEPT_SET),stuck,deadlock)

@@ -9,6 +9,7 @@ const
   FIX_TAG_WRITE: true;
   FIX_CANCEL_ORDER: true;
   FIX_POISON_KEEP: true;
+  FIX_KEPT_SET: true;
 
   -- poisoned entries kept at most, so that one entry is never held by poison
   POISON_LIMIT: 1;
@@ -88,10 +89,6 @@ type
 var
   array_: array [Set] of Way;
 
-  -- another way of the set, holding only a poisoned dirty line that stayed
-  -- at the limit when a fill or return needed its way
-  kept: array [Set] of record valid: boolean; id: Id; line: Line; end;
-
   tag: array [Set] of TagState;
   host: array [Id] of Line;
 
@@ -141,6 +138,7 @@ var
   flushesLeft: 0..FLUSHES;
   errorsLeft: 0..ERRORS;
   outsidePoison: boolean;
+  releaseOffered: boolean;
 
   latest: array [Id] of Line;
   lost: array [Id] of boolean;
@@ -179,12 +177,6 @@ procedure clearWay(s: Set);
 begin
   undefine array_[s];
   array_[s].valid := false;
-end;
-
-procedure clearKept(s: Set);
-begin
-  undefine kept[s];
-  kept[s].valid := false;
 end;
 
 procedure clearMiss(m: MissIndex);
@@ -260,12 +252,6 @@ end;
 function poisonFull(): boolean;
 begin
   return outsidePoison | poisonedEntries() >= POISON_LIMIT;
-end;
-
-function isKept(id: Id): boolean;
-begin
-  if !kept[setOf(id)].valid then return false; end;
-  return kept[setOf(id)].id = id;
 end;
 
 function held(id: Id): boolean;
@@ -571,28 +557,6 @@ begin
   storeDrop(s);
 end;
 
--- a fill or return that meets a line that stays is cancelled and takes
--- another way when picked again, which the model does at once
-procedure makeRoom(s: Set);
-begin
-  if stays(s) then
-    assert !kept[s].valid "no way left for a fill";
-    kept[s].valid := true;
-    kept[s].id := array_[s].id;
-    kept[s].line := array_[s].line;
-    clearWay(s);
-    storeDrop(s);
-  else
-    evictWay(s);
-  end;
-end;
-
-procedure evictKept(s: Set);
-begin
-  toBuffer(kept[s].id, kept[s].line, true);
-  clearKept(s);
-end;
-
 procedure wait(a: Access; m: MissIndex);
 var placed: boolean;
 begin
@@ -719,6 +683,14 @@ begin
     return;
   end;
 
+  -- without the fix a fill whose victim stays is cancelled and keeps the
+  -- head of the queue, and with one way per set it meets that victim again
+  if a.kind = FILL & !FIX_KEPT_SET & a.tagRead != TAG_DOUBLE & stays(s) then
+    fillInFlight := false;
+    miss[a.entry].state := M_QUEUED;
+    return;
+  end;
+
   if a.kind = FILL then
     m := a.entry;
     fillInFlight := false;
@@ -729,45 +701,47 @@ begin
       undefine fillQueue[0];
     end;
     fillCount := fillCount - 1;
+    -- a fill whose victim stays puts its line in the buffer entry that it
+    -- reserved, and its waiting requests are answered from there
     if a.tagRead != TAG_DOUBLE then
-      makeRoom(s);
-      array_[s].valid := true;
-      array_[s].id := miss[m].id;
-      array_[s].dirty := false;
-      array_[s].poisoned := false;
-      array_[s].line := miss[m].line;
+      if stays(s) then
+        toBuffer(miss[m].id, miss[m].line, false);
+      else
+        evictWay(s);
+        array_[s].valid := true;
+        array_[s].id := miss[m].id;
+        array_[s].dirty := false;
+        array_[s].poisoned := false;
+        array_[s].line := miss[m].line;
+      end;
     end;
     miss[m].state := M_REPLAY;
     undefine miss[m].line;
     return;
   end;
 
-  -- a line that stayed goes to the buffer once below the limit, and the
-  -- walk runs again for the way of its set
   if a.kind = STEP then
-    if a.tagRead = TAG_DOUBLE then return; end;
-    if kept[s].valid & !poisonFull() then
-      evictKept(s);
-      walkAgain := true;
-    else
-      evictWay(s);
-    end;
+    if a.tagRead != TAG_DOUBLE then evictWay(s); end;
     return;
   end;
 
   -- a return writes the line that it read from its entry at the pick, and a
-  -- dirty victim takes that entry; into a set with a two-bit tag error the
-  -- entry is written back instead
+  -- dirty victim takes that entry; into a set with a two-bit tag error or a
+  -- victim that stays the entry is written back instead
   if a.kind = TO_ARRAY then
     returning := false;
     b := a.bufferIndex;
-    if a.tagRead = TAG_DOUBLE then
+    if a.tagRead = TAG_DOUBLE | FIX_KEPT_SET & stays(s) then
       buffer[b].state := B_IDLE;
       return;
     end;
+
+    -- without the fix the return is cancelled and offered again
+    if stays(s) then return; end;
+
     id := buffer[b].id;
     clearBuffer(b);
-    makeRoom(s);
+    evictWay(s);
     array_[s].valid := true;
     array_[s].id := id;
     array_[s].dirty := true;
@@ -820,12 +794,6 @@ begin
     end;
   end;
   if found then return; end;
-
-  if isKept(id) then
-    if a.request.op = WBINV & !poisonFull() then evictKept(s); end;
-    respond(a, FAULT, l);
-    return;
-  end;
 
   status := HIT;
   if a.kind = REPLAY then
@@ -1025,7 +993,7 @@ procedure flushDone();
 var exempt: boolean;
 begin
   for id: Id do
-    exempt := tag[setOf(id)] = TAG_DOUBLE | isKept(id) | poisonedHere(id);
+    exempt := tag[setOf(id)] = TAG_DOUBLE | poisonedHere(id);
     for b: BufferIndex do
       if buffer[b].state != B_FREE then if buffer[b].id = id then exempt := true; end; end;
     end;
@@ -1152,7 +1120,7 @@ end;
 
 startstate "reset"
 begin
-  for s: Set do clearWay(s); clearKept(s); tag[s] := TAG_GOOD; end;
+  for s: Set do clearWay(s); tag[s] := TAG_GOOD; end;
   array_[0].valid := true;
   array_[0].id := 0;
   array_[0].dirty := false;
@@ -1198,6 +1166,7 @@ begin
   flushesLeft := FLUSHES;
   errorsLeft := ERRORS;
   outsidePoison := POISON_FULL_AT_RESET;
+  releaseOffered := false;
 end;
 
 rule "clock"
@@ -1296,7 +1265,7 @@ end;
 -- the outside entries matter only to a lost line, so they are released only
 -- while one exists
 rule "poison release"
-  FIX_POISON & (outsidePoison & (exists id: Id do lost[id] end) | exists b: BufferIndex do buffer[b].state != B_FREE & buffer[b].poison end)
+  FIX_POISON & releaseOffered & (outsidePoison & (exists id: Id do lost[id] end) | exists b: BufferIndex do buffer[b].state != B_FREE & buffer[b].poison end)
 ==>
 begin
   outsidePoison := false;
@@ -1308,16 +1277,23 @@ begin
   freeEntries();
 end;
 
-ruleset s: Set do
+-- software may release the poisoned entries later or never, which matters
+-- only to a dirty line; without a release every request must still be
+-- answered and the flush end
+ruleset s: Set; offered: boolean do
   rule "uncorrectable data"
-    errorsLeft > 0 & array_[s].valid
+    errorsLeft > 0 & array_[s].valid & (!offered | FIX_POISON & array_[s].dirty)
   ==>
   begin
     errorsLeft := errorsLeft - 1;
+    releaseOffered := offered;
     array_[s].poisoned := true;
     if array_[s].dirty then lost[array_[s].id] := true; end;
   end;
 
+end;
+
+ruleset s: Set do
   rule "single tag error"
     errorsLeft > 0 & tag[s] = TAG_GOOD
   ==>
@@ -1338,14 +1314,6 @@ end;
 -- properties
 
 invariant "one home per context"
-  forall id: Id do
-    isKept(id) ->
-      !held(id) &
-      !(exists b: BufferIndex do buffer[b].state != B_FREE & buffer[b].id = id end) &
-      !(exists m: MissIndex do
-          miss[m].state != M_FREE & miss[m].state != M_REPLAY & miss[m].state != M_READY & miss[m].id = id end)
-  end
-  &
   forall id: Id do
     (array_[setOf(id)].valid & array_[setOf(id)].id = id) ->
       !(exists b: BufferIndex do buffer[b].state != B_FREE & buffer[b].id = id end) &
@@ -1371,11 +1339,7 @@ invariant "home holds the latest update"
   end
   &
   forall id: Id do
-    isKept(id) -> kept[setOf(id)].line = latest[id]
-  end
-  &
-  forall id: Id do
-    (!(array_[setOf(id)].valid & array_[setOf(id)].id = id) & !isKept(id) &
+    (!(array_[setOf(id)].valid & array_[setOf(id)].id = id) &
      !(exists b: BufferIndex do buffer[b].state != B_FREE & buffer[b].id = id end)) ->
       host[id] = latest[id]
   end;
