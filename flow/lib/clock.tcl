@@ -180,8 +180,10 @@ proc lower_branch_registers {} {
             }
             set inst [$iterm getInst]
             if {[is_buffer $inst]} {
-                # dummy loads that balance a branch drive nothing
-                if {[[$inst findITerm Y] getNet] ne "NULL"} {
+                # Dummy loads that balance a branch drive nothing. A macro's own buffer sits at the
+                # macro's pin and drives its long clock wire, so a register moved behind it was clocked
+                # 100 ps after the others (pipe.p2_buffer_match[3]_reg, 514.5 ps at SS).
+                if {[[$inst findITerm Y] getNet] ne "NULL" && ![string match clkbuf_macro_* [$inst getName]]} {
                     lappend buffers $inst
                 }
             } elseif {[string match *DF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
