@@ -182,7 +182,7 @@ proc lower_branch_registers {} {
             if {[is_buffer $inst]} {
                 # Dummy loads that balance a branch drive nothing. A macro's own buffer sits at the
                 # macro's pin and drives its long clock wire, so a register moved behind it was clocked
-                # 100 ps after the others (pipe.p2_buffer_match[3]_reg, 514.5 ps at SS).
+                # 100 ps after the others (run kept-set).
                 if {[[$inst findITerm Y] getNet] ne "NULL" && ![string match clkbuf_macro_* [$inst getName]]} {
                     lappend buffers $inst
                 }
@@ -561,11 +561,15 @@ proc remove_late_delay_buffers {clock tolerance} {
     return $removed
 }
 
-# registers further than the limit from the buffer or gate that clocks them get a buffer of their own
-# at their middle, so that no clock net runs far to a few registers
+# Registers further than the limit from the buffer or gate that clocks them get a buffer of their own
+# at their middle, so that no clock net runs far to a few registers. Behind a buffer, the new buffer
+# is fed where that buffer is fed, so the registers keep the level of the leaf. A register behind the
+# leaf was clocked about 100 ps after the mean, and the worst setup paths at global route started
+# there (run kept-set). Behind a clock gate the new buffer goes after the gate.
 proc split_long_clock_nets {limit cell} {
     set block [ord::get_db_block]
-    set limit [expr {$limit * [$block getDbUnitsPerMicron]}]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {$limit * $dbu}]
     set split 0
     set splits {}
     foreach net [$block getNets] {
@@ -591,23 +595,37 @@ proc split_long_clock_nets {limit cell} {
             }
             lassign [$inst getLocation] x y
             if {abs($x - $dx) + abs($y - $dy) > $limit} {
-                lappend far [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                lappend far $iterm
                 incr sx $x
                 incr sy $y
             }
         }
         if {[llength $far]} {
-            set dbu [$block getDbUnitsPerMicron]
-            set x [expr {double($sx) / [llength $far] / $dbu}]
-            set y [expr {double($sy) / [llength $far] / $dbu}]
-            lappend splits [list $far $x $y]
+            lappend splits [list $source $far [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]]
         }
     }
+
+    set master [[ord::get_db] findMaster $cell]
     foreach entry $splits {
-        lassign $entry far x y
+        lassign $entry source far x y
         incr split
-        insert_buffer -buffer_cell $cell -load_pins $far -location [list $x $y] \
-            -buffer_name clkbuf_split_$split -net_name clknet_split_$split
+        if {[is_buffer $source]} {
+            set buffer [odb::dbInst_create $block $master clkbuf_split_$split]
+            [$buffer findITerm A] connect [[$source findITerm A] getNet]
+            set net [odb::dbNet_create $block clknet_split_$split]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            foreach iterm $far {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        } else {
+            set pins [lmap iterm $far {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+            insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {double($x) / $dbu}] \
+                [expr {double($y) / $dbu}]] -buffer_name clkbuf_split_$split -net_name clknet_split_$split
+        }
     }
     return $split
 }
