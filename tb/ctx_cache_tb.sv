@@ -1863,6 +1863,21 @@ module ctx_cache_tb;
     wait_idle();
   endtask
 
+  // The poisoned contexts still answer ERROR after a flush that leaves the first ones in the buffer, then
+  // software releases them, flushes so that the lines left in their ways enter the buffer, and releases
+  // again. No poisoned context ever reaches host memory.
+  task automatic release_in_two(ref id_t poisoned[$], input int unsigned first);
+    flush_poisoned(poisoned, first, 0);
+    release_poisoned(poisoned, 0, first);
+    flush_poisoned(poisoned, poisoned.size() - first, first);
+    expect_register(POISON_COUNT, poisoned.size());
+    release_poisoned(poisoned, first, poisoned.size());
+    foreach (poisoned[i])
+      if (writes_of(poisoned[i]) != 0)
+        fail("poisoned context written to host memory");
+    apb.write(ERRLOG, 32'd0);
+  endtask
+
   // DEPTH poisoned victims: the buffer keeps DEPTH - 5 of them and the rest stay in their ways, so that a
   // miss is answered one read latency after its read, a flush ends and every one of them is answered ERROR.
   // Software then releases the entries, flushes so that the others enter the buffer, and releases again.
@@ -1888,15 +1903,7 @@ module ctx_cache_tb;
     expect_buffer_used(kept);
     expect_register(POISON_COUNT, kept);
 
-    flush_poisoned(poisoned, kept, 0);
-    release_poisoned(poisoned, 0, kept);
-    flush_poisoned(poisoned, measured_depth - kept, kept);
-    expect_register(POISON_COUNT, measured_depth);
-    release_poisoned(poisoned, kept, measured_depth);
-    foreach (poisoned[i])
-      if (writes_of(poisoned[i]) != 0)
-        fail("poisoned context written to host memory");
-    apb.write(ERRLOG, 32'd0);
+    release_in_two(poisoned, kept);
   endtask
 
   // A dirty victim with an uncorrectable codeword that finds DEPTH - 5 poisoned entries in the victim buffer
@@ -1952,11 +1959,15 @@ module ctx_cache_tb;
     apb.write(ERRLOG, 32'd0);
   endtask
 
-  // DEPTH - 5 poisoned entries in the victim buffer, one context of a set of its own each, sets from
-  // first_set on
+  // An empty array, and DEPTH - 5 poisoned entries in the victim buffer, one context of a set of its own
+  // each, sets from first_set on
   task automatic poison_entries(ref id_t poisoned[$], input int unsigned tag, input int unsigned first_set);
     int unsigned limit;
     limit = measured_depth - 5;
+    set_latency(30, 30, 30, 30);
+    flush_and_check(4000);
+    clear_counters();
+    apb.write(ERRLOG, 32'd0);
     for (int i = 0; i < limit; i++) begin
       poisoned.push_back(make_id(tag, first_set + i));
       prepare_one(poisoned[i], 1'b1);
@@ -1985,21 +1996,6 @@ module ctx_cache_tb;
     expect_buffer_used(used);
   endtask
 
-  // The poisoned contexts still answer ERROR after a flush, then software releases the entries, flushes so
-  // that the four lines left in their ways enter the buffer, and releases again.
-  task automatic release_poisoned_set(ref id_t poisoned[$]);
-    int unsigned limit;
-    limit = measured_depth - 5;
-    flush_poisoned(poisoned, limit, 0);
-    release_poisoned(poisoned, 0, limit);
-    flush_poisoned(poisoned, 4, limit);
-    expect_register(POISON_COUNT, limit + 4);
-    release_poisoned(poisoned, limit, limit + 4);
-    foreach (poisoned[i])
-      if (writes_of(poisoned[i]) != 0)
-        fail("poisoned context written to host memory");
-    apb.write(ERRLOG, 32'd0);
-  endtask
 
   // DEPTH - 5 poisoned entries, and a set whose four ways hold poisoned lines left in them. A fill of that
   // set is not installed: its line is answered from the victim buffer and written back, so the miss, a
@@ -2008,10 +2004,6 @@ module ctx_cache_tb;
     id_t poisoned[$];
     id_t absent;
     id_t other;
-    set_latency(30, 30, 30, 30);
-    flush_and_check(4000);
-    clear_counters();
-    apb.write(ERRLOG, 32'd0);
     poison_entries(poisoned, 110, 200);
     poison_set_ways(poisoned, 111, 230, measured_depth - 5);
 
@@ -2028,7 +2020,7 @@ module ctx_cache_tb;
     wait_cycles(200);
     lookup(1, absent, MISS);
     wait_idle();
-    release_poisoned_set(poisoned);
+    release_in_two(poisoned, measured_depth - 5);
   endtask
 
   // A context written back, updated after its write data left and so offered for a return into a set whose
@@ -2039,10 +2031,6 @@ module ctx_cache_tb;
     id_t target;
     id_t other;
     int unsigned writes;
-    set_latency(30, 30, 30, 30);
-    flush_and_check(4000);
-    clear_counters();
-    apb.write(ERRLOG, 32'd0);
     poison_entries(poisoned, 120, 200);
 
     target = make_id(126, 230);
@@ -2064,7 +2052,7 @@ module ctx_cache_tb;
     lookup(0, target, MISS);
     lookup(1, other, MISS);
     wait_idle();
-    release_poisoned_set(poisoned);
+    release_in_two(poisoned, measured_depth - 5);
   endtask
 
   // Contexts written back while port 0 updates each of them every 120 cycles, well inside the write round
