@@ -534,8 +534,9 @@ the case in a protocol model with its fix switched off.
        fact of its loss were gone, and a later lookup was answered MISS with
        the host copy, which lacked its updates, and no error status.
      - high
-     - Changed. The pipe decides in P2, on the buffer's count of poisoned
-       entries and the poisoned victim in P3 ahead: a dirty victim with an
+     - Changed. The pipe decides in P3, on the buffer's registered count of
+       poisoned entries, which holds the victims taken up to the edge before
+       and drops the access's array writes: a dirty victim with an
        uncorrectable codeword at the limit stays in its way, valid and
        dirty, and every access to it is answered ERROR. A WBINV or flush
        step leaves it. A fill or return whose victim it is, is not installed

@@ -447,9 +447,10 @@ it, and the host copy is then the context's content.
 The buffer holds at most ``DEPTH`` - 5 poisoned entries (7 at ``DEPTH`` = 12).
 The other five sustain the dirty evictions of the workload (section Sizing),
 so fills, WBINVs and flush steps go on without software action. A dirty victim
-with a flagged codeword that finds ``DEPTH`` - 5 poisoned entries, counting
-one that enters in the same cycle, is not moved: its line stays in its way,
-valid and dirty, with the flagged codeword, so that every access to the
+with a flagged codeword that finds ``DEPTH`` - 5 poisoned entries in the
+buffer when it reaches P3, counting those that entered at the edge before, is
+not moved, and the access writes nothing to the array: its line stays in its
+way, valid and dirty, with the flagged codeword, so that every access to the
 context meets the codeword and is answered with the error status, whatever the
 number of such contexts. A WBINV of it is answered with the error status and
 leaves it. A flush step leaves it and goes on, and the flush ends. A fill or

@@ -417,7 +417,6 @@ module ctx_cache #(
   logic [223:0]     buffer_select_data;
   logic             buffer_select_poison;
   logic             buffer_poison_full;
-  logic             buffer_poison_near;
   logic             buffer_merge_valid;
   logic [DEPTH-1:0] buffer_merge_select;
   logic [223:0]     buffer_merge_data;
@@ -471,7 +470,6 @@ module ctx_cache #(
     .held            (buffer_held),
     .poison_release  (poison_release),
     .poison_full     (buffer_poison_full),
-    .poison_near     (buffer_poison_near),
     .writeback_valid (writeback_valid),
     .writeback_index (writeback_index),
     .writeback_id    (writeback_id),
@@ -788,7 +786,6 @@ module ctx_cache #(
     .buffer_select_data   (buffer_select_data),
     .buffer_select_poison (buffer_select_poison),
     .buffer_poison_full   (buffer_poison_full),
-    .buffer_poison_near   (buffer_poison_near),
     .errinj_arm           (errinj_arm),
     .errinj_target        (errinj_target),
     .errinj_double        (errinj_double),

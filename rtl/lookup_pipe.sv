@@ -45,7 +45,6 @@ module lookup_pipe #(
   input  logic [223:0]     buffer_select_data,
   input  logic             buffer_select_poison,
   input  logic             buffer_poison_full,
-  input  logic             buffer_poison_near,
   input  logic             errinj_arm,
   input  logic             errinj_target,
   input  logic             errinj_double,
@@ -530,9 +529,6 @@ module lookup_pipe #(
   logic [1:0]  tag_error_way;
   logic [17:0] new_tag_data;
   logic [5:0]  new_tag_check;
-  logic        poison_limit;
-  logic        victim_kept;
-  logic        fill_kept;
 
   assign request = p2_port_access | p2_replay;
   assign miss_pending = |p2_miss_match;
@@ -588,11 +584,13 @@ module lookup_pipe #(
 
   // newest write of the line wins over the buffer and the array
   logic [2:0]  key_history;
+  logic        p3_kept;
+  logic        p3_alloc_own;
 
   assign key_history = (p2_fill | p2_flush)
                      ? (p2_set_history & {victim_tag == history1_id[23:8], victim_tag == history0_id[23:8], victim_tag == p3_line_id[23:8]})
                      : p2_id_history;
-  assign select_history0 = p3_effective & p3_line_we & key_history[0];
+  assign select_history0 = p3_effective & p3_line_we & ~p3_kept & key_history[0];
   assign select_history1 = ~select_history0 & history0_valid & key_history[1];
   assign select_history2 = ~select_history0 & ~select_history1 & history1_valid & key_history[2];
   assign line_uncorrectable = select_history0 ? p3_write_uncorrectable
@@ -640,6 +638,7 @@ module lookup_pipe #(
   logic [3:0]   n_line_drop_ways;
   logic         n_count_corrected;
   logic         n_count_uncorrected;
+  logic         n_count_victim;
   logic         n_data_log;
   logic         n_tagerr;
   logic         n_advance;
@@ -674,6 +673,7 @@ module lookup_pipe #(
     n_line_drop_ways = 4'b0001 << evict_way;
     n_count_corrected = 1'b0;
     n_count_uncorrected = 1'b0;
+    n_count_victim = 1'b0;
     n_data_log = 1'b0;
     n_tagerr = 1'b0;
     n_advance = 1'b0;
@@ -721,11 +721,9 @@ module lookup_pipe #(
           n_count_corrected = line_corrected;
         end
         if (p2_op == WBINV) begin
-          if (!victim_kept) begin
-            n_tag_we[hit_way] = 1'b1;
-            n_buffer_alloc = evict_dirty;
-            n_line_drop = 1'b1;
-          end
+          n_tag_we[hit_way] = 1'b1;
+          n_buffer_alloc = evict_dirty;
+          n_line_drop = 1'b1;
         end else if (!line_uncorrectable) begin
           n_line_load = 1'b1;
           n_line_we = 1'b1;
@@ -761,14 +759,6 @@ module lookup_pipe #(
         n_fill_done = 1'b1;
         n_count_uncorrected = 1'b1;
         n_tagerr = 1'b1;
-      end else if (fill_kept) begin
-        // the victim stays in its way: a fill's line enters the victim buffer, from which its waiting
-        // requests are answered, and a return is written back again from its entry
-        n_fill_done = 1'b1;
-        n_fill_ok = ~p2_return;
-        n_buffer_alloc = ~p2_return;
-        n_victim_poison = 1'b0;
-        n_advance = 1'b1;
       end else begin
         n_fill_done = 1'b1;
         n_fill_ok = 1'b1;
@@ -796,7 +786,7 @@ module lookup_pipe #(
         n_count_uncorrected = 1'b1;
         n_tagerr = 1'b1;
       end
-      if (evict_live & ~effective_double[p2_way] & ~victim_kept) begin
+      if (evict_live & ~effective_double[p2_way]) begin
         n_tag_we[p2_way] = 1'b1;
         n_line_drop = 1'b1;
         n_buffer_alloc = evict_dirty;
@@ -810,10 +800,7 @@ module lookup_pipe #(
     end
 
     // a dirty victim with an uncorrectable codeword is counted once, as it enters the buffer
-    if (n_buffer_alloc & line_uncorrectable & ~(request & (p2_op == WBINV)) & ~fill_kept) begin
-      n_count_uncorrected = 1'b1;
-      n_data_log = 1'b1;
-    end
+    n_count_victim = n_buffer_alloc & line_uncorrectable & ~(request & (p2_op == WBINV));
 
     // corrected tag words go back at the end of P3
     if (fix) begin
@@ -841,6 +828,7 @@ module lookup_pipe #(
       n_line_drop = 1'b0;
       n_count_corrected = 1'b0;
       n_count_uncorrected = 1'b0;
+      n_count_victim = 1'b0;
       n_data_log = 1'b0;
       n_tagerr = 1'b0;
       n_advance = 1'b0;
@@ -874,7 +862,7 @@ module lookup_pipe #(
   logic         p3_buffer_merge;
   logic         p3_buffer_wbinv;
   logic         p3_buffer_alloc;
-  logic         p3_alloc_own;
+  logic         p3_count_victim;
   logic         p3_victim_poison;
   logic [23:0]  p3_victim_id;
   logic         p3_enqueue;
@@ -913,6 +901,7 @@ module lookup_pipe #(
       p3_line_drop <= 1'b0;
       p3_count_corrected <= 1'b0;
       p3_count_uncorrected <= 1'b0;
+      p3_count_victim <= 1'b0;
       p3_data_log <= 1'b0;
       p3_tagerr <= 1'b0;
       p3_advance <= 1'b0;
@@ -936,6 +925,7 @@ module lookup_pipe #(
       p3_line_drop <= n_line_drop | n_inject_tag | n_inject_data;
       p3_count_corrected <= n_count_corrected;
       p3_count_uncorrected <= n_count_uncorrected;
+      p3_count_victim <= n_count_victim;
       p3_data_log <= n_data_log;
       p3_tagerr <= n_tagerr;
       p3_advance <= n_advance;
@@ -959,7 +949,6 @@ module lookup_pipe #(
     p3_select_history1 <= select_history1;
     p3_select_history2 <= select_history2;
     p3_victim_poison <= n_victim_poison;
-    p3_alloc_own <= fill_kept;
     p3_victim_id <= victim_id;
     p3_enqueue_ready <= n_enqueue_ready;
     p3_join_pending <= n_join_pending;
@@ -1023,8 +1012,8 @@ module lookup_pipe #(
   end
 
   assign data_write_data = encoded_line ^ data_flip;
-  assign data_write_enable = (p3_effective & p3_data_we) ? (4'b0001 << p3_data_way) : 4'b0000;
-  assign tag_write_enable = p3_effective ? p3_tag_we : 4'b0000;
+  assign data_write_enable = (p3_effective & p3_data_we & ~p3_kept) ? (4'b0001 << p3_data_way) : 4'b0000;
+  assign tag_write_enable = (p3_effective & ~p3_kept) ? p3_tag_we : 4'b0000;
   // the injected flip goes into the lowest way written, on the way to the macro only
   always_comb begin
     for (int way = 0; way < 4; way++) begin
@@ -1034,7 +1023,7 @@ module lookup_pipe #(
   end
 
   assign write_set = p3_id[7:0];
-  assign errinj_consumed = p3_effective & (p3_inject_tag | p3_inject_data);
+  assign errinj_consumed = p3_effective & ~p3_kept & (p3_inject_tag | p3_inject_data);
 
   always_comb begin
     case (p3_respond_select)
@@ -1088,7 +1077,7 @@ module lookup_pipe #(
       tag_history_we <= '0;
       cancel_history_valid <= '0;
     end else begin
-      history0_valid <= p3_effective & p3_line_we;
+      history0_valid <= p3_effective & p3_line_we & ~p3_kept;
       history1_valid <= history0_valid;
       tag_history_we <= tag_write_enable;
       cancel_history_valid <= {cancel_history_valid[0], p3_hold_set};
@@ -1112,7 +1101,7 @@ module lookup_pipe #(
 
   clock_gate history0_gate (
     .clk         (clk),
-    .enable      (p3_effective & p3_line_we),
+    .enable      (p3_effective & p3_line_we & ~p3_kept),
     .test_enable (scan_en),
     .gated_clk   (history0_clk)
   );
@@ -1161,21 +1150,20 @@ module lookup_pipe #(
   assign buffer_merge_select = p3_buffer_match;
   assign buffer_merge_data = new_line;
   assign buffer_wbinv_valid = p3_effective & p3_buffer_wbinv;
-  assign buffer_alloc_valid = p3_effective & p3_buffer_alloc;
+  assign buffer_alloc_valid = p3_effective & p3_buffer_alloc & (~p3_kept | p3_alloc_own);
   assign buffer_alloc_id = p3_alloc_own ? p3_id : p3_victim_id;
   assign buffer_alloc_data = p3_alloc_own ? p3_data : old_line;
-  assign buffer_alloc_poison = p3_victim_poison;
+  assign buffer_alloc_poison = p3_victim_poison & ~p3_alloc_own;
 
   // A dirty victim with an uncorrectable codeword stays in its way, valid and dirty, once the victim
-  // buffer holds its limit of poisoned entries, counting a poisoned victim in P3 that enters it at the end
-  // of this cycle. Every access to it then finds the codeword and is answered ERROR. A fill or return
-  // whose victim stays is not installed and advances the replacement counter, so that the next fill of
-  // the set names another way. The fill's line takes the victim-buffer entry that the fill reserved, so
-  // that its waiting requests are answered from the buffer, and a return's entry is written back again.
-  // Neither waits on the set, so any number of kept lines in a set holds no fill, return or flush.
-  assign poison_limit = buffer_poison_full | (buffer_alloc_valid & p3_victim_poison & buffer_poison_near);
-  assign victim_kept = line_uncorrectable & evict_dirty & poison_limit;
-  assign fill_kept = p2_fill & ~p2_fill_error & ~cancel & ~tag_uncorrectable & all_valid & victim_kept;
+  // buffer holds its limit of poisoned entries, which the registered limit already counts for the access
+  // ahead. The decision is made in P3, off the path from the data decoders to the write enables: the
+  // access's array writes are dropped, and every access to the line then finds the codeword and is
+  // answered ERROR. A fill or return whose victim stays is not installed and still advances the
+  // replacement counter. The fill's line takes the victim-buffer entry that the fill reserved, so that
+  // its waiting requests are answered from the buffer, and a return's entry is written back again.
+  assign p3_kept = p3_buffer_alloc & p3_victim_poison & buffer_poison_full;
+  assign p3_alloc_own = p3_kept & p3_fill & ~p3_return;
 
   // miss table
   assign enqueue_valid = p3_effective & p3_enqueue & (~p3_join_pending | enqueue_match);
@@ -1191,7 +1179,7 @@ module lookup_pipe #(
   assign retire_outcome = p3_retire_outcome;
   assign fill_done_valid = p3_effective & p3_fill_done & ~p3_return;
   assign fill_done_entry = p3_entry;
-  assign fill_done_ok = p3_fill_ok;
+  assign fill_done_ok = p3_fill_ok & ~(p3_kept & p3_return);
 
   // fill queue and flush engine
   assign fill_retire_valid = p3_valid & p3_fill & ~p3_return;
@@ -1211,9 +1199,9 @@ module lookup_pipe #(
 
   // events
   assign count_hit = respond & (p3_status == HIT);
-  assign count_corrected = p3_effective & p3_count_corrected;
-  assign count_uncorrected = p3_effective & p3_count_uncorrected;
-  assign count_poison = buffer_alloc_valid & p3_victim_poison;
+  assign count_corrected = p3_effective & p3_count_corrected & ~p3_kept;
+  assign count_uncorrected = p3_effective & (p3_count_uncorrected | (p3_count_victim & ~p3_kept));
+  assign count_poison = buffer_alloc_valid & buffer_alloc_poison;
   assign count_read_error = p3_effective & p3_fill & p3_fill_error;
   assign tagerr_valid = p3_effective & p3_tagerr;
   assign tagerr_set = p3_id[7:0];
@@ -1223,7 +1211,7 @@ module lookup_pipe #(
     log_valid = 1'b0;
     log_kind = 3'd0;
     log_id = p3_id;
-    if (p3_effective & p3_data_log) begin
+    if (p3_effective & (p3_data_log | (p3_count_victim & ~p3_kept))) begin
       log_valid = 1'b1;
       log_kind = 3'd1;
       log_id = (p3_fill | p3_flush) ? p3_victim_id : p3_id;

@@ -22,7 +22,6 @@ module victim_buffer #(
   input  logic [DEPTH-1:0] held,
   input  logic             poison_release,
   output logic             poison_full,
-  output logic             poison_near,
   output logic             writeback_valid,
   output logic [4:0]       writeback_index,
   output logic [23:0]      writeback_id,
@@ -50,8 +49,8 @@ module victim_buffer #(
 
   // Poisoned entries are never written back, so they leave only on POISON_RELEASE. They are kept to
   // DEPTH - 5, because the workload's dirty evictions need five entries across the write round trip. The
-  // pipe sends no poisoned victim once the limit is reached (poison_full, and poison_near for the victim
-  // in P3 ahead of it): such a victim stays in its way.
+  // pipe sends no poisoned victim once the limit is reached (poison_full, which counts the victim taken
+  // at its last edge): such a victim stays in its way.
   localparam int POISON_LIMIT = DEPTH - 5;
 
   localparam logic [1:0] QUEUED = 2'd0;
@@ -120,7 +119,6 @@ module victim_buffer #(
   // edge if it takes a poisoned victim, or if it is so now and is not released.
   logic [DEPTH-1:0] poisoned_next;
   logic             poison_full_next;
-  logic             poison_near_next;
 
   always_comb begin
     logic [4:0] poisoned;
@@ -130,16 +128,13 @@ module victim_buffer #(
       poisoned = poisoned + 5'(poisoned_next[i]);
     end
     poison_full_next = poisoned >= 5'(POISON_LIMIT);
-    poison_near_next = poisoned >= 5'(POISON_LIMIT - 1);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       poison_full <= 1'b0;
-      poison_near <= 1'b0;
     end else begin
       poison_full <= poison_full_next;
-      poison_near <= poison_near_next;
     end
   end
 
