@@ -808,3 +808,27 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.0099 at FF, 8 endpoints (extracted)
      - 0
      - no marker left by the detailed route; drc not run
+   * - kept-set
+     - every function repair, the poisoned victim kept in its way and the
+       fill and return into a set of kept lines (commit b9b6d68)
+     - 12
+     - global route
+     - 84,197 at synthesis, 100,413 after global route
+     - 27,705 (global route)
+     - -0.1488 (global route)
+     - -113.9 (global route)
+     - -0.0196 (global route)
+     - 0
+     - not run
+   * - kept-set, clock trial
+     - as run kept-set, with far registers fed beside their leaf (flow of
+       commit 030cef6, on run kept-set's placement)
+     - 12
+     - global route
+     - 100,388 after global route
+     - 27,687 (global route)
+     - -0.2152 (global route)
+     - -148.3 (global route)
+     - -0.0160 (global route)
+     - 0
+     - not run

@@ -19,18 +19,24 @@ without its leaf nets, and the M9 supply straps in blue.
 
 The design is **not signed off**. Sign-off is one `make signoff` from a clean checkout that gives
 SIGNOFF PASS at every level with the project's own checks passing, and no such run has been made
-on the RTL of this commit. That RTL mends faults of
-function found after release 1.1: flush steps, tag clears and reserved ops in the table compares,
-flush steps and updates in sets with an uncorrectable tag, poisoned and active contexts in the
-victim buffer, requests that joined a miss entry after its fill, and the APB slave's reset
-assertion (record function-repairs, and the ctx_cache design review, rows PC-4 to PC-15). Its
-testbench passes at 5 cycles of hit latency, 1,000 accesses and 363 packets per 1,000 cycles.
-Run enable-pass took it, with the clock-gate enables kept short, from a clean clone through
-detailed route, which left no marker (record enable-pass). Setup at SS was +19.5 ps after the
-clock tree and +0.2 ps after global route, against -52.3 ps and -123.2 ps for the RTL before the
-function repairs (commit b8f5d6d). On the extracted wires of the routed database, before any ECO
-edit, setup at SS was -24.5 ps on 68 endpoints and hold in func at FF -9.9 ps on 8 endpoints. No
-ECO edit, final stage or sign-off run was made on that layout. The open items are listed in `signoff/pending`.
+on the RTL of this commit. That RTL mends faults of function found after release 1.1: flush steps,
+tag clears and reserved ops in the table compares, flush steps and updates in sets with an
+uncorrectable tag, poisoned and active contexts in the victim buffer, requests that joined a miss
+entry after its fill, the APB slave's reset assertion, poisoned victims at the limit of the victim
+buffer, which stay in their ways, the corrections counted for evictions, and fills and returns whose
+victim is such a line (record function-repairs, and the ctx_cache design review, rows PC-4 to
+PC-18). Its testbench passes at 5 cycles of hit latency, 1,000 accesses and 363 packets per 1,000
+cycles, and the protocol models pass with it (record model-set).
+
+Run kept-set took the RTL of commit b9b6d68 from a clean clone to global route, where setup at SS
+was -148.8 ps after repair, on paths from one register clocked 156 ps after the mean. With the
+clock stage of commit 030cef6 it was -215.2 ps, on paths from the data decoders in P2 to the tag
+writes, which commit 380e930 takes off that path (record kept-set). The flow of this commit's RTL
+was not run to global route. No detailed route, ECO pass, final stage or sign-off run was made on it. Run
+enable-pass had taken the RTL before the mends of rows PC-16 to PC-18 (commit 6810888) through detailed route,
+which left no marker: setup at SS was -24.5 ps on 68 endpoints and hold in func at FF -9.9 ps on 8
+on its extracted wires, before any ECO edit (record enable-pass). The open items are listed in
+`signoff/pending`.
 
 The last layout is that of run third-pass (commit 54afe04), which is release 1.1, and it holds
 the RTL before those mends. Its sign-off run gave SIGNOFF PASS in both modes at SS, TT and FF, with
@@ -122,6 +128,12 @@ checks of run third-pass leave out.
   delay, and global route keeps half of M2 for pin access (run enable-pass). The clock stage's
   setup repair started at -171.4 ps on 1,164 endpoints, against -224.7 ps on 3,878 in run
   repair-place.
+- The clock stage moves no register behind a macro's own clock buffer, and feeds the buffer that
+  takes far registers off a leaf where the leaf is fed, so that they keep the leaf's level: the
+  latest register arrival at the clock stage fell from 514.5 to 477.9 ps and hold there from -63.0
+  to -30.2 ps. The decision to keep a poisoned victim in its way is taken in P3, off the path from
+  the data decoders to the tag writes, which had given the worst setup paths at global route (record
+  kept-set).
 
 ## Targets
 
