@@ -52,6 +52,10 @@ Stages
      - 97,659, 1.36%
      - 100,413, 5.45%
 
+The placed design is doc/images/kept-set-place.png, drawn by the placement
+stage (flow/lib/picture.py): the twelve SRAM macros in red in their row, the
+standard cells around them and the supply straps in blue.
+
 Stage times: synthesis 163 s, floorplan 109 s, global placement 1,148 s,
 placement 462 s, clock tree 1,555 s, and global route about 60 minutes, most
 of it in the setup repair.
