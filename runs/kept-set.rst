@@ -140,4 +140,8 @@ the RTL of run enable-pass did not do. Commit 380e930 takes the decision in
 P3 from the victim's registered poison flag and the buffer's registered
 count, which already holds the victim taken at the edge before, and drops
 the access's array writes there, so that the decoders feed only registers
-again. The bench passes on it as before (5 / 1,000 / 363).
+again. The sign-off command's RTL checks pass on a clean clone of commit
+380e930 in 587 s at four cores: hit latency 5 cycles, 1,000 accesses and 363
+packets per 1,000 cycles, coverage 98.98% of lines (1,260 of 1,273) and
+98.86% of branches (522 of 528), with the same points uncovered as in record
+function-repairs, and mutants 30 of 30 and 20 of 20 in control logic.
