@@ -145,3 +145,34 @@ again. The sign-off command's RTL checks pass on a clean clone of commit
 packets per 1,000 cycles, coverage 98.98% of lines (1,260 of 1,273) and
 98.86% of branches (522 of 528), with the same points uncovered as in record
 function-repairs, and mutants 30 of 30 and 20 of 20 in control logic.
+
+The flow of commit 380e930
+==========================
+
+The flow of commit fd4c16d, whose RTL is that of commit 380e930, ran from
+synthesis on in a clean clone with an empty build folder at eleven threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run kept-set (commit b9b6d68)
+     - commit 380e930
+   * - cells at synthesis
+     - 84,197
+     - 83,501
+   * - setup after placement (SS, ideal clocks)
+     - -41.1 ps, TNS -563.8 ps
+     - +14.7 ps, TNS 0
+   * - clock stage, setup before repair
+     - -142.5 ps, 1,889 endpoints
+     - -128.4 ps, 2,293 endpoints
+   * - clock stage, register arrivals mean / p95 / max
+     - 407.8 / 433.7 / 514.5 ps
+     - 402.5 / 425.2 / 475.9 ps
+   * - clock stage, end: setup / hold
+     - -35.2 ps, TNS -4,293.6 ps / -63.0 ps
+     - -30.5 ps, TNS -871.4 ps / +8.7 ps
+   * - hold buffers at the clock stage
+     - 8,875
+     - 612
