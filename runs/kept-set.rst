@@ -176,3 +176,19 @@ synthesis on in a clean clone with an empty build folder at eleven threads:
    * - hold buffers at the clock stage
      - 8,875
      - 612
+   * - global route, setup before / after repair
+     - -382.2 / -148.8 ps
+     - -321.7 / -226.4 ps
+   * - global route, hold after repair
+     - -19.6 ps
+     - -18.9 ps
+   * - global route, overflow
+     - none
+     - none (28.7% of the routing resources used)
+
+The decoder path no longer leads, but the worst paths at global route run
+again from the P2 buffer-match registers (``pipe.p2_buffer_match[5]_reg``)
+to the P1 data registers (``pipe.p1_data[178]_reg``, -226.4 ps), with the
+latest register clock at 529.6 ps against a mean of 435.6 ps. Those paths
+were not read further before this record was written, and no detailed route
+was started, since timing is far from met.

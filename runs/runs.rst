@@ -832,3 +832,15 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.0160 (global route)
      - 0
      - not run
+   * - kept-set, P3 decision
+     - the decision to keep a poisoned victim taken in P3 (commit 380e930;
+       flow of commit fd4c16d)
+     - 12
+     - global route
+     - 83,501 at synthesis
+     - 27,592 (global route)
+     - -0.2264 (global route)
+     - -122.8 (global route)
+     - -0.0189 (global route)
+     - 0
+     - not run

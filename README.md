@@ -33,7 +33,9 @@ was -148.8 ps after repair, on paths from one register clocked 156 ps after the 
 clock stage of commit 030cef6 it was -215.2 ps, on paths from the data decoders in P2 to the tag
 writes, which commit 380e930 takes off that path (record kept-set). With that change, setup at SS
 was +14.7 ps after placement, and -30.5 ps with hold at +8.7 ps at the end of the clock stage,
-which needed 612 hold buffers where run kept-set needed 8,875. No detailed route, ECO pass, final stage or sign-off run was made on it. Run
+which needed 612 hold buffers where run kept-set needed 8,875. Its global route ended at
+-226.4 ps, on paths from the P2 buffer-match registers to the P1 data registers, so no detailed
+route was started. No detailed route, ECO pass, final stage or sign-off run was made on it. Run
 enable-pass had taken the RTL before the mends of rows PC-16 to PC-18 (commit 6810888) through detailed route,
 which left no marker: setup at SS was -24.5 ps on 68 endpoints and hold in func at FF -9.9 ps on 8
 on its extracted wires, before any ECO edit (record enable-pass). The open items are listed in
