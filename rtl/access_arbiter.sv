@@ -273,17 +273,54 @@ module access_arbiter (
   assign pick_port_access = take_port0 | take_port1;
   assign pick_valid = replay_pick | fill_pick | pick_clear | flush_pick | take_port0 | take_port1;
 
+  // The pick's data is chosen as if the fill slot were not valid, and the slot's valid selects last.
+  // The slot's valid arrives late, and this keeps it off the other selects of the wide data mux.
+  logic         quiet_port0;
+  logic         quiet_port1;
+  logic [6:0]   quiet_wmask;
+  logic         quiet_line;
+  logic [223:0] quiet_data;
+
+  assign quiet_port0 = ~init_busy & ~replay_ok & ~clear_ok & ~flush_ok & port0_ok & (~port1_ok | last_port);
+  assign quiet_port1 = ~init_busy & ~replay_ok & ~clear_ok & ~flush_ok & port1_ok & ~(port0_ok & (~port1_ok | last_port));
+
   // the line store entry of an update that writes without a read
   always_comb begin
     line_select = '0;
     if (replay_pick & replay_line) begin
       line_select = line_match_replay;
-    end else if (take_port0 & port0_line) begin
+    end else if (quiet_port0 & port0_line) begin
       line_select = line_match0;
-    end else if (take_port1 & port1_line) begin
+    end else if (quiet_port1 & port1_line) begin
       line_select = line_match1;
     end
   end
+
+  always_comb begin
+    quiet_data = '0;
+    quiet_wmask = '0;
+    quiet_line = 1'b0;
+    if (replay_pick) begin
+      quiet_data = replay_data;
+      quiet_wmask = replay_wmask;
+      quiet_line = replay_line;
+    end else if (quiet_port0 | quiet_port1) begin
+      quiet_data = quiet_port0 ? port0_data : port1_data;
+      quiet_wmask = quiet_port0 ? port0_wmask : port1_wmask;
+      quiet_line = quiet_port0 ? port0_line : port1_line;
+    end
+
+    // an update from the line store carries its whole merged line
+    if (quiet_line) begin
+      for (int word = 0; word < 7; word++) begin
+        if (!quiet_wmask[word]) begin
+          quiet_data[32*word +: 32] = line_data[32*word +: 32];
+        end
+      end
+    end
+  end
+
+  assign pick_data = fill_pick ? fill_data : quiet_data;
 
   // the picked access
   logic read_wanted;
@@ -294,7 +331,6 @@ module access_arbiter (
     pick_port = 1'b0;
     pick_id = '0;
     pick_way = '0;
-    pick_data = '0;
     pick_wmask = '0;
     pick_line_write = 1'b0;
     pick_forward = 1'b0;
@@ -314,7 +350,6 @@ module access_arbiter (
       pick_op = replay_op;
       pick_port = replay_port;
       pick_id = replay_id;
-      pick_data = replay_data;
       pick_wmask = replay_wmask;
       pick_line_write = replay_line;
       pick_forward = replay_forward;
@@ -331,7 +366,6 @@ module access_arbiter (
       pick_op = fill_return ? UPDATE : LOOKUP;
       pick_id = fill_id;
       pick_way = fill_way;
-      pick_data = fill_data;
       pick_wmask = 7'h7F;
       pick_entry = fill_entry;
       pick_fill_error = fill_error;
@@ -355,7 +389,6 @@ module access_arbiter (
       pick_op = take_port0 ? port0_op : port1_op;
       pick_port = take_port1;
       pick_id = take_port0 ? port0_id : port1_id;
-      pick_data = take_port0 ? port0_data : port1_data;
       pick_wmask = take_port0 ? port0_wmask : port1_wmask;
       pick_line_write = take_port0 ? port0_line : port1_line;
       pick_forward = take_port0 ? port0_forward : port1_forward;
@@ -367,14 +400,8 @@ module access_arbiter (
       pick_reserve_data = pick_op == UPDATE;
       pick_reserve_buffer = pick_op == WBINV;
     end
-    // an update from the line store carries its whole merged line
     if (pick_line_write) begin
       pick_way = line_way;
-      for (int word = 0; word < 7; word++) begin
-        if (!pick_wmask[word]) begin
-          pick_data[32*word +: 32] = line_data[32*word +: 32];
-        end
-      end
     end
   end
 

@@ -437,6 +437,7 @@ module ctx_cache #(
   logic [3:0]       buffer_room;
   logic             buffer_clean_empty;
   logic [DEPTH-1:0] buffer_held;
+  logic [DEPTH-1:0] buffer_held_next;
   logic             buffer_hold;
   logic             eviction_waiting;
   logic             return_offered;
@@ -468,6 +469,7 @@ module ctx_cache #(
     .alloc_poison    (buffer_alloc_poison),
     .pinned          (buffer_pinned),
     .held            (buffer_held),
+    .held_next       (buffer_held_next),
     .poison_release  (poison_release),
     .poison_full     (buffer_poison_full),
     .writeback_valid (writeback_valid),
@@ -814,6 +816,7 @@ module ctx_cache #(
     .miss_pinned          (miss_pinned),
     .buffer_pinned        (buffer_pinned),
     .buffer_held          (buffer_held),
+    .buffer_held_next     (buffer_held_next),
     .rsp0_valid           (rsp_valid0),
     .rsp1_valid           (rsp_valid1),
     .rsp_op               (rsp_op),

@@ -73,6 +73,7 @@ module lookup_pipe #(
   output logic [15:0]      miss_pinned,
   output logic [DEPTH-1:0] buffer_pinned,
   output logic [DEPTH-1:0] buffer_held,
+  output logic [DEPTH-1:0] buffer_held_next,
   output logic             rsp0_valid,
   output logic             rsp1_valid,
   output logic [1:0]       rsp_op,
@@ -1261,5 +1262,6 @@ module lookup_pipe #(
   assign miss_pinned = (pick_valid ? pick_miss_match : 16'd0) | p1_miss_match | p2_miss_match | p3_miss_match;
   assign buffer_pinned = (pick_valid ? pick_buffer_match : '0) | p1_buffer_match | p2_buffer_match | p3_buffer_match;
   assign buffer_held = p1_buffer_match | p2_buffer_match | p3_buffer_match;
+  assign buffer_held_next = (pick_valid ? pick_buffer_match : '0) | p1_buffer_match | p2_buffer_match;
 
 endmodule

@@ -20,6 +20,7 @@ module victim_buffer #(
   input  logic             alloc_poison,
   input  logic [DEPTH-1:0] pinned,
   input  logic [DEPTH-1:0] held,
+  input  logic [DEPTH-1:0] held_next,
   input  logic             poison_release,
   output logic             poison_full,
   output logic             writeback_valid,
@@ -267,24 +268,49 @@ module victim_buffer #(
     end
   end
 
+  // next state of the offer
+  logic                   hold_valid_next;
+  logic                   offer_return_next;
+  logic [INDEX_WIDTH-1:0] offer_index_next;
+  logic                   offer_held;
+
+  always_comb begin
+    hold_valid_next = hold_valid;
+    offer_return_next = offer_return;
+    offer_index_next = offer_index;
+    if (writing_again) begin
+      if (~valid[offer_index] | (state[offer_index] == TO_ARRAY)) begin
+        hold_valid_next = 1'b0;
+      end
+    end else if (rewrite_take) begin
+      offer_return_next = 1'b0;
+    end else begin
+      hold_valid_next = first_candidate[INDEX_WIDTH] & ~return_pick & ~(return_busy & ~return_retire);
+      offer_return_next = returnable[first_candidate[INDEX_WIDTH-1:0]];
+      offer_index_next = first_candidate[INDEX_WIDTH-1:0];
+    end
+  end
+
+  // Whether accesses in P1 to P3 still hold the offered entry is registered a cycle ahead, from the
+  // offer's next state and the matches that those stages will hold, so that the fill slot's valid
+  // comes from a register and not through the pipe's match registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
       offer_return <= 1'b0;
+      offer_held <= 1'b0;
       writing_again <= 1'b0;
       return_busy <= 1'b0;
     end else begin
+      hold_valid <= hold_valid_next;
+      offer_return <= offer_return_next;
+      offer_held <= hold_valid_next & offer_return_next & held_next[offer_index_next];
       if (writing_again) begin
         if (~valid[offer_index] | (state[offer_index] == TO_ARRAY)) begin
-          hold_valid <= 1'b0;
           writing_again <= 1'b0;
         end
       end else if (rewrite_take) begin
-        offer_return <= 1'b0;
         writing_again <= offer_short;
-      end else begin
-        hold_valid <= first_candidate[INDEX_WIDTH] & ~return_pick & ~(return_busy & ~return_retire);
-        offer_return <= returnable[first_candidate[INDEX_WIDTH-1:0]];
       end
       if (return_pick) begin
         return_busy <= 1'b1;
@@ -295,8 +321,8 @@ module victim_buffer #(
   end
 
   always_ff @(posedge clk) begin
+    offer_index <= offer_index_next;
     if (!writing_again & !rewrite_take) begin
-      offer_index <= first_candidate[INDEX_WIDTH-1:0];
       offer_id <= entry_id[first_candidate[INDEX_WIDTH-1:0]];
     end
     if (return_pick) begin
@@ -311,7 +337,7 @@ module victim_buffer #(
   end
 
   assign return_offered = hold_valid & offer_return;
-  assign offer_free = ~(|(offer & held));
+  assign offer_free = ~offer_held;
   assign offer_short = eviction_waiting & ~free_room[0];
   assign offer_again = offer_short | again[offer_index];
   assign return_valid = return_offered & offer_free & ~offer_again;
