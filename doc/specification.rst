@@ -761,6 +761,15 @@ miss-table data slot takes the data of every access in P3 that may join a waitin
 second ID compare decides whether it joins, and the victim buffer's poison limit is held in a
 register, set from the next state of each entry.
 
+The fill slot's valid decides the pick, and the pick selects the data of
+the P1 registers, 224 bits wide. The slot's valid is therefore made from
+registers of the victim buffer and the fill queue through a few gates.
+Whether an access in P1 to P3 holds the entry offered for
+return is registered one cycle ahead, from the offer's next state and the
+matches that those stages will hold. The pick's data is chosen as if no
+fill were valid, and the slot's valid selects between that and the fill's
+line last.
+
 The clk tree is built from the clock pin at the centre of the north edge. The
 macros' clock pins are joined to the register tree after it is built, so that
 a macro is not clocked earlier than the flip-flops around it. Gated branches
