@@ -770,6 +770,10 @@ matches that those stages will hold. The pick's data is chosen as if no
 fill were valid, and the slot's valid selects between that and the fill's
 line last.
 
+The P1 registers load whenever a source of the pick waits, whether or not
+it is picked, so that the enable of their clock gates is made from registers
+and not from the pick. Nothing reads them while ``p1_valid`` is 0.
+
 The clk tree is built from the clock pin at the centre of the north edge. The
 macros' clock pins are joined to the register tree after it is built, so that
 a macro is not clocked earlier than the flip-flops around it. Gated branches

@@ -77,6 +77,7 @@ module access_arbiter (
   output logic [3:0]   pick_source,
   output logic [1:0]   pick_way,
   output logic [223:0] pick_data,
+  output logic         pick_wanted,
   output logic [6:0]   pick_wmask,
   output logic         pick_line_write,
   output logic         pick_forward,
@@ -272,6 +273,10 @@ module access_arbiter (
   assign port1_pop = take_port1;
   assign pick_port_access = take_port0 | take_port1;
   assign pick_valid = replay_pick | fill_pick | pick_clear | flush_pick | take_port0 | take_port1;
+
+  // P1 loads whenever a source waits, picked or not, so that its clock gate's enable comes from
+  // registers; P1 is read only while p1_valid is set
+  assign pick_wanted = ~init_busy & (replay_valid | fill_valid | clear_pending | flush_valid | port0_valid | port1_valid);
 
   // The pick's data is chosen as if the fill slot were not valid, and the slot's valid selects last.
   // The slot's valid arrives late, and this keeps it off the other selects of the wide data mux.

@@ -314,6 +314,7 @@ module ctx_cache #(
 
   // picked access
   logic         pick_valid;
+  logic         pick_wanted;
   logic         pick_port_access;
   logic         pick_clear;
   logic [1:0]   pick_op;
@@ -669,6 +670,7 @@ module ctx_cache #(
     .pick_source         (pick_source),
     .pick_way            (pick_way),
     .pick_data           (pick_data),
+    .pick_wanted         (pick_wanted),
     .pick_wmask          (pick_wmask),
     .pick_line_write     (pick_line_write),
     .pick_forward        (pick_forward),
@@ -748,6 +750,7 @@ module ctx_cache #(
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .pick_valid           (pick_valid),
+    .pick_wanted          (pick_wanted),
     .pick_port_access     (pick_port_access),
     .pick_replay          (replay_pick),
     .pick_fill            (slot_pick),

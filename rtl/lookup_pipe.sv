@@ -5,6 +5,7 @@ module lookup_pipe #(
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             pick_valid,
+  input  logic             pick_wanted,
   input  logic             pick_port_access,
   input  logic             pick_replay,
   input  logic             pick_fill,
@@ -283,7 +284,7 @@ module lookup_pipe #(
 
   clock_gate p1_gate (
     .clk         (clk),
-    .enable      (pick_valid),
+    .enable      (pick_wanted),
     .test_enable (scan_en),
     .gated_clk   (p1_clk)
   );
