@@ -844,3 +844,28 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - -0.0189 (global route)
      - 0
      - not run
+
+   * - gate-pass
+     - the fill slot's valid from registers and the P1 clock gates enabled
+       whenever a source waits (commit 4a2ce64)
+     - 12
+     - clock tree (global route started, not read)
+     - 83,889 at synthesis, 88,823 after the clock stage's setup repair
+     - 27,382 (clock tree)
+     - -0.0035 (clock tree)
+     - -0.0119 (clock tree)
+     - -0.0657 (clock tree)
+     - n/a
+     - not run
+   * - gate-pass, repair trial
+     - as run gate-pass, with the clock stage's setup repair run without
+       clock reconvergence pessimism removal (not kept in the flow)
+     - 12
+     - global route, before its repair
+     - 88,726 after the clock stage's setup repair
+     - 27,364 (clock tree)
+     - -0.1831 (global route, before repair)
+     - -124.9 (global route, before repair)
+     - -0.0657 (clock tree)
+     - not read
+     - not run
