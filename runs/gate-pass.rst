@@ -7,9 +7,9 @@ build folder, at eight threads. Its RTL holds every function repair of records
 function-repairs and kept-set, with the fill slot's valid made from registers
 (commit c94bb3a) and the P1 clock gates enabled whenever a source of the pick
 waits (commit 4a2ce64). The flow scripts are those of run kept-set's last flow
-(commit fd4c16d). The run ended its clock stage and started global route; no
-global route was read, and no detailed route, ECO pass, final stage or sign-off
-run was made on this RTL.
+(commit fd4c16d). The run ended its clock stage and its global route, whose
+setup repair was still running when this record was written; no detailed
+route, ECO pass, final stage or sign-off run was made on this RTL.
 
 RTL checks
 ==========
@@ -63,6 +63,20 @@ Stages
    * - design area at the end of the clock stage
      - not in the record
      - 27,382 um2 (57%), worst clock pin slew 58.3 ps
+   * - global route, overflow
+     - none (28.7% of the routing resources used)
+     - none (28.2% used, M2 45.1%)
+   * - global route, register arrivals mean / p95 / max
+     - mean 435.6 ps, max 529.6 ps
+     - 461.1 / 484.3 / 589.0 ps; the clock gates ahead by 79.5 to 127.2 ps
+   * - global route, before repair: setup / hold
+     - -321.7 ps / not in the record
+     - -297.4 ps, TNS -202.3 ns / -94.2 ps, TNS -5.0 ns
+   * - global route, setup at the start of its repair
+     - not in the record
+     - -255.7 ps on 3,379 endpoints (worst
+       ``data.ways[1].high.macro/wd_in[127]``), after the stage's electrical
+       repair; the repair had not ended
 
 Stage times: synthesis 313 s, floorplan 149 s, global placement 1,482 s,
 placement 549 s. The clock stage built its tree in about 10 minutes; its
@@ -70,8 +84,8 @@ setup repair then ran from 08:18 to 11:09 at about four of the eight threads,
 and printed no progress line for more than 1 h 50 min after its first. A stack read of the process
 during that time showed it in the required-time update of the timer
 (``Search::findRequireds``) after each move. The stage's hold repair was
-ended at 12:04, and global route was still running when this record was
-written.
+ended at 12:04; global route ended its first route with no overflow, and its
+setup repair was still running at 13:15 when this record was written.
 
 A repair trial without reconvergence pessimism removal
 ======================================================
@@ -157,7 +171,8 @@ longer a P1 gate.
 What is left
 ============
 
-No global route of this RTL has been read to its end. The paths that bound placement and the
+Setup at global route is -255.7 ps before repair, and the repair with
+reconvergence pessimism removal is as slow as at the clock stage. The paths that bound placement and the
 setup repair of the clock stage end at the P1 data registers, through the
 selects of the pick's data (the victim buffer's free-entry count, the replay
 ID compares and the miss table's pointer), each driving about 224 loads through

@@ -849,13 +849,13 @@ the stage reached after that. Cell counts include the buffers that ABC inserts.
      - the fill slot's valid from registers and the P1 clock gates enabled
        whenever a source waits (commit 4a2ce64)
      - 12
-     - clock tree (global route started, not read)
+     - global route, before its setup repair ended
      - 83,889 at synthesis, 88,823 after the clock stage's setup repair
      - 27,382 (clock tree)
-     - -0.0035 (clock tree)
-     - -0.0119 (clock tree)
-     - -0.0657 (clock tree)
-     - n/a
+     - -0.2974 (global route, before repair)
+     - -202.3 (global route, before repair)
+     - -0.0942 (global route, before repair)
+     - 0
      - not run
    * - gate-pass, repair trial
      - as run gate-pass, with the clock stage's setup repair run without

@@ -38,8 +38,9 @@ which needed 612 hold buffers where run kept-set needed 8,875. Its global route 
 route was started. This commit makes the fill slot's valid and the P1 clock-gate enables from
 registers (commits c94bb3a and 4a2ce64). Run gate-pass took it from a clean clone through the
 clock stage: +8.8 ps after placement, and at the end of the clock stage setup at -3.5 ps and hold
-at -65.7 ps on scan inputs after 3,292 hold buffers, with a setup repair of 2 h 51 min; its global
-route was not read (record gate-pass). No detailed route, ECO pass, final stage or sign-off run
+at -65.7 ps on scan inputs after 3,292 hold buffers, with a setup repair of 2 h 51 min. Its global
+route had no overflow and setup at -297.4 ps before repair; the repair did not end (record
+gate-pass). No detailed route, ECO pass, final stage or sign-off run
 was made on this RTL. Run
 enable-pass had taken the RTL before the mends of rows PC-16 to PC-18 (commit 6810888) through detailed route,
 which left no marker: setup at SS was -24.5 ps on 68 endpoints and hold in func at FF -9.9 ps on 8
